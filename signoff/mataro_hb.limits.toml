@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
@@ -87,6 +87,10 @@ min = 7.9
 
 [[goal]]
 figure = "bench_copy_bytes_per_cycle"
+min = 7.9
+
+[[goal]]
+figure = "bench_mixed_bytes_per_cycle"
 min = 7.9
 
 [[goal]]

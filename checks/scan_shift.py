@@ -15,6 +15,9 @@ KIT_MODELS = ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_2010
               "asap7sc7p5t_INVBUF_RVT_TT_201020.v", "empty.v")
 FLAVOUR = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL)$")
 MARGIN = 64                         # pattern bits beyond twice the longest chain
+PHASE_PORT = "ctl_phase"
+CLOCK_PORT = "clk"
+CAPTURE_EDGES = 10
 
 
 class Fail(Exception):
@@ -249,10 +252,16 @@ class Library:
                 directions = pin_directions(self.modules[base])
                 if "SI" in directions and ("QN" in directions or "Q" in directions):
                     kind = "scan"
+                elif "GCLK" in directions and "ENA" in directions:
+                    kind = "gate"
                 else:
                     kind = function_kind(self.modules[base])
             self.kind_cache[master] = kind
         return self.kind_cache[master]
+
+    def combinational(self, master):
+        base = self.base(master)
+        return base is not None and "altos_" not in self.modules[base]
 
     def write_models(self, masters, path):
         missing = sorted(master for master in masters if not self.base(master) and master not in self.macros)
@@ -275,7 +284,7 @@ class Chains:
         self.netlist = netlist
         self.library = library
         self.loads = defaultdict(list)          # net -> [(instance, pin)]
-        self.outputs = {}                       # net -> instance or port of its driver
+        self.outputs = {}                       # net -> (instance or "port", pin or port bit)
         self.kinds = {}
         self.output_ports = defaultdict(list)   # net -> [port bit]
         for name, (master, pins) in netlist.instances.items():
@@ -286,17 +295,25 @@ class Chains:
                 for net in nets:
                     if directions.get(pin) == "input":
                         self.loads[net].append((name, pin))
+                    elif directions.get(pin) == "output":
+                        self.outputs[net] = (name, pin)
         for number, (target, source) in enumerate(netlist.assigns):
             name = f"assign:{number}"
             self.kinds[name] = "buffer"
             netlist.instances[name] = ("assign", {"A": [source], "Y": [target]})
             self.loads[source].append((name, "A"))
+            self.outputs[target] = (name, "Y")
+        for port, (direction, bits) in netlist.ports.items():
+            if direction == "input":
+                for bit in bits:
+                    self.outputs[bit] = ("port", bit)
         # Functional outputs that a flop also drives are no part of its chain.
         direction, bits = netlist.ports.get("scan_out", ("", []))
         if direction == "output":
             for bit in bits:
                 self.output_ports[bit].append(bit)
         self.flops = [name for name, kind in self.kinds.items() if kind == "scan"]
+        self.places = {}                        # flop -> (chain, position, inversions up to its SI)
 
     def pin_net(self, instance, pin):
         nets = self.netlist.instances[instance][1].get(pin, [])
@@ -344,6 +361,7 @@ class Chains:
             if sink in claimed:
                 raise Fail(f"chain {index}: joins chain {claimed[sink]} at {sink}")
             claimed[sink] = index
+            self.places[sink] = (index, len(chain), inversions)
             chain.append(sink)
             master, pins = self.netlist.instances[sink]
             output_pin = "QN" if "QN" in pins else "Q"
@@ -353,6 +371,98 @@ class Chains:
             inversions += output_pin == "QN"
             position = sink
 
+    def output_nets(self, instance):
+        master, pins = self.netlist.instances[instance]
+        if master == "assign":
+            return pins["Y"]
+        directions = self.library.directions(master)
+        return [net for pin, nets in pins.items() if directions.get(pin) == "output" for net in nets]
+
+    def registers_fed(self, net):
+        """Scan flops whose D input net reaches through combinational cells."""
+        found, seen, frontier = set(), {net}, [net]
+        while frontier:
+            net = frontier.pop()
+            for instance, pin in self.loads.get(net, []):
+                master = self.netlist.instances[instance][0]
+                if self.kinds[instance] == "scan":
+                    if pin == "D":
+                        found.add(instance)
+                elif master == "assign" or self.library.combinational(master):
+                    for output in self.output_nets(instance):
+                        if output not in seen:
+                            seen.add(output)
+                            frontier.append(output)
+        return found
+
+    def gates_enabled(self, net):
+        """Clock gates whose ENA net reaches through buffers and inverters, with the inversions."""
+        found, seen, frontier = [], {net}, [(net, 0)]
+        while frontier:
+            net, inversions = frontier.pop()
+            for instance, pin in self.loads.get(net, []):
+                kind = self.kinds[instance]
+                if kind == "gate" and pin == "ENA":
+                    found.append((instance, inversions))
+                elif kind in ("buffer", "inverter"):
+                    output = self.pin_net(instance, "Y")
+                    if output is not None and output not in seen:
+                        seen.add(output)
+                        frontier.append((output, inversions + (kind == "inverter")))
+        return found
+
+    def source_port(self, net):
+        """Input port that drives net through buffers and inverters, or None."""
+        for _ in range(len(self.netlist.instances)):
+            driver, pin = self.outputs.get(net, (None, None))
+            if driver == "port":
+                return pin
+            if driver is None or self.kinds[driver] not in ("buffer", "inverter"):
+                return None
+            net = self.pin_net(driver, "A")
+        return None
+
+
+# DIVIDER
+class Divider:
+    """The enable register of the control clock divider and the clock gate that it drives.
+
+    The register is the scan flop whose D input the ctl_phase port reaches through logic
+    and whose output enables a clock gate through buffers and inverters alone.
+    """
+
+    def __init__(self, chains):
+        direction, bits = chains.netlist.ports.get(PHASE_PORT, ("", []))
+        if direction != "input" or len(bits) != 1:
+            raise Fail(f"no one-bit input port {PHASE_PORT}")
+        pairs = []
+        for register in sorted(chains.registers_fed(bits[0])):
+            output_pin = "QN" if "QN" in chains.netlist.instances[register][1] else "Q"
+            for gate, inversions in chains.gates_enabled(chains.pin_net(register, output_pin)):
+                pairs.append((register, gate, inversions + (output_pin == "QN")))
+        if len(pairs) != 1:
+            shown = ", ".join(f"{register} to {gate}" for register, gate, _ in pairs[:4]) or "none"
+            raise Fail(f"expected one register fed by {PHASE_PORT} that enables a clock gate, found {shown}")
+        self.register, self.gate, self.enable_inversions = pairs[0]
+        self.output_pin = "QN" if "QN" in chains.netlist.instances[self.register][1] else "Q"
+        if self.register not in chains.places:
+            raise Fail(f"divider register {self.register} is on no scan chain")
+        self.chain, self.position, self.load_inversions = chains.places[self.register]
+        clock = chains.source_port(chains.pin_net(self.gate, "CLK"))
+        if clock != CLOCK_PORT:
+            raise Fail(f"divider gate {self.gate} is clocked from {clock or 'logic'}, not from port {CLOCK_PORT}")
+        self.clock_net = chains.pin_net(self.gate, "GCLK")
+        if self.clock_net is None:
+            raise Fail(f"divider gate {self.gate} has no GCLK net")
+
+    def probes(self):
+        return (f"wire probe_register = dut.{self.register} .{self.output_pin};\n"
+                f"wire probe_clock = dut.{self.gate} .GCLK;\n")
+
+    def state(self, value):
+        """Register state from its probed output."""
+        return None if value not in "01" else int(value) ^ (self.output_pin == "QN")
+
 
 # SIMULATION
 def patterns(count, length):
@@ -360,22 +470,53 @@ def patterns(count, length):
     return [[generator.getrandbits(1) for _ in range(length)] for generator in generators]
 
 
-def simulate(netlist_path, library, masters, out_dir, cycles, stimulus, threads):
+def divider_tests(divider, count, load_cycles):
+    """Scan loads that set the divider register to 0 and 1, each with several ctl_phase patterns."""
+    generator = random.Random(0x5C42)
+    phase_patterns = [[1] * CAPTURE_EDGES,
+                      [1 - edge % 2 for edge in range(CAPTURE_EDGES)],
+                      [edge % 2 for edge in range(CAPTURE_EDGES)],
+                      [1, 1, 0, 1, 1, 1, 0, 0, 1, 1]]
+    tests = []
+    for state in (1, 0):
+        for phases in phase_patterns:
+            load = [[generator.getrandbits(1) for _ in range(load_cycles)] for _ in range(count)]
+            load[divider.chain][load_cycles - 1 - divider.position] = state ^ divider.load_inversions % 2
+            tests.append((state, phases, load))
+    return tests
+
+
+def write_words(stream, columns):
+    for cycle in range(len(columns[0])):
+        stream.write("".join(str(columns[index][cycle]) for index in reversed(range(len(columns)))) + "\n")
+
+
+def simulate(netlist_path, library, masters, out_dir, cycles, stimulus, threads, divider, tests, load_cycles):
     out_dir = out_dir.absolute()
     models = out_dir / "cells.v"
     library.write_models(masters, models)
     with open(out_dir / "scan_in.mem", "w") as stream:
-        for cycle in range(cycles):
-            word = "".join(str(stimulus[index][cycle]) for index in reversed(range(len(stimulus))))
-            stream.write(word + "\n")
+        write_words(stream, stimulus)
+    (out_dir / "scan_probes.svh").write_text(
+        divider.probes() if divider else "wire probe_register = 1'bx;\nwire probe_clock = 1'b0;\n")
     file_list = out_dir / "sim.f"
     file_list.write_text("\n".join([
         "--timescale 1ns/1ps", "-nospecify", f"--threads {threads}", f"--build-threads {threads}",
+        f"+incdir+{out_dir}",
         str(models), str(library.macro_model.absolute()), str(netlist_path.absolute()),
         str(ROOT / "checks" / "scan_shift_tb.sv")]) + "\n")
     log = out_dir / "sim.log"
     command = [str(ROOT / "tools" / "sim.sh"), "scan_shift_tb", str(file_list), "1",
                f"+cycles={cycles}", f"+stimulus={out_dir / 'scan_in.mem'}"]
+    if tests:
+        with open(out_dir / "loads.mem", "w") as stream:
+            for _, _, load in tests:
+                write_words(stream, load)
+        with open(out_dir / "phases.mem", "w") as stream:
+            for _, phases, _ in tests:
+                stream.write("".join(str(bit) for bit in reversed(phases)) + "\n")
+        command += [f"+tests={len(tests)}", f"+load_cycles={load_cycles}", f"+capture_edges={CAPTURE_EDGES}",
+                    f"+loads={out_dir / 'loads.mem'}", f"+phases={out_dir / 'phases.mem'}"]
     with open(log, "w") as stream:
         code = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=ROOT).returncode
     text = log.read_text()
@@ -387,7 +528,7 @@ def simulate(netlist_path, library, masters, out_dir, cycles, stimulus, threads)
         samples[int(number)] = value.lower()
     if sorted(samples) != list(range(1, cycles + 1)):
         raise Fail(f"simulation gave {len(samples)} of {cycles} samples, see {log}")
-    return samples
+    return samples, text
 
 
 def arrival(observed, pattern, polarity, first):
@@ -399,6 +540,52 @@ def arrival(observed, pattern, polarity, first):
                for sample in range(start, len(observed))):
             found.append(delay)
     return found
+
+
+def expected_clock(enable, phases):
+    """ctl_clk rises at edge n+1 when ctl_phase is sampled high at edge n and ctl_clk did not rise at n."""
+    rises = [enable]
+    for phase in phases[:-1]:
+        rises.append(phase & (1 - rises[-1]))
+    return rises
+
+
+def check_capture(divider, tests, text, log):
+    loads = dict(re.findall(r"^LOAD (\d+) ([01xz])$", text, re.M))
+    windows = {}
+    for test, edge, rises, unknowns in re.findall(r"^EDGE (\d+) (-?\d+) (\d+) (\d+)$", text, re.M):
+        windows[int(test), int(edge)] = (int(rises), int(unknowns))
+    wanted = {(test, edge) for test in range(len(tests)) for edge in range(-1, CAPTURE_EDGES)}
+    if len(loads) != len(tests) or set(windows) != wanted:
+        raise Fail(f"simulation gave {len(loads)} of {len(tests)} loads and {len(windows)} of "
+                   f"{len(wanted)} capture windows, see {log}")
+
+    failed = False
+    for test, (state, phases, _) in enumerate(tests):
+        loaded = divider.state(loads[str(test)])
+        enable = state ^ divider.enable_inversions % 2
+        rises = [windows[test, edge][0] for edge in range(CAPTURE_EDGES)]
+        unknown = sum(windows[test, edge][1] for edge in range(-1, CAPTURE_EDGES))
+        doubles = [edge for edge in range(CAPTURE_EDGES - 1) if rises[edge] and rises[edge + 1]]
+        expected = expected_clock(enable, phases)
+        if loaded != state:
+            result = f"FAIL register holds {loads[str(test)]} at its {divider.output_pin} after the load"
+        elif unknown:
+            result = f"FAIL ctl_clk unknown {unknown} times"
+        elif windows[test, -1][0]:
+            result = "FAIL ctl_clk rises after scan_en falls, before the first capture edge"
+        elif max(rises) > 1:
+            result = f"FAIL ctl_clk rises {max(rises)} times in one core cycle"
+        elif doubles:
+            result = f"FAIL ctl_clk rises on consecutive core edges {doubles[0]} and {doubles[0] + 1}"
+        elif rises != expected:
+            result = f"FAIL ctl_clk differs from the divider rule, {''.join(map(str, expected))} expected"
+        else:
+            result = "PASS"
+        failed |= result != "PASS"
+        print(f"divider load {test}  register {state}  ctl_phase {''.join(map(str, phases))}  "
+              f"ctl_clk {''.join(str(min(rise, 9)) for rise in rises)}  {result}")
+    return failed
 
 
 def main():
@@ -442,12 +629,25 @@ def main():
             raise Fail("")
         print(f"{args.netlist}: {len(chains.flops)} scan flops in {count} chains")
 
+        # DIVIDER
+        try:
+            divider = Divider(chains)
+            print(f"divider register {divider.register} (chain {divider.chain}, position {divider.position}), "
+                  f"gate {divider.gate}, ctl_clk net {divider.clock_net}")
+        except Fail as error:
+            print(f"FAIL {error}")
+            divider = None
+            failed = True
+
         # SHIFT
         cycles = 2 * max(len(flops) for flops, _, _ in traced) + MARGIN
         stimulus = patterns(count, cycles)
         args.out.mkdir(parents=True, exist_ok=True)
         masters = {master for master, _ in netlist.instances.values() if master != "assign"}
-        samples = simulate(args.netlist, library, masters, args.out, cycles, stimulus, args.threads)
+        load_cycles = max(len(flops) for flops, _, _ in traced)
+        tests = divider_tests(divider, count, load_cycles) if divider else []
+        samples, text = simulate(args.netlist, library, masters, args.out, cycles, stimulus, args.threads,
+                                 divider, tests, load_cycles)
 
         # COMPARE
         for index, (flops, inversions, cells) in enumerate(traced):
@@ -472,6 +672,10 @@ def main():
             print(f"chain {index}  length {length:4d}  inversions {inversions:4d} "
                   f"({'inverting' if polarity else 'true'})  buffers and inverters {cells:3d}  "
                   f"{cycles} cycles  {result}")
+
+        # CAPTURE
+        if divider:
+            failed |= check_capture(divider, tests, text, args.out / "sim.log")
     except Fail as error:
         if str(error):
             print(f"FAIL {error}")

@@ -153,10 +153,13 @@ named.
      - medium
      - The gate opens only if it was closed for the previous core edge, so
        ``ctl_clk`` never rises on two consecutive core edges.
-     - Still missing: no run loads the divider's enable with 1 or starts it
-       from all ones, and the testbench has no assertion on ``ctl_clk``. The
-       rule rests on ``hb_clk_div``, whose enable flop loads ``ctl_phase``
-       and not its own value
+     - ``make check-scan`` loads the divider's enable register with 1 and
+       with 0 by scan in both routed netlists, then gives ten core edges at
+       full rate with ``ctl_phase`` held high, alternating and irregular.
+       ``ctl_clk`` follows the rule in all eight loads and never rises on two
+       consecutive edges. Still missing: an assertion on ``ctl_clk`` in the
+       testbench. The rule rests on ``hb_clk_div``, whose enable flop loads
+       ``ctl_phase`` and not its own value
    * - S3
      - A poison event raised while the control side is in reset, or followed
        by a core reset before the control side has taken it, is lost, so
@@ -241,8 +244,11 @@ Listed misses
   word of a stream that has ended. Inverting ``done[new_slot]`` changes how a
   word is split into beats, never its bytes, and the specification leaves
   the split to timing. None of them can be seen at the ports as specified.
-- Row S2 has an assertion in ``hb_clk_div`` that the gate enable is never
-  high on two consecutive edges, and ``+test=host`` holds ``ctl_phase`` high,
-  but no run loads the enable register with 1 by scan.
+- Row S2 covers launch-off-capture only. The gate's test enable is
+  ``scan_en``, so ``ctl_clk`` rises on every shift edge, and an at-speed
+  pattern launched off the last shift edge with the enable register loaded
+  with 1 would clock ``ctl_clk`` on two consecutive core edges. Patterns for
+  this block must launch off capture. The scan simulation has no delays, so
+  the gate's own timing rests on static timing.
 - Row C1 is open: the bench prints the alternating rate (4.02 bytes per
   cycle at distance 1000) and does not fail on it.

@@ -125,6 +125,19 @@ $$(LAYOUT)/%/clock_$(1).tsv: $$(LAYOUT)/%/9_eco.key flow/clock_dump.tcl flow/rep
 endef
 $(foreach corner,slow typical fast,$(eval $(call clock_dump,$(corner))))
 
+# Worst setup and hold path of each path class, one corner a session
+define path_classes
+$$(LAYOUT)/%/paths_$(1).tsv: $$(LAYOUT)/%/9_eco.key flow/path_classes.tcl
+	LAYOUT_DIR=$$(@D) CORNER=$(1) SDC=$$(SDC) DUMP=$$@.new $$(PNR) flow/path_classes.tcl $$(@D)/paths_$(1).log \
+	  || { tail -n 20 $$(@D)/paths_$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach corner,slow fast,$(eval $(call path_classes,$(corner))))
+
+path-classes: $(foreach v,$(VARIANTS),$(foreach c,slow fast,$(LAYOUT)/$(v)/paths_$(c).tsv))
+	@for variant in $(VARIANTS); do cat $(LAYOUT)/$$variant/paths_slow.tsv; tail -n +2 $(LAYOUT)/$$variant/paths_fast.tsv; done
+.PHONY: path-classes
+
 check-clock: $(foreach v,$(VARIANTS),$(foreach c,slow typical fast,$(LAYOUT)/$(v)/clock_$(c).tsv))
 	$(foreach v,$(VARIANTS),$(PYTHON) checks/check_clock.py --dumps $(LAYOUT)/$(v) --sdc $(SDC) constraints/shift.sdc &&) true
 
@@ -136,12 +149,16 @@ check-layout: layout
 	$(PYTHON) checks/check_floorplan.py --layout $(LAYOUT)/base --routed
 	$(PYTHON) checks/check_floorplan.py --layout $(LAYOUT)/strip --base $(LAYOUT)/base --routed
 
+# The strip revision keeps every west, east and south pin of the base
+check-pins: $(foreach v,$(VARIANTS),$(HANDOFF)/$(v)/mataro_hb_pins.csv $(HANDOFF)/$(v)/mataro_hb.lef)
+	$(PYTHON) checks/compare_pins.py $(HANDOFF)/base $(HANDOFF)/strip
+
 # Shifts a pattern through every chain of each final netlist in the simulator, with scan_en high
 check-scan: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/9_eco.key)
 	@status=0; for variant in $(VARIANTS); do \
 	  $(PYTHON) checks/scan_shift.py --netlist $(LAYOUT)/$$variant/final.v --out build/scan/$$variant || status=1; \
 	done; exit $$status
-.PHONY: check-scan
+.PHONY: check-scan check-pins
 
 # SIGN-OFF
 # Builds both layouts from the sources, then runs every check and fails at the end if any failed.
@@ -150,6 +167,7 @@ signoff: layout
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
+	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory sram-model-check || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	signoff run signoff/mataro_hb.toml || status=1; \

@@ -39,3 +39,23 @@ reason = "the slave answers every transfer with OKAY"
 what = "unread_input"
 names = ["tok_data[102]", "tok_data[103]"]
 reason = "reserved bits of the token, ignored by the specification"
+
+[[fault]]
+name = "flipped_macro"
+build = "sed -i '0,/ fakeram7_2048x39 + FIXED .* FN ;/s/ FN ;/ N ;/' build/base/5_place.def"
+command = "python3 checks/check_floorplan.py --layout build/base"
+says = "FAIL macros"
+needs = ["build/base/5_place.def"]
+
+[[fault]]
+name = "late_clock_pin"
+build = "python3 tests/faults/late_clock_pin.py build/base/clock_slow.tsv func core_clk"
+command = "python3 checks/check_clock.py --dumps build/base --sdc constraints/func.sdc constraints/shift.sdc"
+says = "FAIL slow func core_clk skew"
+needs = ["build/base/clock_slow.tsv", "build/base/clock_typical.tsv", "build/base/clock_fast.tsv"]
+
+[[fault]]
+name = "status_without_reset"
+patch = "tests/faults/status_without_reset.patch"
+command = "make xprop"
+says = "XPROP FAIL"

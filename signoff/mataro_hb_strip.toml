@@ -45,3 +45,24 @@ reason = "the slave answers every transfer with OKAY"
 what = "unread_input"
 names = ["tok_data[102]", "tok_data[103]"]
 reason = "reserved bits of the token, ignored by the specification"
+
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/damage_pins.py moved build/handoff/strip"
+command = "python3 checks/compare_pins.py build/handoff/base build/handoff/strip"
+says = "moved on the west edge"
+needs = ["build/handoff/base/mataro_hb.lef", "build/handoff/strip/mataro_hb.lef"]
+
+[[fault]]
+name = "buffers_placed_twice"
+build = "python3 tests/faults/duplicate_buffers.py build/strip/final.def"
+command = "python3 checks/check_floorplan.py --layout build/strip --base build/base --routed"
+says = "FAIL utilization routed"
+needs = ["build/strip/final.def"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/cut_scan_enable.py build/strip/final.v"
+command = "python3 checks/scan_shift.py --netlist build/strip/final.v --out build/scan/strip --threads 4"
+says = "cycles  FAIL"
+needs = ["build/strip/final.v"]

@@ -146,6 +146,20 @@ def check_outline(report, config, plan, design, variant, std_cells, sizes, route
     return outline
 
 
+def check_strip(report, config, design, base_layout):
+    """The revision gives up a tenth of the base's free area, in whole rows, at the north edge."""
+    base_plan = json.loads((base_layout / "floorplan.json").read_text())["base"]
+    row = settings.number(config, "row_height")
+    core = base_plan["core"]
+    width = core[2] - core[0]
+    expected = round(settings.number(config, "strip_share") * base_plan["free_area"] / width / row) * row
+    strip = base_plan["die"][3] - design["die"][3]
+    rows = strip / row
+    report.check("strip height", abs(strip - expected) < GRID_TOLERANCE and abs(rows - round(rows)) * row < GRID_TOLERANCE,
+                 f"{strip:.3f} um ({rows:.0f} rows) given up, a tenth of {base_plan['free_area']:.0f} um2 free "
+                 f"is {expected:.3f} um")
+
+
 def in_box(cell, size, box):
     x, y, width = box
     return x - GRID_TOLERANCE <= cell["x"] and cell["x"] + size[0] <= x + width + GRID_TOLERANCE \
@@ -452,6 +466,11 @@ def main():
     check_keepouts(report, config, design, outline, std_cells, sizes, classes, args.routed)
     check_macros(report, config, design, outline, sizes)
     check_pins(report, config, design, plan, layout, Path(args.base) if args.base else None)
+    if variant == "strip":
+        if not args.base:
+            report.check("strip height", False, "no base layout given to measure the strip against")
+        else:
+            check_strip(report, config, design, Path(args.base))
     check_taps(report, design, std_cells, sizes, classes)
     check_chains(report, config, design)
     check_layers(report, config, design, args.routed)

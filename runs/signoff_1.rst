@@ -115,8 +115,15 @@ Two failures in these runs were not the layout's. The shift-mode reset
 crossing matched nothing, since the shift constraints time the resets as
 ports, and the entry was dropped from the configuration. The synthesized
 netlist failed the gate-level bench from one random start (``csr_bvalid``
-dropped before the response was taken) until the bench was fixed, after
-which both netlists pass from every start.
+dropped before the response was taken). The fault was the bench's. Its
+AXI4-Lite monitor counted a control reset only when ``ctl_rst_n`` fell, and
+``ctl_rst_n`` is already low at time 0, so the power-up reset was not
+counted and the monitor judged ``csr_bvalid`` while the control reset's
+synchronizer was still flushing a random value. No transfer had been driven
+yet. The monitor now counts the power-up reset. The RTL bench reproduces the
+old failure from 9 of 100 random starts with the old monitor and from none
+with the new one, and the sign-off runs that followed passed the bench on
+both netlists.
 
 Before the runs with ``--record``, the check ``record`` failed on both
 revisions, since ``runs/signoff.csv`` had no row for them.

@@ -78,9 +78,11 @@ layout-%: $(LAYOUT)/%/final.gds ;
 
 # HAND-OFF
 HANDOFF ?= build/handoff
+HANDOFF_THREADS ?= 4
 HANDOFF_VIEWS := mataro_hb.gds mataro_hb.lef mataro_hb.v mataro_hb.spef mataro_hb_func.sdc mataro_hb_shift.sdc \
-  mataro_hb_pins.csv mataro_hb_ss.lib mataro_hb_tt.lib mataro_hb_ff.lib
-HANDOFF_RUN = LAYOUT_DIR=$(LAYOUT)/$* HANDOFF_DIR=$(@D) SDC=$(SDC) $(PNR) flow/handoff.tcl
+  mataro_hb_chip.sdc mataro_hb_pins.csv mataro_hb_ss.lib mataro_hb_tt.lib mataro_hb_ff.lib
+HANDOFF_RUN = LAYOUT_DIR=$(LAYOUT)/$* HANDOFF_DIR=$(@D) SDC=$(SDC) THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff.tcl
+HANDOFF_CORNERS := ss tt ff
 
 handoff: $(foreach v,$(VARIANTS),$(addprefix $(HANDOFF)/$(v)/,$(HANDOFF_VIEWS)))
 
@@ -96,7 +98,8 @@ $(HANDOFF)/%/mataro_hb_pins.csv: $(LAYOUT)/%/9_eco.key
 $(HANDOFF)/%/mataro_hb.lef: $(LAYOUT)/%/9_eco.key flow/handoff.tcl $(SDC) constraints/shift.sdc
 	@mkdir -p $(@D)
 	VIEW=abstract $(HANDOFF_RUN) $(@D)/abstract.log || { tail -n 20 $(@D)/abstract.log; exit 1; }
-$(HANDOFF)/%/mataro_hb.v $(HANDOFF)/%/mataro_hb_func.sdc $(HANDOFF)/%/mataro_hb_shift.sdc: $(HANDOFF)/%/mataro_hb.lef ;
+$(HANDOFF)/%/mataro_hb.v $(HANDOFF)/%/mataro_hb_func.sdc $(HANDOFF)/%/mataro_hb_shift.sdc $(HANDOFF)/%/mataro_hb_chip.sdc: \
+  $(HANDOFF)/%/mataro_hb.lef ;
 
 # The timing views are written from constraints without set_driving_cell, so that the chip's own
 # drivers are not counted twice.
@@ -104,10 +107,35 @@ $(HANDOFF)/%/func_undriven.sdc: $(SDC)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 define liberty_view
-$$(HANDOFF)/%/mataro_hb_$(1).lib: $$(LAYOUT)/%/9_eco.key $$(HANDOFF)/%/func_undriven.sdc flow/handoff.tcl
+$$(HANDOFF)/%/mataro_hb_$(1).lib: $$(LAYOUT)/%/9_eco.key $$(HANDOFF)/%/func_undriven.sdc flow/handoff.tcl flow/liberty_view.py
 	VIEW=$(1) $$(HANDOFF_RUN) $$(@D)/liberty_$(1).log || { tail -n 20 $$(@D)/liberty_$(1).log; exit 1; }
+	$$(PYTHON) flow/liberty_view.py $$(@D)/written/mataro_hb_$(1).lib $$@.new
+	mv $$@.new $$@
 endef
-$(foreach corner,ss tt ff,$(eval $(call liberty_view,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call liberty_view,$(corner))))
+
+# The block's own timing at its ports, against which the timing views are checked
+define port_timing
+$$(HANDOFF)/%/port_timing_$(1).tsv: $$(LAYOUT)/%/9_eco.key $$(HANDOFF)/%/func_undriven.sdc flow/port_timing.tcl
+	LAYOUT_DIR=$$(LAYOUT)/$$* CORNER=$(1) SDC=$$(HANDOFF)/$$*/func_undriven.sdc TABLE=$$@.new THREADS=$$(HANDOFF_THREADS) \
+	  $$(PNR) flow/port_timing.tcl $$(@D)/port_timing_$(1).log || { tail -n 20 $$(@D)/port_timing_$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call port_timing,$(corner))))
+
+check-liberty: handoff $(foreach v,$(VARIANTS),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(v)/port_timing_$(c).tsv))
+	@status=0; for variant in $(VARIANTS); do for corner in $(HANDOFF_CORNERS); do \
+	  echo "$$variant $$corner"; \
+	  $(PYTHON) checks/check_liberty.py --liberty $(HANDOFF)/$$variant/mataro_hb_$$corner.lib \
+	    --ports $(HANDOFF)/$$variant/port_timing_$$corner.tsv || status=1; \
+	done; done; exit $$status
+
+# The committed views of the release, checked against the built ones by sign-off
+RELEASE_VIEWS := mataro_hb.lef mataro_hb_ss.lib mataro_hb_tt.lib mataro_hb_ff.lib mataro_hb_func.sdc mataro_hb_shift.sdc \
+  mataro_hb_chip.sdc mataro_hb_pins.csv
+release-views: $(foreach v,$(VARIANTS),$(addprefix $(HANDOFF)/$(v)/,$(RELEASE_VIEWS)))
+	$(foreach v,$(VARIANTS),mkdir -p release/$(v) && cp $(addprefix $(HANDOFF)/$(v)/,$(RELEASE_VIEWS)) release/$(v)/ &&) true
+.PHONY: check-liberty release-views
 
 # CHECKS
 equiv: $(LAYOUT)/base/5_place.key
@@ -168,6 +196,7 @@ signoff: layout
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
+	$(MAKE) --no-print-directory check-liberty || status=1; \
 	$(MAKE) --no-print-directory sram-model-check || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	signoff run signoff/mataro_hb.toml || status=1; \

@@ -54,7 +54,10 @@ def main():
     if errors:
         sys.exit(f"{errors} faults, no GDS written")
 
-    merged.write(args.out)
+    # No timestamps, so that a rebuild of the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"{args.out}: {sum(1 for _ in merged.each_cell())} cells, top {args.top}")
 
 

@@ -40,6 +40,22 @@ what = "unread_input"
 names = ["tok_data[102]", "tok_data[103]"]
 reason = "reserved bits of the token, ignored by the specification"
 
+[[rebuilt]]
+committed = "release/base/mataro_hb.lef"
+built = "build/handoff/base/mataro_hb.lef"
+
+[[rebuilt]]
+committed = "release/base/mataro_hb_*.lib"
+built = "build/handoff/base/mataro_hb_*.lib"
+
+[[rebuilt]]
+committed = "release/base/mataro_hb_*.sdc"
+built = "build/handoff/base/mataro_hb_*.sdc"
+
+[[rebuilt]]
+committed = "release/base/mataro_hb_pins.csv"
+built = "build/handoff/base/mataro_hb_pins.csv"
+
 [[fault]]
 name = "flipped_macro"
 build = "sed -i '0,/ fakeram7_2048x39 + FIXED .* FN ;/s/ FN ;/ N ;/' build/base/5_place.def"

@@ -46,6 +46,22 @@ what = "unread_input"
 names = ["tok_data[102]", "tok_data[103]"]
 reason = "reserved bits of the token, ignored by the specification"
 
+[[rebuilt]]
+committed = "release/strip/mataro_hb.lef"
+built = "build/handoff/strip/mataro_hb.lef"
+
+[[rebuilt]]
+committed = "release/strip/mataro_hb_*.lib"
+built = "build/handoff/strip/mataro_hb_*.lib"
+
+[[rebuilt]]
+committed = "release/strip/mataro_hb_*.sdc"
+built = "build/handoff/strip/mataro_hb_*.sdc"
+
+[[rebuilt]]
+committed = "release/strip/mataro_hb_pins.csv"
+built = "build/handoff/strip/mataro_hb_pins.csv"
+
 [[fault]]
 name = "moved_pin"
 build = "python3 tests/faults/damage_pins.py moved build/handoff/strip"

@@ -17,3 +17,8 @@ proc short_edges {text} {
   }
   return $short
 }
+
+# Hold repair pads ends that already meet the margin, against crosstalk that no limit asks for.
+proc hold_repair_options {} {
+  return {-hold_missed_only}
+}

@@ -42,8 +42,9 @@ $(LAYOUT)/%/4_scan.key: $(LAYOUT)/%/3_pdn.key flow/4_scan.tcl
 $(LAYOUT)/%/5_place.key: $(LAYOUT)/%/4_scan.key flow/5_place.tcl flow/scan_stitch.py $(SDC)
 	$(call stage,5_place)
 $(LAYOUT)/strip/5_place.key: $(LAYOUT)/base/5_place.key
-$(LAYOUT)/%/6_cts.key: $(LAYOUT)/%/5_place.key $(TIMING_COMMON) flow/6_cts.tcl
+$(LAYOUT)/%/6_cts.key: $(LAYOUT)/%/5_place.key $(TIMING_COMMON) flow/6_cts.tcl flow/scan_stitch.py
 	$(call stage,6_cts)
+$(LAYOUT)/strip/6_cts.key: $(LAYOUT)/base/6_cts.key
 $(LAYOUT)/%/7_groute.key: $(LAYOUT)/%/6_cts.key $(TIMING_COMMON) flow/7_groute.tcl
 	$(call stage,7_groute)
 $(LAYOUT)/%/7_route.key: $(LAYOUT)/%/7_groute.key flow/7_route.tcl

@@ -363,7 +363,7 @@ def check_chains(report, config, design):
                         found.append(owner)
                     elif owner == "PIN":
                         found.append(("PIN", term))
-                    elif term == "A" and re.match(r"(BUF|INV|HB)", components.get(owner, {}).get("master", "")):
+                    elif term == "A" and re.match(r"(BUF|INV|CKINV|HB)", components.get(owner, {}).get("master", "")):
                         following.append(net_of.get((owner, "Y")))
             nets = [current for current in following if current]
         return found

@@ -139,6 +139,10 @@ read_sdc $::env(SDC)
 # Every port that switches meets a buffer first, so its load and drive are the buffer's.
 buffer_ports -inputs -outputs
 
+# Setup repair takes out buffers in its way, also the one that a port meets first, so these stay.
+set port_pins [get_pins -of_objects [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]]
+set_dont_touch [get_cells -of_objects $port_pins]
+
 # SECOND PLACEMENT
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 detailed_placement

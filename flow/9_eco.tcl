@@ -8,8 +8,16 @@ set clock_tree_built 1
 source $flow_dir/timing_setup.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/channel_blockages.tcl
+source [file join $flow_dir .. tools pnr_hooks.tcl]
 read_spef $out/8_finish.spef
 set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# Sign-off's extraction reads the channel branches of the macro clock up to 15 ps later than this
+# one at the fast corner. The repair round times the macro inputs with a larger hold uncertainty,
+# which the reports at the end leave out again.
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "is_clock"]
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 
 # VIOLATIONS
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -32,7 +40,7 @@ if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0 -skip_pin_swap
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
   set unlocked {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -69,6 +77,7 @@ if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
     -droute_end_iter $route_iterations -verbose 1
   check_placement -verbose
 }
+unset_clock_uncertainty -hold $macro_clock_pins
 
 # Netlist readers refuse a net that shares an instance's name.
 set names {}

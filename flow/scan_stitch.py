@@ -1,5 +1,6 @@
 import argparse
 import re
+from collections import defaultdict
 
 import settings
 
@@ -41,13 +42,50 @@ def stitch(column, first_stage):
     middle = len(column) // 2
     by_x = sorted(column, key=lambda flop: flop[1])
     chain = sweep(by_x[:middle], True) + sweep(by_x[middle:], False)
-    names = [flop[0] for flop in chain]
+    return keep_off_end([flop[0] for flop in chain], first_stage)
+
+
+def keep_off_end(names, first_stage):
+    """A synchronizer's first stage may not end a chain: swap it with the nearest flop before it."""
     if names and first_stage.search(names[-1]):
         for index in range(len(names) - 2, -1, -1):
             if not first_stage.search(names[index]):
                 names[index], names[-1] = names[-1], names[index]
                 break
     return names
+
+
+def read_leaves(path):
+    """Chain, name and clock path (root first) of every scan flop, in chain order."""
+    chains = defaultdict(list)
+    with open(path) as stream:
+        for line in stream:
+            index, name, *drivers = line.split()
+            chains[int(index)].append((name, drivers))
+    return chains
+
+
+def along_tree(chain, first_stage):
+    """Order a chain's flops by a walk of the clock tree, taking the branches below each buffer in
+    the order in which the chain first reached them."""
+    first = {}
+    for position, (name, drivers) in enumerate(chain):
+        for depth in range(1, len(drivers) + 1):
+            first.setdefault(tuple(drivers[:depth]), position)
+
+    def key(item):
+        position, (name, drivers) = item
+        return [first[tuple(drivers[:depth])] for depth in range(1, len(drivers) + 1)] + [position]
+
+    ordered = sorted(enumerate(chain), key=key)
+    return keep_off_end([name for position, (name, drivers) in ordered], first_stage)
+
+
+def write_chains(stream, chains):
+    stream.write("set scan_chain_list {\n")
+    for index, names in enumerate(chains):
+        stream.write(f"  {{{index} {{{' '.join('{' + name + '}' for name in names)}}}}}\n")
+    stream.write("}\n")
 
 
 def tree(sinks, fanout, prefix):
@@ -85,7 +123,9 @@ def tree(sinks, fanout, prefix):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--places", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--places", help="placed flops and clock gates, for the first stitch")
+    source.add_argument("--leaves", help="chains with the clock path of each flop, to stitch again along the tree")
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
 
@@ -93,15 +133,24 @@ def main():
     count = int(config["scan_chains"])
     fanout = int(config["scan_en_fanout"])
     first_stage = re.compile("|".join(re.escape(word) for word in config["sync_first_stage"].split()))
-    flops, gates = read_places(args.places)
 
+    if args.leaves:
+        chains = read_leaves(args.leaves)
+        if sorted(chains) != list(range(count)):
+            raise SystemExit(f"scan: {args.leaves} holds chains {sorted(chains)}, not {count}")
+        ordered = [along_tree(chains[index], first_stage) for index in range(count)]
+        with open(args.tcl, "w") as stream:
+            write_chains(stream, ordered)
+        links = sum(len(names) - 1 for names in ordered)
+        leaves = {name: drivers for index in range(count) for name, drivers in chains[index]}
+        shared = sum(1 for names in ordered for a, b in zip(names, names[1:]) if leaves[a][-1] == leaves[b][-1])
+        print(f"scan: {count} chains stitched again along the clock tree, {shared} of {links} links within a leaf")
+        return
+
+    flops, gates = read_places(args.places)
     columns = chains_by_column(flops, count)
     with open(args.tcl, "w") as stream:
-        stream.write("set scan_chain_list {\n")
-        for index, column in enumerate(columns):
-            names = stitch(column, first_stage)
-            stream.write(f"  {{{index} {{{' '.join('{' + name + '}' for name in names)}}}}}\n")
-        stream.write("}\n")
+        write_chains(stream, [stitch(column, first_stage) for column in columns])
 
         levels, roots = tree(flops + gates, fanout, "scan_en_buf")
         stream.write("set scan_en_buffers {\n")

@@ -24,6 +24,8 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `signoff_1`_      strip    sign-off            +72.1   0       +13.1    0         0    4,143     187.49 x 213.30
 `outline`_        base     proposed outline                                                      187.49 x 217.89
 `outline`_        strip    proposed outline                                                      187.49 x 213.30
+`hold_scan`_      base     routed, extracted   +70.3   0       +10.1    0         0    4,028     187.49 x 217.08
+`hold_scan`_      strip    routed, extracted   +25.5   0       +10.1    0         0    4,012     187.49 x 212.49
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The netlist of every run is the synthesis of the RTL at ``NEAR_BYTES`` = 192
@@ -43,3 +45,4 @@ the routed layouts above.
 .. _routing_1: routing_1.rst
 .. _signoff_1: signoff_1.rst
 .. _outline: outline.rst
+.. _hold_scan: hold_scan.rst

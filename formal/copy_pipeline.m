@@ -1,24 +1,28 @@
 const
-  WORD_BYTES: 2;        -- bytes of one bank word
-  LINE_BYTES: 4;        -- bytes of one aligned output and write word
+  WORD_BYTES: 1;        -- bytes of one bank word
+  LINE_BYTES: 2;        -- bytes of one aligned output and write word
   BANKS: 4;
-  RUN_BYTES: 12;        -- bytes of both streams together
-  FIRST_BYTES: 12;      -- longest first stream
-  SECOND_BYTES: 4;      -- longest second stream
   STREAMS: 2;
-  NEAR_BYTES: 8;        -- copies up to this distance use the near buffer
-  LITERAL_MAX: 2;       -- literal bytes per token, half a line
-  MATCH_MAX: 5;         -- longest match
+  RUN_BYTES: 10;        -- bytes of all streams together
+  LONG_STREAM: 0;       -- the stream that may reach LONG_BYTES
+  LONG_BYTES: 10;
+  SHORT_BYTES: 2;       -- longest of every other stream
+  SHORT_SINGLE: false;  -- every other stream is one literal token of SHORT_BYTES
+  NEAR_BYTES: 5;        -- copies up to this distance use the near buffer
+  LITERAL_MAX: 1;       -- literal bytes per token, half a line
+  MATCH_MAX: 4;         -- longest match
   OUT_DEPTH: 2;         -- output register and skid
+  BACK_PRESSURE: true;  -- out_tready may be low
+  STAGE_LINES: 4;       -- lines of the staging register
   READ_PARITY: 0;       -- edges on which the SRAM samples a read address
   WRITE_PARITY: 1;      -- edges on which the SRAM samples a write
   ROOM_STALL: true;     -- the sequencer waits for a staging line
-  BANK_GAP: true;       -- no literal on the edge after a bank beat
   END_STALL: true;      -- one empty last beat owed at a time
+  END_IN_FLIGHT: true;  -- an end marker on its way to the staging register is owed
   BOUNDARY_WAIT: 1;     -- longest room wait at a stream boundary, out_tready high
   PROGRESS_EDGES: 4;    -- longest wait for progress with out_tready high
-  LATENCY_LITERAL: 4;   -- first beat of a token without contention, in edges
-  LATENCY_NEAR: 6;
+  LATENCY_LITERAL: 6;   -- first beat of a token without contention, in edges
+  LATENCY_NEAR: 7;
   LATENCY_FAR: 7;
 
 type
@@ -31,11 +35,16 @@ type
   lane_t: 0..LINE_BYTES-1;
   count_t: 0..LINE_BYTES;
   bank_t: 0..BANKS-1;
-  group_t: 0..1;        -- line parity: banks 0 and 1, or banks 2 and 3
-  slot_t: 0..1;         -- current and next staging line
-  latency_t: 0..LATENCY_FAR;
+  group_t: 0..1;        -- line parity: the lower or the upper half of the banks
+  slot_t: 0..STAGE_LINES-1;  -- staging line, counted from the oldest
+  latency_t: 0..15;
 
-  send_t: enum { SEND_NONE, SEND_OWED, SEND_WORD0, SEND_END0, SEND_WORD1, SEND_END1 };
+  send_kind_t: enum { SEND_NONE, SEND_OWED, SEND_WORD, SEND_END };
+
+  send_t: record
+    kind: send_kind_t;
+    slot: slot_t;
+  end;
 
   token_t: record
     valid: boolean;
@@ -46,7 +55,7 @@ type
     last: boolean;
   end;
 
-  item_t: record        -- beat register, read stage and decode stage
+  item_t: record        -- beat register, read or hold stage, decode or land stage
     valid: boolean;
     is_match: boolean;
     start: byte_t;      -- first byte of the match
@@ -97,7 +106,7 @@ var
   -- token source
   ref_pos: pos_t;       -- bytes of the run offered so far
   ends: 0..STREAMS;     -- streams ended
-  second: pos_t;        -- first byte of the second stream, RUN_BYTES before it
+  starts: array[stream_t] of pos_t;  -- first byte of each stream, RUN_BYTES before it begins
 
   -- hb_tok_in and hb_copy_seq
   token: token_t;
@@ -106,8 +115,8 @@ var
   seq_pos: pos_t;
   seq_stream: 0..STREAMS;
   beat: item_t;
-  read_stage: item_t;   -- the SRAM has sampled the read
-  decode: item_t;       -- corrected words registered in the banks
+  read_stage: item_t;   -- read stage of a match, hold register of a literal
+  decode: item_t;       -- decode stage of a match, land register of a literal
 
   -- hb_stage and hb_near_buf
   base: seq_t;
@@ -136,46 +145,71 @@ var
   latency_limit: latency_t;
 
 -- Bytes are numbered over the run, so a match source is always the byte
--- the distance back. Banks, lanes and SRAM lines follow the stream offset.
+-- the distance back. Banks, lanes and SRAM lines follow the stream offset,
+-- and staging lines are numbered over the run, each stream from a new line.
+function stream_of(p: byte_t): stream_t;
+var s: stream_t;
+begin
+  s := 0;
+  for k: stream_t do
+    if starts[k] <= p then s := k; endif;
+  endfor;
+  return s;
+end;
+
 function offset_of(p: byte_t): byte_t;
 begin
-  if p >= second then return p - second; else return p; endif;
+  return p - starts[stream_of(p)];
 end;
 
-function stream_of(p: byte_t): stream_t;
+-- Only for a stream that has ended
+function lines_in(k: stream_t): seq_t;
 begin
-  if p >= second then return 1; else return 0; endif;
+  if k + 1 < STREAMS then
+    return (starts[k + 1] - starts[k] + LINE_BYTES - 1) / LINE_BYTES;
+  endif;
+  return (ref_pos - starts[k] + LINE_BYTES - 1) / LINE_BYTES;
 end;
 
-function first_lines(): seq_t;
+function seq_first(k: stream_t): seq_t;
+var q: seq_t;
 begin
-  return (second + LINE_BYTES - 1) / LINE_BYTES;
+  q := 0;
+  for j: stream_t do
+    if j < k then q := q + lines_in(j); endif;
+  endfor;
+  return q;
 end;
 
 function seq_of(p: byte_t): seq_t;
+var k: stream_t;
 begin
-  if p >= second then
-    return first_lines() + (p - second) / LINE_BYTES;
-  endif;
-  return p / LINE_BYTES;
-end;
-
-function seq_start(q: seq_t): byte_t;
-begin
-  if q >= first_lines() then
-    return second + (q - first_lines()) * LINE_BYTES;
-  endif;
-  return q * LINE_BYTES;
-end;
-
-function seq_line(q: seq_t): line_t;
-begin
-  if q >= first_lines() then return q - first_lines(); else return q; endif;
+  k := stream_of(p);
+  return seq_first(k) + (p - starts[k]) / LINE_BYTES;
 end;
 
 function stream_of_seq(q: seq_t): stream_t;
+var s: stream_t;
 begin
-  if q >= first_lines() then return 1; else return 0; endif;
+  s := 0;
+  for k: stream_t do
+    if k <= ends & seq_first(k) <= q then s := k; endif;
+  endfor;
+  return s;
+end;
+
+function seq_start(q: seq_t): byte_t;
+var k: stream_t;
+begin
+  k := stream_of_seq(q);
+  return starts[k] + (q - seq_first(k)) * LINE_BYTES;
+end;
+
+function seq_line(q: seq_t): line_t;
+var k: stream_t;
+begin
+  k := stream_of_seq(q);
+  return q - seq_first(k);
 end;
 
 function bank_of(p: byte_t): bank_t;
@@ -193,28 +227,44 @@ begin
   return stage[s].present = LINE_BYTES | stage[s].final;
 end;
 
+function end_marker(x: item_t): boolean;
+begin
+  return x.valid & !x.is_match & x.length = 0;
+end;
+
 -- Send order: an owed empty beat, then the oldest line with unsent bytes
 -- once it is done or aged, then the empty beat that follows a line.
 function send_pick(can_send: boolean): send_t;
+var
+  pick: send_t;
+  searching: boolean;
 begin
-  if !can_send then return SEND_NONE; endif;
-  if end_owed then return SEND_OWED; endif;
-  if stage[0].present > stage[0].sent then
-    if line_done(0) | stage[0].aged then return SEND_WORD0; endif;
-    return SEND_NONE;
-  endif;
-  if stage[0].end_after then return SEND_END0; endif;
-  if stage[1].present > stage[1].sent then
-    if line_done(1) | stage[1].aged then return SEND_WORD1; endif;
-    return SEND_NONE;
-  endif;
-  if stage[1].end_after then return SEND_END1; endif;
-  return SEND_NONE;
+  pick.kind := SEND_NONE;
+  pick.slot := 0;
+  if !can_send then return pick; endif;
+  if end_owed then pick.kind := SEND_OWED; return pick; endif;
+  searching := true;
+  for s: slot_t do
+    if searching then
+      if stage[s].present > stage[s].sent then
+        searching := false;
+        if line_done(s) | stage[s].aged then
+          pick.kind := SEND_WORD;
+          pick.slot := s;
+        endif;
+      elsif stage[s].end_after then
+        searching := false;
+        pick.kind := SEND_END;
+        pick.slot := s;
+      endif;
+    endif;
+  endfor;
+  return pick;
 end;
 
 -- A done line is copied into its group's write register when the register
--- is empty or is written at this edge. Lines of two streams can share a
--- group, and then the older goes first.
+-- is empty or is written at this edge. Lines of several streams can share a
+-- group, and then the oldest goes first.
 function wants_write(s: slot_t): boolean;
 begin
   return stage[s].present > 0 & line_done(s) & !stage[s].handed;
@@ -226,22 +276,41 @@ begin
 end;
 
 function capture_ok(s: slot_t): boolean;
+var waits: array[group_t] of boolean;
 begin
-  if s = 0 then
-    return wants_write(0) & group_free(0);
-  endif;
-  return wants_write(1) & group_free(1)
-    & !(wants_write(0) & group_free(0) & seq_line(base) % 2 = seq_line(base + 1) % 2);
+  if !wants_write(s) then return false; endif;
+  for g: group_t do waits[g] := false; endfor;
+  for k: slot_t do
+    if k < s & wants_write(k) then
+      waits[seq_line(base + k) % 2] := true;
+    endif;
+  endfor;
+  return group_free(s) & !waits[seq_line(base + s) % 2];
 end;
 
 -- Every accepted token has left the block.
 function quiet(): boolean;
 begin
-  return out_pos = ref_pos & out_count = 0 & out_streams = ends & !end_owed
-    & !token.valid & !split.valid & !beat.valid & !read_stage.valid & !decode.valid
-    & !write_reg[0].valid & !write_reg[1].valid
-    & !(stage[0].present > 0 & line_done(0)) & !(stage[1].present > 0 & line_done(1))
-    & !stage[0].end_after & !stage[1].end_after;
+  if out_pos != ref_pos | out_count != 0 | out_streams != ends | end_owed
+     | token.valid | split.valid | beat.valid | read_stage.valid | decode.valid
+     | write_reg[0].valid | write_reg[1].valid then
+    return false;
+  endif;
+  for s: slot_t do
+    if (stage[s].present > 0 & line_done(s)) | stage[s].end_after then return false; endif;
+  endfor;
+  return true;
+end;
+
+function end_busy(): boolean;
+begin
+  if end_owed | end_marker(beat) | (END_IN_FLIGHT & (end_marker(read_stage) | end_marker(decode))) then
+    return true;
+  endif;
+  for s: slot_t do
+    if stage[s].end_after then return true; endif;
+  endfor;
+  return false;
 end;
 
 procedure clear_item(var x: item_t);
@@ -276,20 +345,20 @@ begin
   return b;
 end;
 
--- A match beat is loaded on the edge before a read slot. A literal is not
--- loaded on the edge after a bank beat, since it would land first. Every
--- item waits until its last staging line is at most one past the oldest
--- line that the staging register still holds after this edge.
+-- A match beat is loaded on the edge before a read slot, a literal on any
+-- edge. Every item waits until its last staging line is at most three past
+-- the oldest line that the staging register still holds after this edge.
 function plan(): plan_t;
 var
   p: plan_t;
+  pick: send_t;
   last_seq: seq_t;
   retiring: 0..1;
-  bank_gap: boolean;
 begin
   retiring := 0;
+  pick := send_pick(out_count < OUT_DEPTH);
   if stage[0].present > 0 & line_done(0)
-     & (stage[0].sent = stage[0].present | send_pick(out_count < OUT_DEPTH) = SEND_WORD0)
+     & (stage[0].sent = stage[0].present | (pick.kind = SEND_WORD & pick.slot = 0))
      & (stage[0].handed | capture_ok(0)) then
     retiring := 1;
   endif;
@@ -300,7 +369,6 @@ begin
   clear_item(p.beat);
   undefine p.rest;
   p.rest.valid := false;
-  bank_gap := BANK_GAP & beat.valid & beat.is_match & !beat.near;
 
   if split.valid then
     if parity() != READ_PARITY then
@@ -311,13 +379,12 @@ begin
       p.beat := make_beat(seq_pos, seq_pos, token.length, token.dist, token.last);
       p.takes_token := true;
     endif;
-  elsif token.valid & !bank_gap then
+  elsif token.valid then
     if token.count = 0 then
-      if END_STALL & (end_owed | stage[0].end_after | stage[1].end_after
-                      | (beat.valid & !beat.is_match & beat.length = 0)) then
+      if END_STALL & end_busy() then
         return p;
       endif;
-      p.beat.tail := seq_pos != (seq_stream = 0 ? 0 : second);
+      p.beat.tail := seq_pos != starts[seq_stream];
     else
       p.beat.dest := seq_pos;
     endif;
@@ -331,7 +398,7 @@ begin
   if p.beat.valid then
     if p.beat.length > 0 then
       last_seq := seq_of(p.beat.dest + p.beat.length - 1);
-      if ROOM_STALL & last_seq > base + 1 + retiring then
+      if ROOM_STALL & last_seq > base + STAGE_LINES - 1 + retiring then
         p.room_stall := true;
         p.takes_token := false;
         clear_item(p.beat);
@@ -377,10 +444,10 @@ begin
 end;
 
 procedure land_byte(p: byte_t; var new_stage: stage_t; new_base: seq_t);
-var s: 0..RUN_BYTES/LINE_BYTES+STREAMS;
+var s: slot_t;
 begin
   assert p = head "bytes reach the staging register out of order";
-  assert seq_of(p) >= new_base & seq_of(p) <= new_base + 1 "staging register has no room for a byte";
+  assert seq_of(p) >= new_base & seq_of(p) < new_base + STAGE_LINES "staging register has no room for a byte";
   s := seq_of(p) - new_base;
   assert new_stage[s].present = offset_of(p) % LINE_BYTES "staging line filled out of order";
   if new_stage[s].present = new_stage[s].sent then
@@ -405,8 +472,8 @@ end;
 procedure take_tlast();
 begin
   assert out_streams < ends "tlast before its stream ended";
-  if out_streams = 0 then
-    assert out_pos = second "tlast before every byte of its stream was sent";
+  if out_streams + 1 < STREAMS then
+    assert out_pos = starts[out_streams + 1] "tlast before every byte of its stream was sent";
   else
     assert out_pos = ref_pos "tlast before every byte of its stream was sent";
   endif;
@@ -425,14 +492,13 @@ var
   old_pressure_free: boolean;
   bank_write: array[bank_t] of boolean;
   can_send: boolean;
-  sent_slot: slot_t;
   carried_first: boolean;
   source: byte_t;
   q: seq_t;
   sl: line_t;
   pending: boolean;
   g: group_t;
-  newest: 0..2;
+  newest: 0..STAGE_LINES;
   progress: boolean;
 begin
   can_send := out_count < OUT_DEPTH;
@@ -440,7 +506,10 @@ begin
   pick := send_pick(can_send);
   for s: slot_t do capture[s] := capture_ok(s); endfor;
   calm := !token.valid & !split.valid & !beat.valid & !read_stage.valid & !decode.valid
-          & out_count = 0 & out_pos = head & !end_owed & !stage[0].end_after & !stage[1].end_after;
+          & out_count = 0 & out_pos = head & !end_owed;
+  for s: slot_t do
+    if stage[s].end_after then calm := false; endif;
+  endfor;
   old_base := base;
   old_head := head;
   old_pressure_free := no_pressure;
@@ -510,11 +579,10 @@ begin
 
   -- OUTPUT BEAT FROM THE STAGING REGISTER
   new_stage := stage;
-  if pick = SEND_WORD0 | pick = SEND_WORD1 then
-    if pick = SEND_WORD0 then sent_slot := 0; else sent_slot := 1; endif;
-    q := old_base + sent_slot;
+  if pick.kind = SEND_WORD then
+    q := old_base + pick.slot;
     for i: lane_t do
-      if i >= stage[sent_slot].sent & i < stage[sent_slot].present then
+      if i >= stage[pick.slot].sent & i < stage[pick.slot].present then
         source := seq_start(q) + i;
         assert source = out_pos "output byte lost, repeated or out of order";
         assert stream_of(source) = out_streams "byte of a stream sent before the tlast of the one before";
@@ -522,19 +590,16 @@ begin
         out_pos := out_pos + 1;
       endif;
     endfor;
-    new_stage[sent_slot].sent := stage[sent_slot].present;
-    if stage[sent_slot].final then take_tlast(); endif;
-  elsif pick = SEND_OWED then
+    new_stage[pick.slot].sent := stage[pick.slot].present;
+    if stage[pick.slot].final then take_tlast(); endif;
+  elsif pick.kind = SEND_OWED then
     take_tlast();
     end_owed := false;
-  elsif pick = SEND_END0 then
+  elsif pick.kind = SEND_END then
     take_tlast();
-    new_stage[0].end_after := false;
-  elsif pick = SEND_END1 then
-    take_tlast();
-    new_stage[1].end_after := false;
+    new_stage[pick.slot].end_after := false;
   endif;
-  if pick != SEND_NONE then
+  if pick.kind != SEND_NONE then
     progress := true;
     assert out_count < OUT_DEPTH "beat arrives at a full output buffer";
     out_count := out_count + 1;
@@ -570,53 +635,49 @@ begin
       assert !end_owed "two empty last beats owed at once";
       end_owed := true;
     endif;
-    new_stage[0] := new_stage[1];
-    clear_line(new_stage[1]);
+    for s: slot_t do
+      if s + 1 < STAGE_LINES then new_stage[s] := new_stage[s + 1]; endif;
+    endfor;
+    clear_line(new_stage[STAGE_LINES - 1]);
     base := base + 1;
     progress := true;
   endif;
 
   -- LANDING IN THE STAGING REGISTER
-  -- A bank beat lands from the decode register and a near beat from the
-  -- read stage, with near bytes selected from the buffer as it stood
-  -- before this edge. A literal lands from the beat register after them.
+  -- Every item lands from the decode or land register, three edges after
+  -- the beat register, so one item lands at an edge and in issue order.
+  -- Near bytes are selected from the buffer as it stood before this edge.
   if decode.valid then
-    assert !(read_stage.valid & read_stage.near) "two match beats land at one edge";
+    if decode.is_match & decode.near then
+      for i: lane_t do
+        if i < decode.length then
+          source := decode.dest - decode.dist + i % decode.dist;
+          assert source < old_head & source + NEAR_BYTES >= old_head "near buffer does not hold the source byte";
+          assert same_value(decode.dest + i, source, decode.dist, decode.start) "near buffer select of a wrong source byte";
+        endif;
+      endfor;
+    endif;
     land_item(decode, new_stage, base);
-  elsif read_stage.valid & read_stage.near then
-    for i: lane_t do
-      if i < read_stage.length then
-        source := read_stage.dest - read_stage.dist + i % read_stage.dist;
-        assert source < old_head & source + NEAR_BYTES >= old_head "near buffer does not hold the source byte";
-        assert same_value(read_stage.dest + i, source, read_stage.dist, read_stage.start) "near buffer select of a wrong source byte";
-      endif;
-    endfor;
-    land_item(read_stage, new_stage, base);
-  endif;
-  if beat.valid & !beat.is_match then
-    land_item(beat, new_stage, base);
   endif;
 
   -- END OF A STREAM WITHOUT BYTES
   -- The end marks the newest line left after this edge. A line with unsent
   -- bytes of the same stream sends them with tlast, otherwise an empty beat
   -- follows it, or follows at once when the staging register is empty.
-  if beat.valid & !beat.is_match & beat.length = 0 then
-    newest := 2;
-    if new_stage[1].present > 0 then
-      newest := 1;
-    elsif new_stage[0].present > 0 then
-      newest := 0;
-    endif;
-    if newest = 2 then
+  if end_marker(decode) then
+    newest := STAGE_LINES;
+    for s: slot_t do
+      if new_stage[s].present > 0 then newest := s; endif;
+    endfor;
+    if newest = STAGE_LINES then
       assert !end_owed "two empty last beats owed at once";
       end_owed := true;
     else
-      if beat.tail then
+      if decode.tail then
         assert seq_of(head - 1) = base + newest "end of a stream marks a line of another stream";
         new_stage[newest].final := true;
       endif;
-      if !(beat.tail & new_stage[newest].present > new_stage[newest].sent) then
+      if !(decode.tail & new_stage[newest].present > new_stage[newest].sent) then
         assert !new_stage[newest].end_after & !end_owed "two empty last beats owed at once";
         new_stage[newest].end_after := true;
       endif;
@@ -630,26 +691,38 @@ begin
   stage := new_stage;
 
   -- SEQUENCER
-  if read_stage.valid & !read_stage.near then
+  if read_stage.valid then
     decode := read_stage;
   else
     clear_item(decode);
   endif;
-  if beat.valid & beat.is_match then
+  if beat.valid then
     read_stage := beat;
   else
     clear_item(read_stage);
   endif;
   beat := pl.beat;
   -- The first lines of a stream can wait while the last line of the one
-  -- before drains, since that line is partial.
+  -- before drains, since that line is partial. Lines of earlier streams can
+  -- also hold the write register of the oldest line's group.
   if pl.room_stall & old_pressure_free then
-    assert stream_of_seq(old_base) != seq_stream "sequencer waits for a staging line without back-pressure";
+    assert stream_of_seq(old_base) != seq_stream | (wants_write(0) & !capture[0])
+      "sequencer waits for a staging line without back-pressure";
     assert boundary_wait < BOUNDARY_WAIT "sequencer waits too long at a stream boundary";
     boundary_wait := boundary_wait + 1;
   else
     boundary_wait := 0;
   endif;
+
+  -- FULL RATE
+  -- Without back-pressure the sequencer issues what it holds at once, but
+  -- a match beat waits for the edge before a read slot and an end marker
+  -- for the empty beat owed before it.
+  if old_pressure_free & !pl.issue & !pl.room_stall
+     & (split.valid | (token.valid & (token.is_match | token.count > 0))) then
+    assert (split.valid | token.is_match) & parity() = READ_PARITY "sequencer idles on a token without back-pressure";
+  endif;
+
   if pl.issue then
     if pl.beat.is_match then
       split := pl.rest;
@@ -706,7 +779,7 @@ begin
     endif;
     if offer.last then
       ends := ends + 1;
-      if ends = 1 then second := ref_pos; endif;
+      if ends < STREAMS then starts[ends] := ref_pos; endif;
     endif;
   endif;
 
@@ -728,7 +801,9 @@ startstate "reset"
 begin
   ref_pos := 0;
   ends := 0;
-  second := RUN_BYTES;
+  for k: stream_t do
+    if k = 0 then starts[k] := 0; else starts[k] := RUN_BYTES; endif;
+  endfor;
   undefine token;
   token.valid := false;
   token_ready := true;
@@ -759,16 +834,17 @@ begin
 end;
 
 function fits(n: pos_t): boolean;
+var limit: pos_t;
 begin
-  if ends = 0 then return ref_pos + n <= FIRST_BYTES; endif;
-  return ref_pos + n <= RUN_BYTES & ref_pos + n <= second + SECOND_BYTES;
+  if ends = LONG_STREAM then limit := LONG_BYTES; else limit := SHORT_BYTES; endif;
+  return ref_pos + n <= RUN_BYTES & ref_pos + n - starts[ends] <= limit;
 end;
 
 -- ENVIRONMENT
 ruleset out_ready: boolean do
 
   rule "edge, no token"
-    true
+    out_ready | BACK_PRESSURE
   ==>
   var offer: token_t;
   begin
@@ -780,9 +856,10 @@ ruleset out_ready: boolean do
   ruleset count: 0..LITERAL_MAX do
   ruleset last: boolean do
   rule "edge, literal token"
-    ends < STREAMS & token_ready
+    (out_ready | BACK_PRESSURE) & ends < STREAMS & token_ready
     & fits(count)
     & (count > 0 | last)
+    & (ends = LONG_STREAM | !SHORT_SINGLE | (count = SHORT_BYTES & last))
   ==>
   var offer: token_t;
   begin
@@ -800,9 +877,10 @@ ruleset out_ready: boolean do
   ruleset dist: dist_t do
   ruleset last: boolean do
   rule "edge, match token"
-    ends < STREAMS & token_ready
-    & dist <= ref_pos - (ends = 0 ? 0 : second)
+    (out_ready | BACK_PRESSURE) & ends < STREAMS & token_ready
+    & dist <= ref_pos - starts[ends]
     & fits(length)
+    & (ends = LONG_STREAM | !SHORT_SINGLE)
   ==>
   var offer: token_t;
   begin
@@ -825,4 +903,6 @@ invariant "sequencer stays behind the reference stream"
   seq_pos <= ref_pos & head <= seq_pos & out_pos <= head;
 
 invariant "older staging line fills first"
-  stage[1].present > 0 -> stage[0].present = LINE_BYTES | stage[0].final;
+  forall s: slot_t do
+    (s > 0 & stage[s].present > 0) -> (stage[s - 1].present = LINE_BYTES | stage[s - 1].final)
+  endforall;

@@ -6,7 +6,8 @@ alone. Each finding was worked as a concrete case through the plan, and the
 plan was changed as the table says. Rows R1 to R9 come from that review. Rows
 S1 to S3 came from reading the plan against the specification while it was
 written. Row C1 comes from the same review of a later change, the register
-that holds each bank's corrected word (section Pipeline). A later change to
+that holds each bank's corrected word (section Pipeline), and rows C2 to C11
+from the review of the fix for C1. A later change to
 the architecture is reviewed the same way and adds its rows here.
 
 Section names refer to the Mataro-HB plan unless the Mataro-HB interface is
@@ -177,18 +178,115 @@ named.
        bank beat and waits one edge. It takes the edge on which the next
        match beat could issue, and that beat waits for the next read slot.
        The stream moves one token every two cycles, 4.0 bytes per cycle,
-       where the same stream at distance 100 moves 8.0, as any distance did
-       in the first pipeline, whose bank beats landed with near ones.
+       where the same stream at distance 100 moves 8.0.
      - medium
-     - Open. The rates that the goals hold, literal runs and matches of 4096
-       bytes, are 7.94 and 7.97 bytes per cycle. Loading every literal into
-       ``hb_stage`` one edge later, at edge 3, would let a literal follow a
-       bank beat at once and land with it, at a literal latency of 5. That
-       change is neither made nor checked.
-     - Measured once by driving this sequence into the testbench (4.0 and
-       8.0 bytes per cycle). Still missing: a bench run that bounds the rate
-       of mixed tokens. ``+test=lz4like`` prints its rate (1,200 tokens in
-       2,695 cycles) without a bound
+     - Every item lands three edges after the beat register, the staging
+       register holds four words, and an item may issue while its last word
+       is up to three past the oldest (section Mixed traffic). Rows C2 to
+       C11 come from the review of this change.
+     - ``+test=workload`` prints ``FIGURE mixed_bytes_per_cycle`` (six
+       distances from 192 to 65,535, every start lane), which sign-off holds
+       to 7.9; ``formal/copy_pipeline.m`` with the four-word register
+   * - C2
+     - The same alternating stream from lanes 1 to 7. Each 8-byte match
+       crosses a word boundary and was split by destination word into two
+       beats, each needing its own read slot, so 16 bytes take four edges,
+       4.0 bytes per cycle, at every distance.
+     - high
+     - A match beat carries 16 bytes from any start lane and runs into the
+       next word as a literal does. The rotation gives lanes below the first
+       lane the bytes 16 further on, and the near buffer moves its window
+       one word up when needed (section Mixed traffic). The specification
+       restates the beat split, which the error counters show.
+     - ``+test=workload`` (mixed rate at 16 lanes and six distances, 8.00);
+       ``+test=copies`` case 17 (16-byte matches from lane 9 at distances 8,
+       20, 192, 193 and 1000, each one beat); ``tests/test_model.py`` (beat
+       split and word counts)
+   * - C3
+     - An 8-byte match at lane 12 read from SRAM becomes two beats, and its
+       last byte reaches the output register at edge 9. The plan did not
+       say which byte the 7-cycle bound applies to.
+     - medium
+     - The specification counts latency to the beat that carries the
+       token's first byte. With the beat split of C2 every match of up to
+       16 bytes is one beat, so its last byte comes with its first.
+     - ``+test=latency`` (exact latency of every token, 16-byte probes from
+       lane 9 at five distances and both slot parities; worst 7)
+   * - C4
+     - A literal lands at edge 3 and a match at distance 8 issued one edge
+       later reads it from the near buffer. If the near buffer were sampled
+       into a register at the decode edge, the beat would take the bytes
+       from before the literal.
+     - high (as the plan read)
+     - The near buffer is read in the cycle in which the beat lands, with a
+       select registered one edge earlier, so every byte that landed at an
+       earlier edge is in it. The plan now says so.
+     - ``+test=copies`` case 12 (literals right after near and bank beats
+       in both orders) and case 17 (distance 8 after literals);
+       ``formal/copy_pipeline.m``
+   * - C5
+     - The plan's least near-buffer depth of 95 bytes assumed that word
+       ``D-5`` could still wait for its write when the beat for ``D`` reads.
+       It cannot: a word copied into its write register before the issue
+       edge is written by the read. The bound was too strict and ruled out
+       the accepted depths of 64 and 80.
+     - low
+     - The copy-pipeline model gives the bound, and the plan derives it: a
+       read at 64 bytes can meet a pending write (a first word of a stream
+       held behind one-word streams), every distance from 65 is safe, so
+       ``NEAR_BYTES`` must be at least 64 (section Mixed traffic).
+     - ``formal/copy_pipeline.m``, configuration ``copy_depth`` (passes at
+       the least depth, fails one below); ``tests/test_model.py`` (the
+       reference model refuses depths below 64)
+   * - C6
+     - With aligned 8-byte literals three staging words already give full
+       rate. The plan did not say what the fourth word is for.
+     - low
+     - The fourth word keeps the rate through short stalls of
+       ``out_tready``, when the oldest word waits to be sent while items are
+       still landing. Kept, and stated in section Mixed traffic.
+     - ``+test=backpressure`` case 16 (``out_tready`` low for 1 to 5 cycles
+       in alternating traffic)
+   * - C7
+     - "At most one extra cycle" per match was wrong: a 632-byte match at
+       lane 15 ran at 7.71 bytes per cycle.
+     - low
+     - With the beat split of C2 a match of ``L`` bytes takes
+       ``ceil(L/16)`` read slots at any lane. The plan gives the rate.
+     - ``+test=workload`` (4096-byte matches from each lane 0 to 15, each
+       bounded at 517 edges)
+   * - C8
+     - The outline, utilization, flop and chain figures came from the
+       two-word design, and the planned size was argued from itself.
+     - medium
+     - The outline is derived again from the new netlist (runs/outline.rst)
+       and the plan states the planned size and the limit's derivation.
+     - ``checks/check_floorplan.py`` and the sign-off runs of both
+       revisions on the new netlist
+   * - C9
+     - The four-word merge, the staging control and the paths from the
+       staging register to the write and output registers each gain a
+       select level, and the plan gave them no budget.
+     - low
+     - Timed at placement and after routing on the new netlist. The worst
+       path of each class is recorded at both corners (runs/paths_2.rst).
+     - ``make path-classes`` and the sign-off slack of both revisions
+   * - C10
+     - The room rule's "oldest word held" has no value when the staging
+       register is empty.
+     - note
+     - The oldest word is the next word to retire, counted whether it holds
+       bytes yet or not. The plan says so.
+     - ``formal/copy_pipeline.m`` from an idle pipeline
+   * - C11
+     - Two literals complete a word, which is sent without ``tlast``, and an
+       empty last token follows. The plan did not say how the end reaches
+       the output.
+     - note
+     - An empty last beat follows. The specification already gives both
+       forms of a stream end, and the plan now names the case.
+     - ``+test=copies`` case 14 (streams ended by empty tokens inside
+       alternating traffic), ``+test=literals``
 
 The review also worked these through and found them sound: the token format,
 the window mapping, distance 65536 with whole-word writes, the boundary
@@ -230,20 +328,63 @@ sound:
 - Long runs. ``+test=workload`` measures 7.94 bytes per cycle for literals
   and 7.97 for copies, against the goal of 7.9.
 
-``formal/copy_pipeline.m`` now lands bank beats at edge 4, has the literal
-wait and two streams, and checks the 7-edge bound (Protocol and pipeline
-models). Each of its counterexamples has a directed case in the bench.
+``formal/copy_pipeline.m`` has since been brought to the four-word staging
+register, where every item lands three edges after the beat register, and
+checks the 7-edge bound, the rate with ``out_tready`` high and the least
+near-buffer depth (Protocol and pipeline models). Each of its
+counterexamples has a directed case in the bench.
 
 Listed misses
 -------------
 
-- Three mutants of the staging register survive the bench. Stuck-at-1 of
-  ``unsent[new_slot]`` in the send choice needs a state that no input
-  reaches (a fully sent new word beside an old word refused twice in a row).
-  Inverting the "older goes first" term of ``capture`` loses only the SRAM
-  word of a stream that has ended. Inverting ``done[new_slot]`` changes how a
-  word is split into beats, never its bytes, and the specification leaves
-  the split to timing. None of them can be seen at the ports as specified.
+- The mutant check (``signoff run --only bench,mutants``, default draw)
+  leaves one survivor on the four-word staging register. Two others of the
+  same draw change no output and are proved so, by the sign-off command and
+  by ``make mutant-proofs`` (``formal/mutants/mutants.sby``). Each proof
+  task starts from zero, and the block-level ones from a core reset. Every
+  set-up is seen to fail: a visible mutation of the same place gives a
+  counterexample (``search_after_first``, ``second_lane_every``,
+  ``count_uncapped``, 8 to 11 s each).
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 8 30 12 50
+
+     * - Mutant
+       - Change
+       - Status
+       - Reason and proof
+     * - 18
+       - ``hb_near_buf``: the second-word write of a literal into lane 10 of
+         slot 10 is lost
+       - equivalent
+       - A literal has at most 8 bytes, so it reaches lane 6 of the next
+         word at most. ``second_lane_bound`` proves that lanes 7 to 15 of
+         ``near_literal_second`` stay low in the whole block (PDR, 5 s), and
+         ``second_lane_ten`` proves the near buffer and its mutant equal
+         with those lanes low (8 s). The sign-off run also proves it.
+     * - 90
+       - ``hb_stage``: ``hold_data`` loads in every cycle, not only after
+         ``literal_valid``
+       - equivalent
+       - ``hold_data`` is read only in the cycle after ``literal_valid``,
+         when both versions have loaded the same word.
+         ``hold_data_enable`` proves a miter of ``hb_stage`` with all its
+         inputs free (PDR after latch correspondence, 25 s). The sign-off
+         run also proves it.
+     * - 99
+       - ``hb_stage``: the send choice stops after the third word
+       - miss
+       - The change matters only when the three oldest words have nothing
+         left to send and the fourth has. A word lands four edges after it
+         issues at age 3 at most, so the oldest word would have to stay
+         done, sent and unretired through a write slot, where it is always
+         handed to its bank write register and retires. The bench cannot
+         reach the case, and no proof decides it. ``search_after_third``
+         proves the miter of ``hb_stage`` equal when the case is assumed
+         away (458 s), but ``fourth_word_bound``, which must show that the
+         whole block never reaches it, stops undecided at its 600 s limit.
+         The sign-off command's own proof is undecided too.
 - Row S2 covers launch-off-capture only. The gate's test enable is
   ``scan_en``, so ``ctl_clk`` rises on every shift edge, and an at-speed
   pattern launched off the last shift edge with the enable register loaded

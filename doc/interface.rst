@@ -214,10 +214,16 @@ reset aside).
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
+Matches at distances up to ``NEAR_BYTES`` are served from the near buffer,
+which holds the last ``NEAR_BYTES`` bytes made, and longer ones from SRAM.
+``NEAR_BYTES`` is 192 (package ``hb_pkg``). It may be set from 64 to 192 in
+steps of 16. Below 64 a copy could read an SRAM word whose write is still
+waiting.
+
 The latency of a token is counted from the edge that takes it to the edge that
 loads the output register with the first beat carrying its first byte. For
-example, a token taken at edge 0 whose beat is loaded at edge 4 is offered on
-the output from edge 4 and first sampled at edge 5: its latency is 4. A token
+example, a token taken at edge 0 whose beat is loaded at edge 6 is offered on
+the output from edge 6 and first sampled at edge 7: its latency is 6. A token
 with no bytes has no latency. With no earlier token in flight and
 ``out_tready`` high, the latency of every token is at most 7, for every kind,
 distance and start offset. The worst case of each kind is a bound that the
@@ -226,31 +232,31 @@ testbench holds:
 =============================================  =======
 Token                                          Latency
 =============================================  =======
-literal                                        4
-match, distance up to ``NEAR_BYTES``           6
+literal                                        6
+match, distance up to ``NEAR_BYTES``           7
 match, longer distance (read from SRAM)        7
 =============================================  =======
 
-With ``out_tready`` held high the block sustains 8 bytes per cycle for
-8-byte literal tokens back to back, and for matches of 4096 bytes and more at
-distances from ``NEAR_BYTES`` to 65536. The literal rate holds across stream
-ends for streams of 16 bytes and more. A stream of a single 8-byte token runs
-at about half rate, because the end of each stream is sent before the next
-begins. The first token of a stream may also wait one cycle when the
-previous stream's last word is partial, since that word still holds a line
-of the staging register. A match costs at most one extra cycle
-where it starts or ends inside a 16-byte word, and a literal token right
-after a match read from SRAM waits one cycle. Match beats start only on
-every other edge (the read slots), counted from the end of the core reset, so
-a match token may wait one edge for its slot. That edge decides whether the
-first beat of a match read from SRAM reaches the output in 6 or 7 cycles.
-Together these halve the rate of short literals alternating with matches
-read from SRAM: 8-byte literals alternating with 8-byte matches at distance
-1000 run at 4.0 bytes per cycle, against 8.0 at distance 100.
+Every token lands in the staging register four edges after it is taken, and
+its first beat is loaded one edge later when it fills its word to the end, or
+two edges later otherwise. Match beats start only on every other edge (the
+read slots), counted from the end of the core reset, so a match token may
+wait one edge for its slot.
 
-A match is split into beats by destination word: the first beat runs from the
-match's first byte to the end of its word, and each later beat fills one
-word. A beat reads the 4-byte source words that hold its bytes.
+With ``out_tready`` held high the block sustains 8 bytes per cycle for
+8-byte literal tokens back to back, for matches of 4096 bytes and more at
+distances from ``NEAR_BYTES`` to 65536, and for 8-byte literal tokens
+alternating with 8-byte matches at any distance from ``NEAR_BYTES`` to 65535
+and any start offset. The literal rate holds across stream ends for streams
+of 16 bytes and more. A stream of a single 8-byte token runs at about half
+rate, because the end of each stream is sent before the next begins. After
+a run of streams of one word each, a token may wait one cycle while the
+oldest word of the staging register waits for its bank write register. A match of ``L`` bytes takes ``ceil(L/16)`` beats, one every two
+cycles, whatever its start offset.
+
+A match is split into beats of 16 bytes from its first byte, and the last
+beat takes the rest. A beat may start at any lane and run into the next
+16-byte word. It reads the 4-byte source words that hold its bytes.
 
 Errors and poison
 -----------------
@@ -373,7 +379,7 @@ a copy reads bytes still in the staging register   sees them: every distance
                                                    served from the near buffer,
                                                    which holds every byte made
 a copy reads a word whose write is still waiting   cannot happen: such words
-                                                   lie within 32 bytes
+                                                   lie within 64 bytes
 a read and a write of one register taken in the    the read returns the value
 same control cycle                                 before the write
 a STATUS clear and an event of the same bit in     the bit stays set; for

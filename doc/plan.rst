@@ -6,8 +6,11 @@ engine. It takes literal and match tokens from the entropy decoder on its west
 edge, keeps the last 64 KB of each stream in eight SECDED-protected SRAMs,
 carries out matches as 16-byte read beats and sends the decompressed stream
 east as 128-bit AXI4-Stream. It is one flat ASAP7 block (``mataro_hb``) with
-eight fakeram7_2048x39 macros, built for 1.125 GHz. The requirements put
-it at about 50,000 cells, and trial synthesis gives 22,103.
+eight fakeram7_2048x39 macros, built for 1.125 GHz. The requirements' first
+estimate was about 50,000 cells. Trial synthesis gives about 25,000 at
+``NEAR_BYTES`` = 192 with the four-word staging register, and the
+specification's cell limit of 50,000 is that planned size doubled as a
+ceiling (section Size).
 
 What is seen at the ports and registers is specified in the Mataro-HB
 interface. This note gives how the block is built and derives its sizes,
@@ -21,8 +24,10 @@ Data flow
 ---------
 
 A token is registered at the west edge and decoded by the copy sequencer. A
-literal token goes straight to the staging register. A match is split into
-destination-aligned beats of up to 16 bytes. A beat whose distance is at most
+literal token passes two delay registers on its way to the staging register,
+so that it lands as late as a match beat. A match is split into
+beats of 16 bytes from its first byte, so a beat may start at any lane and run
+into the next word. A beat whose distance is at most
 ``NEAR_BYTES`` is served from the near buffer, and any other beat reads up to
 five banks. Each bank corrects its word and registers it, and the words are
 then rotated onto the destination lanes and merged into the staging register.
@@ -49,7 +54,8 @@ register, and every completed word is written to the SRAM.
    * - ``hb_near_buf``
      - the last ``NEAR_BYTES`` bytes in flops and a byte select per lane
    * - ``hb_stage``
-     - two aligned 16-byte words (current and next) with per-byte poison
+     - four aligned 16-byte words with per-byte poison, and the literal delay
+       registers
    * - ``hb_out``
      - AXI4-Stream output register and skid
    * - ``hb_csr``
@@ -64,6 +70,16 @@ the depth was chosen at trial synthesis from 64 to 192 bytes in steps of 16.
 Every depth gives far fewer cells than the planned 50,000 (17,795 at 64,
 20,072 at 128 and 22,103 at 192, before scan, clock tree and repair), so we
 took 192, the nearest. The run record Trial synthesis gives every depth.
+
+Size
+~~~~
+
+The requirements' estimate of about 50,000 cells came before trial
+synthesis. At ``NEAR_BYTES`` = 192 synthesis gave 22,103 cells with the
+two-word staging register and about 25,000 with the four-word one (section
+Pipeline). Scan, the clock tree and repair add about a quarter in layout. We
+took 25,000 as the planned size and doubled it as a ceiling, so the
+specification's cell limit is 50,000.
 
 Pipeline
 --------
@@ -85,8 +101,12 @@ Edge  Stage
 7     the completed word is written to its four banks (write slot)
 ====  ========================================================================
 
-A near copy is loaded into ``hb_stage`` at edge 3 and a literal token at
-edge 2.
+Every item lands in ``hb_stage`` at edge 4, three edges after it was in the
+beat register. A near copy reads the near buffer with a select that is
+registered at edge 2 and lands from the same decode stage as a bank beat. A
+literal token passes two delay registers (edges 2 and 3). Items therefore
+land in the order in which they were issued, and no kind has to wait for
+another.
 
 The register at edge 3 is the fallback of section Critical path, taken before
 layout. Trial synthesis timed the one-cycle path from the macro through
@@ -98,8 +118,7 @@ across the band.
 Read slots and write slots alternate, so a read beat never meets a write in a
 bank, and a match beat waits at most one edge for its read slot. The new
 register lies behind the macro, so the macros read and write on the same edges
-as before. A literal token right after a bank beat waits one edge, because it
-would otherwise land in ``hb_stage`` an edge before the beat's bytes. The
+as before. A literal is issued on any edge, also right after a bank beat. The
 macro drives ``rd_out`` unknown after a cycle without a read, so the bank
 takes the word at the edge after the read, and ``hb_stage`` takes it from the
 bank's register at the next edge. The room rule below makes sure that it
@@ -109,8 +128,8 @@ With ``NEAR_BYTES`` at 192 the nearest read from SRAM is 193 bytes back, so a
 beat that fills output word ``D`` (16 bytes) reads words ``D-13`` and
 ``D-12``. Each of them is written no later than the edge at which the word
 two after it (``D-11`` or ``D-10``) enters the write registers of the same
-four banks, and both of those have left the staging register before the beat
-for ``D`` is issued. A read therefore never meets a word whose write is
+four banks, and both of those have left the staging register, which holds
+words from ``D-3`` on, before the beat for ``D`` is issued. A read therefore never meets a word whose write is
 pending.
 
 The copy pipeline was model-checked before its RTL was written (Protocol and
@@ -123,20 +142,66 @@ these rules, which the RTL follows:
 - Match beats, from SRAM or the near buffer, are loaded only on the edge
   before a read slot, and literals on any edge. The slot parity counts from
   the end of the core reset.
-- An item is issued only when its last staging word is at most one past the
-  oldest word that the staging register holds after the edge.
+- An item is issued only when its last staging word is at most three past
+  the oldest word that the staging register holds after the edge.
 - A word leaves the staging register once its last bytes have gone to the
   output and it has been copied into the bank write registers. These hold it
   until the first write slot at least two edges after it was completed.
-- ``NEAR_BYTES`` must be at least 32, since reads from SRAM are safe from two
-  words (32 bytes) back.
+- ``NEAR_BYTES`` must be at least 64, since reads from SRAM are safe from
+  65 bytes back (section Mixed traffic).
 - The output register is loaded only when ``hb_out`` holds fewer than two
   beats, so a register and one skid entry are enough and ``out_tready``
   drives no load logic.
 
-The model keeps the plan's first pipeline, in which bank beats land at edge 3
-like near copies. The corrected-word register and the literal's wait are
-therefore checked by the testbench alone.
+Mixed traffic
+~~~~~~~~~~~~~
+
+The first pipeline loaded a literal into ``hb_stage`` two edges before a bank
+beat issued at the same time, and a near beat one edge before it. To keep
+stream order, a literal could not follow a bank beat at the next edge, and
+took the edge on which the next match beat could have been issued. Literals
+alternating with matches from SRAM then moved one token every two cycles, 4.0
+bytes per cycle with 8-byte literals and 8-byte matches (Mataro-HB design
+review, row C1).
+
+Every item now lands three edges after the beat register, so a literal may
+follow any beat at once. A match beat also carries 16 bytes from any start
+lane, as a literal does, instead of stopping at the end of its word. Without
+that, an 8-byte match that crosses a word boundary takes two read slots, and
+alternating tokens fall back to 4.0 bytes per cycle at most start offsets.
+The rotation gives lanes below the first lane the bytes 16 further on, and
+the near buffer moves its two-word window one word up when the first source
+byte lies in the word ``d div 16`` back. The room rule is checked at issue, three edges
+before the item lands, so with two words it held back back-to-back literals
+to half rate. The staging register therefore holds four words, and an item
+may be issued while its last word is up to three past the oldest.
+
+The near buffer is read in the cycle in which a beat lands, with its select
+registered one edge earlier, and each item is written into it at the edge at
+which it lands. A near beat therefore sees every byte that landed at an
+earlier edge, including a literal issued one edge before it. Bytes that the
+beat makes itself come from the replication of overlapping copies.
+
+Three words would already give full rate with ``out_tready`` high. The
+fourth keeps the rate through short stalls of the output, while the oldest
+word waits to be sent and later items are still landing. The oldest word is
+the next word to retire, counted whether it holds bytes yet or not, so the
+rule has a value when the register is empty. A last token without bytes
+after a word that was sent complete gives an empty last beat, as the
+specification allows.
+
+The deeper register moves the nearest word that a read from SRAM may meet.
+When a beat for output word ``D`` is issued at edge ``B``, the staging
+register holds words from ``D-3`` on. A word copied into its bank write
+register before ``B`` is written at the latest at ``B``, so the read at the
+next edge can only meet a word copied at ``B`` itself. Inside one stream
+that word lies at most two words back. Across streams a word can wait longer
+behind earlier words of its bank group, but only when it is the first word
+of its stream, and then the match starts at least 64 bytes into the stream
+and cannot reach further back than its own offset. The copy-pipeline model
+confirms it (Protocol and pipeline models): every distance from 65 is safe,
+a read at 64 can meet a pending write, and ``NEAR_BYTES`` must be at least
+64. At 192 it has 128 bytes to spare.
 
 A word is sent when it is complete or the stream ends. Otherwise the output
 register is loaded with the bytes made so far no later than two edges after
@@ -162,17 +227,17 @@ contention. The edges at which the output register is loaded are:
      - Read slot wait
      - Worst
    * - literal
-     - 2
-     - 3
-     - 4
-     - none
-     - 4
-   * - match, distance up to ``NEAR_BYTES``
-     - 3
      - 4
      - 5
-     - 1
      - 6
+     - none
+     - 6
+   * - match, distance up to ``NEAR_BYTES``
+     - 4
+     - 5
+     - 6
+     - 1
+     - 7
    * - match from SRAM
      - 4
      - 5
@@ -182,33 +247,29 @@ contention. The edges at which the output register is loaded are:
 
 The start offset matters only through the word. A first beat that fills its
 word to the end is sent one edge after it lands, and any other two edges
-after. The match from SRAM uses the whole bound, so no other stage can be
-added on that path. The latency run (``+test=latency``) measures 4 for
-literals, 6 for near copies and 7 for copies from SRAM, and asserts the bound
-on each of its 309 tokens.
+after. Matches from SRAM and the near buffer use the whole bound, so no other
+stage can be added on their path. The latency run (``+test=latency``)
+LATENCY_RESULT
 
 Throughput
 ~~~~~~~~~~
 
 A read slot and a write slot move one aligned 16-byte word, so copies run at
 16 bytes per two cycles, 8 bytes per cycle, or 9.0 GB/s at 1.125 GHz. Back to
-back 8-byte literal tokens give the same rate, since the two-word staging
-register takes a token that crosses a word boundary in one cycle. A match costs
-at most one extra cycle where it starts or ends inside a word. A 4096-byte
-match therefore takes 256 pairs plus one cycle, 513 cycles, or 7.98 bytes per
-cycle. The goal of 7.9 bytes per cycle holds for matches of 632 bytes and more
-(L / (L/8 + 1) = 7.9). The workload run (``+test=workload``) measures 7.94
-bytes per cycle for literals and 7.97 for copies. The literal figure is the
-worst start offset, with one stall cycle near the start of the stream at
-offsets 2 to 8.
+back 8-byte literal tokens give the same rate, since the staging register
+takes a token that crosses a word boundary in one cycle. A match beat carries
+16 bytes at any start offset, so a match of ``L`` bytes takes ``ceil(L/16)``
+read slots. A 4096-byte match takes 512 cycles, 8.0 bytes per cycle, and the
+goal of 7.9 bytes per cycle holds for every match of 1,170 bytes and more,
+whatever the length of its last beat.
 
-The literal's wait after a bank beat costs more in a stream of short tokens.
-The literal then takes the edge on which the next match beat could have been
-issued, and that beat waits for the following read slot. Literal tokens that
-alternate with short matches from SRAM therefore move one token every two
-cycles. With 8-byte literals and 8-byte matches at distance 1000 that is 4.0
-bytes per cycle, against 8.0 at distance 100 (Mataro-HB design review, row
-C1).
+Literals and matches in any mix keep the same rate (section Mixed traffic).
+An 8-byte literal is issued on the edge after a match beat, and the next
+match beat on the edge after that, which is again the edge before a read
+slot. So alternating 8-byte literals and 8-byte matches move 16 bytes every
+two cycles at any distance.
+
+THROUGHPUT_RESULT
 
 Memories
 --------

@@ -20,7 +20,7 @@ read_spef $out/final.spef
 set banks [get_cells -quiet {g_bank*u_sram.u_ram}]
 set bank_registers [get_cells -quiet {g_bank*u_bank.*}]
 set stage_registers [get_cells -quiet {u_stage.*}]
-set select_registers [get_cells -quiet {u_stage.read_*}]
+set select_registers [get_cells -quiet {u_near_buf.*}]
 set near_words [get_pins -quiet {u_stage.word_data*/D}]
 set control [get_clocks ctl_clk]
 set classes [list \

@@ -8,7 +8,9 @@ run while that RTL was being written, and the copy model was then brought up
 to the pipeline as built, which registers the corrected word in the bank. The
 copy model now follows the pipeline of review row C1 (Mataro-HB design
 review), in which every item lands in the staging register three edges after
-the beat register and the staging register holds four words.
+the beat register and the staging register holds four words. It also splits
+a match into beats of one line from the match's first byte, so that a beat
+may start at any lane and run into the next line.
 ``formal/token_link.m`` covers the token handshake into ``hb_tok_in`` and the
 output handshake out of ``hb_out``. ``formal/copy_pipeline.m`` follows the
 copy pipeline edge by edge, with the read and write slots, the literal delay
@@ -26,7 +28,8 @@ Running the models
 runs it with four threads and a limit of 300 s. Besides the two models it runs
 ``copy_depth``, which is the copy model with the constants of its five-stream
 run (``MODEL_CONFIGS``). It fails when rumur is missing, when a verifier
-reports an error, or when one runs past the limit. ``make model-mutants`` runs
+reports an error (a cover that is never reached counts as one), or when one
+runs past the limit. ``make model-mutants`` runs
 edited copies of the models, each of which must fail with its own message (see
 Checks seen to fail). Neither target runs in CI.
 
@@ -71,7 +74,8 @@ banks                      4, in two groups       4, in two groups       8, in t
 staging register           4 lines                4 lines                4 words
 literal bytes per token    1                      1                      up to 8
 match length               1 to 4                 1 or 2                 1 to 65535
-``NEAR_BYTES``             5                      8                      64 to 192
+match beat                 2 bytes from any lane  2 bytes from any lane  16 bytes from any lane
+``NEAR_BYTES``             7                      8                      80 to 192
 output buffer              2 beats                2 beats                register and one skid
 streams per run            2                      5                      unbounded
 stream lengths             up to 10, then up to   1, 1, 1, 1, then up    unbounded
@@ -82,12 +86,32 @@ tokens of the streams      any                    one literal each in    any
 =========================  =====================  =====================  ======================
 
 The main run (``copy_pipeline``) holds every check of the model. Its
-``NEAR_BYTES`` of 5 is the least at which two streams never read a pending
-word (section Near-buffer depth), so reads from SRAM come as close as they
-can, at every distance from 6 to 9. The five-stream run (``copy_depth``)
+``NEAR_BYTES`` of 7 is the least at which its two streams never read a
+pending word, so reads from SRAM come as close as they can, at distances 8
+and 9 (section Near-buffer depth). The five-stream run (``copy_depth``)
 starts with four streams of one literal each. Their words all use the write
 register of banks 0 and 1, one an edge, so the first word of the fifth stream
 waits longest for its write. That run sets the least ``NEAR_BYTES``.
+
+A match is split as in ``hb_copy_seq``. Every beat but the last carries two
+bytes (a line) from the match's first byte on, and the last beat takes the
+rest. A beat that starts at lane 1 runs into the next line, lands in both
+lines at one edge, and the room rule counts its second line. Literals have
+one byte, so that a model byte stays eight bytes of the block, and never
+cross a line. A literal of two bytes would stand for a 16-byte literal,
+which the block does not take. With such literals the main run read a
+pending word at ``NEAR_BYTES`` of 5 with no literal crossing a line (two-byte
+literals at offsets 0 and 4 around a line-long match), because lines then
+fill at twice the block's rate. The crossing literal is therefore left to the
+bench.
+
+Four covers must each be reached in every run, or rumur reports an error: a
+match beat from the near buffer that crosses a line, one from SRAM, a later
+beat of a match that crosses a line, and a crossing beat that takes the last
+of the four staging lines. Two of them are void where the run cannot make
+the case. The five-stream run has matches of one beat, and in the main run a
+crossing beat from SRAM would start at offset 9 at least and end past the run
+(``FAR_CROSSING`` says which runs must reach it).
 
 Timing follows the pipeline of row C1. A token enters the token register at
 edge 0 and the sequencer loads the beat register at edge 1, a match beat only
@@ -115,6 +139,7 @@ every choice of literal values. Bytes must land and leave in order, exactly
 once, and ``out_tlast`` must come once per stream, after its last byte and
 before the next stream's first. The model also checks:
 
+- every match beat but the last carries a whole line
 - no read and write in one bank on one edge
 - no SRAM read of a line whose write is pending or not yet made
 - the near buffer holds every byte that it is asked for
@@ -145,12 +170,30 @@ The run of ``make model`` on this revision, four verifier threads:
 =================  ==========  ===========  ======  ==============
 Run                States      Rules fired  Time    Result
 =================  ==========  ===========  ======  ==============
-token_link         110,339     540,170      4 s     no error found
-copy_pipeline      3,630,472   26,547,516   165 s   no error found
-copy_depth         1,408,386   6,401,873    99 s    no error found
+token_link         110,339     540,170      3 s     no error found
+copy_pipeline      4,563,499   35,276,684   204 s   no error found
+copy_depth         1,886,099   9,415,194    140 s   no error found
 =================  ==========  ===========  ======  ==============
 
-The whole target took 4 min 45 s with the compiles. The copy model used to
+The whole target took about 6 min with the compiles. The split into
+line-long beats raised the main run from 3.6 to 4.6 million states and the
+five-stream run from 1.4 to 1.9 million. Each crossing cover was reached in
+both copy runs:
+
+================================================  =============  ==========
+Cover                                             copy_pipeline  copy_depth
+================================================  =============  ==========
+match beat from the near buffer crosses a line    657,410        264,782
+match beat from SRAM crosses a line               void           11,799
+later beat of a match crosses a line              11,336         void
+crossing match beat takes the last staging line   111,320        58,088
+================================================  =============  ==========
+
+A void cover counts every state. The main run with an 11-byte first stream
+and ``NEAR_BYTES`` of 8 reaches the crossing beat from SRAM as well (6,760
+times) and passes, but it took 400 s (8.1 million states), and with a
+second stream of one byte it still ran past 300 s. The main run therefore
+stays at 10 bytes. The copy model used to
 run at twice this scale (a line of four bytes) with a two-word staging
 register. At that scale a run of 12 bytes holds three lines, which never fill
 four, and a run long enough to read from SRAM past the near buffer (14 bytes)
@@ -159,7 +202,8 @@ with 12 bytes passed in 490 s (10.5 million states), so it was cut to 10.
 
 The five-stream run was also made with fewer limits, once each and outside
 ``make model``, at a fifth stream of up to 10 bytes and ``NEAR_BYTES`` of 8.
-None of them found an error:
+None of them found an error. They were made with the earlier split, which
+ended a beat at the end of its line, and have not been repeated:
 
 ======================================================  ==========  ======  =======
 Run                                                     States      Time    Threads
@@ -177,43 +221,59 @@ A read from SRAM comes at the read slot after the edge that issues its beat
 (edge B), and edge B is a write slot. A word copied into its write register at
 edge B-1 or before has been written by then, so the read meets a pending word
 only when that word is copied at edge B or later. The runs below place the
-least safe distance:
+least safe distance (distances in model bytes, eight bytes of the block):
 
-=================  ================  =======================  ===============
-Run                ``NEAR_BYTES``    Nearest read from SRAM   Result
-=================  ================  =======================  ===============
-copy_pipeline      5                 6 (3 lines)              no error
-copy_pipeline      4                 5                        pending read
-copy_depth         8                 9 (4 lines and a byte)   no error
-copy_depth         7                 8                        pending read
-=================  ================  =======================  ===============
+====================  ================  ======================  ===============
+Run                   ``NEAR_BYTES``    Nearest read from SRAM  Result
+====================  ================  ======================  ===============
+copy_pipeline         7                 8                       no error
+copy_pipeline         6                 7                       pending read
+copy_pipeline         5                 6                       pending read
+copy_pipeline, 11 B   8                 9                       no error
+copy_pipeline, 11 B   7                 8                       pending read
+copy_depth            8                 9                       no error
+copy_depth            7                 8                       pending read
+====================  ================  ======================  ===============
 
-Inside a stream the groups alternate, so a word is copied on the edge after
-it completes. A word copied at edge B was then completed at edge B-1 by an
-item issued at edge B-4. The items of edges B-3 to B-1 (two literals and a
-match beat) carry the stream less than two words further, so the beat of edge
-B lies at most two words after the pending word and reads it only from less
-than 48 bytes back. Two streams alone behave the same, which the main run
-shows.
+The run marked 11 B is the main run with an 11-byte first stream, which is
+the shortest that holds a crossing beat from SRAM at ``NEAR_BYTES`` of 8. It
+reached all four covers (8,076,221 states, 400 s on four threads) and is too
+slow for ``make model``. At 7 it fails in 20 s (case 28).
 
-A word waits longer for its write register only behind earlier words of its
-group, and that begins at a stream boundary. The room rule lets the beat of
-edge B reach the fourth word after the pending word only when every word
-before the pending one has left by edge B-1, and the word that held the
-register at edge B-1 is the one just before it. That word is the last of the
-stream before, so the pending word is the first of its stream. The fourth word
-after it is held back until edge B, so a match read at edge B starts at offset
-64 at the earliest and, since a distance is at most the match's offset, reads
-at most 64 bytes back. The five-stream run finds that case (case 21), with
-four one-word streams keeping the register busy. Every distance from 65 is
-therefore safe, and ``NEAR_BYTES`` must be at least 64, four words, which is
-the low end of the accepted range. The room rule alone, without the distance
-rule of a match, would allow a read from four words back at up to 79 bytes.
+Inside a stream the groups alternate, so a word ``W`` is copied on the edge
+after it completes. A word copied at edge B was then completed at edge B-1 by
+an item issued at edge B-4. Since match beats now carry 16 bytes from any
+lane, that item can be a match beat that starts at lane ``s`` of ``W`` and
+completes it. A literal of 8 bytes, a match beat and another literal follow
+at edges B-3 to B-1, so the beat of edge B holds bytes 48 to 63 after the
+first byte of the beat of edge B-4. It ends in ``W+4``, which the room rule
+allows because ``W`` retires at edge B, and reads ``W`` from up to ``63 + s``
+bytes back. With the old split that beat lay at most two words after ``W``
+and read it from less than 48 bytes back. The model byte has two lanes, which
+stand for lanes 0 and 8 of the block, so the model finds this case at
+``s`` = 8 with the read at 64 bytes (case 28). The main run, whose stream is
+too short for that, finds shorter forms at 48 and 56 bytes (cases 25 and
+26). At
+``s`` = 15 the same sequence reads ``W`` from 78 bytes back, which the model
+cannot show. The block therefore needs ``NEAR_BYTES`` of at least 78, so 80
+in steps of 16, the specification's least value. A testbench build at 64
+fails with a read from 67 bytes back.
 
-With a three-word staging register the same runs pass at ``NEAR_BYTES`` of 6
-(48 bytes in the block) and fail at 5, and the main run passes too. It then
+At a stream boundary the bound of the old split still holds. A word waits
+longer for its write register only behind earlier words of its group, which
+begins at a stream boundary, and then the pending word is the first of its
+stream. A beat that reaches the fourth word after it starts at offset 49 at
+the earliest, and a distance is at most the match's offset, so such a read
+comes from at most 63 bytes back in the block and from 64 in the model. The
+five-stream run finds that case (case 27), now with a crossing beat in the
+fifth stream. The room rule alone, without the distance rule of a match,
+would allow a read from four words back at up to 79 bytes.
+
+With a three-word staging register and the old split the same runs passed at
+``NEAR_BYTES`` of 6 (48 bytes in the block) and failed at 5. That register
 needs the line that leaves in the room rule, without which the sequencer
-waits inside a stream. With two words the rate check fails (case 23).
+waits inside a stream. With two words the rate check fails (case 23). These
+two were not repeated with the new split.
 
 Decisions for the specification
 -------------------------------
@@ -247,10 +307,15 @@ The models fix these rules of the pipeline:
   register, as the register stood before the edge at which the beat lands.
   A copy shorter than its distance repeats the last ``distance`` bytes before
   the beat.
-- Copies up to ``NEAR_BYTES`` come from the near buffer. A read from SRAM at
-  64 bytes can meet a word whose write is still pending, and reads from 65
-  bytes on never do, so ``NEAR_BYTES`` must be at least 64 (section
-  Near-buffer depth).
+- A match is split into beats of 16 bytes from its first byte, and the last
+  beat takes the rest. A beat may start at any lane and run into the next
+  word. It lands in both words at one edge, and the room rule counts its
+  last word. Every beat but the last therefore carries 16 bytes, so a match
+  of ``L`` bytes takes ``ceil(L/16)`` read slots at any start offset.
+- Copies up to ``NEAR_BYTES`` come from the near buffer. A beat that runs
+  into the fourth word after a word still waiting for its write can read
+  that word from up to 78 bytes back, so ``NEAR_BYTES`` must be at least 78
+  (section Near-buffer depth). The model shows 64 at its scale.
 - The output buffer is loaded with one beat per edge, from the oldest line
   with unsent bytes, when that line is complete or ends the stream, or when
   its oldest unsent byte landed two edges before. It is loaded only when it
@@ -381,10 +446,62 @@ slot parities.
     edge 9: the second end was issued while                                            One ``out_tlast`` per stream, in order.
     the first was in the hold register, and
     two empty last beats were owed at once.
+25  With the new split and ``NEAR_BYTES`` of    None: a depth-setting case of the      That sequence at the design's
+    40, literals 8, 8, a match (distance 16,    main run.                              ``NEAR_BYTES``, and again behind enough
+    length 32) at edge 4, literal 8 at edge 7                                          literals that the last match's distance is
+    and a match (distance 48, length 16) at                                            ``NEAR_BYTES`` + 1 to + 16, on both slot
+    offset 56, lane 8, at edge 8, with                                                 parities. Every byte matches.
+    ``out_tready`` high for three edges and
+    then low. The crossing beat read word 1
+    while its write was pending.
+26  With ``NEAR_BYTES`` of 48, literal 8, a     None: a depth-setting case of the      As case 25, with ``out_tready`` low from
+    match (distance 8, length 16) at lane 8, a  main run.                              the first token until the block stops
+    match (distance 24, length 16) at lane 8,                                          taking tokens, then high.
+    literals 8, 8, 8 and a match (distance 56,
+    length 16) at offset 64, with
+    ``out_tready`` low throughout. The last
+    match read word 1 while its write was
+    pending.
+27  With ``NEAR_BYTES`` of 56, four streams of  ``NEAR_BYTES`` at least 64 at a        That sequence with ``out_tready`` high on
+    one 8-byte literal each, then literals 8,   stream boundary, as before the new     both slot parities, at the design's
+    8, a match (distance 8, length 16),         split.                                 ``NEAR_BYTES`` and with the last distance
+    literal 8, a crossing match (distance 8,                                           at ``NEAR_BYTES`` + 1.
+    length 16) at offset 40, literal 8 and a
+    match (distance 64, length 8) at offset
+    64, with ``out_tready`` high. Word 0 of
+    the fifth stream was still waiting behind
+    the one-word streams.
+28  With ``NEAR_BYTES`` of 56 and an 11-byte    ``NEAR_BYTES`` at least 78 in the      Literal 8 to reach lane 15, then a match
+    stream, literal 8, match (distance 8,       block, where the same shape at lane    beat of 16 from lane 15, literal 8, match
+    length 8), literal 8, match (distance 24,   15 reads from 78 bytes back. The       16, literal 8 and a match of 16 from lane
+    length 16) at lane 8, literal 8, match      specification's 80 holds it.           15 at distances ``NEAR_BYTES`` + 1 to +
+    (distance 8, length 16), literal 8, match                                          16, back to back with ``out_tready`` high,
+    (distance 64, length 16) at offset 72,                                             on both slot parities. Every byte matches.
+    lane 8, with ``out_tready`` low. The
+    crossing beat ends in the fourth word
+    after word 1 and read it before its write.
+29  With two-byte model literals (16 bytes in   None: the block takes at most 8        None.
+    the block) and ``NEAR_BYTES`` of 40,        literal bytes, so the model keeps
+    literal 16, match (distance 16, length      literals of one model byte.
+    16), literal 16, match (distance 48,
+    length 8), with ``out_tready`` low: a
+    pending read with no item crossing a word.
+30  With the room rule counting a match beat's  None: the room rule counts the beat's  That sequence with ``out_tready`` low
+    first line only and an 88-byte stream,      last word, as ``hb_copy_seq`` does.    until ``tok_ready`` falls, then high, on
+    literals 8, 8, 8, 8, a match (distance 24,                                         both slot parities, and again with the
+    length 24), literals 8, 8 and a match                                              last match at lanes 9 to 15. No byte is
+    (distance 8, length 16) at offset 72, lane                                         lost and ``tok_ready`` falls before the
+    8, with ``out_tready`` low throughout. The                                         crossing beat.
+    crossing beat was issued into the fourth
+    line and landed in a fifth.
 ==  ==========================================  =====================================  ==========================================
 
 Cases 1 and 7 changed the pipeline before row C1, and cases 21 and 23 set the
-near-buffer depth and the staging size of row C1. Case 22 changed a check of
+near-buffer depth and the staging size of row C1. Cases 25 to 28 were found
+with the split into 16-byte beats, and case 28 sets the depth that it needs.
+Case 30 is the room rule's check on the crossing beat, seen to fail on an
+edited model.
+Case 29 is why the model's literals stay one model byte long. Case 22 changed a check of
 the model, since that wait is a cost of one-word streams. Cases 2 to 6, 9 to
 11, 20 and 24 are the model's checks seen to fail on an edited model, and
 confirm rules that the RTL already has.
@@ -404,28 +521,40 @@ verifier to report the named error:
 Model          Edit                                          Reported                                 Time
 =============  ============================================  =======================================  =====
 token_link     credit ignores beats in flight                beat arrives at a full output buffer     0 s
-copy_pipeline  writes in even slots                          read and write in one bank on one edge   1 s
-copy_pipeline  ``NEAR_BYTES`` of 4 (case 20)                 read of a word whose write is pending    1 s
-copy_depth     ``NEAR_BYTES`` of 7 (case 21)                 read of a word whose write is pending    26 s
-copy_pipeline  two staging lines (case 23)                   sequencer waits without back-pressure    1 s
-copy_pipeline  no room stall                                 staging register has no room             59 s
+copy_pipeline  writes in even slots                          read and write in one bank on one edge   6 s
+copy_pipeline  ``NEAR_BYTES`` of 6 (case 26)                 read of a word whose write is pending    3 s
+copy_depth     ``NEAR_BYTES`` of 7 (case 27)                 read of a word whose write is pending    17 s
+copy_pipeline  room rule counts a match beat's first line,   staging register has no room             151 s
+               11-byte stream (case 30)
+copy_pipeline  crossing beat lands its first line only       bytes out of order, or an early tlast    1 s
+copy_pipeline  beat ends at the end of its line              match beat before the last carries less  0 s
+                                                             than a line
+copy_pipeline  crossing beat from SRAM required              cover not hit                            207 s
+copy_pipeline  two staging lines (case 23)                   sequencer waits without back-pressure    0 s
+copy_pipeline  no room stall                                 staging register has no room             153 s
 copy_pipeline  no partial beat                               byte waits more than two edges           0 s
-copy_pipeline  no literal on the edge after a bank beat      sequencer idles on a token               1 s
+copy_pipeline  no literal on the edge after a bank beat      sequencer idles on a token               34 s
 copy_pipeline  line copied into a full write register        bank write register still holds a word   0 s
-copy_pipeline  end without bytes does not wait               two empty last beats owed at once        7 s
-copy_pipeline  end in the hold or land register not counted  two empty last beats owed at once        21 s
+copy_pipeline  end without bytes does not wait               two empty last beats owed at once        26 s
+copy_pipeline  end in the hold or land register not counted  two empty last beats owed at once        29 s
 copy_pipeline  latency bound of 5 for a literal              first beat later than its latency bound  0 s
-copy_pipeline  latency bound of 6 for a near match           first beat later than its latency bound  7 s
-copy_pipeline  latency bound of 6 for a match from SRAM      first beat later than its latency bound  26 s
+copy_pipeline  latency bound of 6 for a near match           first beat later than its latency bound  69 s
+copy_pipeline  latency bound of 6 for a match from SRAM      first beat later than its latency bound  193 s
 =============  ============================================  =======================================  =====
 
-The whole target took 3 min 54 s. The times vary from run to run with the
-order in which the threads search.
+The whole target took about 16 min. The times vary from run to run with the
+order in which the threads search, and the crossing beat that lands in one
+line is reported as either of two errors for that reason.
 
-The room rule still counts the oldest line as leaving when it goes on this
-edge, as the RTL's retire does, but with four lines we could not show that the
-term matters. Without it both runs pass (the five-stream run at a fifth stream
-of 10 bytes), so it has no edited model. With three lines it is needed.
+The room rule's second line for a match beat matters only when the staging
+register is full behind a stalled output, and in the 10-byte main run and
+the five-stream run it never is (both pass unchanged with the term removed).
+Its edited model therefore runs with an 11-byte first stream, where it fails
+on a crossing beat that would land in a fifth line. The room rule still
+counts the oldest line as leaving when it goes on this edge, as the RTL's
+retire does, but with four lines we could not show that the term matters.
+Without it both runs pass (the five-stream run at a fifth stream of 10
+bytes), so it has no edited model. With three lines it is needed.
 
 What the models leave out
 -------------------------
@@ -438,8 +567,15 @@ What the models leave out
   and matches of one line at most. The runs with those limits lifted were made
   once, with a shorter fifth stream
 - a literal that crosses a word: a literal of one byte never crosses a line of
-  two. The room rule and the landing of such a literal are checked by the
-  bench alone (8-byte literals at start offsets 9 to 15)
+  two, and a literal of two would stand for 16 bytes (case 29). The room rule
+  and the landing of such a literal are checked by the bench alone (8-byte
+  literals at start offsets 9 to 15). Crossing match beats, which land and
+  count for room in the same way, are in both copy runs
+- start lanes other than 0 and 8: a model byte stands for eight bytes of the
+  block, so a beat from lane 9 to 15 is not modeled. The depth that such a
+  beat needs (78 bytes) comes from the case of section Near-buffer depth
+- a crossing match beat from SRAM in the main run, whose stream is too short
+  for one. The five-stream run has them, with ``out_tready`` high
 - a second stream longer than one line in the main run, so no SRAM read in the
   second stream there
 - the near buffer's ring of words and its select, for which the model checks

@@ -8,9 +8,10 @@ const
   LONG_BYTES: 10;
   SHORT_BYTES: 2;       -- longest of every other stream
   SHORT_SINGLE: false;  -- every other stream is one literal token of SHORT_BYTES
-  NEAR_BYTES: 5;        -- copies up to this distance use the near buffer
+  NEAR_BYTES: 7;        -- copies up to this distance use the near buffer
   LITERAL_MAX: 1;       -- literal bytes per token, half a line
   MATCH_MAX: 4;         -- longest match
+  FAR_CROSSING: false;  -- a beat from SRAM can cross a line within RUN_BYTES
   OUT_DEPTH: 2;         -- output register and skid
   BACK_PRESSURE: true;  -- out_tready may be low
   STAGE_LINES: 4;       -- lines of the staging register
@@ -30,7 +31,7 @@ type
   byte_t: 0..RUN_BYTES-1;
   dist_t: 1..RUN_BYTES-1;
   seq_t: 0..RUN_BYTES/LINE_BYTES+STREAMS;  -- staging line, counted over the run
-  line_t: 0..RUN_BYTES/LINE_BYTES-1;       -- line of one stream, as in SRAM
+  line_t: 0..(RUN_BYTES+LINE_BYTES-1)/LINE_BYTES-1;  -- line of one stream, as in SRAM
   stream_t: 0..STREAMS-1;
   lane_t: 0..LINE_BYTES-1;
   count_t: 0..LINE_BYTES;
@@ -232,6 +233,11 @@ begin
   return x.valid & !x.is_match & x.length = 0;
 end;
 
+function crosses(x: item_t): boolean;
+begin
+  return x.valid & x.length > 0 & offset_of(x.dest) % LINE_BYTES + x.length > LINE_BYTES;
+end;
+
 -- Send order: an owed empty beat, then the oldest line with unsent bytes
 -- once it is done or aged, then the empty beat that follows a line.
 function send_pick(can_send: boolean): send_t;
@@ -329,6 +335,8 @@ begin
   x.end_after := false;
 end;
 
+-- A match beat carries a line of bytes from any lane, so it runs into the
+-- next line unless it starts a line. The last beat takes the rest.
 function make_beat(start: byte_t; dest: byte_t; remain: pos_t; dist: dist_t; last: boolean): item_t;
 var b: item_t;
 begin
@@ -337,7 +345,7 @@ begin
   b.is_match := true;
   b.start := start;
   b.dest := dest;
-  b.length := LINE_BYTES - offset_of(dest) % LINE_BYTES;
+  b.length := LINE_BYTES;
   if remain < b.length then b.length := remain; endif;
   b.dist := dist;
   b.near := dist <= NEAR_BYTES;
@@ -725,6 +733,7 @@ begin
 
   if pl.issue then
     if pl.beat.is_match then
+      assert !pl.rest.valid | pl.beat.length = LINE_BYTES "match beat before the last carries less than a line";
       split := pl.rest;
     endif;
     seq_pos := seq_pos + pl.beat.length;
@@ -906,3 +915,18 @@ invariant "older staging line fills first"
   forall s: slot_t do
     (s > 0 & stage[s].present > 0) -> (stage[s - 1].present = LINE_BYTES | stage[s - 1].final)
   endforall;
+
+-- Each crossing must be reached, or the run fails. A run whose matches
+-- fit one beat has no later beat, and a short run has no crossing beat
+-- from SRAM.
+cover "match beat from the near buffer crosses a line"
+  crosses(beat) & beat.is_match & beat.near;
+
+cover "match beat from SRAM crosses a line"
+  !FAR_CROSSING | (crosses(beat) & beat.is_match & !beat.near);
+
+cover "later beat of a match crosses a line"
+  MATCH_MAX <= LINE_BYTES | (crosses(beat) & beat.is_match & beat.dest != beat.start);
+
+cover "crossing match beat takes the last staging line"
+  crosses(beat) & beat.is_match & seq_of(beat.dest + beat.length - 1) = base + STAGE_LINES - 1;

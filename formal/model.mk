@@ -12,18 +12,23 @@ MODELS ?= token_link copy_pipeline
 # The copy model with five streams, the first four of one 1-byte literal
 # each, and out_tready high. Its short streams keep one write register busy,
 # which sets the least NEAR_BYTES.
-COPY_DEPTH_EDIT = s/STREAMS:\s2;/STREAMS:5;/;s/RUN_BYTES:\s10;/RUN_BYTES:16;/;s/LONG_STREAM:\s0;/LONG_STREAM:4;/;s/LONG_BYTES:\s10;/LONG_BYTES:12;/;s/SHORT_BYTES:\s2;/SHORT_BYTES:1;/;s/SHORT_SINGLE:\sfalse;/SHORT_SINGLE:true;/;s/MATCH_MAX:\s4;/MATCH_MAX:2;/;s/BACK_PRESSURE:\strue;/BACK_PRESSURE:false;/;s/NEAR_BYTES:\s5;/NEAR_BYTES:8;/
+COPY_DEPTH_EDIT = s/STREAMS:\s2;/STREAMS:5;/;s/RUN_BYTES:\s10;/RUN_BYTES:16;/;s/LONG_STREAM:\s0;/LONG_STREAM:4;/;s/LONG_BYTES:\s10;/LONG_BYTES:12;/;s/NEAR_BYTES:\s7;/NEAR_BYTES:8;/;s/FAR_CROSSING:\sfalse;/FAR_CROSSING:true;/;s/SHORT_BYTES:\s2;/SHORT_BYTES:1;/;s/SHORT_SINGLE:\sfalse;/SHORT_SINGLE:true;/;s/MATCH_MAX:\s4;/MATCH_MAX:2;/;s/BACK_PRESSURE:\strue;/BACK_PRESSURE:false;/
 
 # Each entry: run name|model|sed edit of its constants
 MODEL_CONFIGS ?= copy_depth|copy_pipeline|$(COPY_DEPTH_EDIT)
 
 # Each entry: model|sed edit|pattern of the message that the edited model
-# must report
+# must report. The checker's threads race to the first error, so a mutant
+# that breaks two rules may report either.
 MODEL_MUTANTS = \
   token_link|s/COUNT_IN_FLIGHT:\strue;/COUNT_IN_FLIGHT:false;/|beat.arrives.at.a.full.output.buffer \
   copy_pipeline|s/WRITE_PARITY:\s1;/WRITE_PARITY:0;/|read.and.write.in.one.bank.on.one.edge \
-  copy_pipeline|s/NEAR_BYTES:\s5;/NEAR_BYTES:4;/|write.is.still.pending \
+  copy_pipeline|s/NEAR_BYTES:\s7;/NEAR_BYTES:6;/|write.is.still.pending \
   copy_pipeline|$(COPY_DEPTH_EDIT);s/NEAR_BYTES:8;/NEAR_BYTES:7;/|write.is.still.pending \
+  copy_pipeline|s/RUN_BYTES:\s10;/RUN_BYTES:11;/;s/LONG_BYTES:\s10;/LONG_BYTES:11;/;s/last_seq\s:=\sseq_of(p.beat.dest\s+\sp.beat.length\s-\s1);/last_seq:=seq_of(p.beat.dest+(p.beat.is_match?0:p.beat.length-1));/|staging.register.has.no.room\|write.is.still.pending \
+  copy_pipeline|s/if\si\s<\sx.length\sthen/if(i<x.length\&(x.is_match->offset_of(x.dest)%LINE_BYTES+i<LINE_BYTES))then/|staging.register.out.of.order\|tlast.before.every.byte\|near.buffer.does.not.hold \
+  copy_pipeline|s/b.length\s:=\sLINE_BYTES;/b.length:=LINE_BYTES-offset_of(dest)%LINE_BYTES;/|before.the.last.carries.less.than.a.line \
+  copy_pipeline|s/FAR_CROSSING:\sfalse;/FAR_CROSSING:true;/|SRAM.crosses.a.line..not.hit \
   copy_pipeline|s/STAGE_LINES:\s4;/STAGE_LINES:2;/|waits.for.a.staging.line.without.back-pressure \
   copy_pipeline|s/ROOM_STALL:\strue;/ROOM_STALL:false;/|staging.register.has.no.room \
   copy_pipeline|s/line_done(s)\s.\sstage\[s\].aged/line_done(s)/|waits.more.than.two.edges \
@@ -104,6 +109,8 @@ model-mutants: model-tool
 # mutations of the same places, so each set-up is seen to give a
 # counterexample. Every patch in formal/mutants is applied to a copy of its
 # RTL file, and a second copy takes the module name with _mutant added.
+# search_after_third (about 8 minutes) and fourth_word_bound (undecided at
+# its 600 s limit) are left out; name them in MUTANT_TASKS to run them.
 MUTANT_BUILD ?= build/formal/mutants
 MUTANT_TASKS ?= hold_data_enable|PASS second_lane_ten|PASS second_lane_bound|PASS \
   search_after_first|FAIL second_lane_every|FAIL count_uncapped|FAIL

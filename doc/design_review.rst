@@ -228,16 +228,19 @@ named.
      - The plan's least near-buffer depth of 95 bytes assumed that word
        ``D-5`` could still wait for its write when the beat for ``D`` reads.
        It cannot: a word copied into its write register before the issue
-       edge is written by the read. The bound was too strict and ruled out
-       the accepted depths of 64 and 80.
+       edge is written by the read. The argument did not hold, and it missed
+       the case that sets the bound.
      - low
-     - The copy-pipeline model gives the bound, and the plan derives it: a
-       read at 64 bytes can meet a pending write (a first word of a stream
-       held behind one-word streams), every distance from 65 is safe, so
-       ``NEAR_BYTES`` must be at least 64 (section Mixed traffic).
-     - ``formal/copy_pipeline.m``, configuration ``copy_depth`` (passes at
-       the least depth, fails one below); ``tests/test_model.py`` (the
-       reference model refuses depths below 64)
+     - The copy-pipeline model gives the bound and the plan derives it. With
+       16-byte beats from any lane (row C2) a beat can read a word that is
+       still waiting for its write from up to 78 bytes back, so
+       ``NEAR_BYTES`` must be at least 78, 80 in steps of 16 (section Mixed
+       traffic). The specification allows 80 to 192.
+     - ``formal/copy_pipeline.m`` (model case 28 fails one step below the
+       least depth, the runs at it pass); a testbench build at 64 fails
+       ``+test=copies`` with a read from 67 bytes back, and builds at 80 and
+       96 pass it; ``tests/test_model.py`` (the reference model refuses
+       depths below 80)
    * - C6
      - With aligned 8-byte literals three staging words already give full
        rate. The plan did not say what the fourth word is for.
@@ -332,7 +335,9 @@ sound:
 register, where every item lands three edges after the beat register, and
 checks the 7-edge bound, the rate with ``out_tready`` high and the least
 near-buffer depth (Protocol and pipeline models). Each of its
-counterexamples has a directed case in the bench.
+counterexamples has a directed case in the bench, and model cases 20 and 23
+run in ``+test=copies``, 21 and 22 in ``+test=literals`` and 24 in
+``+test=backpressure``.
 
 Listed misses
 -------------

@@ -216,8 +216,8 @@ Latency and throughput
 
 Matches at distances up to ``NEAR_BYTES`` are served from the near buffer,
 which holds the last ``NEAR_BYTES`` bytes made, and longer ones from SRAM.
-``NEAR_BYTES`` is 192 (package ``hb_pkg``). It may be set from 64 to 192 in
-steps of 16. Below 64 a copy could read an SRAM word whose write is still
+``NEAR_BYTES`` is 192 (package ``hb_pkg``). It may be set from 80 to 192 in
+steps of 16. Below 78 a copy could read an SRAM word whose write is still
 waiting.
 
 The latency of a token is counted from the edge that takes it to the edge that
@@ -379,7 +379,7 @@ a copy reads bytes still in the staging register   sees them: every distance
                                                    served from the near buffer,
                                                    which holds every byte made
 a copy reads a word whose write is still waiting   cannot happen: such words
-                                                   lie within 64 bytes
+                                                   lie within 78 bytes
 a read and a write of one register taken in the    the read returns the value
 same control cycle                                 before the write
 a STATUS clear and an event of the same bit in     the bit stays set; for

@@ -147,8 +147,8 @@ these rules, which the RTL follows:
 - A word leaves the staging register once its last bytes have gone to the
   output and it has been copied into the bank write registers. These hold it
   until the first write slot at least two edges after it was completed.
-- ``NEAR_BYTES`` must be at least 64, since reads from SRAM are safe from
-  65 bytes back (section Mixed traffic).
+- ``NEAR_BYTES`` must be at least 78, so 80 in steps of 16, since reads
+  from SRAM are safe from 79 bytes back (section Mixed traffic).
 - The output register is loaded only when ``hb_out`` holds fewer than two
   beats, so a register and one skid entry are enough and ``out_tready``
   drives no load logic.
@@ -194,14 +194,18 @@ The deeper register moves the nearest word that a read from SRAM may meet.
 When a beat for output word ``D`` is issued at edge ``B``, the staging
 register holds words from ``D-3`` on. A word copied into its bank write
 register before ``B`` is written at the latest at ``B``, so the read at the
-next edge can only meet a word copied at ``B`` itself. Inside one stream
-that word lies at most two words back. Across streams a word can wait longer
-behind earlier words of its bank group, but only when it is the first word
-of its stream, and then the match starts at least 64 bytes into the stream
-and cannot reach further back than its own offset. The copy-pipeline model
-confirms it (Protocol and pipeline models): every distance from 65 is safe,
-a read at 64 can meet a pending write, and ``NEAR_BYTES`` must be at least
-64. At 192 it has 128 bytes to spare.
+next edge can only meet a word copied at ``B`` itself, which was completed
+at ``B-1`` by an item issued at ``B-4``. That item can be a match beat that
+starts at lane ``s`` of the word and completes it. With a literal, a match
+beat and a literal at the three edges between, the beat issued at ``B``
+holds bytes 48 to 63 after that item's first byte and reads the word from up
+to ``63 + s`` bytes back, 78 at lane 15. Across streams a word can also wait
+behind earlier words of its bank group, but only as the first word of its
+stream, which gives 64 bytes at most. ``NEAR_BYTES`` must therefore be at
+least 78, so 80 in steps of 16. The copy-pipeline model shows the case at
+its own scale (Protocol and pipeline models), and a build at 64 fails the
+testbench with a read from 67 bytes back. At 192 the block has 114 bytes to
+spare.
 
 A word is sent when it is complete or the stream ends. Otherwise the output
 register is loaded with the bytes made so far no later than two edges after

@@ -38,7 +38,7 @@ def near_bytes_from_package():
         found = re.search(r"NEAR_BYTES\s*=\s*(\d+)", package.read_text())
         if found:
             return int(found.group(1))
-    return 128
+    return hb_model.NEAR_BYTES
 
 
 # STREAMS

@@ -2,6 +2,8 @@ from dataclasses import dataclass, field
 
 WINDOW_WORDS = 16384
 BANKS = 8
+NEAR_BYTES = 192
+NEAR_BYTES_CHOICES = range(80, 193, 16)
 MASK64 = (1 << 64) - 1
 
 POISON = 1
@@ -113,6 +115,26 @@ class Token:
         )
 
 
+# MATCH BEATS
+
+def beat_spans(offset, length):
+    """Return (first offset, byte count) of each beat of a match."""
+    # Every beat but the last carries 16 bytes, so a beat that starts inside
+    # a word runs into the next one.
+    spans = []
+    while length:
+        count = min(length, 16)
+        spans.append((offset, count))
+        offset += count
+        length -= count
+    return spans
+
+
+def source_words(first, count):
+    """Return the 4-byte word indexes that hold source bytes first to first + count - 1."""
+    return range(first // 4, (first + count - 1) // 4 + 1)
+
+
 # OUTPUT WORDS
 
 @dataclass
@@ -148,7 +170,10 @@ class Model:
     byte; only an armed injection can tell the two apart.
     """
 
-    def __init__(self, near_bytes=128, partial_write_all=False):
+    def __init__(self, near_bytes=NEAR_BYTES, partial_write_all=False):
+        # Below 78 a copy could read an SRAM word whose write is still waiting
+        if near_bytes not in NEAR_BYTES_CHOICES:
+            raise ValueError("near_bytes must be 80 to 192 in steps of 16, not %r" % (near_bytes,))
         self.near_bytes = near_bytes
         self.partial_write_all = partial_write_all
         self.sram = [None] * WINDOW_WORDS
@@ -317,14 +342,10 @@ class Model:
             self._beats(token.length, lambda start, count: self._sram_beat(start, count, token.distance))
 
     def _beats(self, length, source):
-        remaining = length
-        while remaining:
-            start = self.offset
-            count = min(remaining, 16 - start % 16)
+        for start, count in beat_spans(self.offset, length):
             for value, poisoned, undefined in source(start, count):
                 self._append(value, poisoned, undefined)
             self._beat_event(start, count)
-            remaining -= count
 
     def _near_beat(self, start, count, distance):
         # Byte-grain poison, and replication for distances below the beat size
@@ -340,7 +361,7 @@ class Model:
     def _sram_beat(self, start, count, distance):
         first = start - distance
         words = {}
-        for word_index in range(first // 4, (first + count - 1) // 4 + 1):
+        for word_index in source_words(first, count):
             stored = self.sram[word_index % WINDOW_WORDS]
             if stored is None:
                 raise ValueError("read of a word never written: word %d" % word_index)
@@ -372,7 +393,7 @@ class Model:
         }
 
 
-def run(tokens, near_bytes=128, injection=None, partial_write_all=False):
+def run(tokens, near_bytes=NEAR_BYTES, injection=None, partial_write_all=False):
     model = Model(near_bytes, partial_write_all)
     if injection is not None:
         model.arm(*injection)

@@ -11,7 +11,7 @@ module hb_copy_seq #(
   output logic                          take,
 
   // staging register
-  input  logic [1:0]                    base_seq,       // oldest word held
+  input  logic [2:0]                    base_seq,       // oldest word held
   input  logic                          retiring,       // it leaves at the coming edge
   input  logic                          end_busy,       // an empty last beat is owed
 
@@ -28,7 +28,7 @@ module hb_copy_seq #(
   output logic [3:0]                    match_start,    // first destination lane
   output logic [4:0]                    match_count,
   output logic                          match_last,
-  output logic                          match_word,     // staging word, seq mod 2
+  output logic [1:0]                    match_word,     // staging word, seq mod 4
   output logic [3:0]                    match_slot,
   output logic [4:0]                    match_rotate,
   output logic [7:0]                    match_dist,
@@ -40,7 +40,7 @@ module hb_copy_seq #(
   output logic                          literal_poison,
   output logic                          literal_last,
   output logic [3:0]                    literal_start,
-  output logic                          literal_word,   // staging word of the first byte, or of the last byte made
+  output logic [1:0]                    literal_word,   // staging word of the first byte, or of the last byte made
   output logic [3:0]                    literal_slot,
   output logic                          literal_tail,   // the stream made bytes before this end
 
@@ -54,7 +54,7 @@ module hb_copy_seq #(
   // SEQUENCER STATE
   logic [15:0] offset;          // stream offset of the next byte, modulo 65536
   logic        offset_wide;     // the stream offset has passed 65535
-  logic [1:0]  open_seq;        // word of the last byte issued
+  logic [2:0]  open_seq;        // word of the last byte issued
   logic [3:0]  open_slot;
   logic        split_valid;
   logic        split_final;     // the next beat ends the match
@@ -82,13 +82,13 @@ module hb_copy_seq #(
   // DESTINATION
   logic [3:0] start;
   logic       new_word;
-  logic [1:0] first_seq;
+  logic [2:0] first_seq;
   logic [3:0] first_slot;
   logic [3:0] after_slot;
 
   assign start = offset[3:0];
   assign new_word = (start == 4'd0);
-  assign first_seq = open_seq + 2'(new_word);
+  assign first_seq = open_seq + 3'(new_word);
   assign first_slot = !new_word ? open_slot : (open_slot == 4'(SLOTS - 1)) ? 4'd0 : open_slot + 4'd1;
   assign after_slot = (first_slot == 4'(SLOTS - 1)) ? 4'd0 : first_slot + 4'd1;
 
@@ -102,7 +102,7 @@ module hb_copy_seq #(
   logic        reach_ok;
   logic        token_far;
   logic        token_near;
-  logic [4:0]  room_in_word;
+  logic        beat_wraps;
   logic        token_final;
   logic        beat_final;
   logic        beat_far;
@@ -128,14 +128,16 @@ module hb_copy_seq #(
   assign token_near = reach_ok & (dist_m1 < 16'(NEAR_BYTES));
   assign beat_far = split_valid ? split_far : token_far;
 
-  assign room_in_word = 5'd16 - {1'b0, start};
-  assign token_final = (length[15:5] == 11'd0) & (length[4:0] <= room_in_word);
+  // A beat carries 16 bytes from any destination lane, so it may run into
+  // the next word as a literal does.
+  assign token_final = (length[15:5] == 11'd0) & (length[4:0] <= 5'd16);
   assign beat_final = split_valid ? split_final : token_final;
-  assign beat_count = beat_final ? beat_remain[4:0] : room_in_word;
+  assign beat_count = beat_final ? beat_remain[4:0] : 5'd16;
+  assign beat_wraps = ({1'b0, start} + beat_count) > 5'd16;
 
   // Banks from the first source word to the last, taken from five-bit sums
   // beside the source adder so that the bank enables stay shallow.
-  assign last_open = 3'(({offset[4], 4'b1111} + ~beat_dist[4:0]) >> 2);
+  assign last_open = 3'((offset[4:0] + 5'd15 + ~beat_dist[4:0]) >> 2);
   assign last_final = 3'((offset[4:0] + ~beat_dist[4:0] + (beat_remain[4:0] - 5'd1)) >> 2);
   assign last_word = beat_final ? last_final : last_open;
   assign span = last_word - source[2:0];
@@ -155,24 +157,24 @@ module hb_copy_seq #(
 
   // ISSUE
   // Match beats go into the beat register at the edge before a read slot.
-  // Every item waits until its last word is at most one past the oldest word
-  // that the staging register holds after the coming edge.
+  // Every item waits until its last word is at most three past the oldest
+  // word that the staging register holds after the coming edge.
   logic match_try;
   logic literal_try;
-  logic [1:0] last_seq;
-  logic [1:0] ahead;
+  logic       item_wraps;         // the item runs into the next word
+  logic [2:0] last_seq;
+  logic [2:0] ahead;
   logic room_ok;
   logic end_blocked;
   logic issue_match;
   logic issue_literal;
 
   assign match_try = split_valid | (token_valid & is_match & (length != 16'd0));
-  // A bank beat takes an edge longer than a near beat to land, and a literal
-  // one edge less, so no literal follows a bank beat at the next edge.
-  assign literal_try = ~split_valid & token_valid & (~is_match | (length == 16'd0)) & ~(match_valid & match_far);
-  assign last_seq = first_seq + 2'(literal_try & wraps);
+  assign literal_try = ~split_valid & token_valid & (~is_match | (length == 16'd0));
+  assign item_wraps = (literal_try & wraps) | (match_try & beat_wraps);
+  assign last_seq = first_seq + 3'(item_wraps);
   assign ahead = last_seq - base_seq;
-  assign room_ok = ~ahead[1] | ((ahead == 2'd2) & retiring);
+  assign room_ok = ~ahead[2] | ((ahead == 3'd4) & retiring);
 
   // Only one empty last beat is owed at a time
   assign end_blocked = end_busy | (literal_valid & (literal_count == 4'd0) & literal_last);
@@ -204,7 +206,7 @@ module hb_copy_seq #(
     if (!rst_n) begin
       offset <= '0;
       offset_wide <= 1'b0;
-      open_seq <= 2'd3;
+      open_seq <= 3'd7;
       open_slot <= '0;
       read_edge <= 1'b1;
     end else begin
@@ -218,7 +220,7 @@ module hb_copy_seq #(
       end
       if (issued != 5'd0) begin
         open_seq <= last_seq;
-        open_slot <= (literal_try & wraps) ? after_slot : first_slot;
+        open_slot <= item_wraps ? after_slot : first_slot;
       end
     end
   end
@@ -233,17 +235,17 @@ module hb_copy_seq #(
   end
 
   logic [15:0] remain_next;
-  logic [15:0] next_line;
+  logic [15:0] next_start;
 
-  assign remain_next = beat_remain - 16'(room_in_word);
-  assign next_line = {offset[15:4] + 12'd1, 4'd0};
+  assign remain_next = beat_remain - 16'd16;
+  assign next_start = offset + 16'd16;
 
   always_ff @(posedge clk) begin
     if (issue_match) begin
       split_remain <= remain_next;
       split_final <= (remain_next <= 16'd16);
-      split_source <= 14'((next_line + ~beat_dist) >> 2);
-      split_row_up <= 11'((next_line + ~beat_dist + 16'd32) >> 5);
+      split_source <= 14'((next_start + ~beat_dist) >> 2);
+      split_row_up <= 11'((next_start + ~beat_dist + 16'd32) >> 5);
       if (!split_valid) begin
         split_dist <= dist_m1;
         split_last <= is_last;
@@ -273,7 +275,7 @@ module hb_copy_seq #(
       match_start <= start;
       match_count <= beat_count;
       match_last <= beat_final & (split_valid ? split_last : is_last);
-      match_word <= first_seq[0];
+      match_word <= first_seq[1:0];
       match_slot <= first_slot;
       match_rotate <= {offset[4], 4'd0} - beat_dist[4:0] - 5'd1;
       match_dist <= beat_dist[7:0] + 8'd1;
@@ -284,7 +286,7 @@ module hb_copy_seq #(
       literal_poison <= (count > 4'd8);
       literal_last <= is_last;
       literal_start <= start;
-      literal_word <= end_only ? open_seq[0] : first_seq[0];
+      literal_word <= end_only ? open_seq[1:0] : first_seq[1:0];
       literal_slot <= first_slot;
       literal_tail <= (offset != 16'd0) | offset_wide;
     end

@@ -4,7 +4,7 @@ module hb_near_buf #(
 ) (
   input  logic             clk,
 
-  // beat now in the beat register
+  // beat one edge after the beat register
   input  logic [3:0]       select_start,   // first destination lane
   input  logic [7:0]       select_dist,    // distance, 1 to NEAR_BYTES
   input  logic [3:0]       select_slot,    // buffer slot of the destination word
@@ -12,7 +12,8 @@ module hb_near_buf #(
   output logic [15:0]      read_poison,
 
   // bytes loaded into the staging register at the next edge
-  input  logic [15:0]      match_lanes,
+  input  logic [15:0]      match_first,    // lanes in the word of match_slot
+  input  logic [15:0]      match_second,   // lanes in the word after it
   input  logic [3:0]       match_slot,
   input  logic [15:0][7:0] match_data,
   input  logic [15:0]      match_poison,
@@ -26,9 +27,9 @@ module hb_near_buf #(
   // The buffer holds NEAR_BYTES / 16 aligned words in a ring, one slot per
   // word in stream order, and byte o of a word is lane o mod 16 of its slot.
   // Lanes are overwritten one by one as the next word arrives, so the buffer
-  // always holds exactly the last NEAR_BYTES bytes. A beat at distance d
-  // reads only the slot d div 16 words back and the one before it, so each
-  // lane picks one of 32 bytes once those two words are chosen.
+  // always holds exactly the last NEAR_BYTES bytes. The 16 source bytes of a
+  // beat lie in two neighbouring words, so each lane picks one of 32 bytes
+  // once those two words are chosen.
   localparam int SLOTS = NEAR_BYTES / 16;
 
   // Window lane of each destination lane for a distance d below 16 and a
@@ -59,13 +60,18 @@ module hb_near_buf #(
   always_comb begin
     logic [3:0] words_back;
     logic [3:0] bytes_back;
+    logic       shift;
     logic [4:0] slot_diff;
     logic [3:0] upper_slot;
     logic [3:0] lower_slot;
 
+    // The window moves one word up when the first source byte lies in the
+    // word d div 16 back, since a beat that runs into the next word then
+    // reads the word after that one.
     words_back = select_dist[7:4];
     bytes_back = select_dist[3:0];
-    slot_diff = {1'b0, select_slot} - {1'b0, words_back};
+    shift = (words_back != 4'd0) & (select_start >= bytes_back);
+    slot_diff = {1'b0, select_slot} + 5'(shift) - {1'b0, words_back};
     upper_slot = slot_diff[4] ? 4'(slot_diff + 5'(SLOTS)) : slot_diff[3:0];
     lower_slot = (upper_slot == 4'd0) ? 4'(SLOTS - 1) : upper_slot - 4'd1;
     for (int s = 0; s < SLOTS; s++) begin
@@ -77,7 +83,7 @@ module hb_near_buf #(
     // before the destination and in the lanes already made of its own word.
     for (int lane = 0; lane < 16; lane++) begin
       if (words_back != 4'd0) begin
-        index[lane] = 5'(16 + lane) - {1'b0, bytes_back};
+        index[lane] = (5'(16 + lane) - {1'b0, bytes_back}) ^ {(4'(lane) < select_start) ^ shift, 4'd0};
       end else begin
         index[lane] = REPEAT[lane][{bytes_back, select_start}];
       end
@@ -113,13 +119,15 @@ module hb_near_buf #(
 
   // WRITE
   logic [3:0] next_slot;
+  logic [3:0] match_next_slot;
 
   assign next_slot = (literal_slot == 4'(SLOTS - 1)) ? 4'd0 : literal_slot + 4'd1;
+  assign match_next_slot = (match_slot == 4'(SLOTS - 1)) ? 4'd0 : match_slot + 4'd1;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int lane = 0; lane < 16; lane++) begin
-        if (match_lanes[lane] && match_slot == 4'(s)) begin
+        if ((match_first[lane] && match_slot == 4'(s)) || (match_second[lane] && match_next_slot == 4'(s))) begin
           ring_data[s][lane] <= match_data[lane];
           ring_poison[s][lane] <= match_poison[lane];
         end else if ((literal_first[lane] && literal_slot == 4'(s)) || (literal_second[lane] && next_slot == 4'(s))) begin

@@ -1,7 +1,7 @@
 // Sizes and token fields shared by the datapath units.
 package hb_pkg;
 
-  // Depth of the near-history flop buffer: 64 to 192 in steps of 16
+  // Depth of the near-history flop buffer: 80 to 192 in steps of 16
   localparam int NEAR_BYTES = 192;
 
   // TOKEN FIELDS

@@ -1,4 +1,4 @@
-// Staging register of two aligned words feeding the output, the banks and the near buffer.
+// Staging register of four aligned words feeding the output, the banks and the near buffer.
 module hb_stage (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -11,17 +11,18 @@ module hb_stage (
   input  logic [3:0]            match_start,
   input  logic [4:0]            match_count,
   input  logic                  match_last,
-  input  logic                  match_word,        // staging word of the beat
+  input  logic [1:0]            match_word,        // staging word of the beat
   input  logic [3:0]            match_slot,
+  input  logic [7:0]            match_dist,
 
-  // beat register: literal or end of stream, loaded at the coming edge
+  // beat register: literal or end of stream
   input  logic                  literal_valid,
   input  logic [3:0]            literal_count,
   input  logic [63:0]           literal_data,
   input  logic                  literal_poison,
   input  logic                  literal_last,
   input  logic [3:0]            literal_start,
-  input  logic                  literal_word,      // staging word of the first byte
+  input  logic [1:0]            literal_word,      // staging word of the first byte
   input  logic [3:0]            literal_slot,
   input  logic                  literal_tail,
 
@@ -32,12 +33,16 @@ module hb_stage (
   input  logic [15:0]           near_poison,
 
   // sequencer
-  output logic [1:0]            base_seq,
+  output logic [2:0]            base_seq,
   output logic                  retiring,
   output logic                  end_busy,
 
   // near buffer
-  output logic [15:0]           near_match_lanes,
+  output logic [3:0]            near_select_start,
+  output logic [7:0]            near_select_dist,
+  output logic [3:0]            near_select_slot,
+  output logic [15:0]           near_match_first,
+  output logic [15:0]           near_match_second,
   output logic [3:0]            near_match_slot,
   output logic [15:0][7:0]      near_match_data,
   output logic [15:0]           near_match_poison,
@@ -67,26 +72,30 @@ module hb_stage (
   output logic [63:0]           poison_offset
 );
 
-  // A word sits in slot seq mod 2 and is filled from lane 0 up, so present
-  // and sent count its bytes. Slot base_seq[0] holds the oldest word.
+  // A word sits in slot seq mod 4 and is filled from lane 0 up, so present
+  // and sent count its bytes. Slot base_seq[1:0] holds the oldest word.
 
   // READ STAGE AND DECODE STAGE
-  // A near beat lands from the read stage. A bank beat lands an edge later,
-  // from the decode stage, while the banks hold its corrected words. Match
-  // beats are two edges apart, so at most one of them lands at an edge.
+  // Every match beat lands from the decode stage, three edges after the beat
+  // register: a bank beat while the banks hold its corrected words, a near
+  // beat while the near buffer reads with the select made in the read stage.
+  // Match beats are two edges apart, so at most one of them lands at an edge.
   logic       read_valid;
   logic       read_far;
   logic       read_near;
   logic [3:0] read_start;
   logic [4:0] read_count;
   logic       read_last;
-  logic       read_word;
+  logic [1:0] read_word;
   logic [3:0] read_slot;
+  logic [7:0] read_dist;
   logic       decode_valid;
+  logic       decode_far;
+  logic       decode_near;
   logic [3:0] decode_start;
   logic [4:0] decode_count;
   logic       decode_last;
-  logic       decode_word;
+  logic [1:0] decode_word;
   logic [3:0] decode_slot;
 
   always_ff @(posedge clk) begin
@@ -95,7 +104,7 @@ module hb_stage (
       decode_valid <= 1'b0;
     end else begin
       read_valid <= match_valid;
-      decode_valid <= read_valid & read_far;
+      decode_valid <= read_valid;
     end
   end
 
@@ -108,8 +117,11 @@ module hb_stage (
       read_last <= match_last;
       read_word <= match_word;
       read_slot <= match_slot;
+      read_dist <= match_dist;
     end
     if (read_valid) begin
+      decode_far <= read_far;
+      decode_near <= read_near;
       decode_start <= read_start;
       decode_count <= read_count;
       decode_last <= read_last;
@@ -124,43 +136,123 @@ module hb_stage (
   logic [3:0] stage_start;
   logic [4:0] stage_count;
   logic       stage_last;
-  logic       stage_word;
+  logic [1:0] stage_word;
   logic [3:0] stage_slot;
 
-  assign stage_valid = decode_valid | (read_valid & ~read_far);
-  assign stage_far = decode_valid;
-  assign stage_near = ~decode_valid & read_near;
-  assign stage_start = decode_valid ? decode_start : read_start;
-  assign stage_count = decode_valid ? decode_count : read_count;
-  assign stage_last = decode_valid ? decode_last : read_last;
-  assign stage_word = decode_valid ? decode_word : read_word;
-  assign stage_slot = decode_valid ? decode_slot : read_slot;
+  assign stage_valid = decode_valid;
+  assign stage_far = decode_far;
+  assign stage_near = decode_near;
+  assign stage_start = decode_start;
+  assign stage_count = decode_count;
+  assign stage_last = decode_last;
+  assign stage_word = decode_word;
+  assign stage_slot = decode_slot;
+
+  assign near_select_start = read_start;
+  assign near_select_dist = read_dist;
+  assign near_select_slot = read_slot;
+
+  // LITERAL DELAY
+  // A literal lands three edges after the beat register, like a match beat,
+  // so that no kind of item has to wait for another to keep stream order.
+  // Its lanes and end are worked out in the hold stage.
+  logic        hold_valid;
+  logic [3:0]  hold_count;
+  logic [63:0] hold_data;
+  logic        hold_poison;
+  logic        hold_last;
+  logic [3:0]  hold_start;
+  logic [1:0]  hold_word;
+  logic [3:0]  hold_slot;
+  logic        hold_tail;
+  logic [4:0]  hold_end;
+
+  assign hold_end = {1'b0, hold_start} + {1'b0, hold_count};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= literal_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (literal_valid) begin
+      hold_count <= literal_count;
+      hold_data <= literal_data;
+      hold_poison <= literal_poison;
+      hold_last <= literal_last;
+      hold_start <= literal_start;
+      hold_word <= literal_word;
+      hold_slot <= literal_slot;
+      hold_tail <= literal_tail;
+    end
+  end
+
+  logic        land_in;        // a literal with bytes lands at the coming edge
+  logic        land_end;       // an end of stream without bytes lands
+  logic [63:0] land_data;
+  logic        land_poison;
+  logic        land_last;
+  logic [3:0]  land_start;
+  logic [4:0]  land_stop;      // lane after the last byte, in the word of land_word
+  logic        land_wraps;
+  logic [1:0]  land_word;
+  logic [3:0]  land_slot;
+  logic        land_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_in <= 1'b0;
+      land_end <= 1'b0;
+    end else begin
+      land_in <= hold_valid & (hold_count != 4'd0);
+      land_end <= hold_valid & (hold_count == 4'd0) & hold_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_valid) begin
+      land_data <= hold_data;
+      land_poison <= hold_poison;
+      land_last <= hold_last;
+      land_start <= hold_start;
+      land_stop <= hold_end;
+      land_wraps <= hold_end > 5'd16;
+      land_word <= hold_word;
+      land_slot <= hold_slot;
+      land_tail <= hold_tail;
+    end
+  end
 
   // WORD STATE
-  logic [1:0][4:0]       present;
-  logic [1:0][4:0]       sent;
-  logic [1:0]            aged;         // the oldest unsent byte has waited one edge
-  logic [1:0]            handed;       // copied into the bank write registers
-  logic [1:0]            final_word;   // holds the last byte of its stream
-  logic [1:0]            end_after;    // an empty last beat follows this word
-  logic [1:0][15:0][7:0] word_data;
-  logic [1:0][15:0]      word_poison;
+  logic [3:0][4:0]       present;
+  logic [3:0][4:0]       sent;
+  logic [3:0]            aged;         // the oldest unsent byte has waited one edge
+  logic [3:0]            handed;       // copied into the bank write registers
+  logic [3:0]            final_word;   // holds the last byte of its stream
+  logic [3:0]            end_after;    // an empty last beat follows this word
+  logic [3:0][15:0][7:0] word_data;
+  logic [3:0][15:0]      word_poison;
   logic                  end_owed;     // an empty last beat is owed now
   logic [59:0]           base_line;    // stream offset of the oldest word, over 16
   logic [7:0]            pending;      // bank write register holds an unwritten word
   logic [1:0][10:0]      pending_row;
 
-  logic       old_slot;
-  logic       new_slot;
-  logic [1:0] unsent;
-  logic [1:0] done;
-  logic [1:0] filled;
+  logic [1:0]      old_slot;
+  logic [3:0][1:0] age_slot;           // slot of the word k places after the oldest
+  logic [3:0]      unsent;
+  logic [3:0]      done;
+  logic [3:0]      filled;
 
-  assign old_slot = base_seq[0];
-  assign new_slot = ~base_seq[0];
+  assign old_slot = base_seq[1:0];
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
+    for (int k = 0; k < 4; k++) begin
+      age_slot[k] = old_slot + 2'(k);
+    end
+    for (int s = 0; s < 4; s++) begin
       unsent[s] = (present[s] != sent[s]);
       done[s] = present[s][4] | final_word[s];
       filled[s] = (present[s] != 5'd0);
@@ -169,18 +261,24 @@ module hb_stage (
 
   // LINE NUMBERS
   // The word after a stream's last word is word 0 of the next stream.
-  logic [59:0]      base_line_up;
-  logic [1:0][59:0] line;
-  logic [1:0]       group;
-
-  assign base_line_up = base_line + 60'd1;
+  logic [3:0][59:0] base_line_ahead;
+  logic [3:0][59:0] line;
+  logic [3:0]       group;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      if (old_slot == 1'(s)) begin
-        line[s] = base_line;
-      end else begin
-        line[s] = final_word[old_slot] ? 60'd0 : base_line_up;
+    for (int k = 0; k < 4; k++) begin
+      base_line_ahead[k] = base_line + 60'(k);
+    end
+    // Each slot is worked out from its own age, so no slot is written
+    // through a computed index.
+    for (int s = 0; s < 4; s++) begin
+      logic [1:0] age;
+      age = 2'(s) - old_slot;
+      line[s] = base_line_ahead[age];
+      for (int j = 0; j < 3; j++) begin
+        if (2'(j) < age && final_word[old_slot + 2'(j)]) begin
+          line[s] = 60'(age - 2'(j) - 2'd1);
+        end
       end
       group[s] = line[s][0];
     end
@@ -192,30 +290,32 @@ module hb_stage (
   // out once every byte before it has gone.
   logic       send_word;
   logic       send_end;
-  logic       send_slot;
+  logic [1:0] send_slot;
   logic       clear_owed;
-  logic [1:0] clear_after;
+  logic [3:0] clear_after;
 
   always_comb begin
+    logic searching;
     send_word = 1'b0;
     send_end = 1'b0;
     send_slot = old_slot;
     clear_owed = 1'b0;
-    clear_after = 2'b00;
+    clear_after = 4'b0000;
+    searching = ~end_owed;
     if (end_owed) begin
       send_end = room;
       clear_owed = room;
-    end else if (unsent[old_slot]) begin
-      send_word = room & (done[old_slot] | aged[old_slot]);
-    end else if (end_after[old_slot]) begin
-      send_end = room;
-      clear_after[old_slot] = room;
-    end else if (unsent[new_slot]) begin
-      send_slot = new_slot;
-      send_word = room & (done[new_slot] | aged[new_slot]);
-    end else if (end_after[new_slot]) begin
-      send_end = room;
-      clear_after[new_slot] = room;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (searching && unsent[age_slot[k]]) begin
+        send_slot = age_slot[k];
+        send_word = room & (done[age_slot[k]] | aged[age_slot[k]]);
+        searching = 1'b0;
+      end else if (searching && end_after[age_slot[k]]) begin
+        send_end = room;
+        clear_after[age_slot[k]] = room;
+        searching = 1'b0;
+      end
     end
   end
 
@@ -236,43 +336,49 @@ module hb_stage (
   // goes first.
   logic       write_now;
   logic [1:0] group_free;
-  logic [1:0] capture;
+  logic [3:0] capture;
 
   assign write_now = ~read_edge;
   assign group_free[0] = write_now | ~|pending[3:0];
   assign group_free[1] = write_now | ~|pending[7:4];
 
   always_comb begin
-    logic old_take;
-    old_take = filled[old_slot] & done[old_slot] & ~handed[old_slot] & group_free[group[old_slot]];
-    for (int s = 0; s < 2; s++) begin
-      if (old_slot == 1'(s)) begin
-        capture[s] = old_take;
-      end else begin
-        capture[s] = filled[s] & done[s] & ~handed[s] & group_free[group[s]] & ~(old_take & (group[old_slot] == group[s]));
-      end
+    logic [1:0] group_waits;
+    group_waits = 2'b00;
+    capture = 4'b0000;
+    for (int k = 0; k < 4; k++) begin
+      logic want;
+      logic [1:0] s;
+      s = age_slot[k];
+      want = filled[s] & done[s] & ~handed[s];
+      capture[s] = want & group_free[group[s]] & ~group_waits[group[s]];
+      group_waits[group[s]] = group_waits[group[s]] | want;
     end
   end
 
   // RETIRE
   logic       retire;
-  logic [1:0] base_seq_next;
+  logic [2:0] base_seq_next;
 
   assign retire = filled[old_slot] & done[old_slot] & (~unsent[old_slot] | send_word) & (handed[old_slot] | capture[old_slot]);
   assign retiring = retire;
-  assign base_seq_next = base_seq + 2'(retire);
+  assign base_seq_next = base_seq + 3'(retire);
 
-  logic [1:0] retired;
+  logic [3:0] retired;
 
-  assign retired[0] = retire & ~old_slot;
-  assign retired[1] = retire & old_slot;
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      retired[s] = retire & (old_slot == 2'(s));
+    end
+  end
 
   // LANDING
-  // The landing match beat and the literal in the beat register are loaded
-  // at the same edge, in that stream order and on disjoint lanes of each
-  // word.
+  // Every item lands three edges after the beat register, so at most one
+  // of them is loaded at an edge.
   logic [4:0]       match_end;
-  logic [15:0]      match_lanes;
+  logic             match_wraps;
+  logic [15:0]      match_first;
+  logic [15:0]      match_second;
   logic [15:0][7:0] match_bytes;
   logic [15:0]      match_poison;
   logic             literal_in;
@@ -284,48 +390,54 @@ module hb_stage (
   logic             end_in;
 
   assign match_end = {1'b0, stage_start} + stage_count;
-  assign literal_in = literal_valid & (literal_count != 4'd0);
-  assign literal_end = {1'b0, literal_start} + {1'b0, literal_count};
-  assign literal_wraps = literal_end > 5'd16;
-  assign end_in = literal_valid & (literal_count == 4'd0) & literal_last;
+  assign match_wraps = match_end > 5'd16;
+  assign literal_in = land_in;
+  assign literal_end = land_stop;
+  assign literal_wraps = land_wraps;
+  assign end_in = land_end;
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       logic [2:0] index;
-      match_lanes[lane] = stage_valid & (5'(lane) >= {1'b0, stage_start}) & (5'(lane) < match_end);
+      match_first[lane] = stage_valid & (4'(lane) >= stage_start) & (match_wraps | (5'(lane) < match_end));
+      match_second[lane] = stage_valid & match_wraps & (5'(lane) < (match_end - 5'd16));
       match_bytes[lane] = stage_far ? bank_lanes[lane] : (near_lanes[lane] & {8{stage_near}});
       match_poison[lane] = stage_far ? bank_poison[lane] : (near_poison[lane] | ~stage_near);
-      index = 3'(lane) - literal_start[2:0];
-      literal_bytes[lane] = literal_data[8 * index +: 8];
-      first_lanes[lane] = literal_in & (4'(lane) >= literal_start) & (literal_wraps | (5'(lane) < literal_end));
+      index = 3'(lane) - land_start[2:0];
+      literal_bytes[lane] = land_data[8 * index +: 8];
+      first_lanes[lane] = literal_in & (4'(lane) >= land_start) & (literal_wraps | (5'(lane) < literal_end));
       second_lanes[lane] = literal_in & literal_wraps & (5'(lane) < (literal_end - 5'd16));
     end
   end
 
-  logic [1:0][15:0] take_match;
-  logic [1:0][15:0] take_literal;
-  logic [1:0][4:0]  present_next;
-  logic [1:0][4:0]  sent_next;
-  logic [1:0]       set_final;
+  logic [3:0][15:0] take_match;
+  logic [3:0][15:0] take_literal;
+  logic [3:0][4:0]  present_next;
+  logic [3:0][4:0]  sent_next;
+  logic [3:0]       set_final;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 4; s++) begin
       logic match_here;
+      logic match_next;
       logic first_here;
       logic second_here;
       logic sent_here;
-      match_here = (stage_word == 1'(s));
-      first_here = (literal_word == 1'(s));
-      second_here = literal_wraps & ~first_here;
-      sent_here = send_word & (send_slot == 1'(s));
-      take_match[s] = match_lanes & {16{match_here}};
+      match_here = (stage_word == 2'(s));
+      match_next = match_wraps & (stage_word + 2'd1 == 2'(s));
+      first_here = (land_word == 2'(s));
+      second_here = literal_wraps & (land_word + 2'd1 == 2'(s));
+      sent_here = send_word & (send_slot == 2'(s));
+      take_match[s] = (match_first & {16{match_here}}) | (match_second & {16{match_next}});
       take_literal[s] = (first_lanes & {16{first_here}}) | (second_lanes & {16{second_here}});
       if (literal_in && second_here) begin
         present_next[s] = literal_end - 5'd16;
       end else if (literal_in && first_here) begin
         present_next[s] = literal_wraps ? 5'd16 : literal_end;
+      end else if (stage_valid && match_next) begin
+        present_next[s] = match_end - 5'd16;
       end else if (stage_valid && match_here) begin
-        present_next[s] = match_end;
+        present_next[s] = match_wraps ? 5'd16 : match_end;
       end else if (retired[s]) begin
         present_next[s] = 5'd0;
       end else begin
@@ -338,8 +450,8 @@ module hb_stage (
       end else begin
         sent_next[s] = sent[s];
       end
-      set_final[s] = (stage_valid & stage_last & match_here)
-                     | (literal_in & literal_last & (literal_wraps ? second_here : first_here));
+      set_final[s] = (stage_valid & stage_last & (match_wraps ? match_next : match_here))
+                     | (literal_in & land_last & (literal_wraps ? second_here : first_here));
     end
   end
 
@@ -348,33 +460,37 @@ module hb_stage (
   // is the stream's own last word with bytes still to send, its last beat
   // carries tlast. Otherwise an empty last beat follows it, or follows at
   // once when the staging register is empty.
-  logic       newest;
+  logic [1:0] newest;
   logic       newest_filled;
   logic       newest_unsent;
-  logic [1:0] mark_final;
-  logic [1:0] mark_after;
+  logic [3:0] mark_final;
+  logic [3:0] mark_after;
   logic       mark_owed;
 
   always_comb begin
-    logic young;
-    young = ~base_seq_next[0];
-    newest = (present_next[young] != 5'd0) ? young : ~young;
+    newest = base_seq_next[1:0];
+    for (int k = 1; k < 4; k++) begin
+      if (present_next[base_seq_next[1:0] + 2'(k)] != 5'd0) begin
+        newest = base_seq_next[1:0] + 2'(k);
+      end
+    end
     newest_filled = (present_next[newest] != 5'd0);
     newest_unsent = (present_next[newest] != sent_next[newest]);
-    mark_final = 2'b00;
-    mark_after = 2'b00;
+    mark_final = 4'b0000;
+    mark_after = 4'b0000;
     mark_owed = 1'b0;
     if (end_in) begin
       if (!newest_filled) begin
         mark_owed = 1'b1;
       end else begin
-        mark_final[newest] = literal_tail;
-        mark_after[newest] = ~(literal_tail & newest_unsent);
+        mark_final[newest] = land_tail;
+        mark_after[newest] = ~(land_tail & newest_unsent);
       end
     end
   end
 
-  assign end_busy = end_owed | (|end_after);
+  // An end on its way through the literal delay counts as owed
+  assign end_busy = end_owed | (|end_after) | (hold_valid & (hold_count == 4'd0) & hold_last) | land_end;
 
   // STATE UPDATE
   always_ff @(posedge clk) begin
@@ -389,10 +505,10 @@ module hb_stage (
       base_seq <= '0;
       base_line <= '0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < 4; s++) begin
         present[s] <= present_next[s];
         sent[s] <= sent_next[s];
-        aged[s] <= unsent[s] & ~(send_word & (send_slot == 1'(s)));
+        aged[s] <= unsent[s] & ~(send_word & (send_slot == 2'(s)));
         handed[s] <= ~retired[s] & (handed[s] | capture[s]);
         final_word[s] <= set_final[s] | mark_final[s] | (final_word[s] & ~retired[s]);
         end_after[s] <= mark_after[s] | (end_after[s] & ~retired[s] & ~clear_after[s]);
@@ -402,47 +518,54 @@ module hb_stage (
       if (end_in && !newest_filled) begin
         base_line <= '0;
       end else if (retire) begin
-        base_line <= final_word[old_slot] ? 60'd0 : base_line_up;
+        base_line <= final_word[old_slot] ? 60'd0 : base_line_ahead[1];
       end
     end
   end
 
   // WORD BYTES
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 4; s++) begin
       for (int lane = 0; lane < 16; lane++) begin
         if (take_match[s][lane]) begin
           word_data[s][lane] <= match_bytes[lane];
           word_poison[s][lane] <= match_poison[lane];
         end else if (take_literal[s][lane]) begin
           word_data[s][lane] <= literal_bytes[lane];
-          word_poison[s][lane] <= literal_poison;
+          word_poison[s][lane] <= land_poison;
         end
       end
     end
   end
 
   // NEAR BUFFER
-  assign near_match_lanes = match_lanes;
+  assign near_match_first = match_first;
+  assign near_match_second = match_second;
   assign near_match_slot = stage_slot;
   assign near_match_data = match_bytes;
   assign near_match_poison = match_poison;
   assign near_literal_first = first_lanes;
   assign near_literal_second = second_lanes;
-  assign near_literal_slot = literal_slot;
+  assign near_literal_slot = land_slot;
   assign near_literal_data = literal_bytes;
-  assign near_literal_poison = {16{literal_poison}};
+  assign near_literal_poison = {16{land_poison}};
 
   // BANK WRITES
   // Group g holds banks 4g to 4g+3. Only words with at least one byte of the
   // stream are written, so the last word of a stream leaves the rest alone.
-  logic [1:0] group_take;
-  logic [1:0] group_slot;
+  logic [1:0]      group_take;
+  logic [1:0][1:0] group_slot;
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      group_take[g] = (capture[0] & (group[0] == 1'(g))) | (capture[1] & (group[1] == 1'(g)));
-      group_slot[g] = capture[1] & (group[1] == 1'(g));
+      group_take[g] = 1'b0;
+      group_slot[g] = 2'd0;
+      for (int s = 0; s < 4; s++) begin
+        if (capture[s] && group[s] == 1'(g)) begin
+          group_take[g] = 1'b1;
+          group_slot[g] = 2'(s);
+        end
+      end
       for (int k = 0; k < 4; k++) begin
         logic [3:0] lanes_made;
         for (int j = 0; j < 4; j++) begin
@@ -487,23 +610,28 @@ module hb_stage (
 
   // POISON EVENT
   // The lanes are registered first, since the bank poison flags arrive late.
-  logic [1:0][15:0] landed_poison;
+  logic [3:0][15:0] landed_poison;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       landed_poison <= '0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        landed_poison[s] <= (take_match[s] & match_poison) | (take_literal[s] & {16{literal_poison}});
+      for (int s = 0; s < 4; s++) begin
+        landed_poison[s] <= (take_match[s] & match_poison) | (take_literal[s] & {16{land_poison}});
       end
     end
   end
 
-  logic       pick;
+  logic [1:0] pick;
   logic [3:0] lane;
 
   always_comb begin
-    pick = (landed_poison[old_slot] != 16'd0) ? old_slot : new_slot;
+    pick = old_slot;
+    for (int k = 3; k >= 0; k--) begin
+      if (landed_poison[age_slot[k]] != 16'd0) begin
+        pick = age_slot[k];
+      end
+    end
     lane = 4'd0;
     for (int l = 15; l >= 0; l--) begin
       if (landed_poison[pick][l]) begin

@@ -86,7 +86,7 @@ module mataro_hb #(
   );
 
   // COPY SEQUENCER
-  logic [1:0]       base_seq;
+  logic [2:0]       base_seq;
   logic             retiring;
   logic             end_busy;
   logic             read_edge;
@@ -98,7 +98,7 @@ module mataro_hb #(
   logic [3:0]       match_start;
   logic [4:0]       match_count;
   logic             match_last;
-  logic             match_word;
+  logic [1:0]       match_word;
   logic [3:0]       match_slot;
   logic [4:0]       match_rotate;
   logic [7:0]       match_dist;
@@ -108,7 +108,7 @@ module mataro_hb #(
   logic             literal_poison;
   logic             literal_last;
   logic [3:0]       literal_start;
-  logic             literal_word;
+  logic [1:0]       literal_word;
   logic [3:0]       literal_slot;
   logic             literal_tail;
   logic             protocol_error;
@@ -189,7 +189,11 @@ module mataro_hb #(
   logic [15:0]      bank_lanes_poison;
   logic [15:0][7:0] near_lanes;
   logic [15:0]      near_lanes_poison;
-  logic [15:0]      near_match_lanes;
+  logic [3:0]       near_select_start;
+  logic [7:0]       near_select_dist;
+  logic [3:0]       near_select_slot;
+  logic [15:0]      near_match_first;
+  logic [15:0]      near_match_second;
   logic [3:0]       near_match_slot;
   logic [15:0][7:0] near_match_data;
   logic [15:0]      near_match_poison;
@@ -202,6 +206,7 @@ module mataro_hb #(
   hb_align u_align (
     .clk         (clk),
     .rotate      (match_rotate),
+    .start       (match_start),
     .bank_data   (bank_data),
     .bank_poison (bank_poison),
     .lane_data   (bank_lanes),
@@ -212,12 +217,13 @@ module mataro_hb #(
     .NEAR_BYTES (NEAR_BYTES)
   ) u_near_buf (
     .clk            (clk),
-    .select_start   (match_start),
-    .select_dist    (match_dist),
-    .select_slot    (match_slot),
+    .select_start   (near_select_start),
+    .select_dist    (near_select_dist),
+    .select_slot    (near_select_slot),
     .read_data      (near_lanes),
     .read_poison    (near_lanes_poison),
-    .match_lanes    (near_match_lanes),
+    .match_first    (near_match_first),
+    .match_second   (near_match_second),
     .match_slot     (near_match_slot),
     .match_data     (near_match_data),
     .match_poison   (near_match_poison),
@@ -250,6 +256,7 @@ module mataro_hb #(
     .match_last          (match_last),
     .match_word          (match_word),
     .match_slot          (match_slot),
+    .match_dist          (match_dist),
     .literal_valid       (literal_valid),
     .literal_count       (literal_count),
     .literal_data        (literal_data),
@@ -263,10 +270,14 @@ module mataro_hb #(
     .bank_poison         (bank_lanes_poison),
     .near_lanes          (near_lanes),
     .near_poison         (near_lanes_poison),
+    .near_select_start   (near_select_start),
+    .near_select_dist    (near_select_dist),
+    .near_select_slot    (near_select_slot),
     .base_seq            (base_seq),
     .retiring            (retiring),
     .end_busy            (end_busy),
-    .near_match_lanes    (near_match_lanes),
+    .near_match_first    (near_match_first),
+    .near_match_second   (near_match_second),
     .near_match_slot     (near_match_slot),
     .near_match_data     (near_match_data),
     .near_match_poison   (near_match_poison),

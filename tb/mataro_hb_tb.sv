@@ -383,14 +383,14 @@ package hb_tb_pkg;
         count(proto_count);
         raise(EV_PROTO, 0);
       end
+      // Every beat but the last carries 16 bytes, so a beat that starts
+      // inside a word runs into the next one.
       remaining = length;
       while (remaining > 0) begin
         longint start;
         int beat;
         start = offset;
-        beat = 16 - int'(start % 16);
-        if (beat > remaining)
-          beat = remaining;
+        beat = remaining > 16 ? 16 : remaining;
         if (beyond)
           for (int k = 0; k < beat; k++)
             append(8'd0, 1'b1);
@@ -451,6 +451,14 @@ module mataro_hb_tb;
 
   localparam int NEAR = hb_pkg::NEAR_BYTES;
   localparam int LATENCY_LIMIT = 7;
+  localparam int LATENCY_LITERAL = 6;
+  localparam int LATENCY_NEAR_COPY = 7;
+  localparam int LATENCY_SRAM_COPY = 7;
+  localparam int LANDING_EDGES = 4;
+  localparam real MIXED_GOAL = 7.9;
+  localparam int MIXED_PAIRS = 32;
+  localparam int MIXED_SKIP = 8;
+  localparam int LANE_COPY = 4096;
   localparam int MAX_ERRORS = 20;
 
   // PORTS
@@ -631,8 +639,18 @@ module mataro_hb_tb;
   longint tag_first_stall[64];
   longint tag_late_stalls[64];
   longint tag_last_seq[64];
+  longint tag_first_load[64];  // output register loads of the first byte of a tagged token
+  longint tag_last_load[64];
   longint watch_seq = -1;
   longint watch_edge = -1;
+
+  typedef struct {
+    longint at_edge;
+    logic [103:0] token;
+  } take_t;
+
+  bit record_takes = 1'b0;
+  take_t takes[$];  // tokens taken while record_takes is set
 
   // OUTPUT MONITOR STATE
   int ready_mode = 0;
@@ -641,8 +659,10 @@ module mataro_hb_tb;
   int bp_offset = -1;
   int bp_length = 0;
   bit bp_armed = 1'b0;
+  int bp_hole = -1;  // offset of one edge inside the stall window with out_tready high
   longint bp_from = -1;
   longint bp_to = -1;
+  longint bp_open = -1;
   bit prev_valid = 1'b0;
   bit prev_taken = 1'b0;
   logic [127:0] prev_data = '0;
@@ -652,6 +672,8 @@ module mataro_hb_tb;
   longint beats_seen = 0;
   longint bytes_seen = 0;
   longint poison_bytes_seen = 0;
+  longint lasts_seen = 0;
+  longint last_load_edge = -1;
 
   // RESET STATE
   bit checks_on = 1'b0;
@@ -715,6 +737,8 @@ module mataro_hb_tb;
     end
     tokens_taken++;
     last_take_edge = at_edge;
+    if (record_takes)
+      takes.push_back('{at_edge, current.token});
     if (trace)
       $display("TRACE edge %0d token %s count %0d length %0d distance %0d last %0d: %0d bytes from stream %0d offset %0d",
                at_edge, current.token[100] ? "match" : "literal", current.token[67:64], current.token[83:68],
@@ -756,6 +780,8 @@ module mataro_hb_tb;
     tag_first_stall[tag] = -1;
     tag_late_stalls[tag] = 0;
     tag_last_seq[tag] = -1;
+    tag_first_load[tag] = -1;
+    tag_last_load[tag] = -1;
   endfunction
 
   // BEAT CHECK
@@ -775,6 +801,8 @@ module mataro_hb_tb;
     longint word_index;
     int unsigned stream_id;
     beats_seen++;
+    if (last)
+      lasts_seen++;
     if (trace)
       $display("TRACE edge %0d beat keep %h user %h last %0d data %h", cycle + 1, keep, user, last, data);
     if (keep == 16'd0) begin
@@ -858,6 +886,9 @@ module mataro_hb_tb;
     int count;
     int latency;
     int bound;
+    int added;
+    int earliest;
+    int latest;
     if (out_tkeep == 16'd0 || ref_q.size() == 0 || ref_q[0].kind != ENTRY_BYTE)
       return;
     head_seq = ref_q[0].seq;
@@ -866,19 +897,40 @@ module mataro_hb_tb;
       watch_edge = cycle;
     while (latency_q.size() > 0 && latency_q[0].first_seq < head_seq + count) begin
       latency = int'(cycle - latency_q[0].at_edge);
-      if (latency_q[0].tag > 0 && latency_q[0].tag < 64 && latency > tag_worst_latency[latency_q[0].tag])
-        tag_worst_latency[latency_q[0].tag] = latency;
+      if (latency_q[0].tag > 0 && latency_q[0].tag < 64) begin
+        if (latency > tag_worst_latency[latency_q[0].tag])
+          tag_worst_latency[latency_q[0].tag] = latency;
+        if (tag_first_load[latency_q[0].tag] < 0)
+          tag_first_load[latency_q[0].tag] = cycle;
+        tag_last_load[latency_q[0].tag] = cycle;
+      end
       if (latency_assert && latency_q[0].tag inside {1, 2}) begin
-        // The bounds of each kind are the design's worst cases of the interface
         if (!latency_q[0].token[100])
-          bound = 4;
+          bound = LATENCY_LITERAL;
         else if (int'(latency_q[0].token[99:84]) + 1 <= NEAR)
-          bound = 6;
+          bound = LATENCY_NEAR_COPY;
         else
-          bound = LATENCY_LIMIT;
+          bound = LATENCY_SRAM_COPY;
         if (latency > bound)
           fail($sformatf("%s taken at edge %0d: latency %0d, worst case of its kind %0d",
                          token_text(latency_q[0].token, latency_q[0].offset), latency_q[0].at_edge, latency, bound));
+
+        // Landing four edges after the take, then one edge more for a first
+        // beat that fills its word and two otherwise, plus a read slot wait
+        // for a match. A last token may complete its word early, so it is
+        // held to the bound alone.
+        if (latency_q[0].offset >= 0) begin
+          if (latency_q[0].token[100])
+            added = int'(latency_q[0].token[83:68]);
+          else
+            added = latency_q[0].token[67:64] > 8 ? 8 : int'(latency_q[0].token[67:64]);
+          earliest = LANDING_EDGES + (latency_q[0].offset % 16 + added >= 16 ? 1 : 2);
+          latest = earliest + (latency_q[0].token[100] ? 1 : 0);
+          if (latency < earliest || latency > latest)
+            fail($sformatf("%s taken at edge %0d: latency %0d, expected %0d to %0d",
+                           token_text(latency_q[0].token, latency_q[0].offset), latency_q[0].at_edge, latency,
+                           earliest, latest));
+        end
         if (latency > latency_parity_worst[latency_q[0].at_edge % 2])
           latency_parity_worst[latency_q[0].at_edge % 2] = latency;
         latency_count++;
@@ -1003,7 +1055,7 @@ module mataro_hb_tb;
   endfunction
 
   function automatic void choose_ready(input longint at_edge);
-    if (bp_from >= 0 && at_edge >= bp_from && at_edge <= bp_to)
+    if (bp_from >= 0 && at_edge >= bp_from && at_edge <= bp_to && at_edge != bp_open)
       out_tready = 1'b0;
     else if (ready_mode == 1)
       out_tready = chance(ready_percent);
@@ -1043,8 +1095,11 @@ module mataro_hb_tb;
       else if (out_tdata != prev_data || out_tkeep != prev_keep || out_tuser != prev_user || out_tlast != prev_last)
         fail("output beat changed before it was taken");
     end
-    if (out_tvalid && !holding)
+    if (out_tvalid && !holding) begin
       note_new_beat();
+      if (out_tlast)
+        last_load_edge = cycle;
+    end
     if (out_tvalid && out_tready && !out_quiet)
       check_beat(out_tdata, out_tkeep, out_tuser, out_tlast);
     prev_valid = out_tvalid;
@@ -1079,6 +1134,7 @@ module mataro_hb_tb;
       if (bp_armed) begin
         bp_from = at_edge + bp_offset;
         bp_to = at_edge + bp_offset + bp_length - 1;
+        bp_open = bp_hole >= 0 ? at_edge + bp_hole : -1;
         bp_armed = 1'b0;
       end
       staged = 1'b0;
@@ -1736,7 +1792,7 @@ module mataro_hb_tb;
       end
   endtask
 
-  // case 5: a lone literal leaves by the two-edge rule
+  // case 5: a lone literal leaves by the two-edge rule unless it ends its word
   task automatic case_lone_literal();
     for (int start = 0; start < 16; start++)
       for (int parity = 0; parity < 2; parity++) begin
@@ -1747,14 +1803,14 @@ module mataro_hb_tb;
         send(literal_token(random64(), 1, 1'b0), 0, 57);
         wait_idle(4);
         check_parity(57, parity, "lone literal");
-        if (tag_worst_latency[57] > 4 || tag_worst_latency[57] == 0)
+        if (tag_worst_latency[57] != (start == 15 ? LANDING_EDGES + 1 : LANDING_EDGES + 2))
           fail($sformatf("lone 1-byte literal at lane %0d: latency %0d", start, tag_worst_latency[57]));
       end
     new_stream();
     wait_idle();
   endtask
 
-  // row C1 of the design review: mixed literals and copies, a known weakness
+  // 8-byte literals alternating with 8-byte matches from lane 0
   task automatic mixed_rate(input int distance, input int tag);
     real rate;
     new_stream();
@@ -1771,6 +1827,504 @@ module mataro_hb_tb;
     $display("8-byte literals alternating with 8-byte matches at distance %0d: %0.2f bytes per cycle", distance, rate);
     new_stream();
     wait_idle();
+  endtask
+
+  // case 12: literals right after bank and near beats, in both orders
+  task automatic case_literal_between_beats();
+    int far[] = '{NEAR + 1, NEAR + 7, 1000, 4095};
+    new_stream();
+    send_literal_bytes(4200);
+    for (int start = 0; start < 16; start++)
+      for (int parity = 0; parity < 2; parity++) begin
+        pad_to(start);
+        wait_idle(2);
+        clear_tag(44);
+        at_parity(parity);
+        send(match_token(8, far[start % 4], 1'b0), 0, 44);
+        send(literal_token(random64(), 8, 1'b0), 0, 44);
+        send(match_token(8, 1 + start, 1'b0), 0, 44);
+        send(literal_token(random64(), 8, 1'b0), 0, 44);
+        send(match_token(4 + start, NEAR - start, 1'b0), 0, 44);
+        send(match_token(5 + start, far[(start + parity) % 4], 1'b0), 0, 44);
+        send(literal_token(random64(), 1 + start % 8, 1'b0), 0, 44);
+        send(match_token(20, 16 + start, 1'b0), 0, 44);
+        send(match_token(3, far[(start + 2) % 4], 1'b0), 0, 44);
+        send(literal_token(random64(), 8 - start % 8, 1'b0), 0, 44);
+        wait_idle(2);
+        check_parity(44, parity, "literals between bank and near beats");
+      end
+    new_stream();
+    wait_idle();
+  endtask
+
+  // case 13: matches at NEAR_BYTES and NEAR_BYTES + 1 as soon as their source exists
+  task automatic case_near_edge_after_literals();
+    for (int start = 0; start < 16; start++)
+      for (int parity = 0; parity < 2; parity++) begin
+        new_stream();
+        wait_idle(2);
+        clear_tag(45);
+        at_parity(parity);
+        send_literal_bytes(start, 1'b0, 45);
+        for (int i = 0; i < NEAR / 8; i++)
+          send(literal_token(random64(), 8, 1'b0), 0, 45);
+        send(match_token(8, NEAR, 1'b0), 0, 45);
+        send(literal_token(random64(), 8, 1'b0), 0, 45);
+        send(match_token(8, NEAR + 1, 1'b0), 0, 45);
+        send(literal_token(random64(), 8, 1'b0), 0, 45);
+        send(match_token(16 + start, parity ? NEAR : NEAR + 1, 1'b0), 0, 45);
+        send(match_token(1 + start, parity ? NEAR + 1 : NEAR, 1'b0), 0, 45);
+        send(literal_token(random64(), 3, 1'b0), 0, 45);
+        send(match_token(8, NEAR + 1, 1'b1), 0, 45);
+        wait_idle(2);
+        check_parity(45, parity, "matches at the near-buffer depth after literals");
+      end
+  endtask
+
+  // case 14: streams ended by tokens without bytes inside alternating traffic
+  task automatic case_empty_ends_in_mixed();
+    for (int start = 0; start < 16; start++)
+      for (int parity = 0; parity < 2; parity++) begin
+        new_stream();
+        wait_idle(2);
+        clear_tag(46);
+        at_parity(parity);
+        send_literal_bytes(start, 1'b0, 46);
+        send(literal_token(random64(), 8, 1'b0), 0, 46);
+        send(match_token(8, 8, 1'b0), 0, 46);
+        send(end_token(), 0, 46);
+        send(literal_token(random64(), 8, 1'b0), 0, 46);
+        send(match_token(8, 3, 1'b0), 0, 46);
+        send(literal_token(random64(), 8, 1'b0), 0, 46);
+        send(end_token(), 0, 46);
+        send(end_token(), 0, 46);
+        send(literal_token(random64(), 1 + start % 8, 1'b0), 0, 46);
+        send(match_token(8 + start, 1, 1'b0), 0, 46);
+        send(end_token(), 0, 46);
+        send_literal_bytes(NEAR + 16 + start, 1'b0, 46);
+        send(literal_token(random64(), 8, 1'b0), 0, 46);
+        send(match_token(8, NEAR + 1 + start, 1'b0), 0, 46);
+        send(literal_token(random64(), 8, 1'b0), 0, 46);
+        send(match_token(8, NEAR - start, 1'b0), 0, 46);
+        send(end_token(), 0, 46);
+        send(literal_token(random64(), 8, 1'b0), 0, 46);
+        send(match_token(8, 8, 1'b0), 0, 46);
+        send(end_token(), 0, 46);
+        wait_idle(2);
+        check_parity(46, parity, "empty stream ends between literals and matches");
+      end
+  endtask
+
+  // case 15: a match beat with poisoned bytes followed at once by a literal
+  task automatic case_poisoned_beat_then_literal();
+    int round;
+    round = 0;
+    for (int far = 0; far < 2; far++)
+      for (int variant = 0; variant < 3; variant++)
+        for (int start = 0; start < 16; start += 5) begin
+          longint poisoned_at;
+          int distance;
+          new_stream();
+          send_literal_bytes(20 + start + round % 4);
+          poisoned_at = q_offset;
+          send(literal_token(random64(), 9 + round % 7, 1'b0));
+          send_literal_bytes(far ? NEAR + 20 : 30);
+          pad_to(start);
+          wait_idle();
+          clear_status(4'hF);
+          clear_tag(47);
+          at_parity(round % 2);
+          distance = int'(q_offset - poisoned_at) + 3;
+          if (variant == 2)
+            send(literal_token(random64(), 10, 1'b0), 0, 47);
+          send(match_token(12, distance, 1'b0), 0, 47);
+          send(literal_token(random64(), variant == 1 ? 11 : 8, 1'b0), 0, 47);
+          send(literal_token(random64(), 8, 1'b1), 0, 47);
+          wait_idle();
+          check_parity(47, round % 2, "poisoned match beat then a literal");
+          check_status($sformatf("poisoned %s beat then a literal, variant %0d, lane %0d", far ? "bank" : "near",
+                                 variant, start));
+          round++;
+        end
+    clear_status(4'hF);
+  endtask
+
+  // case 16: out_tready low for one to five edges inside alternating traffic
+  task automatic case_mixed_stalls();
+    int distances[] = '{40, NEAR, NEAR + 1, 1000, 4000};
+    int round;
+    round = 0;
+    new_stream();
+    send_literal_bytes(4100);
+    for (int length = 1; length <= 5; length++)
+      for (int offset = 3; offset <= 12; offset++) begin
+        pad_to((3 * length + offset) % 16);
+        wait_idle(2);
+        bp_offset = offset;
+        bp_length = length;
+        bp_armed = 1'b1;
+        for (int i = 0; i < 12; i++) begin
+          send(literal_token(random64(), 8, 1'b0));
+          send(match_token(8, distances[(round + i / 4) % $size(distances)], 1'b0));
+        end
+        wait_idle(2);
+        round++;
+      end
+    new_stream();
+    wait_idle();
+  endtask
+
+  // case 17: 16-byte matches from lane 9 back to back, one beat each
+  task automatic case_wrapping_beats();
+    int distances[] = '{8, 20, NEAR, NEAR + 1, 1000};
+    real link_rate;
+    real output_rate;
+    new_stream();
+    send_literal_bytes(1024);
+    foreach (distances[i])
+      for (int parity = 0; parity < 2; parity++) begin
+        pad_to(9);
+        wait_idle(4);
+        clear_tag(48);
+        clear_tag(49);
+        at_parity(parity);
+        for (int k = 0; k < 24; k++) begin
+          send(match_token(16, distances[i], 1'b0), 0, k >= 4 && k < 23 ? 49 : 48);
+          fill_queue_limit(16);
+        end
+        send(literal_token(random64(), 8, 1'b0), 0, 48);
+        wait_idle(2);
+        check_parity(48, parity, "16-byte matches from lane 9");
+        if (tag_tokens[49] != 19 || tag_last_load[49] <= tag_first_load[49]) begin
+          fail($sformatf("16-byte matches from lane 9 at distance %0d: measured tokens missing", distances[i]));
+          continue;
+        end
+        link_rate = 16.0 * real'(tag_tokens[49] - 1) / real'(tag_last_edge[49] - tag_first_edge[49]);
+        output_rate = 16.0 * real'(tag_tokens[49] - 1) / real'(tag_last_load[49] - tag_first_load[49]);
+        $display("16-byte matches from lane 9 at distance %0d, parity %0d: token link %0.3f, output %0.3f bytes per cycle",
+                 distances[i], parity, link_rate, output_rate);
+        if (link_rate < 8.0 || output_rate < 8.0)
+          fail($sformatf("16-byte matches from lane 9 at distance %0d take more than one beat each", distances[i]));
+      end
+    new_stream();
+    wait_idle();
+  endtask
+
+  // case 18: a stream ends on a beat that runs into the next word
+  task automatic case_wrapping_beat_at_stream_end();
+    int distances[] = '{8, 20, NEAR, NEAR + 1, 1000};
+    int lanes[] = '{1, 9, 15};
+    int round;
+    round = 0;
+    foreach (distances[i])
+      foreach (lanes[j])
+        for (int longer = 0; longer < 2; longer++) begin
+          new_stream();
+          send_literal_bytes(distances[i] + 16);
+          pad_to(lanes[j]);
+          wait_idle(2);
+          clear_tag(43);
+          at_parity(round % 2);
+          if (round % 3 == 2) begin
+            bp_offset = 4 + round % 5;
+            bp_length = 1 + round % 4;
+            bp_armed = 1'b1;
+          end
+          // One beat from the lane, or a second one that ends one byte into the next word
+          send(match_token(longer ? 33 - lanes[j] : 16, distances[i], 1'b1), 0, 43);
+          send(literal_token(random64(), 3, 1'b1), 0, 43);
+          wait_idle(2);
+          check_parity(43, round % 2, "beat into the next word at a stream end");
+          round++;
+        end
+  endtask
+
+  // case 19: a word with a double error read by a beat that runs into the next word
+  task automatic case_poisoned_word_in_wrapping_beat();
+    int lanes[] = '{9, 9, 9, 14, 13, 15, 1, 12};
+    int places[] = '{0, 2, 4, 0, 1, 4, 3, 4};  // among the words of the first beat
+    int shifts[] = '{0, 1, 3, 0, 2, 1, 0, 2};  // first source byte in its word
+    foreach (lanes[i]) begin
+      longint word;
+      longint source;
+      longint match_at;
+      longint seen;
+      longint first_poison;
+      int poisoned;
+      new_stream();
+      send_literal_bytes(32);
+      wait_idle();
+      arm_injection(i % 8, 32'h3 << (3 * i), 7'h0);
+      send_literal_bytes(64);
+      wait_idle();
+      if (sb.inj_words.size() == 0) begin
+        fail("scoreboard saw no injected word");
+        return;
+      end
+      word = sb.inj_words[sb.inj_words.size() - 1];
+      send_literal_bytes(NEAR + 24);
+      pad_to(lanes[i]);
+      wait_idle();
+      clear_status(4'hF);
+      source = 4 * (word - places[i]) + shifts[i];
+      match_at = q_offset;
+      seen = poison_bytes_seen;
+      at_parity(i % 2);
+      send(match_token(20, int'(match_at - source), 1'b0));
+      send(literal_token(random64(), 8, 1'b0));
+      wait_idle();
+      poisoned = places[i] == 0 ? 4 - shifts[i] : 4;
+      first_poison = match_at + (places[i] == 0 ? 0 : 4 * word - source);
+      if (poison_bytes_seen - seen != poisoned || !sb.fp_valid || sb.fp_offset != first_poison)
+        fail($sformatf("double error in word %0d read from lane %0d: %0d poisoned bytes seen, first at %0d, expected %0d from %0d",
+                       word, lanes[i], poison_bytes_seen - seen, sb.fp_offset, poisoned, first_poison));
+      check_status($sformatf("double error in the source of a beat from lane %0d, word %0d of the beat", lanes[i],
+                             places[i]));
+    end
+    clear_status(4'hF);
+  endtask
+
+  // MODEL CASES 20 TO 24
+  // Each starts from an idle block at lane 0 and records the edge of every
+  // take, so that the wait of each token on tok_ready can be checked.
+  task automatic begin_model_case(input int tag, input int parity);
+    clear_tag(tag);
+    takes.delete();
+    record_takes = 1'b1;
+    at_parity(parity);
+  endtask
+
+  // Longest wait on tok_ready of a literal and of a match, from take first on
+  function automatic void take_waits(input int first, output int literal_wait, output int match_wait);
+    literal_wait = 0;
+    match_wait = 0;
+    for (int i = first < 1 ? 1 : first; i < takes.size(); i++) begin
+      int waited;
+      waited = int'(takes[i].at_edge - takes[i - 1].at_edge - 1);
+      if (takes[i].token[100])
+        match_wait = waited > match_wait ? waited : match_wait;
+      else
+        literal_wait = waited > literal_wait ? waited : literal_wait;
+    end
+  endfunction
+
+  function automatic void end_model_case(input int tag, input int parity, input string what);
+    record_takes = 1'b0;
+    check_parity(tag, parity, what);
+    if (tag_first_load[tag] < 0)
+      fail($sformatf("%s: no byte reached the output register", what));
+    else if (tag_first_load[tag] - tag_first_edge[tag] > LATENCY_LITERAL)
+      fail($sformatf("%s: first literal taken at edge %0d loaded at edge %0d, latency above %0d", what,
+                     tag_first_edge[tag], tag_first_load[tag], LATENCY_LITERAL));
+  endfunction
+
+  // case 20: a near copy of a word that completes, is copied and is written just after the read
+  task automatic case_copy_of_fresh_word();
+    int distances[$];
+    int worst_literal;
+    int worst_match;
+    worst_literal = 0;
+    worst_match = 0;
+    for (int distance = 40; distance <= 48; distance++)
+      distances.push_back(distance);
+    distances.push_back(NEAR + 1);
+    foreach (distances[i])
+      for (int parity = 0; parity < 2; parity++) begin
+        string what;
+        int literal_wait;
+        int match_wait;
+        what = $sformatf("model case 20 at distance %0d, parity %0d", distances[i], parity);
+        new_stream();
+
+        // A copy beyond the case's own bytes needs history in whole words, so the case still starts at lane 0
+        if (distances[i] > 48)
+          send_literal_bytes((distances[i] - 40 + 15) / 16 * 16);
+
+        wait_idle(4);
+        begin_model_case(32, parity);
+        send(literal_token(random64(), 8, 1'b0), 0, 32);
+        send(literal_token(random64(), 8, 1'b0), 0, 32);
+        send(literal_token(random64(), 8, 1'b0), 0, 32);
+        send(match_token(16, 24, 1'b0), 0, 32);
+        send(literal_token(random64(), 8, 1'b0), 0, 32);
+        send(match_token(16, distances[i], 1'b0), 0, 32);
+        wait_idle(2);
+        end_model_case(32, parity, what);
+        take_waits(1, literal_wait, match_wait);
+        if (literal_wait > 0 || match_wait > 1)
+          fail($sformatf("%s: a literal waited %0d edges and a match %0d with out_tready high", what, literal_wait,
+                         match_wait));
+        worst_literal = literal_wait > worst_literal ? literal_wait : worst_literal;
+        worst_match = match_wait > worst_match ? match_wait : worst_match;
+      end
+    $display("model case 20: %0d runs, distances 40 to 48 and %0d, longest wait of a literal %0d, of a match %0d",
+             2 * distances.size(), NEAR + 1, worst_literal, worst_match);
+  endtask
+
+  // cases 21 and 22: a fifth stream whose word 0 waits behind four one-word streams
+  task automatic one_word_streams_then(input int case_number, input int variant, input int parity,
+                                       output int worst_wait);
+    string what;
+    int literal_wait;
+    int match_wait;
+    what = $sformatf("model case %0d, variant %0d, parity %0d", case_number, variant, parity);
+    new_stream();
+    wait_idle(4);
+    begin_model_case(33, parity);
+    for (int i = 0; i < 4; i++)
+      send(literal_token(random64(), 8, 1'b1), 0, 33);
+    if (case_number == 21) begin
+      for (int i = 0; i < 8; i++)
+        send(literal_token(random64(), 8, 1'b0), 0, 33);
+      if (variant == 1)
+        send(literal_token(random64(), 1, 1'b0), 0, 33);
+      send(match_token(8, variant == 1 ? 65 : 64, 1'b0), 0, 33);
+    end else begin
+      for (int i = 0; i < 6; i++)
+        send(literal_token(random64(), 8, 1'b0), 0, 33);
+      send(match_token(16, 8, 1'b0), 0, 33);
+      send(literal_token(random64(), 8, 1'b0), 0, 33);
+    end
+    wait_idle(2);
+    end_model_case(33, parity, what);
+
+    // A token of the fifth stream may wait one cycle at a time
+    take_waits(5, literal_wait, match_wait);
+    worst_wait = literal_wait > match_wait ? literal_wait : match_wait;
+    if (worst_wait > 1)
+      fail($sformatf("%s: tok_ready low for %0d cycles inside the fifth stream (literal %0d, match %0d)", what,
+                     worst_wait, literal_wait, match_wait));
+
+    // Read the words that waited for their writes back from SRAM
+    send_literal_bytes(int'(NEAR + 16 - q_offset));
+    send(match_token(64, int'(q_offset), 1'b1));
+    wait_idle(2);
+  endtask
+
+  task automatic case_fifth_stream_copy();
+    int worst;
+    string source;
+    worst = 0;
+    for (int variant = 0; variant < 2; variant++)
+      for (int parity = 0; parity < 2; parity++) begin
+        int waited;
+        one_word_streams_then(21, variant, parity, waited);
+        worst = waited > worst ? waited : worst;
+      end
+    source = 65 > NEAR ? "the second from SRAM" : "both from the near buffer";
+    $display("model case 21: 4 runs, matches at distances 64 and 65 (%s), longest wait in the fifth stream %0d", source,
+             worst);
+  endtask
+
+  task automatic case_fifth_stream_wait();
+    int waits[2];
+    for (int parity = 0; parity < 2; parity++)
+      one_word_streams_then(22, 0, parity, waits[parity]);
+    $display("model case 22: 2 runs, longest wait in the fifth stream %0d and %0d on the two parities", waits[0],
+             waits[1]);
+  endtask
+
+  // case 23: a literal after a near match beat must not wait
+  task automatic case_literal_at_full_rate();
+    for (int parity = 0; parity < 2; parity++) begin
+      string what;
+      int literal_wait;
+      int match_wait;
+      what = $sformatf("model case 23, parity %0d", parity);
+      new_stream();
+      wait_idle(4);
+      begin_model_case(34, parity);
+      send(literal_token(random64(), 8, 1'b0), 0, 34);
+      send(literal_token(random64(), 8, 1'b0), 0, 34);
+      send(match_token(16, 8, 1'b0), 0, 34);
+      send(literal_token(random64(), 8, 1'b0), 0, 34);
+      wait_idle(2);
+      end_model_case(34, parity, what);
+      take_waits(1, literal_wait, match_wait);
+      if (literal_wait > 0 || match_wait > 1)
+        fail($sformatf("%s: a literal waited %0d edges and the match %0d with out_tready high", what, literal_wait,
+                       match_wait));
+      if (parity == 1)
+        $display("model case 23: 2 runs, the last literal taken %0d edge after the match",
+                 takes.size() == 4 ? takes[3].at_edge - takes[2].at_edge : -1);
+    end
+  endtask
+
+  // case 24: a second end without bytes while the first is still on its way to the staging register
+  task automatic case_end_behind_end();
+    int runs;
+    runs = 0;
+    for (int parity = 0; parity < 2; parity++)
+      for (int gap = 0; gap < 3; gap++)
+        for (int hole = 7; hole <= 11; hole++) begin
+          string what;
+          longint lasts_before;
+          what = $sformatf("model case 24, parity %0d, second end offered %0d cycles after the first, out_tready high at edge %0d",
+                           parity, gap + 1, hole);
+          new_stream();
+          wait_idle(4);
+          begin_model_case(35, parity);
+          lasts_before = lasts_seen;
+          bp_offset = 1;
+          bp_length = 24;
+          bp_hole = hole;
+          bp_armed = 1'b1;
+          send(literal_token(random64(), 8, 1'b0), 0, 35);
+          send(match_token(8, 8, 1'b0), 0, 35);
+          send(literal_token(random64(), 8, 1'b0), 0, 35);
+          send(match_token(24, 16, 1'b0), 0, 35);
+          send(end_token(), 0, 35);
+          send(end_token(), gap, 35);
+          wait_idle(4);
+          bp_hole = -1;
+          record_takes = 1'b0;
+          check_parity(35, parity, what);
+          if (takes.size() != 6)
+            fail($sformatf("%s: %0d tokens taken", what, takes.size()));
+          else if (lasts_seen - lasts_before != 2 || last_load_edge <= takes[5].at_edge)
+            fail($sformatf("%s: %0d beats with tlast, the last loaded at edge %0d, second end taken at edge %0d",
+                           what, lasts_seen - lasts_before, last_load_edge, takes[5].at_edge));
+          runs++;
+        end
+    $display("model case 24: %0d runs, one tlast per stream", runs);
+  endtask
+
+  // MIXED TRAFFIC
+  // Tokens from the ninth to the last but one are measured, so the window
+  // leaves out the pipeline fill and starts and ends on the same lane. The
+  // rate is taken both at the token link and at the output register, and
+  // the lower one is kept, because the staging register can hide a short
+  // shortfall at either end.
+  task automatic mixed_case(input int distance, input int start, input int parity, output real rate);
+    real link_rate;
+    real output_rate;
+    pad_to(start);
+    wait_idle(4);
+    clear_tag(60);
+    clear_tag(61);
+    at_parity(parity);
+    for (int i = 0; i < 2 * MIXED_PAIRS; i++) begin
+      int tag;
+      tag = i >= MIXED_SKIP && i < 2 * MIXED_PAIRS - 1 ? 61 : 60;
+      if (i % 2 == 0)
+        send(literal_token(random64(), 8, 1'b0), 0, tag);
+      else
+        send(match_token(8, distance, 1'b0), 0, tag);
+      fill_queue_limit(16);
+    end
+    wait_idle(2);
+    check_parity(60, parity, "mixed traffic");
+    rate = 0.0;
+    if (tag_tokens[61] != 2 * MIXED_PAIRS - MIXED_SKIP - 1 || tag_first_load[61] < 0
+        || tag_last_load[61] <= tag_first_load[61]) begin
+      fail($sformatf("mixed traffic at distance %0d from lane %0d: measured tokens missing", distance, start));
+      return;
+    end
+    link_rate = 8.0 * real'(tag_tokens[61] - 1) / real'(tag_last_edge[61] - tag_first_edge[61]);
+    output_rate = 8.0 * real'(tag_tokens[61] - 1) / real'(tag_last_load[61] - tag_first_load[61]);
+    rate = link_rate < output_rate ? link_rate : output_rate;
+    $display("mixed traffic at distance %0d from lane %0d, parity %0d: %0.3f bytes per cycle (token link %0.3f, output %0.3f)",
+             distance, start, parity, rate, link_rate, output_rate);
   endtask
 
   // TESTS
@@ -1819,6 +2373,8 @@ module mataro_hb_tb;
     case_lone_literal();
     case_stream_boundary();
     case_one_word_streams();
+    case_fifth_stream_copy();
+    case_fifth_stream_wait();
     check_status("literals");
   endtask
 
@@ -1874,6 +2430,13 @@ module mataro_hb_tb;
     case_literal_after_near_beat();
     case_copy_behind_writes();
     case_nearest_sram_copies();
+    case_literal_between_beats();
+    case_near_edge_after_literals();
+    case_empty_ends_in_mixed();
+    case_wrapping_beats();
+    case_wrapping_beat_at_stream_end();
+    case_copy_of_fresh_word();
+    case_literal_at_full_rate();
     check_status("copies");
   endtask
 
@@ -2070,6 +2633,9 @@ module mataro_hb_tb;
     check_status("arm taken during writes");
     clear_status(4'hF);
 
+    case_poisoned_beat_then_literal();
+    case_poisoned_word_in_wrapping_beat();
+
     // first-poison offset across clears
     send_literal_bytes(100);
     send(literal_token(random64(), 10, 1'b0));
@@ -2157,6 +2723,8 @@ module mataro_hb_tb;
     case_stalled_match();
     case_literal_after_bank_beat();
     case_two_empty_ends();
+    case_mixed_stalls();
+    case_end_behind_end();
     ready_mode = 1;
     ready_percent = 50;
     random_traffic(600, 1, 3);
@@ -2681,6 +3249,7 @@ module mataro_hb_tb;
 
   task automatic test_latency();
     int distances[] = '{1, 3, 9, 15, 16, 40, NEAR - 1, NEAR, NEAR + 1, 1000, 65536};
+    int wrap_distances[] = '{8, 20, NEAR, NEAR + 1, 1000};
     initial_reset();
     for (int i = 0; i < 65536 / 8 + 8; i++) begin
       send(literal_token(random64(), 8, 1'b0));
@@ -2700,6 +3269,13 @@ module mataro_hb_tb;
         end
         pad_to(start);
         latency_probe(match_token(4, NEAR + 1 + start, 1'b0), parity);
+      end
+
+    // one beat from lane 9 into the next word
+    foreach (wrap_distances[i])
+      for (int parity = 0; parity < 2; parity++) begin
+        pad_to(9);
+        latency_probe(match_token(16, wrap_distances[i], 1'b0), parity);
       end
 
     // case 11: a 4-byte match from SRAM inside its word, after 36 bytes have left
@@ -2743,6 +3319,11 @@ module mataro_hb_tb;
     int distances[] = '{NEAR, NEAR + 1, NEAR + 16, NEAR + 5, 1000, 4096, 9999, 16384, 20000, 32768, 40000, 50001,
                         65536, 65535, 65536, NEAR + 3, 60000, 65536};
     longint copy_bytes;
+    int mixed_distances[] = '{NEAR, NEAR + 1, NEAR + 9, 1000, 4096, 65535};
+    real lane_worst;
+    real mixed_worst;
+    int mixed_below;
+    string mixed_worst_case;
     initial_reset();
     literal_rate = 100.0;
     for (int start = 0; start < 16; start++) begin
@@ -2804,9 +3385,61 @@ module mataro_hb_tb;
     if (watch_edge < 0)
       fail("last copied byte not seen");
     copy_rate = real'(copy_bytes) / real'(watch_edge - tag_first_edge[40] + 1);
+
+    // One 4096-byte match from each lane. The last byte must be loaded within
+    // the latency bound of the last beat, issued two edges per beat after the first.
+    send_literal_bytes(320);
+    lane_worst = 100.0;
+    for (int start = 0; start < 16; start++) begin
+      int edges;
+      pad_to(start);
+      wait_idle(4);
+      clear_tag(62);
+      at_parity((start + start / 8) % 2);
+      watch_seq = sb.seq + LANE_COPY - 1;
+      watch_edge = -1;
+      send(match_token(LANE_COPY, 300, 1'b0), 0, 62);
+      wait_idle(4);
+      edges = int'(watch_edge - tag_first_edge[62]);
+      rate = real'(LANE_COPY) / real'(edges + 1);
+      $display("%0d-byte copy at distance 300 from lane %0d: last byte loaded %0d edges after the take, %0.3f bytes per cycle",
+               LANE_COPY, start, edges, rate);
+      if (watch_edge < 0 || edges > 2 * (LANE_COPY / 16 - 1) + LATENCY_LIMIT)
+        fail($sformatf("%0d-byte copy from lane %0d: last byte loaded %0d edges after the take, bound %0d", LANE_COPY,
+                       start, edges, 2 * (LANE_COPY / 16 - 1) + LATENCY_LIMIT));
+      if (rate < lane_worst)
+        lane_worst = rate;
+    end
+    $display("%0d-byte copies at distance 300: worst %0.3f bytes per cycle over the start lanes", LANE_COPY, lane_worst);
+
+    // 8-byte literals alternating with 8-byte matches, from every lane
+    for (int i = 0; i < 65536 / 8; i++) begin
+      send(literal_token(random64(), 8, 1'b0));
+      fill_queue_limit(24);
+    end
+    mixed_worst = 100.0;
+    mixed_below = 0;
+    foreach (mixed_distances[i])
+      for (int start = 0; start < 16; start++) begin
+        mixed_case(mixed_distances[i], start, (start + i) % 2, rate);
+        if (rate < mixed_worst) begin
+          mixed_worst = rate;
+          mixed_worst_case = $sformatf("distance %0d from lane %0d", mixed_distances[i], start);
+        end
+        if (rate < MIXED_GOAL)
+          mixed_below++;
+      end
+    send(end_token());
+    wait_idle();
+    $display("mixed traffic: worst %0.3f bytes per cycle at %s", mixed_worst, mixed_worst_case);
+    if (mixed_below > 0)
+      $display("MIXED TRAFFIC BELOW %0.1f BYTES PER CYCLE in %0d of %0d cases (worst %0.3f at %s)", MIXED_GOAL,
+               mixed_below, 16 * $size(mixed_distances), mixed_worst, mixed_worst_case);
+
     check_status("workload");
     $display("FIGURE literal_bytes_per_cycle %0.2f", literal_rate);
     $display("FIGURE copy_bytes_per_cycle %0.2f", copy_rate);
+    $display("FIGURE mixed_bytes_per_cycle %0.2f", mixed_worst);
   endtask
 
   // RANDOM STREAMS FROM THE MODEL'S VECTORS

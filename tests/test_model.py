@@ -85,6 +85,35 @@ def test_r1_marked_word_stays_uncorrectable_after_any_single_upset():
             assert hb_model.decode(word ^ (1 << bit))[1] == UNCORRECTABLE
 
 
+# NEAR-BUFFER DEPTH
+
+def test_default_depth_matches_the_package():
+    assert Model().near_bytes == gen_cases.near_bytes_from_package()
+
+
+@pytest.mark.parametrize("near_bytes", [0, 32, 48, 64, 79])
+def test_depth_below_80_is_refused(near_bytes):
+    with pytest.raises(ValueError):
+        Model(near_bytes)
+    with pytest.raises(ValueError):
+        hb_model.run([Token.literal(b"abc", last=True)], near_bytes)
+
+
+@pytest.mark.parametrize("near_bytes", [65, 97, 100, 200, 208])
+def test_depth_off_the_stated_steps_is_refused(near_bytes):
+    with pytest.raises(ValueError):
+        Model(near_bytes)
+
+
+@pytest.mark.parametrize("near_bytes", range(80, 193, 16))
+def test_every_stated_depth_is_taken(near_bytes):
+    model = Model(near_bytes)
+    data = pattern(near_bytes + 40, near_bytes)
+    literals(model, data)
+    model.push(Token.match(24, near_bytes, last=True))
+    assert [value for value, _ in stream_bytes(model)][-24:] == list(data[-near_bytes:][:24])
+
+
 # TOKENS
 
 def test_token_fields():
@@ -211,6 +240,86 @@ def test_r2_copy_at_65536_past_the_window_wrap():
     assert out[start:start + 16] == list(data[start - 65536:start - 65536 + 16])
 
 
+# MATCH BEATS
+
+def test_beat_from_lane_12_runs_into_the_next_word():
+    assert hb_model.beat_spans(12, 20) == [(12, 16), (28, 4)]
+    assert hb_model.beat_spans(9, 16) == [(9, 16)]
+    assert hb_model.beat_spans(16 * 7 + 3, 48) == [(115, 16), (131, 16), (147, 16)]
+
+
+@pytest.mark.parametrize("start", range(16))
+def test_beats_take_sixteen_bytes_from_any_lane(start):
+    for length in range(1, 70):
+        spans = hb_model.beat_spans(1024 + start, length)
+        assert len(spans) == -(-length // 16)
+        assert [count for _, count in spans[:-1]] == [16] * (len(spans) - 1)
+        assert sum(count for _, count in spans) == length
+        assert [first for first, _ in spans] == [1024 + start + 16 * k for k in range(len(spans))]
+
+
+def poisoned_then_match(lane, length, distance):
+    model = Model(NEAR)
+    literals(model, pattern(lane, 40))
+    for _ in range(4):
+        model.push(Token.literal(b"", count=9))
+    before = len(model.events)
+    offset = model.offset
+    model.push(Token.match(length, distance))
+    poison_events = [where for kind, _, where in model.events[before:] if kind == hb_model.POISON]
+    return model, offset, poison_events
+
+
+def test_poison_event_per_beat_follows_the_split():
+    # A near match of 20 poisoned bytes from lane 12 raises one event per beat
+    model, offset, events = poisoned_then_match(12, 20, 20)
+    assert offset % 16 == 12
+    assert events == [offset, offset + 16]
+    assert model.fp_offset == 12
+
+
+# Source bytes 302 to 321 lie in words 75 to 80. The beat from lane 12 reads
+# words 75 to 79 and the last beat words 79 and 80, so word 79 is decoded twice.
+@pytest.mark.parametrize("word, reads", [(75, 1), (76, 1), (78, 1), (79, 2), (80, 1)])
+def test_decoded_words_are_counted_per_beat(word, reads):
+    model = Model(NEAR)
+    data = pattern(524, 41)
+    literals(model, data)
+    assert model.offset % 16 == 12
+    model.sram[word] ^= 1 << 9
+    model.push(Token.match(20, 222, last=True))
+    assert model.corr_count == reads
+    assert model.uncorr_count == 0
+    assert model.status == hb_model.CORR
+    assert [value for value, _ in stream_bytes(model)][524:] == list(data[302:322])
+
+
+def test_uncorrectable_word_shared_by_two_beats_is_counted_twice():
+    model = Model(NEAR)
+    data = pattern(524, 42)
+    literals(model, data)
+    model.sram[79] ^= 0x3
+    model.push(Token.match(20, 222, last=True))
+    assert model.uncorr_count == 2
+    assert [poisoned for _, poisoned in stream_bytes(model)][524:] == [False] * 14 + [True] * 4 + [False] * 2
+    assert model.fp_offset == 524 + 14
+    poison_events = [where for kind, _, where in model.events if kind == hb_model.POISON]
+    assert poison_events == [524 + 14, 524 + 16]
+
+
+@pytest.mark.parametrize("start", range(16))
+def test_copy_from_every_lane_matches_the_byte_definition(start):
+    model = Model(NEAR)
+    data = pattern(600 + start, start)
+    literals(model, data)
+    expected = list(data)
+    for length, distance in [(16, 8), (16, 9), (20, 3), (33, 16), (16, 20), (40, NEAR), (16, NEAR + 1), (20, 300)]:
+        model.push(Token.match(length, distance))
+        for _ in range(length):
+            expected.append(expected[-distance])
+    assert [value for value, _ in stream_bytes(model)] == expected
+
+
 # PROTOCOL ERRORS
 
 def test_protocol_errors():
@@ -285,7 +394,7 @@ def test_double_upset_of_a_marked_word_can_alias_to_a_column():
     offset = model.offset
     model.push(Token.match(4, offset - 16))
     assert offset % 16 == 15
-    assert model.corr_count == 2 and model.uncorr_count == 0
+    assert model.corr_count == 1 and model.uncorr_count == 0
     assert not any(model.poison[offset:offset + 4])
     assert list(model.undefined[offset:offset + 4]) == [1, 1, 0, 0]
     assert model.history[offset + 2] == model.history[18] ^ 0x20
@@ -301,11 +410,12 @@ def test_single_error_is_corrected_and_counted_per_beat():
     assert model.corr_count == 1
     start = model.offset
     assert start % 16 == 4
+    # Source bytes 2 to 21: words 0 to 4 for the first beat, 4 and 5 for the last
     model.push(Token.match(20, start + 12 - 14, last=True))
     out = stream_bytes(model)
     assert [value for value, _ in out[offset:offset + 4]] == list(data[12:16])
     assert not any(poisoned for _, poisoned in out)
-    assert model.corr_count == 3
+    assert model.corr_count == 2
     assert model.status == hb_model.CORR
 
 

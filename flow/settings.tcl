@@ -29,7 +29,7 @@ set channel_width 5.0               ;# pin-escape channel between facing macros
 set macro_back_gap 0.072            ;# M4 spacing to a wide shape, between the obstructions of macros back to back
 set halo_bottom 1.08                ;# rows start this far below the macro row
 set target_utilization 0.495
-set routed_growth 1.125             ;# cell area from the scanned netlist to the routed layout
+set routed_growth 1.115             ;# cell area from the scanned netlist to the routed layout
 set band_density_limit {base 0.60 strip 0.70}
 set strip_share 0.10
 set tap_master TAPCELL_ASAP7_75t_L

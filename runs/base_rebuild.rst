@@ -17,8 +17,8 @@ File               SHA-256, base of record and rebuilt base
 =================  ================================================================
 
 Both files are equal byte for byte. The rebuild ran
-``make LAYOUT=build/base_again build/base_again/base/final.gds`` on the
-commit that freezes the RTL. The GDS is written without timestamps for this
+``make LAYOUT=build/base_again build/base_again/base/final.gds`` with the
+RTL frozen and the floorplan growth of 1.115. The GDS is written without timestamps for this
 reason, and the DEF carries none. The revision's own final files at the same
 point were ``f46f7f5a...d007`` (DEF) and ``81576846...2c8e`` (GDS).
 

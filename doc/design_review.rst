@@ -335,9 +335,11 @@ sound:
 register, where every item lands three edges after the beat register, and
 checks the 7-edge bound, the rate with ``out_tready`` high and the least
 near-buffer depth (Protocol and pipeline models). Each of its
-counterexamples has a directed case in the bench, and model cases 20 and 23
-run in ``+test=copies``, 21 and 22 in ``+test=literals`` and 24 in
-``+test=backpressure``.
+counterexamples that the block can reach has a directed case in the bench.
+Case 29 needs a 16-byte literal, which the block never takes, and comes from
+the model's scale alone. Model cases 20, 23 and the
+lane-15 form of 28 run in ``+test=copies``, 21, 22 and 27 in
+``+test=literals``, and 24, 25, 26, 28 and 30 in ``+test=backpressure``.
 
 Listed misses
 -------------

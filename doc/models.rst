@@ -409,91 +409,92 @@ slot parities.
                                                                                        start has latency 6, and a near match of
                                                                                        8 bytes at offset 64, distance 8, after
                                                                                        64 bytes have left, has 7 on one parity.
-20  With ``NEAR_BYTES`` of 32, two streams      None in the design: two streams        That sequence with distances 40 to 48 at
-    are not safe: literals 8, 8, 8, match       alone need ``NEAR_BYTES`` of 48.       ``NEAR_BYTES`` = 64, on both slot
-    (distance 24, length 16), literal 8,                                               parities. Word 1 is read from the near
-    match (distance 40, length 16). Word 1 is                                          buffer and every byte matches.
-    completed at edge 7, copied at edge 8
-    and written at edge 10. The match reads
+20  With ``NEAR_BYTES`` of 32, two streams      None in the design: two streams        That sequence with distances 40 to 48 and
+    are not safe: literals 8, 8, 8, match       alone need ``NEAR_BYTES`` of 48.       ``NEAR_BYTES`` + 1 at the design's
+    (distance 24, length 16), literal 8,                                               ``NEAR_BYTES``, on both slot parities, in
+    match (distance 40, length 16). Word 1 is                                          ``+test=copies``. No literal waits, a
+    completed at edge 7, copied at edge 8                                              match waits one edge at most, and every
+    and written at edge 10. The match reads                                            byte matches.
     it at edge 9.
-21  With ``NEAR_BYTES`` of 56, four streams     ``NEAR_BYTES`` at least 64.            That sequence with ``out_tready`` high at
-    of one 8-byte literal each, then eight                                             ``NEAR_BYTES`` = 64, on both slot parities,
-    8-byte literals and a match (distance 64,                                          and again with a 1-byte literal before a
-    length 8), with ``out_tready`` high.                                               match at distance 65 (SRAM). A build
-    Word 0 of the fifth stream is completed                                            below 64 returns the fourth stream's
-    at edge 9 but copied at edge 13, behind                                            literal in place of the fifth stream's
-    the words of the one-word streams, and                                             first 8 bytes.
+21  With ``NEAR_BYTES`` of 56, four streams     ``NEAR_BYTES`` at least 64.            That sequence with ``out_tready`` high on
+    of one 8-byte literal each, then eight                                             both slot parities, and again with a
+    8-byte literals and a match (distance 64,                                          1-byte literal before a match at distance
+    length 8), with ``out_tready`` high.                                               65, in ``+test=literals``. A token of the
+    Word 0 of the fifth stream is completed                                            fifth stream waits one cycle at most, and
+    at edge 9 but copied at edge 13, behind                                            its first 64 bytes are then read back from
+    the words of the one-word streams, and                                             SRAM.
     written at edge 15. The match reads it
     at edge 14.
-22  Four streams of one 8-byte literal each,    The check allows a wait while the      That sequence on both slot parities:
-    then six 8-byte literals, a match           oldest line waits for a write          ``tok_ready`` falls for one cycle at most
-    (distance 8, length 16) and a literal 8,    register that earlier streams hold,    at a time, and every byte and
-    with ``out_tready`` high. The last          for one edge at a time.                ``out_tlast`` arrives.
+22  Four streams of one 8-byte literal each,    The check allows a wait while the      That sequence on both slot parities in
+    then six 8-byte literals, a match           oldest line waits for a write          ``+test=literals``: ``tok_ready`` falls
+    (distance 8, length 16) and a literal 8,    register that earlier streams hold,    for one cycle at most at a time, and every
+    with ``out_tready`` high. The last          for one edge at a time.                byte and ``out_tlast`` arrives.
     literal waited one edge for a staging
     line inside the fifth stream, while its
     word 0 waited for its write register.
-23  With a two-word staging register and        Four words, so that an item may be     The literal rate of ``+test=workload``.
-    every item landing at edge 4, literals 8,   issued three lines past the oldest.
-    8, match (distance 8, length 16), literal
-    8: the last literal waited one edge with
-    ``out_tready`` high.
+23  With a two-word staging register and        Four words, so that an item may be     That sequence with ``out_tready`` high on
+    every item landing at edge 4, literals 8,   issued three lines past the oldest.    both slot parities, in ``+test=copies``.
+    8, match (distance 8, length 16), literal                                          The last literal is taken one edge after
+    8: the last literal waited one edge with                                           the match and no literal waits. The
+    ``out_tready`` high.                                                               literal rate of ``+test=workload``.
 24  With only the beat register's end           An end without bytes in the hold or    Literal 8, match (distance 8, length 8),
-    counted as owed, literal 8, match           land register counts as owed.          literal 8, match (distance 16, length
-    (distance 8, length 8), literal 8, match                                           24), a last token without bytes and two
-    (distance 16, length 24), a last token                                             cycles later a second one, with
-    without bytes and two cycles later a                                               ``out_tready`` low except for one cycle
-    second one, ``out_tready`` low but on                                              at edge 9 (counted from the first token).
-    edge 9: the second end was issued while                                            One ``out_tlast`` per stream, in order.
-    the first was in the hold register, and
-    two empty last beats were owed at once.
-25  With the new split and ``NEAR_BYTES`` of    None: a depth-setting case of the      That sequence at the design's
-    40, literals 8, 8, a match (distance 16,    main run.                              ``NEAR_BYTES``, and again behind enough
-    length 32) at edge 4, literal 8 at edge 7                                          literals that the last match's distance is
-    and a match (distance 48, length 16) at                                            ``NEAR_BYTES`` + 1 to + 16, on both slot
-    offset 56, lane 8, at edge 8, with                                                 parities. Every byte matches.
-    ``out_tready`` high for three edges and
-    then low. The crossing beat read word 1
-    while its write was pending.
+    counted as owed, literal 8, match           land register counts as owed.          literal 8, match (distance 16, length 24),
+    (distance 8, length 8), literal 8, match                                           a last token without bytes and one to
+    (distance 16, length 24), a last token                                             three cycles later a second one, on both
+    without bytes and two cycles later a                                               slot parities, in ``+test=backpressure``.
+    second one, ``out_tready`` low but on                                              ``out_tready`` is low from edge 1 except
+    edge 9: the second end was issued while                                            for one edge from 7 to 11 (counted from
+    the first was in the hold register, and                                            the first token). One ``out_tlast`` per
+    two empty last beats were owed at once.                                            stream, in order.
+25  With the new split and ``NEAR_BYTES`` of    None: a depth-setting case of the      That sequence on both slot parities in
+    40, literals 8, 8, a match (distance 16,    main run.                              ``+test=backpressure``, with
+    length 32) at edge 4, literal 8 at edge 7                                          ``out_tready`` low from edge 3 for 6, 12
+    and a match (distance 48, length 16) at                                            or 40 edges. It runs at the design's
+    offset 56, lane 8, at edge 8, with                                                 ``NEAR_BYTES``, and again after whole
+    ``out_tready`` high for three edges and                                            words of literals with the last distance
+    then low. The crossing beat read word 1                                            at ``NEAR_BYTES`` + 1 to + 16. Every byte
+    while its write was pending.                                                       matches.
 26  With ``NEAR_BYTES`` of 48, literal 8, a     None: a depth-setting case of the      As case 25, with ``out_tready`` low from
-    match (distance 8, length 16) at lane 8, a  main run.                              the first token until the block stops
-    match (distance 24, length 16) at lane 8,                                          taking tokens, then high.
+    match (distance 8, length 16) at lane 8, a  main run.                              the first token for 12 or 40 edges.
+    match (distance 24, length 16) at lane 8,
     literals 8, 8, 8 and a match (distance 56,
     length 16) at offset 64, with
     ``out_tready`` low throughout. The last
     match read word 1 while its write was
     pending.
 27  With ``NEAR_BYTES`` of 56, four streams of  ``NEAR_BYTES`` at least 64 at a        That sequence with ``out_tready`` high on
-    one 8-byte literal each, then literals 8,   stream boundary, as before the new     both slot parities, at the design's
-    8, a match (distance 8, length 16),         split.                                 ``NEAR_BYTES`` and with the last distance
-    literal 8, a crossing match (distance 8,                                           at ``NEAR_BYTES`` + 1.
-    length 16) at offset 40, literal 8 and a
-    match (distance 64, length 8) at offset
+    one 8-byte literal each, then literals 8,   stream boundary, as before the new     both slot parities, in ``+test=literals``,
+    8, a match (distance 8, length 16),         split.                                 and again with whole words of literals
+    literal 8, a crossing match (distance 8,                                           before the last match at
+    length 16) at offset 40, literal 8 and a                                           ``NEAR_BYTES`` + 1 to + 16. A token of the
+    match (distance 64, length 8) at offset                                            fifth stream waits one cycle at most.
     64, with ``out_tready`` high. Word 0 of
     the fifth stream was still waiting behind
     the one-word streams.
-28  With ``NEAR_BYTES`` of 56 and an 11-byte    ``NEAR_BYTES`` at least 78 in the      Literal 8 to reach lane 15, then a match
-    stream, literal 8, match (distance 8,       block, where the same shape at lane    beat of 16 from lane 15, literal 8, match
-    length 8), literal 8, match (distance 24,   15 reads from 78 bytes back. The       16, literal 8 and a match of 16 from lane
-    length 16) at lane 8, literal 8, match      specification's 80 holds it.           15 at distances ``NEAR_BYTES`` + 1 to +
-    (distance 8, length 16), literal 8, match                                          16, back to back with ``out_tready`` high,
-    (distance 64, length 16) at offset 72,                                             on both slot parities. Every byte matches.
-    lane 8, with ``out_tready`` low. The
-    crossing beat ends in the fourth word
+28  With ``NEAR_BYTES`` of 56 and an 11-byte    ``NEAR_BYTES`` at least 78 in the      As case 26. In ``+test=copies``, literals
+    stream, literal 8, match (distance 8,       block, where the same shape at lane    8 and 7, then matches of 16 from lanes 15,
+    length 8), literal 8, match (distance 24,   15 reads from 78 bytes back. The       7 and 15 with a literal 8 after each of
+    length 16) at lane 8, literal 8, match      specification's 80 holds it.           the first two, back to back with
+    (distance 8, length 16), literal 8, match                                          ``out_tready`` high, the last at distance
+    (distance 64, length 16) at offset 72,                                             78 and at ``NEAR_BYTES`` + 1 to + 16, on
+    lane 8, with ``out_tready`` low. The                                               both slot parities. No literal waits and
+    crossing beat ends in the fourth word                                              every byte matches.
     after word 1 and read it before its write.
-29  With two-byte model literals (16 bytes in   None: the block takes at most 8        None.
-    the block) and ``NEAR_BYTES`` of 40,        literal bytes, so the model keeps
-    literal 16, match (distance 16, length      literals of one model byte.
-    16), literal 16, match (distance 48,
-    length 8), with ``out_tready`` low: a
+29  With two-byte model literals (16 bytes in   None: the block takes at most 8        None for this sequence. Crossing literals
+    the block) and ``NEAR_BYTES`` of 40,        literal bytes, so the model keeps      run in ``+test=copies``: literal 8 from
+    literal 16, match (distance 16, length      literals of one model byte.            lanes 9 to 15 right after a crossing match
+    16), literal 16, match (distance 48,                                               of 16 and before one, at five distances,
+    length 8), with ``out_tready`` low: a                                              compared byte for byte.
     pending read with no item crossing a word.
-30  With the room rule counting a match beat's  None: the room rule counts the beat's  That sequence with ``out_tready`` low
-    first line only and an 88-byte stream,      last word, as ``hb_copy_seq`` does.    until ``tok_ready`` falls, then high, on
-    literals 8, 8, 8, 8, a match (distance 24,                                         both slot parities, and again with the
-    length 24), literals 8, 8 and a match                                              last match at lanes 9 to 15. No byte is
-    (distance 8, length 16) at offset 72, lane                                         lost and ``tok_ready`` falls before the
-    8, with ``out_tready`` low throughout. The                                         crossing beat.
-    crossing beat was issued into the fourth
-    line and landed in a fifth.
+30  With the room rule counting a match beat's  None: the room rule counts the beat's  That sequence on both slot parities in
+    first line only and an 88-byte stream,      last word, as ``hb_copy_seq`` does.    ``+test=backpressure``, with
+    literals 8, 8, 8, 8, a match (distance 24,                                         ``out_tready`` low from the first token
+    length 24), literals 8, 8 and a match                                              until ``tok_ready`` falls, then high. The
+    (distance 8, length 16) at offset 72, lane                                         last match starts at lanes 8 to 15 (the
+    8, with ``out_tready`` low throughout. The                                         second match 24 to 31 bytes long), at
+    crossing beat was issued into the fourth                                           distance 8 and at ``NEAR_BYTES`` + 1
+    line and landed in a fifth.                                                        to + 16. No byte is lost and ``tok_ready``
+                                                                                       falls before the last match is taken.
 ==  ==========================================  =====================================  ==========================================
 
 Cases 1 and 7 changed the pipeline before row C1, and cases 21 and 23 set the

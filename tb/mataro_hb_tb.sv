@@ -663,6 +663,9 @@ module mataro_hb_tb;
   longint bp_from = -1;
   longint bp_to = -1;
   longint bp_open = -1;
+  bit hold_until_full = 1'b0;  // out_tready low from the next take until tok_ready falls
+  longint hold_limit = -1;
+  longint full_edge = -1;
   bit prev_valid = 1'b0;
   bit prev_taken = 1'b0;
   logic [127:0] prev_data = '0;
@@ -1055,7 +1058,11 @@ module mataro_hb_tb;
   endfunction
 
   function automatic void choose_ready(input longint at_edge);
-    if (bp_from >= 0 && at_edge >= bp_from && at_edge <= bp_to && at_edge != bp_open)
+    if (hold_until_full && at_edge > hold_limit)
+      hold_until_full = 1'b0;
+    if (hold_until_full)
+      out_tready = 1'b0;
+    else if (bp_from >= 0 && at_edge >= bp_from && at_edge <= bp_to && at_edge != bp_open)
       out_tready = 1'b0;
     else if (ready_mode == 1)
       out_tready = chance(ready_percent);
@@ -1115,6 +1122,10 @@ module mataro_hb_tb;
       tok_valid = 1'b0;
       tok_data = {random64(), random64()};
       return;
+    end
+    if (hold_until_full && takes.size() > 0 && !tok_ready) begin
+      full_edge = at_edge;
+      hold_until_full = 1'b0;
     end
     if (!staged && send_queue.size() > 0 && send_queue[0].queued < $realtime && send_queue[0].epoch == drive_epoch) begin
       current = send_queue.pop_front();
@@ -2084,7 +2095,7 @@ module mataro_hb_tb;
     clear_status(4'hF);
   endtask
 
-  // MODEL CASES 20 TO 24
+  // MODEL CASES 20 TO 30
   // Each starts from an idle block at lane 0 and records the edge of every
   // take, so that the wait of each token on tok_ready can be checked.
   task automatic begin_model_case(input int tag, input int parity);
@@ -2289,6 +2300,269 @@ module mataro_hb_tb;
     $display("model case 24: %0d runs, one tlast per stream", runs);
   endtask
 
+  // Literal history in whole words that lets a match at this offset reach this distance
+  function automatic int history_for(input int offset, input int distance);
+    return distance > offset ? (distance - offset + 15) / 16 * 16 : 0;
+  endfunction
+
+  // One run of a model case: the tokens back to back from an idle block at
+  // lane 0 after the history, with out_tready low from edge stall_from for
+  // stall_length edges (none when stall_length is 0), or with stall_from
+  // below 0 low from the first take until tok_ready falls.
+  task automatic model_case_run(input string what, input int tag, input int parity, input int history,
+                                input logic [103:0] tokens[$], input int gaps[$], input int stall_from,
+                                input int stall_length);
+    new_stream();
+    send_literal_bytes(history);
+    wait_idle(4);
+    begin_model_case(tag, parity);
+    if (stall_from < 0) begin
+      full_edge = -1;
+      hold_limit = cycle + 80;
+      hold_until_full = 1'b1;
+    end else if (stall_length > 0) begin
+      bp_offset = stall_from;
+      bp_length = stall_length;
+      bp_armed = 1'b1;
+    end
+    foreach (tokens[i])
+      send(tokens[i], gaps[i], tag);
+    wait_idle(4);
+    hold_until_full = 1'b0;
+    end_model_case(tag, parity, what);
+    if (takes.size() != tokens.size())
+      fail($sformatf("%s: %0d of %0d tokens taken", what, takes.size(), tokens.size()));
+  endtask
+
+  // The last distance of a run: the case's own, or NEAR_BYTES + 1 to + 16 from SRAM
+  function automatic int last_distance(input int own, input int variant);
+    return variant == 0 ? own : NEAR + variant;
+  endfunction
+
+  // case 25: a crossing match at lane 8 after a two-beat match, out_tready low from edge 3
+  task automatic case_crossing_after_two_beats();
+    int lengths[] = '{6, 12, 40};
+    int runs;
+    runs = 0;
+    for (int variant = 0; variant <= 16; variant++)
+      for (int parity = 0; parity < 2; parity++)
+        foreach (lengths[i]) begin
+          logic [103:0] tokens[$];
+          int gaps[$];
+          int distance;
+          distance = last_distance(48, variant);
+          tokens = '{literal_token(random64(), 8, 1'b0), literal_token(random64(), 8, 1'b0), match_token(32, 16, 1'b0),
+                     literal_token(random64(), 8, 1'b0), match_token(16, distance, 1'b0)};
+          gaps = '{0, 0, 0, 0, 0};
+          model_case_run($sformatf("model case 25 at distance %0d, parity %0d, out_tready low for %0d edges", distance,
+                                   parity, lengths[i]), 36, parity, history_for(56, distance), tokens, gaps, 3,
+                         lengths[i]);
+          runs++;
+        end
+    $display("model case 25: %0d runs, last match at distances 48 and %0d to %0d", runs, NEAR + 1, NEAR + 16);
+  endtask
+
+  // case 26: matches at lane 8, three literals and a match at offset 64, out_tready low from the start
+  task automatic case_match_after_lane_8_beats();
+    int lengths[] = '{12, 40};
+    int runs;
+    runs = 0;
+    for (int variant = 0; variant <= 16; variant++)
+      for (int parity = 0; parity < 2; parity++)
+        foreach (lengths[i]) begin
+          logic [103:0] tokens[$];
+          int gaps[$];
+          int distance;
+          distance = last_distance(56, variant);
+          tokens = '{literal_token(random64(), 8, 1'b0), match_token(16, 8, 1'b0), match_token(16, 24, 1'b0),
+                     literal_token(random64(), 8, 1'b0), literal_token(random64(), 8, 1'b0),
+                     literal_token(random64(), 8, 1'b0), match_token(16, distance, 1'b0)};
+          gaps = '{0, 0, 0, 0, 0, 0, 0};
+          model_case_run($sformatf("model case 26 at distance %0d, parity %0d, out_tready low for %0d edges", distance,
+                                   parity, lengths[i]), 37, parity, history_for(64, distance), tokens, gaps, 0,
+                         lengths[i]);
+          runs++;
+        end
+    $display("model case 26: %0d runs, last match at distances 56 and %0d to %0d", runs, NEAR + 1, NEAR + 16);
+  endtask
+
+  // case 27: a crossing match in a fifth stream behind four one-word streams
+  task automatic case_crossing_in_fifth_stream();
+    int worst;
+    worst = 0;
+    for (int variant = 0; variant <= 16; variant++)
+      for (int parity = 0; parity < 2; parity++) begin
+        string what;
+        int distance;
+        int literal_wait;
+        int match_wait;
+        distance = last_distance(64, variant);
+        what = $sformatf("model case 27 at distance %0d, parity %0d", distance, parity);
+        new_stream();
+        wait_idle(4);
+        begin_model_case(38, parity);
+        for (int i = 0; i < 4; i++)
+          send(literal_token(random64(), 8, 1'b1), 0, 38);
+        send(literal_token(random64(), 8, 1'b0), 0, 38);
+        send(literal_token(random64(), 8, 1'b0), 0, 38);
+        send(match_token(16, 8, 1'b0), 0, 38);
+        send(literal_token(random64(), 8, 1'b0), 0, 38);
+        send(match_token(16, 8, 1'b0), 0, 38);
+        send(literal_token(random64(), 8, 1'b0), 0, 38);
+
+        // The fifth stream keeps its first 64 bytes, and the history for a copy from SRAM goes after them
+        send_literal_bytes(history_for(64, distance), 1'b0, 38);
+        send(match_token(8, distance, 1'b0), 0, 38);
+        wait_idle(2);
+        end_model_case(38, parity, what);
+
+        // A token of the fifth stream may wait one cycle at a time
+        take_waits(5, literal_wait, match_wait);
+        worst = literal_wait > worst ? literal_wait : worst;
+        worst = match_wait > worst ? match_wait : worst;
+        if (literal_wait > 1 || match_wait > 1)
+          fail($sformatf("%s: tok_ready low for up to %0d cycles before a literal and %0d before a match", what,
+                         literal_wait, match_wait));
+      end
+    $display("model case 27: 34 runs, last match at distances 64 and %0d to %0d, longest wait in the fifth stream %0d",
+             NEAR + 1, NEAR + 16, worst);
+  endtask
+
+  // case 28: a crossing match at offset 72 that runs into the fourth word after word 1
+  task automatic case_crossing_into_fourth_word();
+    int lengths[] = '{12, 40};
+    int runs;
+    runs = 0;
+    for (int variant = 0; variant <= 16; variant++)
+      for (int parity = 0; parity < 2; parity++)
+        foreach (lengths[i]) begin
+          logic [103:0] tokens[$];
+          int gaps[$];
+          int distance;
+          distance = last_distance(64, variant);
+          tokens = '{literal_token(random64(), 8, 1'b0), match_token(8, 8, 1'b0), literal_token(random64(), 8, 1'b0),
+                     match_token(16, 24, 1'b0), literal_token(random64(), 8, 1'b0), match_token(16, 8, 1'b0),
+                     literal_token(random64(), 8, 1'b0), match_token(16, distance, 1'b0)};
+          gaps = '{0, 0, 0, 0, 0, 0, 0, 0};
+          model_case_run($sformatf("model case 28 at distance %0d, parity %0d, out_tready low for %0d edges", distance,
+                                   parity, lengths[i]), 39, parity, history_for(72, distance), tokens, gaps, 0,
+                         lengths[i]);
+          runs++;
+        end
+    $display("model case 28: %0d runs, last match at distances 64 and %0d to %0d", runs, NEAR + 1, NEAR + 16);
+  endtask
+
+  // case 28 at lane 15: the last beat reads word 0 from up to 78 bytes back
+  task automatic case_lane_15_depth();
+    int worst_literal;
+    int worst_match;
+    worst_literal = 0;
+    worst_match = 0;
+    for (int variant = 0; variant <= 16; variant++)
+      for (int parity = 0; parity < 2; parity++) begin
+        logic [103:0] tokens[$];
+        int gaps[$];
+        int distance;
+        int literal_wait;
+        int match_wait;
+        string what;
+        distance = last_distance(78, variant);
+        what = $sformatf("model case 28 from lane 15 at distance %0d, parity %0d", distance, parity);
+        tokens = '{literal_token(random64(), 8, 1'b0), literal_token(random64(), 7, 1'b0), match_token(16, 8, 1'b0),
+                   literal_token(random64(), 8, 1'b0), match_token(16, 24, 1'b0), literal_token(random64(), 8, 1'b0),
+                   match_token(16, distance, 1'b0)};
+        gaps = '{0, 0, 0, 0, 0, 0, 0};
+        model_case_run(what, 40, parity, history_for(63, distance), tokens, gaps, 0, 0);
+        take_waits(1, literal_wait, match_wait);
+        if (literal_wait > 0 || match_wait > 1)
+          fail($sformatf("%s: a literal waited %0d edges and a match %0d with out_tready high", what, literal_wait,
+                         match_wait));
+        worst_literal = literal_wait > worst_literal ? literal_wait : worst_literal;
+        worst_match = match_wait > worst_match ? match_wait : worst_match;
+      end
+    $display("model case 28 from lane 15: 34 runs, last match at distances 78 and %0d to %0d, longest wait of a literal %0d, of a match %0d",
+             NEAR + 1, NEAR + 16, worst_literal, worst_match);
+  endtask
+
+  // case 30: a crossing match that needs a fourth word behind a stalled output
+  task automatic case_crossing_beat_room();
+    int runs;
+    int fell;
+    runs = 0;
+    fell = 0;
+    for (int lane = 8; lane <= 15; lane++)
+      for (int variant = 0; variant <= 16; variant++)
+        for (int parity = 0; parity < 2; parity++) begin
+          logic [103:0] tokens[$];
+          int gaps[$];
+          int distance;
+          int offset;
+          string what;
+          distance = last_distance(8, variant);
+          offset = 64 + lane;
+          what = $sformatf("model case 30 from lane %0d at distance %0d, parity %0d", lane, distance, parity);
+          tokens = '{literal_token(random64(), 8, 1'b0), literal_token(random64(), 8, 1'b0),
+                     literal_token(random64(), 8, 1'b0), literal_token(random64(), 8, 1'b0),
+                     match_token(16 + lane, 24, 1'b0), literal_token(random64(), 8, 1'b0),
+                     literal_token(random64(), 8, 1'b0), match_token(16, distance, 1'b0)};
+          gaps = '{0, 0, 0, 1, 0, 0, 0, 0};
+          model_case_run(what, 41, parity, history_for(offset, distance), tokens, gaps, -1, 0);
+          if (full_edge < 0 || takes.size() != tokens.size() || full_edge >= takes[takes.size() - 1].at_edge)
+            fail($sformatf("%s: tok_ready did not fall before the last match was taken (edge %0d)", what, full_edge));
+          else
+            fell++;
+          runs++;
+        end
+    $display("model case 30: %0d runs, last match from lanes 8 to 15 at distances 8 and %0d to %0d, tok_ready fell before the last match was taken in %0d",
+             runs, NEAR + 1, NEAR + 16, fell);
+  endtask
+
+  // Crossing literals right after crossing match beats, and the reverse
+  task automatic case_crossing_literals_and_beats();
+    int distances[] = '{8, 20, NEAR, NEAR + 1, 1000};
+    int runs;
+    int worst;
+    runs = 0;
+    worst = 0;
+    new_stream();
+    send_literal_bytes(1024);
+    for (int lane = 9; lane <= 15; lane++)
+      foreach (distances[i])
+        for (int round = 0; round < 4; round++) begin
+          int literal_wait;
+          int match_wait;
+          pad_to(lane);
+          wait_idle(2);
+          begin_model_case(42, round % 2);
+          if (round >= 2) begin
+            bp_offset = 3 + lane % 4;
+            bp_length = 2 + 3 * i;
+            bp_armed = 1'b1;
+          end
+
+          // Literal at the lane, match from lane - 8, literal there, match from the lane
+          for (int k = 0; k < 3; k++) begin
+            send(literal_token(random64(), 8, 1'b0), 0, 42);
+            send(match_token(16, distances[i], 1'b0), 0, 42);
+            send(literal_token(random64(), 8, 1'b0), 0, 42);
+            send(match_token(16, distances[(i + k) % $size(distances)], 1'b0), 0, 42);
+          end
+          send(literal_token(random64(), 8, 1'b0), 0, 42);
+          wait_idle(2);
+          end_model_case(42, round % 2, $sformatf("crossing literals and beats from lane %0d at distance %0d", lane,
+                                                  distances[i]));
+          if (round < 2) begin
+            take_waits(1, literal_wait, match_wait);
+            worst = literal_wait > worst ? literal_wait : worst;
+          end
+          runs++;
+        end
+    new_stream();
+    wait_idle();
+    $display("crossing literals and match beats: %0d runs, lanes 9 to 15, longest wait of a literal with out_tready high %0d",
+             runs, worst);
+  endtask
+
   // MIXED TRAFFIC
   // Tokens from the ninth to the last but one are measured, so the window
   // leaves out the pipeline fill and starts and ends on the same lane. The
@@ -2375,6 +2649,7 @@ module mataro_hb_tb;
     case_one_word_streams();
     case_fifth_stream_copy();
     case_fifth_stream_wait();
+    case_crossing_in_fifth_stream();
     check_status("literals");
   endtask
 
@@ -2437,6 +2712,8 @@ module mataro_hb_tb;
     case_wrapping_beat_at_stream_end();
     case_copy_of_fresh_word();
     case_literal_at_full_rate();
+    case_lane_15_depth();
+    case_crossing_literals_and_beats();
     check_status("copies");
   endtask
 
@@ -2725,6 +3002,10 @@ module mataro_hb_tb;
     case_two_empty_ends();
     case_mixed_stalls();
     case_end_behind_end();
+    case_crossing_after_two_beats();
+    case_match_after_lane_8_beats();
+    case_crossing_into_fourth_word();
+    case_crossing_beat_room();
     ready_mode = 1;
     ready_percent = 50;
     random_traffic(600, 1, 3);

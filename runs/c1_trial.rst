@@ -54,3 +54,14 @@ Taking the trial means restating the bounds in the specification.
 
 C1 stays open in the review table until the trial is model-checked and taken
 through the flow.
+
+Outcome
+-------
+
+The trial was taken into the RTL after the copy-pipeline model had been
+brought to it and the change had been reviewed (rows C2 to C11 of the
+design review table). The review found that a match crossing a word
+boundary still took two read slots, so the design of record also lets a
+match beat carry 16 bytes from any lane. The sign-off runs on the new
+netlist have a run record of their own, and the patch beside this record is
+kept as the trial's own state.

@@ -398,5 +398,9 @@ Listed misses
   with 1 would clock ``ctl_clk`` on two consecutive core edges. Patterns for
   this block must launch off capture. The scan simulation has no delays, so
   the gate's own timing rests on static timing.
-- Row C1 is open: the bench prints the alternating rate (4.02 bytes per
-  cycle at distance 1000) and does not fail on it.
+- The mixed-traffic cases of the model and the bench were also killed by
+  older runs on every hand mutation tried (the room rule, the crossing
+  beat's second word), so none of them is shown to be the only case that
+  catches its fault.
+- Literals that cross a word are not model-checked. The model's literal is
+  one byte, and crossing literals rest on the bench.

@@ -11,9 +11,65 @@ the same netlist and the same pins on three edges.
 What the ports and registers do is specified in the Mataro-HB interface, and
 the floorplan, clock tree and budgets are derived in the Mataro-HB plan. These
 notes give what the chip needs to place, clock, reset, time, test and power
-the block. Both revisions are routed and signed off. The measured figures
-below name the run record in ``runs/`` that gives them, and the hand-off views
-carry them. Figures that rest on the macro's typical-only view are estimates.
+the block. The figures below are measured on the final layouts of both
+revisions, which carry the mixed-traffic netlist (25,892 cells at synthesis),
+and each names the run record in ``runs/`` that gives it. Both revisions are routed and signed off.
+Figures that rest on the macro's typical-only view are estimates.
+
+Outline and placement
+---------------------
+
+Both revisions are rectangles with their origin at the south-west corner.
+
+================  =====================  ==========  ====================
+Revision          Die                    Die area    Utilization, routed
+================  =====================  ==========  ====================
+base              187.488 x 223.560 um   41,914.8    49.2%
+strip             187.488 x 218.430 um   40,953.0    54.7%
+================  =====================  ==========  ====================
+
+The die areas are in um2. The outline is derived in the run record Outline
+proposed for locking, and the LEF gives each revision's exact size, pins and
+blockages. The eight macros stand in one row along the north edge and fill
+most of the block, and the standard cells lie in a band along the south
+edge. The block's routes use M1 to M7 over its whole area and its power mesh
+M8 and M9, so the chip routes no signal over the block.
+
+Pins
+----
+
+==========  ========================================================  =====
+Edge        Ports                                                     Pins
+==========  ========================================================  =====
+west        ``tok_valid``, ``tok_data``, ``tok_ready``                106
+east        ``out_tvalid``, ``out_tready``, ``out_tdata``,            163
+            ``out_tkeep``, ``out_tuser``, ``out_tlast``
+south       ``csr_*`` (106), ``irq``, ``clk``, ``rst_n``,             128
+            ``ctl_rst_n``, ``ctl_phase``, ``scan_en``, ``scan_in``,
+            ``scan_out``
+north       none                                                      0
+==========  ========================================================  =====
+
+Signal pins are on M4 (west and east) and M5 (south). West and east pins lie
+between 4.19 and 46.28 um from the south edge, inside the band of both
+revisions, so that neither revision moves them. ``clk`` is on the south edge
+at x = 93.756 um.
+
+The pin file of each revision is in ``release/base/mataro_hb_pins.csv`` and
+``release/strip/mataro_hb_pins.csv``, beside the LEF, the Liberty views and
+the constraints. It gives each pin's edge, order, position and layer. The
+committed files are rebuilt by ``make release-views`` and compared with the
+built views by the sign-off run. ``make check-pins`` compares the strip's
+pins with the base's on the three edges and fails on any difference:
+
+::
+
+   base: die 187.488 x 223.560 um, 397 pins: west 106, east 163, south 128, north 0
+   strip: die 187.488 x 218.430 um, 397 pins: west 106, east 163, south 128, north 0
+   397 west, east and south pins compared for edge, order, position, layer, size and direction, 0 differences
+   pins PASS
+
+The supply pins are on M9 over the whole block.
 
 Clocks
 ------
@@ -33,7 +89,7 @@ host's AXI4-Lite side. It must be launched on ``clk`` and reach the block
 within the 400 ps input budget, high in every other core cycle. The block
 samples it on every core edge. When it samples ``ctl_phase`` high and its own
 control clock did not rise on that edge, ``ctl_clk`` rises on the next core
-edge. The host's AXI4-Lite clock must rise on the same core edges: the edge
+edge. The host's AXI4-Lite clock must rise on the same core edges, the edge
 after the one that samples ``ctl_phase`` high. The control side is timed as a
 synchronous clock of the core, so a host clock one core cycle off passes
 static timing and still fails.
@@ -59,26 +115,29 @@ toggle whenever the control side is reset or used. If it stays high,
 the one the host expects.
 
 The clock caps match those of the sibling engines and the DMA on the shared
-trunk. They hold in both revisions.
+trunk, and they hold in both revisions at every corner. The project's clock
+check reads the arrival at every sink in the final layouts, one corner a
+session (``make check-clock``). Skew is over all sinks of ``core_clk``
+including the eight SRAM clock pins, and the lead is the flops' mean arrival
+less the SRAM pins' mean, in the same dumps.
 
-=================================  ==========  ==========  ==========
-Figure, slow corner                Limit       Base        Revision
-=================================  ==========  ==========  ==========
-``core_clk`` insertion             350 ps      219.1 ps    236.5 ps
-``ctl_clk`` insertion              420 ps      213.0 ps    229.5 ps
-skew over all sinks, SRAM pins in  80 ps       49.5 ps     58.6 ps
-SRAM clock lead on the flops                   40.5 ps     47.8 ps
-=================================  ==========  ==========  ==========
+==========================  ======  ========  ========  ========  ========  ========  ========
+Figure (ps)                 Limit   Base SS   Base TT   Base FF   Rev. SS   Rev. TT   Rev. FF
+==========================  ======  ========  ========  ========  ========  ========  ========
+``core_clk`` insertion      350     224.6     164.4     131.9     236.2     173.2     139.7
+``ctl_clk`` insertion       420     220.6     160.1     128.1     234.9     172.6     139.0
+``core_clk`` skew           80      51.4      28.9      17.4      64.0      42.1      31.2
+``ctl_clk`` skew            80      3.4       2.8       3.2       4.8       4.9       5.1
+SRAM clock lead                     41.3      20.1      9.3       49.4      30.8      20.9
+==========================  ======  ========  ========  ========  ========  ========  ========
 
-The figures are from the routed layouts (First routed layouts of both
-outlines), and the lead is the flops' mean arrival less the SRAM pins' in the
-clock check's dumps. The block clocks its SRAMs about 40 ps ahead of its
-flops, which gives that time to the read path. The SRAM branches are mostly
-wire, so the lead shrinks to 10 to 20 ps at the fast corner (Clock tree with
-early macro branches). The routed layouts have 14.1 ps and 19.1 ps there,
-with a skew of 20.4 ps and 26.1 ps. The sign-off run gives a mean latency
-of 195.2 ps (base) and 211.8 ps (revision) at the registers, with its own
-extraction (First sign-off runs of both revisions).
+The figures are from Sign-off runs on the mixed-traffic netlist. ``scan_clk``
+in shift mode has the arrivals of ``core_clk``. The block clocks its SRAMs
+ahead of its flops, which gives that time to the read path. The SRAM
+branches are mostly wire, so the lead shrinks at the fast corner. The
+sign-off run, which leaves the macro pins out, gives a latency of
+199.8 ps (base) and 213.2 ps (revision) and a skew at the registers of
+15.0 ps and 15.8 ps at the slow corner.
 
 Resets
 ------
@@ -96,21 +155,21 @@ Reset          Minimum length       Clears
                (4 ``ctl_clk``)      registers, ``irq``
 =============  ===================  ==========================================
 
-At power-up, assert both together for at least 8 core cycles, with ``clk``
-running and ``ctl_phase`` toggling, and release them in any order. Only both
-resets together drop a status event that the control side has not yet taken,
-so a reset of one side never loses a poisoned stream. While a side is in reset
-its ports take no transfer: ``tok_ready`` stays low, and so do the AXI4-Lite
-ready signals. What each reset alone does to the stream and the registers is
-given in the Mataro-HB interface, section Resets.
+``clk`` must run and ``ctl_phase`` must toggle while a reset is low. At
+power-up, assert both together for at least 8 core cycles and release them
+in any order. Only both resets together drop a status event that the
+control side has not yet taken, so a reset of one side never loses a
+poisoned stream. While a side is in reset its ports take no transfer:
+``tok_ready`` stays low, and so do the AXI4-Lite ready signals. What each
+reset alone does to the stream and the registers is given in the Mataro-HB
+interface, section Resets.
 
 Port timing
 -----------
 
 The budgets come from the locked limits. Each counts from the mean clock
 arrival at the block's port registers. Every output is driven from a register,
-and no path runs from an input to an output. The Liberty views hold the
-arcs from the ``clk`` pin, which include the block's own insertion.
+and no path runs from an input to an output.
 
 .. list-table::
    :header-rows: 1
@@ -187,32 +246,12 @@ uncertainty (27 ps on ``core_clk``, 53 ps on ``ctl_clk``). Hold uncertainty is
 across the DMA channel. ``tok_ready`` uses the token link's 400 ps, since it
 goes back to the same neighbour.
 
-Pins
-----
-
-==========  ========================================================  =====
-Edge        Ports                                                     Pins
-==========  ========================================================  =====
-west        ``tok_valid``, ``tok_data``, ``tok_ready``                106
-east        ``out_tvalid``, ``out_tready``, ``out_tdata``,            163
-            ``out_tkeep``, ``out_tuser``, ``out_tlast``
-south       ``csr_*`` (106), ``irq``, ``clk``, ``rst_n``,             128
-            ``ctl_rst_n``, ``ctl_phase``, ``scan_en``, ``scan_in``,
-            ``scan_out``
-north       none                                                      0
-==========  ========================================================  =====
-
-West and east pins lie in the lower part of their edges, between 4.19 and
-41.20 um from the south edge, so that both revisions keep them. ``clk`` is at
-the middle of the south edge. The pin file gives each pin's edge, layer,
-position and order.
-The supply pins are on M9 over the whole block.
-
-Hand-off views
---------------
+Timing views
+------------
 
 ``make handoff`` builds the views of each revision under
-``build/handoff/base/`` and ``build/handoff/strip/``.
+``build/handoff/base/`` and ``build/handoff/strip/``, and the text views are
+committed in ``release/``.
 
 =======================  ==============================  ======================
 View                     File                            Note
@@ -224,46 +263,47 @@ timing, typical          ``mataro_hb_tt.lib``            TT, 0.70 V, 25 C
 timing, fast             ``mataro_hb_ff.lib``            FF, 0.77 V, 0 C
 netlist                  ``mataro_hb.v``                 final, with scan
 parasitics               ``mataro_hb.spef``              one set of RC rules
-constraints              ``mataro_hb_func.sdc``,         by mode
+block constraints        ``mataro_hb_func.sdc``,         by mode
                          ``mataro_hb_shift.sdc``
-pins                     ``mataro_hb_pins.csv``          edge, layer, position,
-                                                         order
+chip constraints         ``mataro_hb_chip.sdc``          control ports
+pins                     ``mataro_hb_pins.csv``          edge, order, position,
+                                                         layer
 =======================  ==============================  ======================
 
-- The kit has no layout for fakeram7_2048x39, so the GDS holds each macro as
-  an empty cell of that name. The chip's memory layout takes its place.
-- Each Liberty view is written in a session with its corner alone, from the
+The chip times the block with the Liberty view of each corner, read with
+these rules:
+
+- Each view is written in a session with its corner alone, from the
   functional constraints with every ``set_driving_cell`` line removed, so the
   chip's own drivers, of the clock and of every input, are not counted twice.
+  The arcs run from the ``clk`` pin and include the block's own insertion.
+- The delay arcs (clock to output) are written without derates, because the
+  chip applies its own. The setup and hold arcs carry the block's 5% derates
+  as signed off. The chip must not turn derates off on the block's arcs,
+  since the delay arcs would then be optimistic by the chip's derate.
+- ``csr_*`` and ``irq`` are launched and captured on ``ctl_clk`` but their
+  arcs are given against ``clk``, since Liberty has no way to tie an arc to
+  every other edge of a pin. The chip must read ``mataro_hb_chip.sdc`` with
+  its own constraints. It finds every ``mataro_hb`` instance and gives the
+  paths into and out of those ports two core cycles for setup, with hold
+  kept on the launching edge. Each view's library comment says the same.
+- ``tok_*``, ``ctl_phase`` and ``out_*`` are single-cycle paths on ``clk``
+  and need no exception.
 - The macro has only a typical timing view, derated by 10% at the slow and
   fast corners, so arcs through the macros are estimates in every view.
 - The kit has one set of extraction rules, so one SPEF serves every corner.
 
-The two revisions
------------------
+The project's Liberty check compares every arc of each view with the
+block's own timing at its ports (``make check-liberty``). A view may be
+optimistic by at most 1 ps. It may be pessimistic by up to 8 ps, and by up
+to 12 ps on the ``csr_`` inputs, whose written hold reads up to 9.3 ps above
+the block's own (base, slow corner). The cause of that pessimism, in how the
+view's writer carries the divided clock's latency, was not found. It costs
+the chip hold margin on those inputs and hides no miss. All six views pass
+(Sign-off runs on the mixed-traffic netlist).
 
-The base ships on its own. The strip revision gives up a north strip of
-4.59 um (17 rows) for the hash-table block of the paired compressor, if that
-block's deeper match search is approved.
-
-================  ===========================  ==============================
-Revision          Die                          Utilization, routed
-================  ===========================  ==============================
-base              187.488 x 217.890 um         49.5%
-strip             187.488 x 213.300 um         55.4%
-================  ===========================  ==============================
-
-The outlines are derived in the Mataro-HB plan from the synthesized cell
-area, and the utilization is that of the routed layouts (First routed layouts
-of both outlines). The run record Outline proposed for locking gives the
-outline in full, and the LEF gives each revision's exact outline. Both
-revisions have the same origin at the south-west corner, the same netlist and
-ports, and the same limits and clock caps. Every west, east and south pin
-keeps its position, layer and order, so a neighbour on those edges sees no
-change. A script
-compares the strip's pin file with the base's on those three edges and fails
-on any difference. The layout, and so every timing view and the SPEF, differs,
-so each revision must be timed with its own views.
+The kit has no layout for fakeram7_2048x39, so the GDS holds each macro as an
+empty cell of that name. The chip's memory layout takes its place.
 
 Scan
 ----
@@ -271,34 +311,31 @@ Scan
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_en`` high shifts them, at up to 100 MHz on ``clk``. In
 shift the control clock gate is held open, so every flop sees ``clk``. The
-4,085 flops make chains of 510 or 511, which is about 5.1 us a load at
-100 MHz. The floorplan check finds eight chains of 510 to 511 flops in both
-routed layouts.
+4,624 flops make eight chains of 578, which is 5.78 us a load at 100 MHz.
+
+Each chain is stitched along the clock tree after the tree is built, so
+neighbours on a chain share a leaf buffer where they can (Hold buffers on the
+scan shift paths). The revision takes the base's chain order, since its
+logic is frozen. The order therefore follows the layout, and the tester must
+take it from the netlist it is given.
 
 The scan flops have only an inverted output, so a chain inverts the data
 once for every flop and inverter on it. The scan shift simulation
 (``make check-scan``) traces each chain in the final netlist and shifts a
-pattern through it:
-
-=====  ======  ===================
-Chain  Flops   ``scan_out`` versus
-               ``scan_in``
-=====  ======  ===================
-0-4    511     inverted
-5-7    510     true
-=====  ======  ===================
-
-The length and polarity are the same in both revisions. The tester must take
-the polarity from the netlist it is given, since a later layout can add or
-remove inverters on a chain.
+pattern through it. In both revisions every chain has 578 flops and an even
+number of inversions, so ``scan_out`` carries ``scan_in`` true. The tester
+must still take the polarity from the netlist it is given, since a later
+layout can add or remove inverters on a chain.
 
 For at-speed capture, ``scan_en`` is low and ``clk`` runs at 1.125 GHz.
 ``ctl_phase`` must toggle as in mission mode, since the control side captures
-on ``ctl_clk``, which never rises on two consecutive core edges. ``scan_en`` is
-timed only in shift, so it must settle at least one shift period (10 ns)
-before the first capture edge and stay low until after the last. In
-functional mode ``scan_en`` must be held low, and ``scan_out`` has no defined
-value.
+on ``ctl_clk``, which never rises on two consecutive core edges. Patterns
+must launch off capture. Launched off the last shift edge with the divider's
+enable register loaded with 1, ``ctl_clk`` would rise on two consecutive core
+edges, and that case is not covered. ``scan_en`` is timed only in shift, so it
+must settle at least one shift period (10 ns) before the first capture edge
+and stay low until after the last. In functional mode ``scan_en`` must be
+held low, and ``scan_out`` has no defined value.
 
 Interrupt
 ---------
@@ -314,22 +351,46 @@ stream. The registers are listed in the Mataro-HB interface, section Registers.
 Power
 -----
 
-The block is fed at its VDD and VSS pins on M9. M8 and M9 carry its power mesh
-alone, and signals route on M1 to M7, so the chip routes no signal over the
-block on M9 or below.
+The block is fed at its VDD and VSS pins on M9, 17 pin shapes each. The cells
+take M1 and M2 rails. M5 straps run north and south over the band and the
+macros, M6 straps east and west in the band, and M7 carries only the via
+stacks up to an M8 and M9 mesh, which carries power alone.
 
 The IR-drop limit of the chip is shared out between the levels, since their
 drops add. The block takes 3% of the supply on each rail (21 mV at the typical
-0.70 V), measured from its M9 pins with 2.0 mW for each active macro
-(estimate) and the logic's power from the workload run. Eight macros give up to
-16 mW (estimate). The macro's typical Liberty view reads more, 3.16 mW a macro
-at 1.125 GHz, because its clock energy is drawn on every edge whether or not
-the macro is enabled. The chip's own drop down to the M9 pins must fit in
-what is left of its budget.
+0.70 V), measured from its M9 pins with ideal supplies there. The chip's own
+drop down to the M9 pins must fit in what is left of its budget.
 
-The sign-off run measures 53.0 mW in both revisions on the workload at the
-typical corner, of which 41.7 mW are the macros (5.2 mW each). The static
-drop is 0.67% (4.7 mV) in the base and 0.66% (4.6 mV) in the revision, on the
-worst rail, at the clock buffer at the top of channel 1 (First sign-off runs
-of both revisions). Both figures rest on the macro's typical view and the
-2.0 mW estimate, so they are estimates.
+=======================  ================  ================
+Figure                   Base              Revision
+=======================  ================  ================
+power, workload, TT      54.3 mW           54.3 mW
+of which macros          41.7 mW           41.7 mW
+static drop, VDD         0.65% (4.52 mV)   0.54% (3.75 mV)
+static drop, VSS         0.57% (3.96 mV)   0.69% (4.82 mV)
+=======================  ================  ================
+
+The figures are from Sign-off runs on the mixed-traffic netlist. The power
+and the drop rest on a sum: sign-off adds the locked 2.0 mW to each macro's
+own Liberty power, and the macro's typical view charges its clock energy on
+every edge whether or not the macro is enabled. Both figures are therefore
+estimates. The worst point of the base is the clock buffer at the top of
+channel 1. The worst point of the revision is the same buffer, on VSS.
+
+The two revisions
+-----------------
+
+The base ships on its own. The strip revision gives up a north strip of
+5.13 um (19 rows), a tenth of the base's free area, for the hash-table block
+of the paired compressor, if that block's deeper match search is approved.
+
+Both revisions have the same origin, the same netlist and ports, and the
+same limits and clock caps. Every west, east and south pin keeps its
+position, layer and order, so a neighbour on those edges sees no change. The
+revision's die is 5.13 um lower, its macro row sits 4.944 um further south,
+and its band is 46.17 um high instead of 51.30 um, so its cells are denser
+(54.7% against 49.2%). Placement, the clock tree and routing are redone, so
+the insertion delay is about 12 ps longer and the skew about 13 ps wider at
+the slow corner (section Clocks). The layout, and so every timing view and
+the SPEF, differs, so each revision must be timed with its own views from
+its own ``release/`` folder.

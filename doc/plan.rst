@@ -7,7 +7,7 @@ edge, keeps the last 64 KB of each stream in eight SECDED-protected SRAMs,
 carries out matches as 16-byte read beats and sends the decompressed stream
 east as 128-bit AXI4-Stream. It is one flat ASAP7 block (``mataro_hb``) with
 eight fakeram7_2048x39 macros, built for 1.125 GHz. The requirements' first
-estimate was about 50,000 cells. Trial synthesis gives about 25,000 at
+estimate was about 50,000 cells. Synthesis gives 25,892 at
 ``NEAR_BYTES`` = 192 with the four-word staging register, and the
 specification's cell limit of 50,000 is that planned size doubled as a
 ceiling (section Size).
@@ -76,7 +76,7 @@ Size
 
 The requirements' estimate of about 50,000 cells came before trial
 synthesis. At ``NEAR_BYTES`` = 192 synthesis gave 22,103 cells with the
-two-word staging register and about 25,000 with the four-word one (section
+two-word staging register and 25,892 with the four-word one (section
 Pipeline). Scan, the clock tree and repair add about a quarter in layout. We
 took 25,000 as the planned size and doubled it as a ceiling, so the
 specification's cell limit is 50,000.
@@ -253,7 +253,8 @@ The start offset matters only through the word. A first beat that fills its
 word to the end is sent one edge after it lands, and any other two edges
 after. Matches from SRAM and the near buffer use the whole bound, so no other
 stage can be added on their path. The latency run (``+test=latency``)
-LATENCY_RESULT
+measures a worst latency of 7 cycles: 6 for a literal, 7 for a near copy and
+7 for a copy from SRAM (Sign-off runs on the mixed-traffic netlist).
 
 Throughput
 ~~~~~~~~~~
@@ -273,7 +274,10 @@ match beat on the edge after that, which is again the edge before a read
 slot. So alternating 8-byte literals and 8-byte matches move 16 bytes every
 two cycles at any distance.
 
-THROUGHPUT_RESULT
+The workload run (``+test=workload``) measures 8.00 bytes per cycle for
+back-to-back literals, 7.98 for copies and 8.00 for 8-byte literals
+alternating with 8-byte matches, over six distances and every start lane
+(Sign-off runs on the mixed-traffic netlist).
 
 Memories
 --------
@@ -361,45 +365,50 @@ BUFx16f) are sized to trim each branch to the 40 ps lead, and up to four
 BUFx12f behind the root of the flop tree hold the flops back where the
 branches are too slow (Clock tree with early macro branches).
 
-The targets, and the arrivals on the routed layouts at the slow corner (First
-routed layouts of both outlines):
+The targets, and the arrivals on the final layouts at the slow corner
+(Sign-off runs on the mixed-traffic netlist):
 
 =========================  ===================  ==========  ========  ========
 Sinks                      Plan                 Limit       Base      Revision
 =========================  ===================  ==========  ========  ========
-core flops                 about 300 ps         350 ps      207.8 to  224.3 to
-                           insertion                        219.1 ps  236.5 ps
-macro clock pins           40 ps before the     inside the  169.5 to  177.9 to
-                           core flops' mean     window      176.9 ps  185.2 ps
-control flops              with the core flops  420 ps      208.5 to  226.7 to
-                                                            213.0 ps  229.5 ps
-all sinks of ``core_clk``  a 60 ps window       80 ps skew  49.5 ps   58.6 ps
+core flops                 about 300 ps         350 ps      208.9 to  221.2 to
+                           insertion                        224.6 ps  236.2 ps
+macro clock pins           40 ps before the     inside the  173.1 to  172.1 to
+                           core flops' mean     window      178.0 ps  184.1 ps
+control flops              with the core flops  420 ps      217.2 to  230.1 to
+                                                            220.6 ps  234.9 ps
+all sinks of ``core_clk``  a 60 ps window       80 ps skew  51.4 ps   64.0 ps
 =========================  ===================  ==========  ========  ========
 
-The ranges are the late arrivals in the clock check's dumps of the routed
-layouts, and their extremes give the insertion and skew of the routing
-record. The macro pins lead the flops' mean by 40.5 ps in the base and
-47.8 ps in the revision. The branches are mostly wire, so they speed up less
-than the flop tree at the fast corner, where the lead shrinks to 14.1 ps and
-19.1 ps, within the 10 to 20 ps of Clock tree with early macro branches. The
-skew there is 20.4 ps and 26.1 ps. The sign-off run, which counts the
-registers without the macro pins, gives a mean latency of 195.2 ps and
-211.8 ps, a skew of 8.5 ps and 10.0 ps, and a worst clock-pin slew of 26.6 ps
-at the typical corner (First sign-off runs of both revisions).
+The ranges are the late arrivals in the clock check's dumps of the final
+layouts, and their extremes give the insertion and skew. The macro pins lead
+the flops' mean by 41.3 ps in the base and 49.4 ps in the revision. The
+branches are mostly wire, so they speed up less than the flop tree at the
+fast corner, where the lead shrinks to 9.3 ps and 20.9 ps, against the 10 to
+20 ps of Clock tree with early macro branches. The skew there is 17.4 ps and
+31.2 ps. The revision's skew at the slow corner, 64.0 ps, is the widest of
+the block and leaves 16 ps to the limit. The sign-off run, which counts the
+registers without the macro pins, gives a latency of 199.8 ps and
+213.2 ps, a skew of 15.0 ps and 15.8 ps, and a worst
+clock-pin slew of 26.6 ps and 27.2 ps at the typical corner (Sign-off
+runs on the mixed-traffic netlist).
 
 The divider's gate takes its clock from the trunk one level nearer the root
 than the flop clusters, so its own delay is absorbed and the control flops
 land with the core flops. The core-to-control paths then see ordinary skew,
-and about 190 ps of the 420 ps cap stays unused.
+and about 200 ps of the 420 ps cap stays unused.
 
 With the macro clock 40 ps early, the macro's 50 ps hold leaves about 10 ps,
 plus the 8 ps hold uncertainty, for the launching flop to cover, and its
 clock-to-Q alone is about 38 ps (SDFHx1 at FF). At the fast corner the lead is
-smaller, so hold repair covers the rest at the macro inputs, with about 100
-buffers in the base after the clock tree. Sign-off's extraction makes the
-channel wires slower than the flow's, so the last stage repairs hold on the
-extracted layout to a margin of 10 ps (First sign-off runs of both
-revisions).
+smaller, so hold repair covers the rest at the macro inputs. Sign-off's
+extraction makes the channel wires slower than the flow's, so the last stage
+repairs hold on the extracted layout to a margin of 10 ps, with 18 ps of hold
+uncertainty at the eight macro clock pins (Hold buffers on the scan shift
+paths). Repair pads only ends that miss their margin. The final layouts
+carry 753 (base) and 721 (revision) hold buffers, against 2,769 and 2,875
+for the same netlist with chains stitched before the tree and every end
+padded (Sign-off runs on the mixed-traffic netlist).
 
 Resets
 ------
@@ -425,11 +434,14 @@ There are two modes. ``func`` covers mission mode and at-speed capture, with
 exception. ``shift`` is scan shift at 100 MHz on ``scan_clk``, with every port
 timed at 4.0 ns.
 
-The design has full scan in eight chains of 510 or 511 flops, one column of
-the band each. The synthesized netlist has 4,085 flops, 1,728 of them holding
-the near buffer's 192 bytes of 9 bits with poison. The flops are swapped for
-SDFH after the floorplan and stitched by location after the first global
-placement. Clock gates take ``scan_en`` on their test enable, so in shift
+The design has full scan in eight chains of 578 flops. The synthesized
+netlist has 4,624 flops, 1,728 of them holding the near buffer's 192 bytes of
+9 bits with poison. The flops are swapped for SDFH after the floorplan and
+stitched by location after the first global placement. After the clock tree
+each chain is stitched again, in the order of a walk of the tree, so that
+neighbours share a leaf buffer where they can and need no hold delay (Hold
+buffers on the scan shift paths). A chain keeps its flops and ports, and the
+revision takes the base's order. Clock gates take ``scan_en`` on their test enable, so in shift
 every register sees ``clk``. No chain ends on a synchronizer's first stage.
 In capture the divider still passes at most every other core pulse, because
 its enable can open the gate only after a closed cycle, even when scan has
@@ -442,8 +454,8 @@ LVT is the base for logic, flops and clock buffers. Repair swaps cells to SLVT
 by slack, and SLVT stays at or below 35% of cells. The decode, rotate and merge
 cone behind the macros was planned in SLVT from the start. With the corrected
 word registered in the bank (section Pipeline) it no longer needs that, and
-the routed layouts have 0.6% (base) and 0.9% (revision) SLVT cells (First
-routed layouts of both outlines).
+the final layouts have 3.4% (base) and 3.9% (revision) SLVT cells (Sign-off
+runs on the mixed-traffic netlist).
 
 Floorplan
 ---------
@@ -510,40 +522,41 @@ sit on the M4 grid. All of the free area therefore lies in the band. The
 channel rows (10 um2 in all) are left out of it.
 
 The band was first sized for 6,400 um2 of cells. Synthesis gives about
-3,300 um2, half of that, so the floorplan script derives the outline again
-from the synthesis of record (``NEAR_BYTES`` = 192). The growth from the
-scanned netlist to the routed layout was 1.12 at first and is 1.145 since the
-first routes (First routed layouts of both outlines):
+3,800 um2, so the floorplan script derives the outline from the synthesis of
+record (``NEAR_BYTES`` = 192, four-word staging register). The growth from
+the scanned netlist to the routed layout was 1.145 on the previous netlist
+and is 1.115 on this one, measured on its routed layouts (Outline proposed
+for locking):
 
 =====================  =====================================================
 Quantity               Value
 =====================  =====================================================
-cell area              3,291.9 um2 synthesized, 3,589.7 um2 with the scan
+cell area              3,797.4 um2 synthesized, 4,134.4 um2 with the scan
                        flops
-routed cell area       3,589.7 x 1.145 = 4,110.2 um2, plus 27.9 um2 of taps
+routed cell area       4,134.4 x 1.115 = 4,609.9 um2, plus 31.4 um2 of taps
 core width             8 macros of 20.33 um, 4 channels of 5.05 um and 4
                        gaps of 0.082 um: 183.168 um
-band height            4,138.1 / 0.495 / 183.168 = 45.64 um, 169 rows =
-                       45.63 um
-free area              183.168 x 45.63 = 8,358 um2
-macro row              1.08 um above the band, up to the M4 grid: 1.122 um
-core height            45.63 + 1.122 + 166.6 = 213.352 um, up to whole rows:
-                       213.570 um
-core                   183.168 x 213.570 um
-die                    187.488 x 217.890 um, with 2.16 um (8 rows) around
+band height            4,641.3 / 0.495 / 183.168 = 51.19 um, 190 rows =
+                       51.30 um
+free area              183.168 x 51.30 = 9,396.5 um2
+macro row              1.08 um above the band, up to the M4 grid: 1.116 um
+core height            51.30 + 1.116 + 166.6 = 219.016 um, up to whole rows:
+                       219.240 um
+core                   183.168 x 219.240 um
+die                    187.488 x 223.560 um, with 2.16 um (8 rows) around
                        the core
 =====================  =====================================================
 
-The fourth gap lies at the east end of the row. The routed base has
-4,138.1 um2 of cells and taps, a utilization of 49.5%, as planned (First
-routed layouts of both outlines). The outline proposed for locking is derived
-in the run record Outline proposed for locking.
+The fourth gap lies at the east end of the row. The final base has
+4,621 um2 of cells and taps, a utilization of 49.2% against the planned
+49.4% (Sign-off runs on the mixed-traffic netlist). The outline proposed for
+locking is derived in the run record Outline proposed for locking.
 
 Band density is the cell area in the band over the band's area, so it equals
-the utilization, 49.5% at base and 55.4% after the strip, against ceilings of
+the utilization, 49.2% at base and 54.7% after the strip, against ceilings of
 60% and 70%. The ceilings bound how far the routed cell area may grow past
-that of this outline: 0.60 x 8,358 = 5,015 um2 (21%) at base, and
-0.70 x 7,517 = 5,262 um2 (26%) after the strip. The base binds. The floorplan
+that of this outline: 0.60 x 9,396.5 = 5,638 um2 (21%) at base, and
+0.70 x 8,456.9 = 5,920 um2 (28%) after the strip. The base binds. The floorplan
 check gives the band density and the utilization of every layout.
 
 The floorplan script snaps the outline to the 0.27 um rows and the 0.054 um
@@ -564,8 +577,8 @@ south       ``csr_*`` (106), ``irq``, ``clk``, ``rst_n``,             128
 north       none                                                      0
 ==========  ========================================================  =====
 
-West and east pins lie between 4.19 and 41.20 um above the south edge, inside
-the band after the strip, whose top is at 43.20 um, so that neither revision
+West and east pins lie between 4.19 and 46.28 um above the south edge, inside
+the band after the strip, whose top is at 48.33 um, so that neither revision
 moves them. ``clk`` sits at the middle of the south edge, under the joint of
 B3 and B4.
 
@@ -635,9 +648,11 @@ The first part keeps the budget above for the decoder and the wire down the
 channel. The slacks are from global placement with ideal clocks (First
 placement of both outlines), so the 40 ps by which the tree clocks the macros
 early is not in them yet. The worst path of that placement (+45.4 ps) lies in
-the staging control, not on the read path. On the routed layouts no path of
-either revision has less than +55.4 ps of setup slack at sign-off (First
-sign-off runs of both revisions).
+the staging control, not on the read path. On the final layouts the two
+parts have +66.0 ps and +111.1 ps at the slow corner in the base, with the
+flow's extraction (Worst paths by class on the final layouts), and no path of
+either revision has less than +42.7 ps of setup slack at sign-off
+(Sign-off runs on the mixed-traffic netlist).
 
 The macro inputs are not critical. With the early macro clock, the macro's
 50 ps setup and the 71 ps clock-to-Q of an SS LVT flop, the address path has
@@ -660,15 +675,16 @@ Static drop must stay within 3% of the supply on each rail, with 2.0 mW for
 each macro (estimate) and the workload's power for the logic. Note that the
 macro's typical Liberty view reads 3.16 mW a macro at 1.125 GHz (1.345 pJ on
 each clock edge, whether or not the macro is enabled, and 0.13 mW of
-leakage), so the measured macro power may come out above the estimate. The
-strap widths and pitches are set in the flow's settings.
+leakage). The sign-off command adds the locked 2.0 mW to that Liberty power
+of each macro, so the grid is judged with about 5.2 mW a macro. The strap
+widths and pitches are set in the flow's settings.
 
-The sign-off run measures 53.0 mW on the workload in both revisions, of which
-41.7 mW (5.2 mW a macro) are the macros, and a static drop of 0.67% (4.7 mV,
-base) and 0.66% (4.6 mV, revision) on the worst rail (First sign-off runs of
-both revisions). The worst point is the clock buffer at the top of channel 1.
-The macro power rests on the typical view and the estimate, so the power and
-the drop are estimates too.
+The sign-off run measures 54.3 mW on the workload in both revisions. The
+macros count 41.7 mW of it, the sum of their own Liberty power and the locked
+2.0 mW each. The static drop on the worst rail is 0.65% (4.52 mV, base) and
+0.69% (4.82 mV, revision), with the worst point at the clock buffer at the
+top of channel 1 (Sign-off runs on the mixed-traffic netlist). The macro power rests on the typical view and that
+sum, so the power and the drop are estimates.
 
 The revision
 ------------
@@ -682,24 +698,24 @@ and order. The limits and clock caps do not change.
 ============================  ==============================================
 Quantity                      Value
 ============================  ==============================================
-strip area                    8,358 / 10 = 835.8 um2
-strip height, exact           835.8 / 183.168 = 4.56 um (16.9 rows)
-strip height, on the rows     17 rows = 4.59 um, 10.1% of the free area
-core after the strip          183.168 x 208.980 um
-die after the strip           187.488 x 213.300 um
-macro row                     4.416 um lower (M4 grid), 1.296 um above the
+strip area                    9,396.5 / 10 = 939.65 um2
+strip height, exact           939.65 / 183.168 = 5.130 um (19.0 rows)
+strip height, on the rows     19 rows = 5.13 um, 10.0% of the free area
+core after the strip          183.168 x 214.110 um
+die after the strip           187.488 x 218.430 um
+macro row                     4.944 um lower (M4 grid), 1.302 um above the
                               band
-band after the strip          41.04 um (152 rows)
-free area after the strip     183.168 x 41.04 = 7,517 um2
-utilization after the strip   4,138.1 / 7,517 = 55.0% planned, 55.4%
-                              routed (4,168.2 um2)
+band after the strip          46.17 um (171 rows)
+free area after the strip     183.168 x 46.17 = 8,456.9 um2
+utilization after the strip   4,641.3 / 8,456.9 = 54.9% planned, 54.7%
+                              routed (4,624 um2)
 ============================  ==============================================
 
-The strip is the whole number of rows nearest to a tenth, which here gives the
-neighbour slightly more than the tenth. The routed figures are from First
-routed layouts of both outlines. Because the macro row keeps its height, the
+The strip is the whole number of rows nearest to a tenth, which for this
+netlist is a tenth to within 0.01%. The routed figures are from Sign-off runs
+on the mixed-traffic netlist. Because the macro row keeps its height, the
 strip comes out of the band, which sets the band ceiling of 70% in section
-Outline. The channel clock branches get 4.4 um shorter. The revision has its
+Outline. The macro clock pins come 4.9 um nearer the clock pin. The revision has its
 own sign-off configuration with a ``[frozen]`` table for ports, logic, pins
 and pin order, and a script compares its pins with the base's on the west,
 east and south edges.
@@ -722,46 +738,50 @@ with the run record of each figure.
      - Plan
      - Measured
    * - cells
-     - about 50,000
-     - 22,103 at synthesis, 27,254 and 27,623 routed (First routed layouts
-       of both outlines)
+     - 25,000 planned, 50,000 at most
+     - 25,892 at synthesis, 30,062 and 30,143 placed in the final layouts
+       (Sign-off runs on the mixed-traffic netlist)
    * - cell area, routed, taps in
-     - 4,138 um2
-     - 4,138 and 4,168 um2 (First routed layouts of both outlines)
+     - 4,641 um2
+     - 4,621 and 4,624 um2 (Sign-off runs on the mixed-traffic netlist)
    * - utilization and band density
      - 49.5% base, 55.0% strip
-     - 49.5% and 55.4% (First routed layouts of both outlines)
+     - 49.2% and 54.7% (Sign-off runs on the mixed-traffic netlist)
    * - SLVT share
      - by slack, at most 35%
-     - 0.6% and 0.9% (First routed layouts of both outlines)
+     - 3.4% and 3.9% (Sign-off runs on the mixed-traffic netlist)
+   * - hold buffers
+     - only where an end misses
+     - 753 and 721 (Sign-off runs on the mixed-traffic netlist)
    * - worst setup slack
      - positive after the clock tree
-     - +55.4 and +72.1 ps at sign-off (First sign-off runs of both
-       revisions)
+     - +42.7 and +54.1 ps at sign-off (Sign-off runs on the
+       mixed-traffic netlist)
    * - insertion of ``core_clk`` and ``ctl_clk``
      - about 300 ps each
-     - 219.1 and 213.0 ps base, 236.5 and 229.5 ps revision (First routed
-       layouts of both outlines)
+     - 224.6 and 220.6 ps base, 236.2 and 234.9 ps revision, slow corner
+       (Sign-off runs on the mixed-traffic netlist)
    * - lead of the macro clock
      - 40 ps
-     - 40.5 and 47.8 ps slow, 14.1 and 19.1 ps fast (clock check on the
-       routed layouts)
+     - 41.3 and 49.4 ps slow, 9.3 and 20.9 ps fast (clock check on the
+       final layouts)
    * - flops and scan chain length
-     - 4,085 flops, eight chains
-     - 510 or 511 a chain (First placement of both outlines)
+     - 4,624 flops, eight chains
+     - 578 a chain (Sign-off runs on the mixed-traffic netlist)
    * - power of each macro
      - 2.0 mW (estimate)
-     - 5.2 mW, 41.7 mW for all eight, 53.0 mW for the block (First sign-off
-       runs of both revisions)
+     - about 5.2 mW, its Liberty power plus the locked 2.0 mW, 41.7 mW for
+       all eight, 54.3 mW for the base (Sign-off runs on the mixed-traffic
+       netlist)
    * - static drop
      - within 3%
-     - 0.67% and 0.66% (First sign-off runs of both revisions)
+     - 0.65% and 0.69% (Sign-off runs on the mixed-traffic netlist)
    * - worst token latency
      - 7 cycles
-     - 7 (``+test=latency``)
-   * - literal and copy rates
-     - 8 and 7.98 bytes per cycle
-     - 7.94 and 7.97 (``+test=workload``)
+     - 7: literal 6, near copy 7, copy from SRAM 7 (``+test=latency``)
+   * - literal, copy and mixed rates
+     - 8, 7.98 and 8 bytes per cycle
+     - 8.00, 7.98 and 8.00 (``+test=workload``)
 
 Verification
 ------------

@@ -22,21 +22,38 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `routing_1`_      strip    routed, extracted   +65.5   0       +13.2    0         0    4,168     187.49 x 213.30
 `signoff_1`_      base     sign-off            +55.4   0       +12.3    0         0    4,110     187.49 x 217.89
 `signoff_1`_      strip    sign-off            +72.1   0       +13.1    0         0    4,143     187.49 x 213.30
-`outline`_        base     proposed outline                                                      187.49 x 217.89
-`outline`_        strip    proposed outline                                                      187.49 x 213.30
+`outline`_        base     outline, old                                                          187.49 x 217.89
+`outline`_        strip    outline, old                                                          187.49 x 213.30
 `hold_scan`_      base     routed, extracted   +70.3   0       +10.1    0         0    4,028     187.49 x 217.08
 `hold_scan`_      strip    routed, extracted   +25.5   0       +10.1    0         0    4,012     187.49 x 212.49
+`signoff_2`_      base     sign-off, failed    +39.6   0       +4.7               0    4,561     187.49 x 223.29
+`signoff_2`_      strip    sign-off, failed    +39.0   0       +7.0               0    4,669     187.49 x 218.16
+`signoff_2`_      base     routed, extracted   +35.6   0       +10.1              0    4,621     187.49 x 223.56
+`signoff_2`_      strip    routed, extracted   +47.0   0       +10.1              0    4,624     187.49 x 218.43
+`paths_2`_        base     routed, extracted   +35.6   0       +10.1              0    4,621     187.49 x 223.56
+`paths_2`_        strip    routed, extracted   +47.0   0       +8.6               0    4,624     187.49 x 218.43
+`base_rebuild`_   base     routed, compared                                                      187.49 x 223.56
+`signoff_2`_      base     sign-off            +42.7   0       +8.8               0    4,590     187.49 x 223.56
+`signoff_2`_      strip    sign-off            +54.1   0       +3.7               0    4,596     187.49 x 218.43
+`outline`_        base     proposed outline                                                      187.49 x 223.56
+`outline`_        strip    proposed outline                                                      187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
-The netlist of every run is the synthesis of the RTL at ``NEAR_BYTES`` = 192
-(22,103 cells, 4,085 registers). Up to global placement, hold is read with
+The runs down to `hold_scan`_ take the synthesis of the RTL with the
+two-word staging register at ``NEAR_BYTES`` = 192 (22,103 cells, 4,085
+registers). The runs from `signoff_2`_ on take the mixed-traffic RTL with the
+four-word staging register, at the same depth (25,892 cells, 4,624
+registers), laid out at 8 threads. Up to global placement, hold is read with
 ideal clocks and before any hold repair. From the clock tree on, clocks are
 propagated, hold is the worst of both modes at the fast corner, and routed
 rows use the parasitics that the flow extracts. Overflow is then the count of
 gcell edges short of tracks, and DRC the router's count. Sign-off rows give
 the sign-off run's own figures, with its own extraction and the kit's DRC
-deck. The outline rows derive the outline that is proposed for locking from
-the routed layouts above.
+deck. The failed sign-off rows are the runs that failed the ``rtl`` check,
+on an earlier outline and before the staging register's fix for it. The outline rows derive the
+outline that is proposed for locking from the routed layouts above. The rows
+marked old give the outline of the previous netlist, which the record now
+replaces. Overflow is left blank where the run did not report it.
 
 .. _grid_mesh: grid_mesh.rst
 .. _placement_1: placement_1.rst
@@ -46,3 +63,6 @@ the routed layouts above.
 .. _signoff_1: signoff_1.rst
 .. _outline: outline.rst
 .. _hold_scan: hold_scan.rst
+.. _signoff_2: signoff_2.rst
+.. _paths_2: paths_2.rst
+.. _base_rebuild: base_rebuild.rst

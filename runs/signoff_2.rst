@@ -182,8 +182,12 @@ Not run, or not checked
   constraints and the flow are the same for both.
 * The DRC deck ran on 88 of the base's 437 windows and 84 of the revision's
   418, as the command draws them. Other draws were not run.
-* ``make signoff`` from a clean checkout was not repeated on this netlist.
-  The runs above took the layouts built in the working tree.
+* The runs above took the layouts built in the working tree. A clean
+  checkout of commit 55d18d7 then ran ``make signoff`` (26 minutes): every
+  own check passed and both revisions gave SIGNOFF PASS, with the bench
+  cases included and the recorded figures matched. Its base DEF and GDS are
+  equal to these. ``signoff run --release`` on the layouts above also gave
+  SIGNOFF PASS for both revisions (31 and 32 checks passed).
 * The scan shift simulation has no delays, and no pattern was launched off
   the last shift edge (design review, Listed misses).
 * The cause of the Liberty view's hold pessimism on the ``csr_`` inputs was

@@ -66,10 +66,12 @@ locking is 187.488 x 223.56 um for the base and 187.488 x 218.43 um for the
 revision (runs/outline.rst). Its die areas stand as goals in the sign-off
 configurations and are not yet in the locked limits.
 
-The base's sign-off run took the testbench as it stood before the bench cases
-for the crossing-beat model's counterexamples were added in 4e0d565, and the
-revision's run took the bench with them. `make signoff` from a clean checkout
-was not repeated on this netlist.
+A clean checkout of commit 55d18d7 then ran `make signoff` in 26 minutes:
+synthesis, both layouts, every own check and both sign-off runs, which gave
+SIGNOFF PASS for each with the figures recorded above (the record check
+compares them within 2%). Its base DEF and GDS are equal byte for byte to
+the ones of record (runs/base_rebuild.rst). `signoff run --release` on the
+build of record also gave SIGNOFF PASS for both revisions.
 
 These items are still open, none of them a failing sign-off check:
 

@@ -96,3 +96,8 @@ min = 7.9
 [[goal]]
 figure = "bench_token_latency_cycles"
 max = 7
+
+# Base outline at RTL freeze: 187.488 x 223.560 um (49.5% utilization of the area that macros and halos leave free)
+[[goal]]
+figure = "die_area_um2"
+max = 41914.9

@@ -6,11 +6,6 @@ synth = "build/synth/mataro_hb.v"
 def = "build/base/final.def"
 gds = "build/base/final.gds"
 
-# The base outline, 187.488 x 223.560 um (runs/outline.rst), until it joins the locked limits
-[[goal]]
-figure = "die_area_um2"
-max = 41914.9
-
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]

@@ -12,7 +12,7 @@ start = "build/base/final.def"
 keep = ["ports", "logic", "pins", "pin_order"]
 reason = "the revision keeps the base netlist and every pin of the west, east and south edges; only placement and routing are redone"
 
-# The revised outline, 187.488 x 218.430 um (runs/outline.rst), until it joins the locked limits
+# The revision's own target, its outline of 187.488 x 218.430 um (runs/outline.rst)
 [[goal]]
 figure = "die_area_um2"
 max = 40953.1

@@ -51,8 +51,29 @@ $(LAYOUT)/%/7_route.key: $(LAYOUT)/%/7_groute.key flow/7_route.tcl
 	$(call stage,7_route)
 $(LAYOUT)/%/8_finish.key: $(LAYOUT)/%/7_route.key flow/8_finish.tcl
 	$(call stage,8_finish)
-$(LAYOUT)/%/9_eco.key: $(LAYOUT)/%/8_finish.key flow/9_eco.tcl
+$(LAYOUT)/%/9_eco.key: $(LAYOUT)/%/8_extract.key flow/9_eco.tcl
 	$(call stage,9_eco)
+
+# EXTRACTION
+# Each routed database is extracted from its DEF in OpenROAD, with the platform's rules and cut
+# resistances, as sign-off extracts. The router's own extraction read hold at the macro inputs up
+# to 16 ps better than sign-off (runs/macro_hold.rst).
+define extract
+	@{ echo "variant $*"; sha256sum $^; } > $@.new
+	@if cmp -s $@.new $@ && [ -f $(@D)/$(1).spef ]; then rm $@.new; touch $@; else \
+	  echo "extract $(1) $*"; \
+	  LAYOUT_DIR=$(@D) STEP=$(1) $(OPENROAD) -no_init -threads 1 -exit flow/extract.tcl > $(@D)/$(1)_extract.log 2>&1 \
+	    || { rm -f $@.new; tail -n 30 $(@D)/$(1)_extract.log; exit 1; }; \
+	  mv $@.new $@; fi
+endef
+$(LAYOUT)/%/8_extract.key: $(LAYOUT)/%/8_finish.key flow/extract.tcl flow/settings.tcl
+	$(call extract,8_finish)
+$(LAYOUT)/%/final_extract.key: $(LAYOUT)/%/9_eco.key flow/extract.tcl flow/settings.tcl
+	$(call extract,final)
+$(LAYOUT)/%/final_figures.txt: $(LAYOUT)/%/final_extract.key flow/9_reports.tcl flow/reports.tcl $(TIMING_COMMON)
+	LAYOUT_DIR=$(@D) VARIANT=$* SDC=$(SDC) $(PNR) flow/9_reports.tcl $(@D)/9_reports.log \
+	  || { tail -n 30 $(@D)/9_reports.log; exit 1; }
+	@cat $@
 
 # The GDS is streamed from the final DEF with the platform's layer map, cells kept as instances.
 $(LAYOUT)/%/final.gds: $(LAYOUT)/%/9_eco.key flow/gds_merge.py
@@ -74,8 +95,8 @@ place-%: $(LAYOUT)/%/5_summary.txt ;
 cts: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/6_cts.key)
 route: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/7_route.key)
 finish: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/8_finish.key)
-layout: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final.gds)
-layout-%: $(LAYOUT)/%/final.gds ;
+layout: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final.gds $(LAYOUT)/$(v)/final_figures.txt)
+layout-%: $(LAYOUT)/%/final.gds $(LAYOUT)/%/final_figures.txt ;
 
 # HAND-OFF
 HANDOFF ?= build/handoff
@@ -90,13 +111,13 @@ handoff: $(foreach v,$(VARIANTS),$(addprefix $(HANDOFF)/$(v)/,$(HANDOFF_VIEWS)))
 $(HANDOFF)/%/mataro_hb.gds: $(LAYOUT)/%/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/%/mataro_hb.spef: $(LAYOUT)/%/9_eco.key
+$(HANDOFF)/%/mataro_hb.spef: $(LAYOUT)/%/final_extract.key
 	@mkdir -p $(@D)
 	cp $(LAYOUT)/$*/final.spef $@
 $(HANDOFF)/%/mataro_hb_pins.csv: $(LAYOUT)/%/9_eco.key
 	@mkdir -p $(@D)
 	cp $(LAYOUT)/$*/pins.csv $@
-$(HANDOFF)/%/mataro_hb.lef: $(LAYOUT)/%/9_eco.key flow/handoff.tcl $(SDC) constraints/shift.sdc
+$(HANDOFF)/%/mataro_hb.lef: $(LAYOUT)/%/final_extract.key flow/handoff.tcl $(SDC) constraints/shift.sdc
 	@mkdir -p $(@D)
 	VIEW=abstract $(HANDOFF_RUN) $(@D)/abstract.log || { tail -n 20 $(@D)/abstract.log; exit 1; }
 $(HANDOFF)/%/mataro_hb.v $(HANDOFF)/%/mataro_hb_func.sdc $(HANDOFF)/%/mataro_hb_shift.sdc $(HANDOFF)/%/mataro_hb_chip.sdc: \
@@ -108,7 +129,7 @@ $(HANDOFF)/%/func_undriven.sdc: $(SDC)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 define liberty_view
-$$(HANDOFF)/%/mataro_hb_$(1).lib: $$(LAYOUT)/%/9_eco.key $$(HANDOFF)/%/func_undriven.sdc flow/handoff.tcl flow/liberty_view.py
+$$(HANDOFF)/%/mataro_hb_$(1).lib: $$(LAYOUT)/%/final_extract.key $$(HANDOFF)/%/func_undriven.sdc flow/handoff.tcl flow/liberty_view.py
 	VIEW=$(1) $$(HANDOFF_RUN) $$(@D)/liberty_$(1).log || { tail -n 20 $$(@D)/liberty_$(1).log; exit 1; }
 	$$(PYTHON) flow/liberty_view.py $$(@D)/written/mataro_hb_$(1).lib $$@.new
 	mv $$@.new $$@
@@ -117,7 +138,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call liberty_view,$(corner))))
 
 # The block's own timing at its ports, against which the timing views are checked
 define port_timing
-$$(HANDOFF)/%/port_timing_$(1).tsv: $$(LAYOUT)/%/9_eco.key $$(HANDOFF)/%/func_undriven.sdc flow/port_timing.tcl
+$$(HANDOFF)/%/port_timing_$(1).tsv: $$(LAYOUT)/%/final_extract.key $$(HANDOFF)/%/func_undriven.sdc flow/port_timing.tcl
 	LAYOUT_DIR=$$(LAYOUT)/$$* CORNER=$(1) SDC=$$(HANDOFF)/$$*/func_undriven.sdc TABLE=$$@.new THREADS=$$(HANDOFF_THREADS) \
 	  $$(PNR) flow/port_timing.tcl $$(@D)/port_timing_$(1).log || { tail -n 20 $$(@D)/port_timing_$(1).log; exit 1; }
 	mv $$@.new $$@
@@ -147,7 +168,7 @@ layout-early: place
 
 # Clock arrivals and slews of the final layout, one corner a session
 define clock_dump
-$$(LAYOUT)/%/clock_$(1).tsv: $$(LAYOUT)/%/9_eco.key flow/clock_dump.tcl flow/reports.tcl
+$$(LAYOUT)/%/clock_$(1).tsv: $$(LAYOUT)/%/final_extract.key flow/clock_dump.tcl flow/reports.tcl
 	LAYOUT_DIR=$$(@D) CORNER=$(1) SDC=$$(SDC) DUMP=$$@.new $$(PNR) flow/clock_dump.tcl $$(@D)/clock_$(1).log \
 	  || { tail -n 20 $$(@D)/clock_$(1).log; exit 1; }
 	mv $$@.new $$@
@@ -156,7 +177,7 @@ $(foreach corner,slow typical fast,$(eval $(call clock_dump,$(corner))))
 
 # Worst setup and hold path of each path class, one corner a session
 define path_classes
-$$(LAYOUT)/%/paths_$(1).tsv: $$(LAYOUT)/%/9_eco.key flow/path_classes.tcl
+$$(LAYOUT)/%/paths_$(1).tsv: $$(LAYOUT)/%/final_extract.key flow/path_classes.tcl
 	LAYOUT_DIR=$$(@D) CORNER=$(1) SDC=$$(SDC) DUMP=$$@.new $$(PNR) flow/path_classes.tcl $$(@D)/paths_$(1).log \
 	  || { tail -n 20 $$(@D)/paths_$(1).log; exit 1; }
 	mv $$@.new $$@

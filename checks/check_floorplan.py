@@ -173,15 +173,15 @@ def check_keepouts(report, config, design, outline, std_cells, sizes, classes, r
     above = [entry for entry in masters if entry["cell"]["y"] + entry["size"][1] > band_top + GRID_TOLERANCE]
     stray = [entry["cell"]["name"] for entry in above
              if not any(in_box(entry["cell"], entry["size"], box) for box in design["channel_rows"])]
-    # Above the band only the channel rows hold cells: taps, fill and one clock buffer a channel.
+    # Above the band only the channel rows hold cells: taps, fill and two clock buffers a channel.
     logic = [entry["cell"]["name"] for entry in above if entry["cell"]["name"] not in stray
              and classes.get(entry["cell"]["master"]) != "CORE WELLTAP"
              and not re.match(r"(FILLER|DECAP)", entry["cell"]["master"])]
-    buffers = [name for name in logic if re.fullmatch(r"channel_clock_\d_top", name)]
+    buffers = [name for name in logic if re.fullmatch(r"channel_clock_\d_(top|middle)", name)]
     faults = []
     if stray:
         faults.append(f"{len(stray)} cells above the band top outside the channel rows, first {stray[0]}")
-    if len(logic) != len(buffers) or (routed and len(buffers) != 4):
+    if len(logic) != len(buffers) or (routed and len(buffers) != 8):
         faults.append(f"channel rows hold {len(logic)} cells besides taps and fill, {len(buffers)} of them "
                       f"channel clock buffers")
     rows_per_channel = defaultdict(int)
@@ -189,7 +189,7 @@ def check_keepouts(report, config, design, outline, std_cells, sizes, classes, r
         rows_per_channel[round(x)] += 1
         if y < band_top:
             faults.append(f"a channel row at y {y:.2f} um lies in the band")
-    if any(count > int(config["channel_rows"]) for count in rows_per_channel.values()):
+    if any(count > 2 * int(config["channel_rows"]) for count in rows_per_channel.values()):
         faults.append(f"channel rows {dict(rows_per_channel)}")
     report.check("keep-out", not faults, "; ".join(faults) if faults else
                  f"no cell above the band top {band_top:.2f} um but in {len(design['channel_rows'])} channel rows "

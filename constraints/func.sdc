@@ -17,6 +17,10 @@ create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} \
 set_clock_uncertainty -setup 53 [get_clocks ctl_clk]
 set_clock_uncertainty -hold 8 [get_clocks ctl_clk]
 
+# CLOCK TRANSITION
+# The tree is built for 60 ps at every pin of the clock network, at the slow corner
+set_max_transition -clock_path 60 [get_clocks {core_clk ctl_clk}]
+
 # MODE
 # Functional mode: scan shift is off, and every clock gate follows its enable
 set_case_analysis 0 [get_ports scan_en]

@@ -3,6 +3,10 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# CLOCK TRANSITION
+# The tree is built for 60 ps at every pin of the clock network, at the slow corner
+set_max_transition -clock_path 60 [get_clocks scan_clk]
+
 # MODE
 # Scan shift: scan_en holds every clock gate open, so every register,
 # including those of the control clock, is clocked by scan_clk

@@ -60,20 +60,23 @@ foreach {bank x y orient} $macro_places {
 }
 
 # Rows stay in the band only, so the macro row and its channels take no cells. Two short rows at
-# the top of each channel get their rails from the grid stage and come back at the clock tree, for
-# the buffer of the macro clock pins: the pins lie 165 um up the channels, and no buffer in the band
-# meets the clock slew limit at them over that wire.
+# the top of each channel, and two halfway up, get their rails from the grid stage and come back at
+# the clock tree, for the buffers of the macro clock pins: the pins lie 165 um up the channels, and
+# no single wire of that length meets the clock transition limit at its far end.
 set macro_y [lindex $macro_places 2]
 set clock_pin [[[$db findMaster $macro_master] findMTerm clk] getBBox]
 set clock_pin_y [expr {$macro_y + [ord::dbu_to_microns [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]]}]
+set middle_y [expr {($band_top + $clock_pin_y) / 2}]
 set kept_rows {}
 foreach row [$block getRows] {
   set row_y [ord::dbu_to_microns [[$row getBBox] yMin]]
   if {$row_y < $band_top - 0.001} {
     continue
   }
-  if {$row_y <= $clock_pin_y && $row_y > $clock_pin_y - $channel_rows * $row_height} {
-    lappend kept_rows [list $row_y [$row getOrient] [$row getSite]]
+  foreach group_y [list $middle_y $clock_pin_y] {
+    if {$row_y <= $group_y && $row_y > $group_y - $channel_rows * $row_height} {
+      lappend kept_rows [list $row_y [$row getOrient] [$row getSite]]
+    }
   }
   odb::dbRow_destroy $row
 }

@@ -50,39 +50,55 @@ foreach bank $banks {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[clock_tree_options $clock_max_skew]
 
 # CHANNEL BRANCHES
-# A buffer at the top of each channel drives the clock pins of its two banks, and a buffer at the
-# channel mouth drives it over the channel on the upper layers.
+# A buffer at the top of each channel drives the clock pins of its two banks. A buffer halfway up
+# the channel drives it, and a buffer at the channel mouth drives that one, so that no wire of the
+# branch runs more than half the channel.
 set top_master [$db findMaster $channel_top_buffer]
+set middle_master [$db findMaster $channel_middle_buffer]
 set mouth_master [$db findMaster $channel_mouth_buffer]
 set branches {}
 for {set channel 0} {$channel < 4} {incr channel} {
   set west [lindex $banks [expr {2 * $channel}] 1]
   set east [lindex $banks [expr {2 * $channel + 1}] 1]
   set rows [lmap row $channel_rows {expr {[string match "channel_${channel}_*" [$row getName]] ? $row : [continue]}}]
-  set row [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows] end]
-  set box [$row getBBox]
-  set site [[$row getSite] getWidth]
-  set top_x [expr {[$box xMin] + ([$row getSiteCount] - [$top_master getWidth] / $site) / 2 * $site}]
-  set middle [expr {$top_x + [$top_master getWidth] / 2}]
+  set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
+  set split [expr {([[[lindex $rows 0] getBBox] yMin] + [[[lindex $rows end] getBBox] yMin]) / 2}]
+  set lower_rows [lmap row $rows {expr {[[$row getBBox] yMin] < $split ? $row : [continue]}}]
 
-  set top [odb::dbInst_create $block $top_master "channel_clock_${channel}_top"]
-  $top setOrient [$row getOrient]
-  $top setLocation $top_x [$box yMin]
-  $top setPlacementStatus FIRM
+  set buffers {}
+  foreach {part master row} [list top $top_master [lindex $rows end] middle $middle_master [lindex $lower_rows end]] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + ([$row getSiteCount] - [$master getWidth] / $site) / 2 * $site}]
+    set inst [odb::dbInst_create $block $master "channel_clock_${channel}_$part"]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    dict set buffers $part $inst
+  }
+  set top [dict get $buffers top]
+  set middle [dict get $buffers middle]
+  set centre [expr {[[$top getBBox] xMin] + [$top_master getWidth] / 2}]
+
   set pins_net [odb::dbNet_create $block "channel_clock_${channel}_pins"]
   $pins_net setSigType CLOCK
   [$top findITerm Y] connect $pins_net
   [$west findITerm clk] connect $pins_net
   [$east findITerm clk] connect $pins_net
 
+  set upper_net [odb::dbNet_create $block "channel_clock_${channel}_upper"]
+  $upper_net setSigType CLOCK
+  [$middle findITerm Y] connect $upper_net
+  [$top findITerm A] connect $upper_net
+
   set mouth [odb::dbInst_create $block $mouth_master "channel_clock_${channel}_mouth"]
   set band_row_y [expr {[[$west getBBox] yMin] - [ord::microns_to_dbu 1.5]}]
-  $mouth setLocation [expr {$middle - [$mouth_master getWidth] / 2}] $band_row_y
+  $mouth setLocation [expr {$centre - [$mouth_master getWidth] / 2}] $band_row_y
   $mouth setPlacementStatus PLACED
-  set up_net [odb::dbNet_create $block "channel_clock_${channel}_up"]
-  $up_net setSigType CLOCK
-  [$mouth findITerm Y] connect $up_net
-  [$top findITerm A] connect $up_net
+  set lower_net [odb::dbNet_create $block "channel_clock_${channel}_lower"]
+  $lower_net setSigType CLOCK
+  [$mouth findITerm Y] connect $lower_net
+  [$middle findITerm A] connect $lower_net
   lappend branches [list $channel $mouth $top $west $east]
 }
 
@@ -101,7 +117,8 @@ block_channel_rows
 
 # FEED OF THE BRANCHES
 # The branches hang on a trunk of their own from the clock pin, so that they do not load the flop
-# tree. Buffers behind the root of the flop tree then hold the flops back until the macro pins lead
+# tree. The trunk rises to a feed buffer at the top of the band, which drives the four mouths along
+# it. Buffers behind the root of the flop tree then hold the flops back until the macro pins lead
 # them by about 40 ps, and the mouth buffer of each channel is sized to trim its own branch.
 proc branch_arrival {branch} {
   lassign $branch channel mouth top west east
@@ -114,7 +131,9 @@ proc branch_arrival {branch} {
 
 create_ndr -name channel_clock -width *2 -spacing *2
 foreach branch $branches {
-  assign_ndr -ndr channel_clock -net "channel_clock_[lindex $branch 0]_up"
+  foreach part {lower upper} {
+    assign_ndr -ndr channel_clock -net "channel_clock_[lindex $branch 0]_$part"
+  }
 }
 
 foreach iterm [$clock_net getITerms] {
@@ -130,8 +149,17 @@ set trunk [odb::dbNet_create $block channel_clock_trunk]
 $trunk setSigType CLOCK
 [$trunk_root findITerm A] connect $clock_net
 [$trunk_root findITerm Y] connect $trunk
+
+set feed_master [$db findMaster $channel_feed_buffer]
+set feed [odb::dbInst_create $block $feed_master channel_clock_feed]
+$feed setLocation $root_x [lindex [[lindex $branches 0 1] getLocation] 1]
+$feed setPlacementStatus PLACED
+[$feed findITerm A] connect $trunk
+set band_net [odb::dbNet_create $block channel_clock_band]
+$band_net setSigType CLOCK
+[$feed findITerm Y] connect $band_net
 foreach branch $branches {
-  [[lindex $branch 1] findITerm A] connect $trunk
+  [[lindex $branch 1] findITerm A] connect $band_net
 }
 
 set clock_tree_built 1

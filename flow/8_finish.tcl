@@ -29,15 +29,8 @@ if {$cell_area != $row_area} {
   error "rows not filled: [expr {$row_area - $cell_area}] dbu2 of sites left empty"
 }
 
-# The database and the DEF are written before extraction, which drops the router's patches.
+# The database and the DEF are written before extraction, which drops the router's patches. The
+# extraction runs on the DEF, in a step of its own.
 write_db $out/8_finish.odb
 write_def $out/8_finish.def
 write_verilog $out/8_finish.v
-
-# EXTRACTION
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/8_finish.spef
-read_spef $out/8_finish.spef
-
-write_figures $out/8_finish_figures.txt
-write_path_reports $out/8_finish

@@ -11,13 +11,8 @@ source $flow_dir/channel_blockages.tcl
 source [file join $flow_dir .. tools pnr_hooks.tcl]
 read_spef $out/8_finish.spef
 set block [ord::get_db_block]
-
-# MACRO CLOCK PINS
-# Sign-off's extraction reads the channel branches of the macro clock up to 15 ps later than this
-# one at the fast corner. The repair round times the macro inputs with a larger hold uncertainty,
-# which the reports at the end leave out again.
-set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "is_clock"]
-set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+write_figures $out/8_finish_figures.txt
+write_path_reports $out/8_finish
 
 # VIOLATIONS
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -77,7 +72,6 @@ if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
     -droute_end_iter $route_iterations -verbose 1
   check_placement -verbose
 }
-unset_clock_uncertainty -hold $macro_clock_pins
 
 # Netlist readers refuse a net that shares an instance's name.
 set names {}
@@ -93,9 +87,3 @@ foreach net [$block getNets] {
 write_db $out/9_eco.odb
 write_def $out/final.def
 write_verilog $out/final.v
-
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/final.spef
-read_spef $out/final.spef
-write_figures $out/final_figures.txt
-write_path_reports $out/final

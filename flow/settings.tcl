@@ -34,7 +34,7 @@ set band_density_limit {base 0.60 strip 0.70}
 set strip_share 0.10
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
-set channel_rows 2                  ;# rows at the top of each channel, for the macro clock buffer
+set channel_rows 2                  ;# rows at the top and halfway up each channel, for the macro clock buffers
 set channel_row_margin 0.27         ;# from the channel rows to the macro edges
 
 # PINS
@@ -80,17 +80,18 @@ set clock_wire_layer M5
 set channel_mouth_buffer BUFx16f_ASAP7_75t_L
 set channel_mouth_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set channel_trunk_buffer BUFx16f_ASAP7_75t_L
-set channel_top_buffer BUFx12f_ASAP7_75t_L
+set channel_top_buffer BUFx16f_ASAP7_75t_L
+set channel_middle_buffer BUFx12f_ASAP7_75t_L
+set channel_feed_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_lead 40             ;# macro clock pins ahead of the mean flop, ps
 set macro_clock_window 6            ;# accepted error on that lead, ps
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
-set clock_root_delays 4             ;# most buffers behind the root, to hold the flops back for the macros
+set clock_root_delays 6             ;# most buffers behind the root, to hold the flops back for the macros
 
 # REPAIR
 set setup_margin 15
 set hold_margin 2
-set eco_hold_margin 10              ;# extracted hold of flop paths read about 1 ps better here than at sign-off
-set macro_hold_uncertainty 18       ;# at the macro clock pins in the last repair, the constraints' 8 ps and 10
+set eco_hold_margin 10              ;# hold target of the repair round on the extracted layout, at least the base's margin
 
 # ROUTING
 set route_adjustment 0.10

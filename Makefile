@@ -210,6 +210,20 @@ check-scan: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/9_eco.key)
 	done; exit $$status
 .PHONY: check-scan check-pins
 
+# The csr_ ports and irq reach, and are reached from, registers on ctl_clk alone, which the chip's
+# two-cycle paths on them rest on
+CONTROL_PATHS ?= build/ctlpaths
+check-control-paths: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final_extract.key) checks/control_paths.tcl
+	@status=0; for variant in $(VARIANTS); do \
+	  mkdir -p $(CONTROL_PATHS)/$$variant; rm -f $(CONTROL_PATHS)/$$variant/control_paths.txt; \
+	  LAYOUT_DIR=$(LAYOUT)/$$variant SDC=$(SDC) TABLE=$(CONTROL_PATHS)/$$variant/control_paths.txt \
+	    $(PNR) checks/control_paths.tcl $(CONTROL_PATHS)/$$variant/control_paths.log || status=1; \
+	  echo "$$variant"; \
+	  cat $(CONTROL_PATHS)/$$variant/control_paths.txt 2>/dev/null \
+	    || { tail -n 20 $(CONTROL_PATHS)/$$variant/control_paths.log; status=1; }; \
+	done; exit $$status
+.PHONY: check-control-paths
+
 # SIGN-OFF
 # Builds both layouts from the sources, then runs every check and fails at the end if any failed.
 signoff: layout
@@ -218,6 +232,7 @@ signoff: layout
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
+	$(MAKE) --no-print-directory check-control-paths || status=1; \
 	$(MAKE) --no-print-directory check-liberty || status=1; \
 	$(MAKE) --no-print-directory sram-model-check || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \

@@ -71,6 +71,23 @@ says = "FAIL slow func core_clk skew"
 needs = ["build/base/clock_slow.tsv", "build/base/clock_typical.tsv", "build/base/clock_fast.tsv"]
 
 [[fault]]
+name = "slow_clock_edge"
+build = "python3 tests/faults/slow_clock_edge.py build/base/clock_fast.tsv shift"
+command = "python3 checks/check_clock.py --dumps build/base --sdc constraints/func.sdc constraints/shift.sdc"
+says = "FAIL fast shift clock slew"
+needs = ["build/base/clock_slow.tsv", "build/base/clock_typical.tsv", "build/base/clock_fast.tsv"]
+
+[[fault]]
+name = "irq_on_core_clock"
+patch = "tests/faults/irq_on_core_clock.patch"
+fails = "bench"
+
+[[fault]]
+name = "gate_enable_on_phase"
+patch = "tests/faults/gate_enable_on_phase.patch"
+fails = "bench"
+
+[[fault]]
 name = "status_without_reset"
 patch = "tests/faults/status_without_reset.patch"
 command = "make xprop"

@@ -595,6 +595,39 @@ module mataro_hb_tb;
     $display("ERROR [%0t cycle %0d test %s] %s", $time, cycle, test_name, message);
   endfunction
 
+  // CONTROL CLOCK CHECKS
+  // The chip times csr_* and irq as two-cycle paths on clk, which holds only while they move on the
+  // edges of ctl_clk alone. The bench may not reach inside dut, so those edges come from the divider
+  // rule (host_gate is high in each core cycle that ctl_clk starts), and the block's own ctl_clk is seen
+  // through its outputs. Both checks read half a core cycle after each rising edge of clk.
+  logic [41:0] control_outputs;
+  logic [41:0] control_previous;
+  bit control_changed = 1'b0;
+  int phase_known_edges = 0;  // core edges since ctl_phase was first sampled low
+
+  assign control_outputs = {csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rdata,
+                            csr_rresp, irq};
+
+  always @(posedge clk)
+    if (phase_known_edges > 0 || ctl_phase === 1'b0)
+      phase_known_edges <= phase_known_edges + 1;
+
+  // The divider has no reset, so the edge that first samples ctl_phase low may clock the control side
+  // or not. Judging starts with the edge after it.
+  always @(negedge clk) begin : control_clock_check
+    bit changed;
+    changed = control_outputs !== control_previous;
+    if (phase_known_edges >= 2) begin
+      if (changed && !host_gate)
+        fail($sformatf("control outputs changed on a core edge at which ctl_clk does not rise: %h to %h",
+                       control_previous, control_outputs));
+      if (changed && control_changed)
+        fail("control outputs changed on two consecutive core edges");
+    end
+    control_changed = changed;
+    control_previous = control_outputs;
+  end
+
   // TOKEN DRIVER STATE
   typedef struct {
     logic [103:0] token;

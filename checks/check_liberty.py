@@ -22,13 +22,12 @@ UNTIMED = {
 # The view is read at the block's own slews and loads, so the two agree to the rounding of the view
 # (0.01 ps) and the interpolation between its load points (0.6 ps seen). An optimistic view hides a
 # miss at the chip, so it may differ by 1 ps at most. A pessimistic one only costs the chip margin, and
-# may differ by up to the hold uncertainty, 8 ps. The writer's hold on the AXI4-Lite inputs, which
-# are captured on the divided clock, lies up to 10 ps above the block's own, while the core-clock
-# ports agree within 1 ps. The cause, somewhere in how the writer carries the divided clock's
-# latency, was not found, so those inputs are allowed 12 ps of pessimism.
+# may differ by up to the hold uncertainty, 8 ps. The writer times the enable muxes in front of the
+# control registers (AO32x1, OA331x1) 6 to 10 ps faster than the quickest of their state-dependent
+# arcs while another input of the gate is free, so its hold on the AXI4-Lite inputs reads high by
+# that much. The final layouts stay inside 8 ps there (runs/liberty_hold.rst).
 OPTIMISTIC_PS = 1.0
 PESSIMISTIC_PS = 8.0
-DIVIDED_PESSIMISTIC_PS = 12.0
 
 # The chip applies its own derates to the delay arcs of the view, so those are compared with the
 # block's timing without derates. Setup and hold carry the block's derated paths and are compared
@@ -245,8 +244,7 @@ def main():
                     else:
                         margin = pessimism(figure, view, own[0])
                         compared.append((margin, f"{port} {edge}", view, own[0]))
-                        allowed = DIVIDED_PESSIMISTIC_PS if port.startswith("csr_") else PESSIMISTIC_PS
-                        if margin < -OPTIMISTIC_PS or margin > allowed:
+                        if margin < -OPTIMISTIC_PS or margin > PESSIMISTIC_PS:
                             faults.append(f"{port} {edge}: view {view:.2f} ps, block {own[0]:.2f} ps")
             if not compared:
                 faults.append("no port compared")

@@ -7,7 +7,8 @@ plan was changed as the table says. Rows R1 to R9 come from that review. Rows
 S1 to S3 came from reading the plan against the specification while it was
 written. Row C1 comes from the same review of a later change, the register
 that holds each bank's corrected word (section Pipeline), and rows C2 to C11
-from the review of the fix for C1. A later change to
+from the review of the fix for C1. Rows D1 to D5 come from the review of
+the rebuilt macro clock branches (section Clock tree). A later change to
 the architecture is reviewed the same way and adds its rows here.
 
 Section names refer to the Mataro-HB plan unless the Mataro-HB interface is
@@ -158,8 +159,11 @@ named.
        with 0 by scan in both routed netlists, then gives ten core edges at
        full rate with ``ctl_phase`` held high, alternating and irregular.
        ``ctl_clk`` follows the rule in all eight loads and never rises on two
-       consecutive edges. Still missing: an assertion on ``ctl_clk`` in the
-       testbench. The rule rests on ``hb_clk_div``, whose enable flop loads
+       consecutive edges. Every bench run fails when a ``csr_`` output or
+       ``irq`` changes on a core edge at which ``ctl_clk`` does not rise, or
+       on two consecutive core edges (seen with the gate's test enable wired
+       to ``ctl_phase``, which the divider's own assertion does not catch).
+       The rule rests on ``hb_clk_div``, whose enable flop loads
        ``ctl_phase`` and not its own value
    * - S3
      - A poison event raised while the control side is in reset, or followed
@@ -290,6 +294,53 @@ named.
        forms of a stream end, and the plan now names the case.
      - ``+test=copies`` case 14 (streams ended by empty tokens inside
        alternating traffic), ``+test=literals``
+   * - D1
+     - The macro trunk and the flop tree share nothing below the clock pin,
+       so the read path loses 5% of both clock paths, about 23 ps, with no
+       reconvergence credit. With 5% on the data path the OCV row of the read
+       budget is about 53 ps, not 40, and the lead over the flops' mean is
+       35 ps in the revision, not 40, which leaves about 579 ps, not 597.
+     - minor
+     - The budget in section Critical path states both figures. The path is
+       split by the bank's register, and its first part has room to spare.
+     - ``signoff run`` slack at SS on both final layouts (Release 1.0)
+   * - D2
+     - A BUFx6f mouth buffer driving the 83 um lower half of a channel,
+       estimated from the plan's own wire figures, gives 59 ps at the
+       middle buffer's input, against the 60 ps limit.
+     - minor
+     - None. The extracted layouts read at most 45.7 ps there at SS (base,
+       channel 2), 36.8 ps behind the base's one BUFx6f mouth (channel 0).
+       The estimate scales a placement-parasitics figure that the plan now
+       names as such.
+     - ``make check-clock`` on both final layouts, every pin at each corner
+       and mode (Clock transition limit)
+   * - D3
+     - Section Estimates still gave the insertion and lead of the layouts
+       before the change, which contradict section Clock tree.
+     - minor
+     - Both sections take their figures from the same clock dumps of the
+       final layouts.
+     - ``make check-clock`` (Release 1.0)
+   * - D4
+     - The hold argument at the macro inputs used the slow corner's 40 ps
+       lead, but hold is checked at FF, where the lead is 12 to 16 ps and
+       the unshared clock paths add about 13 ps of derate. A short input
+       misses by about 20 ps before repair. Without the extra uncertainty
+       at the macro clock pins, the last repair covers that only if it
+       times with sign-off's derates and reconvergence credit.
+     - note
+     - Section Clock tree gives the fast-corner case. The last repair reads
+       the same constraints, derates and extraction as sign-off, and both
+       give the same worst hold.
+     - ``signoff run`` hold at FF against the flow's final report (Hold at
+       the macro inputs, flow against sign-off)
+   * - D5
+     - The channel rows cover 19.4 um2, not the 10 um2 given.
+     - note
+     - Corrected in section Outline. The channel rows stay out of the
+       utilization.
+     - ``make check-layout`` (rows and keep-out)
 
 The review also worked these through and found them sound: the token format,
 the window mapping, distance 65536 with whole-word writes, the boundary
@@ -340,6 +391,16 @@ Case 29 needs a 16-byte literal, which the block never takes, and comes from
 the model's scale alone. Model cases 20, 23 and the
 lane-15 form of 28 run in ``+test=copies``, 21, 22 and 27 in
 ``+test=literals``, and 24, 25, 26, 28 and 30 in ``+test=backpressure``.
+
+The review of the rebuilt macro clock branches also worked these through and
+found them sound: the insertion and skew caps in both revisions, also with
+the derates on the unshared branches (76 ps of skew at most in the base),
+the transition at the top buffers' outputs, the upper halves of the branches
+and the feed, the fit, supply and taps of the middle channel rows and their
+distance from the macro pins, the revision's shorter die, which leaves the
+channels as they are, hold on the scan shift paths, whose delay buffers are
+common to both flops, the address path into the macros, and the control
+clock, whose divider hangs below the delay buffers.
 
 Listed misses
 -------------

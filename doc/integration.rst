@@ -12,8 +12,9 @@ What the ports and registers do is specified in the Mataro-HB interface, and
 the floorplan, clock tree and budgets are derived in the Mataro-HB plan. These
 notes give what the chip needs to place, clock, reset, time, test and power
 the block. The figures below are measured on the final layouts of both
-revisions, which carry the mixed-traffic netlist (25,892 cells at synthesis),
-and each names the run record in ``runs/`` that gives it. Both revisions are routed and signed off.
+revisions of Release 1.0, which carry the mixed-traffic netlist (25,892
+cells at synthesis), and each names the run record in ``runs/`` that gives
+it. Both revisions are routed and pass sign-off.
 Figures that rest on the macro's typical-only view are estimates.
 
 Outline and placement
@@ -24,12 +25,14 @@ Both revisions are rectangles with their origin at the south-west corner.
 ================  =====================  ==========  ====================
 Revision          Die                    Die area    Utilization, routed
 ================  =====================  ==========  ====================
-base              187.488 x 223.560 um   41,914.8    49.2%
-strip             187.488 x 218.430 um   40,953.0    54.7%
+base              187.488 x 223.560 um   41,914.8    48.4%
+strip             187.488 x 218.430 um   40,953.0    54.0%
 ================  =====================  ==========  ====================
 
-The die areas are in um2. The outline is derived in the run record Outline
-proposed for locking, and the LEF gives each revision's exact size, pins and
+The die areas are in um2. The base outline is derived in the run record
+Outline proposed for locking and is now a locked limit. It was sized for a
+routed utilization of 49.5%, and the release flow, with its leaner clock
+tree, fills 48.4% of it (Release 1.0). The LEF gives each revision's exact size, pins and
 blockages. The eight macros stand in one row along the north edge and fill
 most of the block, and the standard cells lie in a band along the south
 edge. The block's routes use M1 to M7 over its whole area and its power mesh
@@ -124,20 +127,23 @@ less the SRAM pins' mean, in the same dumps.
 ==========================  ======  ========  ========  ========  ========  ========  ========
 Figure (ps)                 Limit   Base SS   Base TT   Base FF   Rev. SS   Rev. TT   Rev. FF
 ==========================  ======  ========  ========  ========  ========  ========  ========
-``core_clk`` insertion      350     224.6     164.4     131.9     236.2     173.2     139.7
-``ctl_clk`` insertion       420     220.6     160.1     128.1     234.9     172.6     139.0
-``core_clk`` skew           80      51.4      28.9      17.4      64.0      42.1      31.2
-``ctl_clk`` skew            80      3.4       2.8       3.2       4.8       4.9       5.1
-SRAM clock lead                     41.3      20.1      9.3       49.4      30.8      20.9
+``core_clk`` insertion      350     254.8     184.8     147.1     242.7     176.3     141.3
+``ctl_clk`` insertion       420     244.9     178.2     142.9     237.1     173.1     137.8
+``core_clk`` skew           80      53.4      35.1      25.2      42.8      27.0      19.3
+``ctl_clk`` skew            80      2.2       2.8       4.0       5.7       6.4       6.7
+SRAM clock lead                     39.4      24.3      16.3      34.6      20.5      12.4
+clock transition, worst     60      51.1      39.3      36.7      50.8      37.0      34.3
 ==========================  ======  ========  ========  ========  ========  ========  ========
 
-The figures are from Sign-off runs on the mixed-traffic netlist. ``scan_clk``
-in shift mode has the arrivals of ``core_clk``. The block clocks its SRAMs
-ahead of its flops, which gives that time to the read path. The SRAM
-branches are mostly wire, so the lead shrinks at the fast corner. The
-sign-off run, which leaves the macro pins out, gives a latency of
-199.8 ps (base) and 213.2 ps (revision) and a skew at the registers of
-15.0 ps and 15.8 ps at the slow corner.
+The figures are from the release run (Release 1.0). ``scan_clk`` in shift
+mode has the arrivals and transitions of ``core_clk``. The block clocks its
+SRAMs ahead of its flops, which gives that time to the read path. The SRAM
+branches still carry more wire than the flop tree, so the lead shrinks at the
+fast corner. The transition is the worst at any pin of the clock network,
+against the constraints' ``set_max_transition -clock_path``. The sign-off
+run, which leaves the macro pins out, gives a latency of 227.3 ps (base) and
+216.6 ps (revision) and a skew at the registers of 12.2 ps and 13.1 ps at
+the slow corner.
 
 Resets
 ------
@@ -287,6 +293,16 @@ these rules:
   its own constraints. It finds every ``mataro_hb`` instance and gives the
   paths into and out of those ports two core cycles for setup, with hold
   kept on the launching edge. Each view's library comment says the same.
+- Two checks back those two-cycle paths. Every testbench run fails when a
+  ``csr_`` output or ``irq`` changes on a core edge at which ``ctl_clk``
+  does not rise, or on two consecutive core edges, which was seen with the
+  divider's gate opened on every edge and with ``irq`` retimed onto ``clk``.
+  ``make check-control-paths`` shows from static timing of each final layout,
+  at the slow corner with the functional constraints and the extracted
+  parasitics, that every path from a ``csr_`` input ends at a register on
+  ``ctl_clk`` and every path to a ``csr_`` output or ``irq`` starts at one.
+  ``csr_bresp`` and ``csr_rresp`` are tied low and have no path. Its tables
+  are in the run record Release 1.0.
 - ``tok_*``, ``ctl_phase`` and ``out_*`` are single-cycle paths on ``clk``
   and need no exception.
 - The macro has only a typical timing view, derated by 10% at the slow and
@@ -295,12 +311,13 @@ these rules:
 
 The project's Liberty check compares every arc of each view with the
 block's own timing at its ports (``make check-liberty``). A view may be
-optimistic by at most 1 ps. It may be pessimistic by up to 8 ps, and by up
-to 12 ps on the ``csr_`` inputs, whose written hold reads up to 9.3 ps above
-the block's own (base, slow corner). The cause of that pessimism, in how the
-view's writer carries the divided clock's latency, was not found. It costs
-the chip hold margin on those inputs and hides no miss. All six views pass
-(Sign-off runs on the mixed-traffic netlist).
+optimistic by at most 1 ps and pessimistic by up to 8 ps. The writer times
+the enable muxes in front of the control registers (AO32x1, OA331x1) 6 to
+10 ps faster than the quickest of their state-dependent Liberty arcs, so the
+written hold on the ``csr_`` inputs reads above the block's own, by up to
+5.7 ps on the final layouts (Hold of the timing views at the AXI4-Lite
+inputs). It costs the chip hold margin on those inputs and hides no miss.
+All six views pass.
 
 The kit has no layout for fakeram7_2048x39, so the GDS holds each macro as an
 empty cell of that name. The chip's memory layout takes its place.
@@ -364,18 +381,19 @@ drop down to the M9 pins must fit in what is left of its budget.
 =======================  ================  ================
 Figure                   Base              Revision
 =======================  ================  ================
-power, workload, TT      54.3 mW           54.3 mW
+power, workload, TT      54.1 mW           54.1 mW
 of which macros          41.7 mW           41.7 mW
-static drop, VDD         0.65% (4.52 mV)   0.54% (3.75 mV)
-static drop, VSS         0.57% (3.96 mV)   0.69% (4.82 mV)
+static drop, VDD         0.67% (4.66 mV)   0.61% (4.26 mV)
+static drop, VSS         0.58% (4.09 mV)   0.71% (4.97 mV)
 =======================  ================  ================
 
-The figures are from Sign-off runs on the mixed-traffic netlist. The power
+The figures are from the release run (Release 1.0). The power
 and the drop rest on a sum: sign-off adds the locked 2.0 mW to each macro's
 own Liberty power, and the macro's typical view charges its clock energy on
 every edge whether or not the macro is enabled. Both figures are therefore
 estimates. The worst point of the base is the clock buffer at the top of
-channel 1. The worst point of the revision is the same buffer, on VSS.
+channel 1. The worst point of the revision is the same buffer, on VSS, and
+the feed buffer of the macro clock branches on VDD.
 
 The two revisions
 -----------------
@@ -389,8 +407,8 @@ same limits and clock caps. Every west, east and south pin keeps its
 position, layer and order, so a neighbour on those edges sees no change. The
 revision's die is 5.13 um lower, its macro row sits 4.944 um further south,
 and its band is 46.17 um high instead of 51.30 um, so its cells are denser
-(54.7% against 49.2%). Placement, the clock tree and routing are redone, so
-the insertion delay is about 12 ps longer and the skew about 13 ps wider at
-the slow corner (section Clocks). The layout, and so every timing view and
+(54.0% against 48.4%). Placement, the clock tree and routing are redone, so
+the insertion delay is about 12 ps shorter and the skew about 11 ps narrower
+at the slow corner (section Clocks). The layout, and so every timing view and
 the SPEF, differs, so each revision must be timed with its own views from
 its own ``release/`` folder.

@@ -15,7 +15,7 @@ ceiling (section Size).
 What is seen at the ports and registers is specified in the Mataro-HB
 interface. This note gives how the block is built and derives its sizes,
 margins and budgets from the kit's figures and from the synthesis of record.
-Both revisions are now routed and signed off, so the figures that rest on
+Both revisions are now routed and pass sign-off, so the figures that rest on
 layout are the measured ones, each with the run record in ``runs/`` that
 gives it. Figures that rest on the macro's typical-only timing view remain
 estimates.
@@ -347,7 +347,9 @@ The clock pin sits in the middle of the south edge. A trunk runs east and
 west along the band, and the flops hang from it in local clusters. Each of the
 four channels gets its own branch, which runs up the channel to the clock pins
 of its two macros. The branches hang on a trunk of their own, driven by a
-buffer next to the clock pin, so they add no load to the flop tree.
+buffer next to the clock pin, so they add no load to the flop tree. The trunk
+rises to a BUFx16f at the top of the band, which drives the four channel
+mouths along the band.
 
 The macro clock pins are the farthest sinks. They lie 164.7 um above the
 macro's bottom edge, about 280 um of route from the clock pin for the outer
@@ -356,59 +358,69 @@ clocked about 40 ps ahead of the flops. That gives 40 ps to the read path and
 covers 40 of the macro's 50 ps hold.
 
 A buffer in the band cannot drive the clock pins. Each pin loads 25 fF, and
-the 167 um of channel wire up to it adds about 30 fF and 3 kOhm, so even a
-BUFx16f at the mouth gave a slew of 606 ps at the pin, against the 60 ps that
-sign-off takes. Each channel therefore has a BUFx12f in two short rows at its
-top, next to both clock pins, fed by a mouth buffer in the band over a wire of
-double width and spacing (section Floorplan). The mouth buffers (BUFx6f to
-BUFx16f) are sized to trim each branch to the 40 ps lead, and up to four
-BUFx12f behind the root of the flop tree hold the flops back where the
-branches are too slow (Clock tree with early macro branches).
+the 167 um of channel wire up to it adds about 30 fF and 2.1 kOhm. A first
+try that hung both pins on a BUFx16f at the mouth gave 606 ps at the pins
+with placement parasitics (Clock tree with early macro branches). A buffer
+at the channel top, fed over the whole channel, still gave 65 to 87 ps at
+the slow corner on the extracted layouts of record (Clock transition limit).
+The constraints limit
+the transition at every pin of the clock network to 60 ps (Clock transition
+limit). Each channel therefore has a BUFx16f in two short rows at its top,
+next to both clock pins, and a BUFx12f in two rows halfway up, so that no
+wire of a branch runs more than 83 um. A mouth buffer in the band drives the
+lower half (section Floorplan). The router lays these wires at the default
+width, although they carry a rule of double width and spacing. The mouth
+buffers (BUFx6f to BUFx16f) are sized to trim each branch to the 40 ps lead,
+and up to six BUFx12f behind the root of the flop tree hold the flops back
+where the branches are too slow (Clock tree with early macro branches).
 
 The targets, and the arrivals on the final layouts at the slow corner
-(Sign-off runs on the mixed-traffic netlist):
+(Release 1.0):
 
 =========================  ===================  ==========  ========  ========
 Sinks                      Plan                 Limit       Base      Revision
 =========================  ===================  ==========  ========  ========
-core flops                 about 300 ps         350 ps      208.9 to  221.2 to
-                           insertion                        224.6 ps  236.2 ps
-macro clock pins           40 ps before the     inside the  173.1 to  172.1 to
-                           core flops' mean     window      178.0 ps  184.1 ps
-control flops              with the core flops  420 ps      217.2 to  230.1 to
-                                                            220.6 ps  234.9 ps
-all sinks of ``core_clk``  a 60 ps window       80 ps skew  51.4 ps   64.0 ps
+core flops                 about 300 ps         350 ps      241.0 to  228.4 to
+                           insertion                        254.8 ps  242.7 ps
+macro clock pins           40 ps before the     inside the  201.4 to  199.9 to
+                           core flops' mean     window      214.9 ps  203.4 ps
+control flops              with the core flops  420 ps      242.7 to  231.5 to
+                                                            244.9 ps  237.1 ps
+all sinks of ``core_clk``  a 60 ps window       80 ps skew  53.4 ps   42.8 ps
+every clock pin            60 ps transition     60 ps       51.1 ps   50.8 ps
 =========================  ===================  ==========  ========  ========
 
 The ranges are the late arrivals in the clock check's dumps of the final
 layouts, and their extremes give the insertion and skew. The macro pins lead
-the flops' mean by 41.3 ps in the base and 49.4 ps in the revision. The
-branches are mostly wire, so they speed up less than the flop tree at the
-fast corner, where the lead shrinks to 9.3 ps and 20.9 ps, against the 10 to
-20 ps of Clock tree with early macro branches. The skew there is 17.4 ps and
-31.2 ps. The revision's skew at the slow corner, 64.0 ps, is the widest of
-the block and leaves 16 ps to the limit. The sign-off run, which counts the
-registers without the macro pins, gives a latency of 199.8 ps and
-213.2 ps, a skew of 15.0 ps and 15.8 ps, and a worst
-clock-pin slew of 26.6 ps and 27.2 ps at the typical corner (Sign-off
-runs on the mixed-traffic netlist).
+the flops' mean by 39.4 ps in the base and 34.6 ps in the revision. The
+branches still speed up less than the flop tree at the fast corner, where the
+lead is 16.3 ps and 12.4 ps, inside the 10 to 20 ps of Clock tree with early
+macro branches. The skew there is 25.2 ps and 19.3 ps. The worst transition
+is at the outputs of the top buffers, which drive the two macro clock pins.
+The sign-off run, which counts the registers without the macro pins, gives a
+latency of 227.3 ps and 216.6 ps, a skew of 12.2 ps and 13.1 ps, and a worst
+clock-pin slew of 31.2 ps and 31.1 ps at the typical corner (Release 1.0).
 
 The divider's gate takes its clock from the trunk one level nearer the root
 than the flop clusters, so its own delay is absorbed and the control flops
 land with the core flops. The core-to-control paths then see ordinary skew,
 and about 200 ps of the 420 ps cap stays unused.
 
-With the macro clock 40 ps early, the macro's 50 ps hold leaves about 10 ps,
-plus the 8 ps hold uncertainty, for the launching flop to cover, and its
-clock-to-Q alone is about 38 ps (SDFHx1 at FF). At the fast corner the lead is
-smaller, so hold repair covers the rest at the macro inputs. Sign-off's
-extraction makes the channel wires slower than the flow's, so the last stage
-repairs hold on the extracted layout to a margin of 10 ps, with 18 ps of hold
-uncertainty at the eight macro clock pins (Hold buffers on the scan shift
-paths). Repair pads only ends that miss their margin. The final layouts
-carry 753 (base) and 721 (revision) hold buffers, against 2,769 and 2,875
-for the same netlist with chains stitched before the tree and every end
-padded (Sign-off runs on the mixed-traffic netlist).
+Hold into the macros is checked at the fast corner, where the lead is only
+12 to 16 ps. The macro's 50 ps hold and the 8 ps hold uncertainty, plus about
+13 ps of derate on the two clock paths, which share nothing below the clock
+pin, must be covered by the lead and the launching flop's path, whose
+clock-to-Q alone is about 38 ps (SDFHx1 at FF). An input with a short wire
+thus misses by about 20 ps before repair, and hold repair adds the rest. The
+last stage repairs hold to a margin of 10 ps on the extracted layout, with
+the same extraction, constraints, derates and reconvergence credit as
+sign-off, so that its slack equals sign-off's (Hold at the macro inputs,
+flow against sign-off). The router's own extraction read the long channel
+wires faster and the hold at the macro inputs up to 18 ps better. Repair pads
+only ends that miss their margin. The final layouts carry 572 (base) and
+752 (revision) hold buffers, against 2,769 and 2,875 for the same netlist with
+chains stitched before the tree and every end padded (Hold buffers on the
+scan shift paths).
 
 Resets
 ------
@@ -454,8 +466,8 @@ LVT is the base for logic, flops and clock buffers. Repair swaps cells to SLVT
 by slack, and SLVT stays at or below 35% of cells. The decode, rotate and merge
 cone behind the macros was planned in SLVT from the start. With the corrected
 word registered in the bank (section Pipeline) it no longer needs that, and
-the final layouts have 3.4% (base) and 3.9% (revision) SLVT cells (Sign-off
-runs on the mixed-traffic netlist).
+the final layouts have 4.9% (base) and 3.5% (revision) SLVT cells (Release
+1.0).
 
 Floorplan
 ---------
@@ -465,10 +477,11 @@ Floorplan
    north: no pins (the revision removes a strip here)
    +-----------------------------------------------------------+
    | [B0>]c[<B1][B2>]c[<B3][B4>]c[<B5][B6>]c[<B7]              |
+   | [B0>]c[<B1][B2>]c[<B3][B4>]c[<B5][B6>]c[<B7]              |
    | [B0>]:[<B1][B2>]:[<B3][B4>]:[<B5][B6>]:[<B7]              |
    |   eight macros in one row, upright, pins facing the       |
    |   5.05 um channels (:), clock rows (c) at the channel     |
-   |   tops, 1.12 um halo south                                |
+   |   tops and halfway up, 1.12 um halo south                 |
    +-----------------------------------------------------------+
    | bank slices at the channel mouths                         |
    W tok_* > tok_in, copy_seq > align, near_buf, stage > out > out_* E
@@ -500,8 +513,9 @@ layouts of both outlines). The macros block only M1 to M4, so the channel
 routes climb to M5 to M7 and cross the macros.
 
 Each channel holds two short rows at its top, 4.48 um wide and 0.27 um from
-the macro edges, at the height of the clock pins. They hold the channel's
-clock buffer and the four end taps of the rows, and nothing else, because the
+the macro edges, at the height of the clock pins, and two more halfway
+between the band and the clock pins. Each pair holds one clock buffer of the
+channel and the four end taps of its rows, and nothing else, because the
 clock stage blocks every free site. The rest of the channel holds no cells.
 The channel rows leave the database from the grid stage to the clock stage,
 so that placement puts no logic there.
@@ -519,7 +533,7 @@ Utilization is standard-cell area (taps in, fill and decap out) over the core
 less macros and halos, on the routed layout. The macro row spans the core
 width, and below it the rows stop at least 1.08 um short of the macros, which
 sit on the M4 grid. All of the free area therefore lies in the band. The
-channel rows (10 um2 in all) are left out of it.
+channel rows (19.4 um2 in all) are left out of it.
 
 The band was first sized for 6,400 um2 of cells. Synthesis gives about
 3,800 um2, so the floorplan script derives the outline from the synthesis of
@@ -547,13 +561,20 @@ die                    187.488 x 223.560 um, with 2.16 um (8 rows) around
                        the core
 =====================  =====================================================
 
-The fourth gap lies at the east end of the row. The final base has
-4,621 um2 of cells and taps, a utilization of 49.2% against the planned
-49.4% (Sign-off runs on the mixed-traffic netlist). The outline proposed for
-locking is derived in the run record Outline proposed for locking.
+The fourth gap lies at the east end of the row. The outline is derived in
+the run record Outline proposed for locking and is now a locked limit. The
+base of Release 1.0 has 4,550 um2 of cells and taps, a utilization of 48.4%
+against the planned 49.4%, and the revision 54.0% against 54.9%. The clock
+tree, built for the stated 60 ps transition, has 394 buffers where it had
+832, and the last repair reads sign-off's extraction and adds fewer hold
+buffers, so the routed cell area grew by 1.093 over the scanned netlist, not
+1.115. Both figures lie just outside the floorplan check's window of one
+point around the target, which is a listed miss (Release 1.0). Deriving the
+outline again with 1.093 would give 186 rows of band, a die 1.08 um lower,
+which the locked outline does not allow.
 
 Band density is the cell area in the band over the band's area, so it equals
-the utilization, 49.2% at base and 54.7% after the strip, against ceilings of
+the utilization, 48.4% at base and 54.0% after the strip, against ceilings of
 60% and 70%. The ceilings bound how far the routed cell area may grow past
 that of this outline: 0.60 x 9,396.5 = 5,638 um2 (21%) at base, and
 0.70 x 8,456.9 = 5,920 um2 (28%) after the strip. The base binds. The floorplan
@@ -603,12 +624,13 @@ macro's clock pin through ``rd_out``, the decoder, the rotation in
      - -27
    * - flop setup (SDFHx1, SS, LVT, 40 ps slews)
      - -25
-   * - OCV, 5% on the data path and on the unshared clock branches
-     - -40
-   * - macro clock ahead of the capturing flops
-     - +40
+   * - OCV, 5% on the data path and on both clock paths, which share
+       nothing below the clock pin
+     - -53
+   * - macro clock ahead of the capturing flops' mean (revision, the smaller)
+     - +35
    * - left for logic and wire
-     - 597
+     - 579
 
 The macro's clock-to-Q comes from its typical-only view, so this budget is an
 estimate.
@@ -651,8 +673,8 @@ early is not in them yet. The worst path of that placement (+45.4 ps) lies in
 the staging control, not on the read path. On the final layouts the two
 parts have +66.0 ps and +111.1 ps at the slow corner in the base, with the
 flow's extraction (Worst paths by class on the final layouts), and no path of
-either revision has less than +42.7 ps of setup slack at sign-off
-(Sign-off runs on the mixed-traffic netlist).
+either revision has less than +46.7 ps of setup slack at sign-off
+(Release 1.0).
 
 The macro inputs are not critical. With the early macro clock, the macro's
 50 ps setup and the 71 ps clock-to-Q of an SS LVT flop, the address path has
@@ -679,11 +701,11 @@ leakage). The sign-off command adds the locked 2.0 mW to that Liberty power
 of each macro, so the grid is judged with about 5.2 mW a macro. The strap
 widths and pitches are set in the flow's settings.
 
-The sign-off run measures 54.3 mW on the workload in both revisions. The
+The sign-off run measures 54.1 mW on the workload in both revisions. The
 macros count 41.7 mW of it, the sum of their own Liberty power and the locked
-2.0 mW each. The static drop on the worst rail is 0.65% (4.52 mV, base) and
-0.69% (4.82 mV, revision), with the worst point at the clock buffer at the
-top of channel 1 (Sign-off runs on the mixed-traffic netlist). The macro power rests on the typical view and that
+2.0 mW each. The static drop on the worst rail is 0.67% (4.66 mV, base) and
+0.71% (4.97 mV, revision), with the worst point at the clock buffer at the
+top of channel 1 (Release 1.0). The macro power rests on the typical view and that
 sum, so the power and the drop are estimates.
 
 The revision
@@ -707,13 +729,13 @@ macro row                     4.944 um lower (M4 grid), 1.302 um above the
                               band
 band after the strip          46.17 um (171 rows)
 free area after the strip     183.168 x 46.17 = 8,456.9 um2
-utilization after the strip   4,641.3 / 8,456.9 = 54.9% planned, 54.7%
-                              routed (4,624 um2)
+utilization after the strip   4,641.3 / 8,456.9 = 54.9% planned, 54.0%
+                              routed (4,565 um2)
 ============================  ==============================================
 
 The strip is the whole number of rows nearest to a tenth, which for this
-netlist is a tenth to within 0.01%. The routed figures are from Sign-off runs
-on the mixed-traffic netlist. Because the macro row keeps its height, the
+netlist is a tenth to within 0.01%. The routed figures are from the release
+run (Release 1.0). Because the macro row keeps its height, the
 strip comes out of the band, which sets the band ceiling of 70% in section
 Outline. The macro clock pins come 4.9 um nearer the clock pin. The revision has its
 own sign-off configuration with a ``[frozen]`` table for ports, logic, pins
@@ -739,43 +761,45 @@ with the run record of each figure.
      - Measured
    * - cells
      - 25,000 planned, 50,000 at most
-     - 25,892 at synthesis, 30,062 and 30,143 placed in the final layouts
-       (Sign-off runs on the mixed-traffic netlist)
+     - 25,892 at synthesis, 29,383 and 29,811 placed in the final layouts
+       (Release 1.0)
    * - cell area, routed, taps in
      - 4,641 um2
-     - 4,621 and 4,624 um2 (Sign-off runs on the mixed-traffic netlist)
+     - 4,550 and 4,565 um2 (Release 1.0)
    * - utilization and band density
      - 49.5% base, 55.0% strip
-     - 49.2% and 54.7% (Sign-off runs on the mixed-traffic netlist)
+     - 48.4% and 54.0% (Release 1.0), a listed miss of the floorplan
+       check's one-point window
    * - SLVT share
      - by slack, at most 35%
-     - 3.4% and 3.9% (Sign-off runs on the mixed-traffic netlist)
+     - 4.9% and 3.5% (Release 1.0)
    * - hold buffers
      - only where an end misses
-     - 753 and 721 (Sign-off runs on the mixed-traffic netlist)
+     - 572 and 752 (Release 1.0)
    * - worst setup slack
      - positive after the clock tree
-     - +42.7 and +54.1 ps at sign-off (Sign-off runs on the
-       mixed-traffic netlist)
+     - +46.7 and +56.5 ps at sign-off (Release 1.0)
    * - insertion of ``core_clk`` and ``ctl_clk``
      - about 300 ps each
-     - 224.6 and 220.6 ps base, 236.2 and 234.9 ps revision, slow corner
-       (Sign-off runs on the mixed-traffic netlist)
+     - 254.8 and 244.9 ps base, 242.7 and 237.1 ps revision, slow corner
+       (Release 1.0)
    * - lead of the macro clock
      - 40 ps
-     - 41.3 and 49.4 ps slow, 9.3 and 20.9 ps fast (clock check on the
-       final layouts)
+     - 39.4 and 34.6 ps slow, 16.3 and 12.4 ps fast (clock check on the
+       final layouts, Release 1.0)
+   * - worst clock transition
+     - 60 ps
+     - 51.1 and 50.8 ps, slow corner (Release 1.0)
    * - flops and scan chain length
      - 4,624 flops, eight chains
-     - 578 a chain (Sign-off runs on the mixed-traffic netlist)
+     - 578 a chain (Release 1.0)
    * - power of each macro
      - 2.0 mW (estimate)
      - about 5.2 mW, its Liberty power plus the locked 2.0 mW, 41.7 mW for
-       all eight, 54.3 mW for the base (Sign-off runs on the mixed-traffic
-       netlist)
+       all eight, 54.1 mW for the base (Release 1.0)
    * - static drop
      - within 3%
-     - 0.65% and 0.69% (Sign-off runs on the mixed-traffic netlist)
+     - 0.67% and 0.71% (Release 1.0)
    * - worst token latency
      - 7 cycles
      - 7: literal 6, near copy 7, copy from SRAM 7 (``+test=latency``)

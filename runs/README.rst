@@ -37,6 +37,12 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `signoff_2`_      strip    sign-off            +54.1   0       +3.7               0    4,596     187.49 x 218.43
 `outline`_        base     proposed outline                                                      187.49 x 223.56
 `outline`_        strip    proposed outline                                                      187.49 x 218.43
+`clock_trans`_    base     routed, extracted   +50.7   0       +10.0   0         0    4,552     187.49 x 223.56
+`clock_trans`_    strip    routed, extracted   +48.4   0       +10.1   0         0    4,564     187.49 x 218.43
+`macro_hold`_     base     routed, extracted   +46.6   0       +10.1   0         0    4,550     187.49 x 223.56
+`macro_hold`_     strip    routed, extracted   +55.9   0       +10.1   0         0    4,565     187.49 x 218.43
+`release_1_0`_    base     sign-off            +46.7   0       +10.1   0         0    4,518     187.49 x 223.56
+`release_1_0`_    strip    sign-off            +56.5   0       +10.1   0         0    4,536     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -53,7 +59,13 @@ deck. The failed sign-off rows are the runs that failed the ``rtl`` check,
 on an earlier outline and before the staging register's fix for it. The outline rows derive the
 outline that is proposed for locking from the routed layouts above. The rows
 marked old give the outline of the previous netlist, which the record now
-replaces. Overflow is left blank where the run did not report it.
+replaces. Overflow is left blank where the run did not report it. From
+`clock_trans`_ on, the routed rows read the parasitics of the same
+extraction as sign-off, so their slack is sign-off's. The `clock_trans`_
+rows are the first run with the rebuilt macro clock branches, which failed
+the clock transition limit at the top buffers' outputs; the `macro_hold`_
+rows are the layouts that Release 1.0 takes. The record `liberty_hold`_
+covers the hand-off views of the same layouts.
 
 .. _grid_mesh: grid_mesh.rst
 .. _placement_1: placement_1.rst
@@ -66,3 +78,7 @@ replaces. Overflow is left blank where the run did not report it.
 .. _signoff_2: signoff_2.rst
 .. _paths_2: paths_2.rst
 .. _base_rebuild: base_rebuild.rst
+.. _clock_trans: clock_transition.rst
+.. _macro_hold: macro_hold.rst
+.. _liberty_hold: liberty_hold.rst
+.. _release_1_0: release_1_0.rst

@@ -1,0 +1,134 @@
+Hold at the macro inputs, flow against sign-off
+===============================================
+
+On the layouts of record (Sign-off runs on the mixed-traffic netlist) the
+revision's worst hold at the fast corner was +3.7 ps at sign-off, into
+``g_bank[7]`` ``addr_in[7]``, where the flow's own timing of the same
+database read +20.1 ps. The base read +8.8 ps at sign-off. This record takes
+that path apart, gives the cause and the fix, and the figures before and
+after.
+
+The path, arc by arc
+--------------------
+
+We timed the revision's final database in the router at the fast corner,
+once with the flow's own parasitics and once with sign-off's, and once each
+with both corners loaded as the flow's stages load them and with the fast
+corner alone as sign-off does. Loading both corners changed nothing on this
+path (+20.10 and +3.66 ps either way). The whole difference came with the
+parasitics:
+
+=====================================================  ========  ==========  ======
+Arc (FF, ps)                                           Flow      Sign-off    Change
+=====================================================  ========  ==========  ======
+``clk`` to ``channel_clock_root/A``                    6.4       6.4         0.0
+``channel_clock_root`` cell                            14.9      14.9        0.0
+trunk wire to ``channel_clock_3_mouth/A``              17.8      20.0        +2.1
+``channel_clock_3_mouth`` cell (BUFx8)                 25.5      26.7        +1.2
+channel wire to ``channel_clock_3_top/A`` (166 um)     22.3      30.0        +7.7
+``channel_clock_3_top`` cell (BUFx12f)                 26.9      28.1        +1.2
+wire to the macro's ``clk``                            3.6       3.7         +0.1
+macro clock arrival                                    117.4     129.7       +12.3
+launch clock, clock to QN, inverter                    163.5     163.9       +0.5
+wire from ``_27582_/Y`` to ``addr_in[7]``              32.1      27.4        -4.6
+data arrival                                           195.5     191.4       -4.1
+hold slack (8 ps uncertainty, 50 ps macro hold)        +20.1     +3.7        -16.4
+=====================================================  ========  ==========  ======
+
+The derate on the macro (10% early) acts on its own timing arcs only, and
+the macro's hold arc (50.0 ps) was the same in both. The difference lay in
+the extraction of the long wires. The channel wire runs 166 um straight up
+on M7 at 12.5 ohm/um, 2.1 kOhm in all, beside 7.4 fF of coupling to its
+neighbours. Sign-off extracts with OpenROAD's engine, which cuts a net at
+its vias and branches only, so the whole wire is one resistor, with half of
+its ground capacitance at each end and all of its coupling at the far end.
+The router's own extraction spreads the wire over 47 pieces. Putting 7.4 fF
+at the end of 2.1 kOhm instead of along it adds 2.1 kOhm x 7.4 fF / 2 =
+7.7 ps, which is the change on that arc. The trunk wire, 182 um with four
+taps, gained 2.1 ps the same way. On the data side the router's extraction
+read the M4 wire into the macro pin 4.6 ps slower. The platform's technology
+LEF also gives the cuts no resistance, which sign-off sets from the
+platform's RC settings (17.2 ohm for V1 to V3, less above). That added only
+7 ohm to the channel wire.
+
+Over the 416 data inputs of the eight macros, sign-off read the macro clock
+3.6 to 12.3 ps later than the flow, one figure for each channel, and the
+hold slack up to 14.7 ps (base) and 18.3 ps (revision) worse. The flow's
+last repair had allowed 10 ps for this, as 18 ps of hold uncertainty at the
+macro clock pins, which did not cover the revision's channel 3.
+
+Fix
+---
+
+* The flow extracts each routed database from its DEF in OpenROAD, with the
+  platform's extraction rules and the cut resistances of its RC settings, as
+  sign-off does (``flow/extract.tcl``, a make step after the routed stage
+  and after the ECO). The ECO repairs hold against those parasitics, and the
+  final reports, clock dumps, path reports and hand-off views all read them.
+  The extracted SPEF of the revision of record equals sign-off's byte for
+  byte, apart from its date line.
+* The extra hold uncertainty at the macro clock pins is gone. The ECO
+  repairs every end to 10 ps at the fast corner, which is at least the base's
+  margin of record.
+* The channel branches were rebuilt for the clock transition limit (Clock
+  transition limit), so that no clock wire of a branch runs longer than half
+  a channel. That cut the extraction's difference at its source too.
+
+Before and after
+----------------
+
+Flow and sign-off now read the same parasitics, so their hold agrees at
+the macro inputs. Figures are the worst hold at the fast corner in the
+functional mode, in ps.
+
+====================  ==========  ==============  ==========  ==============
+Layout                Flow, old   Sign-off, old   Flow, new   Sign-off, new
+====================  ==========  ==============  ==========  ==============
+base, macro inputs    +20.5       +8.8            +10.1       +10.1
+base, all ends        +10.1       +8.8            +10.1       +10.1
+revision, macro in    +20.1       +3.7            +11.2       +11.2
+revision, all ends    +10.1       +3.7            +10.1       +10.1
+====================  ==========  ==============  ==========  ==============
+
+The new figures are from the layouts of Release 1.0. The sign-off SPEF of
+each equals the flow's final SPEF byte for byte, apart from the date line,
+so the macro-input figures of the two columns come from the same timing;
+sign-off's own report of the revision lists only its worst paths, which end
+at flops. The revision's hold at FF is back to the base's margin and above
+it (+10.1 ps against +8.8 ps of record), and hold buffers number 572 (base)
+and 752 (revision), against 753 and 721.
+
+Fast-corner lead of the macro clock
+-----------------------------------
+
+The macros are clocked ahead of the flops' mean so that the lead covers most
+of the macro's 50 ps hold and gives the read path the same time at the slow
+corner. The branches were mostly wire, and wire delay does not scale with
+the corner, so at the fast corner the lead shrank to 9.3 ps in the base,
+under the plan's 10 to 20 ps. Each picosecond of lead lost there is a
+picosecond of hold that the address, data and enable paths into the macro
+must make up with delay. It costs no read time, because setup at the fast
+corner has over 250 ps to spare, and the read path is timed at the slow
+corner, where the lead stays about 40 ps.
+
+With a buffer halfway up each channel the branches carry more cell delay and
+shorter wires, so they scale with the corner like the flop tree. The lead,
+the flops' mean arrival less the macro pins' mean, from the clock check's
+dumps:
+
+==========  ===============  ===============  ===============  ===============
+Corner      Base, old        Revision, old    Base, new        Revision, new
+==========  ===============  ===============  ===============  ===============
+SS          41.3             49.4             39.4             34.6
+FF          9.3              20.9             16.3             12.4
+==========  ===============  ===============  ===============  ===============
+
+The base's fast-corner lead is now inside the plan's 10 to 20 ps.
+
+What was not done
+-----------------
+
+The extraction of the router was not tuned to agree with sign-off, since its
+options give no way to lump a wire's coupling. The earlier stages (placement,
+clock tree, global route) still estimate their parasitics and repair to the
+2 ps hold margin; only the ECO reads the extracted layout.

@@ -14,26 +14,26 @@ gives up a north strip to the neighbouring block.
 
 ## Targets and results
 
-Figures come from `signoff run` with `--record` on the final layouts of both
-revisions, built at 8 threads from the RTL, constraints and flow of commit
-4e0d565, which are unchanged at 90c5c0f. Commit 6e93801 records the figures
-in runs/signoff.csv, and runs/signoff_2.rst describes the runs. A row that
-names another source says so. Timing is with extracted parasitics, 5% OCV and the SRAM's
-typical-only view derated by 10%, so every path that starts or ends at a
-macro rests on an estimate.
+Figures come from Release 1.0: `make signoff` from a clean checkout of the
+release commit, built at 8 threads, and `signoff run` on its final layouts
+(runs/release_1_0.rst names the commit and gives the run). runs/signoff.csv
+holds the recorded sign-off figures. Timing is with extracted parasitics, 5%
+OCV and the SRAM's typical-only view derated by 10%, so every path that
+starts or ends at a macro rests on an estimate.
 
 | Target | Limit | Base | Revision | Measured by |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | `signoff run` |
-| Setup, core 1.125 GHz, SS | >= 0 | +42.7 ps | +54.1 ps | sign-off slack |
-| Hold, FF (8 ps uncertainty) | >= 0 | +8.8 ps | +3.7 ps | sign-off slack |
-| Setup, scan shift 100 MHz, SS | >= 0 | +5.42 ns | +5.38 ns | sign-off slack |
-| Insertion delay, core / control, SS | <= 350 / 420 ps | 224.6 / 220.6 ps | 236.2 / 234.9 ps | checks/check_clock.py |
-| Skew with SRAM pins, SS | <= 80 ps | 51.4 ps | 64.0 ps | checks/check_clock.py |
-| Utilization, routed | 49.5% / 55% | 49.2% | 54.7% | checks/check_floorplan.py, within one point |
-| Die area (outline goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | sign-off goals |
-| Static IR drop per rail | <= 3% | 0.65% | 0.69% | sign-off ir, with each macro at its own Liberty power plus the locked 2.0 mW |
-| SLVT share of cells | <= 35% | 3.4% | 3.9% | checks/check_floorplan.py |
+| Setup, core 1.125 GHz, SS | >= 0 | +46.7 ps | +56.5 ps | sign-off slack |
+| Hold, FF (8 ps uncertainty) | >= 0 | +10.1 ps | +10.1 ps | sign-off slack |
+| Setup, scan shift 100 MHz, SS | >= 0 | +5.42 ns | +5.40 ns | sign-off slack |
+| Insertion delay, core / control, SS | <= 350 / 420 ps | 254.8 / 244.9 ps | 242.7 / 237.1 ps | checks/check_clock.py |
+| Skew with SRAM pins, SS | <= 80 ps | 53.4 ps | 42.8 ps | checks/check_clock.py |
+| Clock transition, every pin of the tree, SS | <= 60 ps | 51.1 ps | 50.8 ps | checks/check_clock.py, every corner and mode |
+| Utilization, routed | 49.5% / 55% | 48.4% | 54.0% | checks/check_floorplan.py, within one point: **missed** by 0.1 and 0.03 points |
+| Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | sign-off goals |
+| Static IR drop per rail | <= 3% | 0.67% | 0.71% | sign-off ir, with each macro at its own Liberty power plus the locked 2.0 mW |
+| SLVT share of cells | <= 35% | 4.9% | 3.5% | checks/check_floorplan.py |
 | DRC markers beyond a stock block | 0 | 0 | 0 | sign-off drc |
 | LVS (traced, no device deck in the kit) | pass | pass | pass | sign-off lvs |
 | Signal layers, power layers | M1-M7, M8-M9 | met | met | sign-off routing |
@@ -45,8 +45,8 @@ macro rests on an estimate.
 | Coverage, lines / branches | >= 90% | 100% / 98.7% | 100% / 98.7% | sign-off coverage |
 | Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off mutants |
 | Scan chains | 8, full scan | 8 chains of 578, all shift | same | checks/scan_shift.py |
-| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; doc/plan.rst, Size) | 25,892 synthesized, 30,062 placed | 30,143 placed | synthesis, sign-off size, placement |
-| Power, workload | estimate | 54.3 mW | 54.3 mW | sign-off power, macros as for the IR drop |
+| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; doc/plan.rst, Size) | 25,892 synthesized, 29,383 placed | 29,811 placed | synthesis, sign-off size, placement |
+| Power, workload | estimate | 54.1 mW | 54.1 mW | sign-off power, macros as for the IR drop |
 
 Sign-off counts 25,884 cells in the synthesized netlist, where synthesis
 reports 25,892. The power and the IR drop rest on a sum: sign-off adds the
@@ -55,39 +55,63 @@ charges on every clock edge, so the eight macros count 41.7 mW of the
 total. The block is a single level, so flat timing across a hierarchy has
 nothing to judge here.
 
-## Status
+## Release 1.0
 
-Both revisions are signed off: each gives SIGNOFF PASS on its final
-layout, and the project's own checks pass on both (the floorplan and layout
-check, the clock check at every corner, the scan shift simulation through all
-eight chains, the pin comparison, the Liberty check of the timing views, the
-SRAM model's pin check and the four-state run). The outline proposed for
-locking is 187.488 x 223.56 um for the base and 187.488 x 218.43 um for the
-revision (runs/outline.rst). Its die areas stand as goals in the sign-off
-configurations and are not yet in the locked limits.
+Release 1.0 hands over both revisions at the locked outline: the base, and
+the revision that gives up a 5.13 um north strip. For each, `make handoff`
+builds the GDS, the LEF abstract, Liberty views at SS, TT and FF, the final
+netlist, the SPEF, the functional, shift and chip SDC and the pin file in
+build/handoff/base and build/handoff/strip. The text views (LEF, Liberty,
+SDC, pins) are committed in release/, and sign-off's `[[rebuilt]]` check
+holds them equal to the built ones. doc/integration.rst says how the chip
+takes them.
 
-A clean checkout of commit 55d18d7 then ran `make signoff` in 26 minutes:
-synthesis, both layouts, every own check and both sign-off runs, which gave
-SIGNOFF PASS for each with the figures recorded above (the record check
-compares them within 2%). Its base DEF and GDS are equal byte for byte to
-the ones of record (runs/base_rebuild.rst). `signoff run --release` on the
-build of record also gave SIGNOFF PASS for both revisions.
+Both revisions give SIGNOFF PASS, also with `signoff run --release`, and
+`signoff lock` passes. What this release closed:
 
-These items are still open, none of them a failing sign-off check:
+- The locked limits now hold the base outline (die area at most
+  41,914.9 um2); the revision keeps its own goal of 40,953.1 um2.
+- Hold at the macro inputs: the flow read up to 18 ps better than sign-off,
+  because the router's extraction spreads a long wire's coupling along it.
+  The flow now extracts as sign-off does, the two agree exactly, and both
+  revisions have +10.1 ps at FF (runs/macro_hold.rst). The base's SRAM clock
+  lead at FF is 16.3 ps, inside the plan's 10 to 20 ps.
+- The Liberty check allows 8 ps of pessimism on every port again. The
+  written hold on the csr_ inputs reads high because the view writer times
+  the enable muxes in front of the control registers faster than their
+  Liberty arcs; it is up to 5.7 ps on the final views (runs/liberty_hold.rst).
+- The chip's two-cycle paths on csr_* and irq rest on bench checks in every
+  run and on `make check-control-paths`, which shows from static timing that
+  those ports reach and are reached from ctl_clk registers alone.
+- Both modes' constraints state the 60 ps clock-path transition. The macro
+  clock branches were rebuilt to meet it, and the clock check reads every pin
+  of the tree at each corner and mode (runs/clock_transition.rst).
 
+These items stay open:
+
+- The routed utilization, 48.4% (base) and 54.0% (revision), lies outside
+  the floorplan check's one-point window around 49.5% and 55% by 0.1 and
+  0.03 points, so `make signoff` fails that one own check (signoff/pending).
+  The leaner clock tree and the exact hold repair made the routed area 1.5%
+  smaller than the locked outline assumed. Only a new outline, 1.08 um
+  lower, would bring it back (doc/plan.rst, Outline).
 - Mutant 99 in the staging register (the send choice stops after the third
-  word) survives. The bench cannot reach the case, and the proof that the
-  block never reaches it stays undecided (doc/design_review.rst, Listed
-  misses).
+  word) survives. The bench cannot reach the case, and no proof decides
+  that the block never reaches it (doc/design_review.rst, Listed misses).
 - Launch-off-shift is not covered for the control clock divider. Patterns
   must launch off capture, since a launch off the last shift edge with the
   divider's enable register at 1 would clock `ctl_clk` on two consecutive
   core edges.
-- The Liberty views' hold on the `csr_` inputs reads up to 9.3 ps above the
-  block's own timing (base, SS), for a cause that was not found. The Liberty
-  check allows 12 ps on those inputs, where it allows 8 ps elsewhere.
-- The revision's worst hold slack is +3.7 ps at FF, into an SRAM address pin,
-  where the flow's own extraction reads +20.1 ps.
+- The view writer's timing of the control-register muxes is a fault of the
+  tool that could not be changed; the Liberty check catches it if it grows
+  past 8 ps.
+- Literals that cross a word are not model-checked, and no mixed-traffic
+  case is shown to be the only one that kills its mutation.
+
+To rebuild every view from a clean checkout: `make signoff` (synthesis, both
+layouts, every own check and both sign-off runs), then `make handoff` for the
+views, and `make release-views` to copy the text views into release/. The
+layouts repeat byte for byte only at the pinned thread count of 8.
 
 ## Using it
 
@@ -109,6 +133,7 @@ Other targets:
 | `make layout` | both revisions to GDS in build/base and build/strip |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin file in build/handoff |
 | `make signoff` | everything from a clean checkout, both sign-off runs and the own checks |
+| `make check-clock`, `make check-control-paths` | the clock check of both final layouts, the control-path check |
 | `make bench`, `make sim`, `make xprop` | the testbench in Verilator and in the simulator, the four-state run |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
 

@@ -109,11 +109,12 @@ model-mutants: model-tool
 # mutations of the same places, so each set-up is seen to give a
 # counterexample. Every patch in formal/mutants is applied to a copy of its
 # RTL file, and a second copy takes the module name with _mutant added.
-# search_after_third (about 8 minutes) and fourth_word_bound (undecided at
+# search_after_third (about 7 minutes) and fourth_word_bound (undecided at
 # its 600 s limit) are left out; name them in MUTANT_TASKS to run them.
 MUTANT_BUILD ?= build/formal/mutants
 MUTANT_TASKS ?= hold_data_enable|PASS second_lane_ten|PASS second_lane_bound|PASS \
-  search_after_first|FAIL second_lane_every|FAIL count_uncapped|FAIL
+  fourth_word_feed|PASS \
+  search_after_first|FAIL second_lane_every|FAIL count_uncapped|FAIL room_without_retire|FAIL
 MUTANT_PATCHES := $(basename $(notdir $(wildcard formal/mutants/*.patch)))
 
 .PHONY: mutant-proofs mutant-sources

@@ -406,13 +406,16 @@ Listed misses
 -------------
 
 - The mutant check (``signoff run --only bench,mutants``, default draw)
-  leaves one survivor on the four-word staging register. Two others of the
-  same draw change no output and are proved so, by the sign-off command and
-  by ``make mutant-proofs`` (``formal/mutants/mutants.sby``). Each proof
-  task starts from zero, and the block-level ones from a core reset. Every
-  set-up is seen to fail: a visible mutation of the same place gives a
-  counterexample (``search_after_first``, ``second_lane_every``,
-  ``count_uncapped``, 8 to 11 s each).
+  leaves one survivor, mutant 99 on the four-word staging register, which
+  the bench cannot kill and the sign-off command's own proof does not
+  decide. ``make mutant-proofs`` (``formal/mutants/mutants.sby``) proves
+  that it changes no output in the block. Two others of the same draw change
+  no output and are proved so by the sign-off command and by
+  ``make mutant-proofs``. Each proof task starts from zero, and the block-level ones from
+  a core reset. Every set-up is seen to fail: a visible mutation of the same
+  place gives a counterexample (``search_after_first``,
+  ``second_lane_every``, ``count_uncapped``, 8 to 11 s each, and
+  ``room_without_retire``, about 170 s).
 
   .. list-table::
      :header-rows: 1
@@ -442,17 +445,24 @@ Listed misses
          run also proves it.
      * - 99
        - ``hb_stage``: the send choice stops after the third word
-       - miss
-       - The change matters only when the three oldest words have nothing
-         left to send and the fourth has. A word lands four edges after it
-         issues at age 3 at most, so the oldest word would have to stay
-         done, sent and unretired through a write slot, where it is always
-         handed to its bank write register and retires. The bench cannot
-         reach the case, and no proof decides it. ``search_after_third``
-         proves the miter of ``hb_stage`` equal when the case is assumed
-         away (458 s), but ``fourth_word_bound``, which must show that the
-         whole block never reaches it, stops undecided at its 600 s limit.
-         The sign-off command's own proof is undecided too.
+       - equivalent
+       - The case cannot arise in the block. ``fourth_word_feed`` drives
+         ``hb_stage`` from its own sequencer with tokens, output room and
+         read data free, and proves by k-induction (smtbmc with z3, depth 8,
+         under a minute) that the search never reaches the fourth word. The
+         proof rests on a word being issued at most three words past the
+         oldest and landing four edges later, so the oldest passes a write
+         edge, where it retires once done and sent, before a fourth word can
+         be in place. Its only assumption is the reset at power-up (Mataro-HB
+         interface, section Resets). ``search_after_third`` then proves
+         ``hb_stage`` and the mutant equal with the case excluded (423 s).
+         With the room rule changed so that a word four past the oldest is
+         issued without waiting for the retire (``room_without_retire``),
+         the case is reached at step 12. The block-level
+         ``fourth_word_bound`` stays undecided at its 600 s limit, and so
+         does the sign-off command's own proof, so the sign-off run still
+         counts the mutant as a survivor.
+
 - Row S2 covers launch-off-capture only. The gate's test enable is
   ``scan_en``, so ``ctl_clk`` rises on every shift edge, and an at-speed
   pattern launched off the last shift edge with the enable register loaded

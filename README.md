@@ -80,6 +80,9 @@ Both revisions give SIGNOFF PASS, also with `signoff run --release`, and
   written hold on the csr_ inputs reads high because the view writer times
   the enable muxes in front of the control registers faster than their
   Liberty arcs; it is up to 5.7 ps on the final views (runs/liberty_hold.rst).
+- Mutant 99 is proved equivalent in the block, by k-induction on the
+  staging register driven by its own sequencer, where a proof at block
+  level had stayed undecided.
 - The chip's two-cycle paths on csr_* and irq rest on bench checks in every
   run and on `make check-control-paths`, which shows from static timing that
   those ports reach and are reached from ctl_clk registers alone.
@@ -96,8 +99,10 @@ These items stay open:
   smaller than the locked outline assumed. Only a new outline, 1.08 um
   lower, would bring it back (doc/plan.rst, Outline).
 - Mutant 99 in the staging register (the send choice stops after the third
-  word) survives. The bench cannot reach the case, and no proof decides
-  that the block never reaches it (doc/design_review.rst, Listed misses).
+  word) still counts as a survivor at sign-off, whose own proof stays
+  undecided. `make mutant-proofs` now proves by k-induction that the block
+  never reaches the case, so the mutant changes no output
+  (doc/design_review.rst, Listed misses).
 - Launch-off-shift is not covered for the control clock divider. Patterns
   must launch off capture, since a launch off the last shift edge with the
   divider's enable register at 1 would clock `ctl_clk` on two consecutive

@@ -1,8 +1,9 @@
 # Options and messages of the router that the layout scripts rely on.
 
-# The tree builder spends skew on timing unless a limit bounds it.
-proc clock_tree_options {max_skew} {
-  return [list -max_skew $max_skew]
+# The tree builder spends skew on timing unless a limit bounds it. It aims the register clock pins
+# at the clock-path transition limit of the constraints unless given an aim of its own.
+proc clock_tree_options {max_skew leaf_slew} {
+  return [list -max_skew $max_skew -max_slew $leaf_slew]
 }
 
 # The global router counts the gcell edges that eat into the tracks it keeps back for the detailed

@@ -195,9 +195,12 @@ check-floorplan: place
 	$(PYTHON) checks/check_floorplan.py --layout $(LAYOUT)/base
 	$(PYTHON) checks/check_floorplan.py --layout $(LAYOUT)/strip --base $(LAYOUT)/base
 
+# Both revisions are judged, and the target fails at the end if either failed.
 check-layout: layout
-	$(PYTHON) checks/check_floorplan.py --layout $(LAYOUT)/base --routed
-	$(PYTHON) checks/check_floorplan.py --layout $(LAYOUT)/strip --base $(LAYOUT)/base --routed
+	@status=0; \
+	$(PYTHON) checks/check_floorplan.py --layout $(LAYOUT)/base --routed || status=1; \
+	$(PYTHON) checks/check_floorplan.py --layout $(LAYOUT)/strip --base $(LAYOUT)/base --routed || status=1; \
+	exit $$status
 
 # The strip revision keeps every west, east and south pin of the base
 check-pins: $(foreach v,$(VARIANTS),$(HANDOFF)/$(v)/mataro_hb_pins.csv $(HANDOFF)/$(v)/mataro_hb.lef)

@@ -47,7 +47,7 @@ foreach bank $banks {
 }
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[clock_tree_options $clock_max_skew]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[clock_tree_options $clock_max_skew $clock_leaf_slew]
 
 # CHANNEL BRANCHES
 # A buffer at the top of each channel drives the clock pins of its two banks. A buffer halfway up

@@ -76,6 +76,7 @@ set bank_read_registers {g_bank*read_data* g_bank*read_poison*}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 20               ;# ps, the tree's own
+set clock_leaf_slew 32.6            ;# ps at the register clock pins, the libraries' pace, as the tree was first built
 set clock_wire_layer M5
 set channel_mouth_buffer BUFx16f_ASAP7_75t_L
 set channel_mouth_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

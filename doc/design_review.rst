@@ -309,8 +309,9 @@ named.
        estimated from the plan's own wire figures, gives 59 ps at the
        middle buffer's input, against the 60 ps limit.
      - minor
-     - None. The extracted layouts read at most 45.7 ps there at SS (base,
-       channel 2), 36.8 ps behind the base's one BUFx6f mouth (channel 0).
+     - None. The extracted layouts read at most 45.9 ps there at SS (base,
+       channel 2), and 35.3 to 40.9 ps behind the BUFx6f mouths (base
+       channel 0, revision channels 1 and 2).
        The estimate scales a placement-parasitics figure that the plan now
        names as such.
      - ``make check-clock`` on both final layouts, every pin at each corner
@@ -324,7 +325,7 @@ named.
      - ``make check-clock`` (Release 1.0)
    * - D4
      - The hold argument at the macro inputs used the slow corner's 40 ps
-       lead, but hold is checked at FF, where the lead is 12 to 16 ps and
+       lead, but hold is checked at FF, where the lead is 13 to 18 ps and
        the unshared clock paths add about 13 ps of derate. A short input
        misses by about 20 ps before repair. Without the extra uncertainty
        at the macro clock pins, the last repair covers that only if it
@@ -394,7 +395,7 @@ lane-15 form of 28 run in ``+test=copies``, 21, 22 and 27 in
 
 The review of the rebuilt macro clock branches also worked these through and
 found them sound: the insertion and skew caps in both revisions, also with
-the derates on the unshared branches (76 ps of skew at most in the base),
+the derates on the unshared branches (75 ps of skew at most in the base),
 the transition at the top buffers' outputs, the upper halves of the branches
 and the feed, the fit, supply and taps of the middle channel rows and their
 distance from the macro pins, the revision's shorter die, which leaves the

@@ -25,14 +25,12 @@ Both revisions are rectangles with their origin at the south-west corner.
 ================  =====================  ==========  ====================
 Revision          Die                    Die area    Utilization, routed
 ================  =====================  ==========  ====================
-base              187.488 x 223.560 um   41,914.8    48.4%
-strip             187.488 x 218.430 um   40,953.0    54.0%
+base              187.488 x 223.560 um   41,914.8    49.7%
+strip             187.488 x 218.430 um   40,953.0    55.6%
 ================  =====================  ==========  ====================
 
 The die areas are in um2. The base outline is derived in the run record
-Outline proposed for locking and is now a locked limit. It was sized for a
-routed utilization of 49.5%, and the release flow, with its leaner clock
-tree, fills 48.4% of it (Release 1.0). The LEF gives each revision's exact size, pins and
+Outline proposed for locking and is now a locked limit. The LEF gives each revision's exact size, pins and
 blockages. The eight macros stand in one row along the north edge and fill
 most of the block, and the standard cells lie in a band along the south
 edge. The block's routes use M1 to M7 over its whole area and its power mesh
@@ -127,12 +125,12 @@ less the SRAM pins' mean, in the same dumps.
 ==========================  ======  ========  ========  ========  ========  ========  ========
 Figure (ps)                 Limit   Base SS   Base TT   Base FF   Rev. SS   Rev. TT   Rev. FF
 ==========================  ======  ========  ========  ========  ========  ========  ========
-``core_clk`` insertion      350     254.8     184.8     147.1     242.7     176.3     141.3
-``ctl_clk`` insertion       420     244.9     178.2     142.9     237.1     173.1     137.8
-``core_clk`` skew           80      53.4      35.1      25.2      42.8      27.0      19.3
-``ctl_clk`` skew            80      2.2       2.8       4.0       5.7       6.4       6.7
-SRAM clock lead                     39.4      24.3      16.3      34.6      20.5      12.4
-clock transition, worst     60      51.1      39.3      36.7      50.8      37.0      34.3
+``core_clk`` insertion      350     250.4     183.8     148.1     246.2     178.0     142.0
+``ctl_clk`` insertion       420     244.2     177.9     141.2     241.8     175.6     139.6
+``core_clk`` skew           80      52.8      35.9      27.4      42.7      27.7      20.5
+``ctl_clk`` skew            80      3.7       3.4       3.0       5.8       5.7       5.8
+SRAM clock lead                     40.6      25.9      18.1      34.5      20.8      13.0
+clock transition, worst     60      53.7      45.3      42.3      51.1      41.3      37.3
 ==========================  ======  ========  ========  ========  ========  ========  ========
 
 The figures are from the release run (Release 1.0). ``scan_clk`` in shift
@@ -141,8 +139,8 @@ SRAMs ahead of its flops, which gives that time to the read path. The SRAM
 branches still carry more wire than the flop tree, so the lead shrinks at the
 fast corner. The transition is the worst at any pin of the clock network,
 against the constraints' ``set_max_transition -clock_path``. The sign-off
-run, which leaves the macro pins out, gives a latency of 227.3 ps (base) and
-216.6 ps (revision) and a skew at the registers of 12.2 ps and 13.1 ps at
+run, which leaves the macro pins out, gives a latency of 222.9 ps (base) and
+219.6 ps (revision) and a skew at the registers of 12.3 ps and 11.4 ps at
 the slow corner.
 
 Resets
@@ -381,9 +379,9 @@ drop down to the M9 pins must fit in what is left of its budget.
 =======================  ================  ================
 Figure                   Base              Revision
 =======================  ================  ================
-power, workload, TT      54.1 mW           54.1 mW
+power, workload, TT      54.3 mW           54.6 mW
 of which macros          41.7 mW           41.7 mW
-static drop, VDD         0.67% (4.66 mV)   0.61% (4.26 mV)
+static drop, VDD         0.67% (4.66 mV)   0.54% (3.78 mV)
 static drop, VSS         0.58% (4.09 mV)   0.71% (4.97 mV)
 =======================  ================  ================
 
@@ -392,8 +390,7 @@ and the drop rest on a sum: sign-off adds the locked 2.0 mW to each macro's
 own Liberty power, and the macro's typical view charges its clock energy on
 every edge whether or not the macro is enabled. Both figures are therefore
 estimates. The worst point of the base is the clock buffer at the top of
-channel 1. The worst point of the revision is the same buffer, on VSS, and
-the feed buffer of the macro clock branches on VDD.
+channel 1. The worst point of the revision is the same buffer, on VSS.
 
 The two revisions
 -----------------
@@ -407,8 +404,8 @@ same limits and clock caps. Every west, east and south pin keeps its
 position, layer and order, so a neighbour on those edges sees no change. The
 revision's die is 5.13 um lower, its macro row sits 4.944 um further south,
 and its band is 46.17 um high instead of 51.30 um, so its cells are denser
-(54.0% against 48.4%). Placement, the clock tree and routing are redone, so
-the insertion delay is about 12 ps shorter and the skew about 11 ps narrower
+(55.6% against 49.7%). Placement, the clock tree and routing are redone, so
+the insertion delay is about 4 ps shorter and the skew about 10 ps narrower
 at the slow corner (section Clocks). The layout, and so every timing view and
 the SPEF, differs, so each revision must be timed with its own views from
 its own ``release/`` folder.

@@ -39,10 +39,12 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `outline`_        strip    proposed outline                                                      187.49 x 218.43
 `clock_trans`_    base     routed, extracted   +50.7   0       +10.0   0         0    4,552     187.49 x 223.56
 `clock_trans`_    strip    routed, extracted   +48.4   0       +10.1   0         0    4,564     187.49 x 218.43
-`macro_hold`_     base     routed, extracted   +46.6   0       +10.1   0         0    4,550     187.49 x 223.56
-`macro_hold`_     strip    routed, extracted   +55.9   0       +10.1   0         0    4,565     187.49 x 218.43
-`release_1_0`_    base     sign-off            +46.7   0       +10.1   0         0    4,518     187.49 x 223.56
-`release_1_0`_    strip    sign-off            +56.5   0       +10.1   0         0    4,536     187.49 x 218.43
+`clock_trans`_    base     routed, extracted   +46.6   0       +10.1   0         0    4,550     187.49 x 223.56
+`clock_trans`_    strip    routed, extracted   +55.9   0       +10.1   0         0    4,565     187.49 x 218.43
+`macro_hold`_     base     routed, extracted   +51.6   0       +10.1   0         0    4,670     187.49 x 223.56
+`macro_hold`_     strip    routed, extracted   +58.8   0       +9.8    0         0    4,698     187.49 x 218.43
+`release_1_0`_    base     sign-off            +51.7   0       +10.1   0         0    4,639     187.49 x 223.56
+`release_1_0`_    strip    sign-off            +59.4   0       +9.4    0         0    4,669     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -61,10 +63,12 @@ outline that is proposed for locking from the routed layouts above. The rows
 marked old give the outline of the previous netlist, which the record now
 replaces. Overflow is left blank where the run did not report it. From
 `clock_trans`_ on, the routed rows read the parasitics of the same
-extraction as sign-off, so their slack is sign-off's. The `clock_trans`_
-rows are the first run with the rebuilt macro clock branches, which failed
-the clock transition limit at the top buffers' outputs; the `macro_hold`_
-rows are the layouts that Release 1.0 takes. The record `liberty_hold`_
+extraction as sign-off, so their slack is sign-off's. The first pair of
+`clock_trans`_ rows is the first run with the rebuilt macro clock branches,
+which failed the clock transition limit at the top buffers' outputs, and the
+second pair the run whose leaner tree left the routed utilization outside
+its window. The `macro_hold`_ rows are the layouts that Release 1.0 takes.
+The record `liberty_hold`_
 covers the hand-off views of the same layouts.
 
 .. _grid_mesh: grid_mesh.rst

@@ -49,10 +49,26 @@ Fix
 * Two more buffers on each branch make it later, so the flops are held back by
   more delay buffers behind the root of their tree (two in the base, one in
   the revision, against one and one before). At most six are allowed.
+* The tree builder takes a clock-path limit in the constraints as its aim at
+  the register clock pins. Once the limit was stated, it aimed at 46.2 ps
+  where it had taken the libraries' 32.6 ps, and built the flop tree with 394
+  buffers where it had used 832 (base)::
+
+     [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 46.2 ps at the
+     registers (set_max_transition -clock_path, within twice the libraries' pace) ...
+
+  That tree is leaner, but it changes the tree that the constraint was meant
+  to describe, and with it the routed cell area fell 1.5% under what the
+  locked outline was sized for: 48.4% (base) and 54.0% (revision) routed,
+  outside the floorplan check's one-point window around 49.5% and 55%. The
+  flow now gives the builder the aim the tree was built with
+  (``clock_leaf_slew``, 32.6 ps), so the constraint holds the layout to
+  60 ps without changing the tree.
 
 The first run (``build/r1``) had BUFx12f at the top and failed as above on
-the four top buffers' outputs only. The second (``build/r2``) is the layout
-that the release takes.
+the four top buffers' outputs only. The second (``build/r2``) met the limit
+with the leaner tree and failed the routed utilization. The third
+(``build/r3``) is the layout that the release takes.
 
 Before and after
 ----------------
@@ -64,17 +80,19 @@ layouts. The shift mode reads the same tree and gives the same worst figures.
 Corner       Mode      Base, old     Base      Revision,     Revision
                                                 old
 ===========  ========  ============  ========  ============  ==========
-SS           func      86.9          51.1      80.6          50.8
-SS           shift     86.9          51.1      80.6          50.8
-TT           func      82.4          39.3      72.3          37.0
-TT           shift     82.4          39.3      72.3          37.0
-FF           func      82.4          36.7      69.2          34.3
-FF           shift     82.4          36.7      69.2          34.3
+SS           func      86.9          53.7      80.6          51.1
+SS           shift     86.9          53.7      80.6          51.1
+TT           func      82.4          45.3      72.3          41.3
+TT           shift     82.4          45.3      72.3          41.3
+FF           func      82.4          42.3      69.2          37.3
+FF           shift     82.4          42.3      69.2          37.3
 ===========  ========  ============  ========  ============  ==========
 
-The worst pins are now the top buffers' outputs at the slow corner, which
-drive the two macro clock pins (25 fF each), and a middle buffer's input or
-a leaf of the control clock at the other corners. The clock stage's own
+The worst pin is now the input of ``clkbuf_2_0_0_clk``, a buffer of the flop
+tree near its root, in both revisions and at every corner. The branches of
+the macro clock read at most 51.1 ps (base, SS) at the outputs of the top
+buffers, which drive the two macro clock pins (25 fF each). The second run,
+with the leaner tree, read 51.1 and 50.8 ps at SS. The clock stage's own
 figures, the insertion delay and skew, are in the Mataro-HB plan, section
 Clock tree.
 

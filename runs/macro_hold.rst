@@ -84,19 +84,23 @@ functional mode, in ps.
 ====================  ==========  ==============  ==========  ==============
 Layout                Flow, old   Sign-off, old   Flow, new   Sign-off, new
 ====================  ==========  ==============  ==========  ==============
-base, macro inputs    +20.5       +8.8            +10.1       +10.1
+base, macro inputs    +20.5       +8.8            +11.1       +11.1
 base, all ends        +10.1       +8.8            +10.1       +10.1
-revision, macro in    +20.1       +3.7            +11.2       +11.2
-revision, all ends    +10.1       +3.7            +10.1       +10.1
+revision, macro in    +20.1       +3.7            +9.9        +9.9
+revision, all ends    +10.1       +3.7            +9.8        +9.4
 ====================  ==========  ==============  ==========  ==============
 
 The new figures are from the layouts of Release 1.0. The sign-off SPEF of
 each equals the flow's final SPEF byte for byte, apart from the date line,
-so the macro-input figures of the two columns come from the same timing;
-sign-off's own report of the revision lists only its worst paths, which end
-at flops. The revision's hold at FF is back to the base's margin and above
-it (+10.1 ps against +8.8 ps of record), and hold buffers number 572 (base)
-and 752 (revision), against 753 and 721.
+and the macro inputs read the same hold in both. The revision's worst end at
+sign-off is a shift-mode path from the ``csr_rready`` port (+9.4 ps), whose
+input delay counts from the mean clock arrival. The flow reads it 0.4 ps
+better, since it times both corners in one session, where that mean is taken
+differently. The revision's hold at FF is back above the base's margin of
+record (+8.8 ps), and it lies 0.7 ps under the base's new one. The last
+repair aims at 10 ps, and the wires that its detailed route lays cost the
+revision 0.2 ps on one macro input. Hold buffers number 472 (base) and 779
+(revision), against 753 and 721.
 
 Fast-corner lead of the macro clock
 -----------------------------------
@@ -119,8 +123,8 @@ dumps:
 ==========  ===============  ===============  ===============  ===============
 Corner      Base, old        Revision, old    Base, new        Revision, new
 ==========  ===============  ===============  ===============  ===============
-SS          41.3             49.4             39.4             34.6
-FF          9.3              20.9             16.3             12.4
+SS          41.3             49.4             40.6             34.5
+FF          9.3              20.9             18.1             13.0
 ==========  ===============  ===============  ===============  ===============
 
 The base's fast-corner lead is now inside the plan's 10 to 20 ps.
@@ -131,4 +135,6 @@ What was not done
 The extraction of the router was not tuned to agree with sign-off, since its
 options give no way to lump a wire's coupling. The earlier stages (placement,
 clock tree, global route) still estimate their parasitics and repair to the
-2 ps hold margin; only the ECO reads the extracted layout.
+2 ps hold margin; only the ECO reads the extracted layout. The shift-mode
+port paths, whose budgets count from the mean clock arrival, still read up
+to 0.4 ps better in the flow's two-corner sessions than at sign-off.

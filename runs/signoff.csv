@@ -3,33 +3,33 @@ mataro_hb,bench_copy_bytes_per_cycle,7.98
 mataro_hb,bench_literal_bytes_per_cycle,8
 mataro_hb,bench_mixed_bytes_per_cycle,8
 mataro_hb,bench_token_latency_cycles,7
-mataro_hb,cell_area_um2,4518.34
+mataro_hb,cell_area_um2,4638.8
 mataro_hb,core_area_um2,39811.6
 mataro_hb,die_area_um2,41914.8
 mataro_hb,excepted_endpoints,20
 mataro_hb,exceptions,6
-mataro_hb,hold_slack_ns,0.01006
+mataro_hb,hold_slack_ns,0.010058
 mataro_hb,max_delays_ns,0.8889
 mataro_hb,period_ns,0.8889
-mataro_hb,power_mw,54.1043
-mataro_hb,setup_slack_ns,0.04671
+mataro_hb,power_mw,54.3261
+mataro_hb,setup_slack_ns,0.0517
 mataro_hb,synth_cells,25884
 mataro_hb,timed_endpoints,21132
-mataro_hb,wire_length_um,310582
+mataro_hb,wire_length_um,311640
 mataro_hb_strip,bench_copy_bytes_per_cycle,7.98
 mataro_hb_strip,bench_literal_bytes_per_cycle,8
 mataro_hb_strip,bench_mixed_bytes_per_cycle,8
 mataro_hb_strip,bench_token_latency_cycles,7
-mataro_hb_strip,cell_area_um2,4535.98
+mataro_hb_strip,cell_area_um2,4669.24
 mataro_hb_strip,core_area_um2,38871.9
 mataro_hb_strip,die_area_um2,40953
 mataro_hb_strip,excepted_endpoints,20
 mataro_hb_strip,exceptions,6
-mataro_hb_strip,hold_slack_ns,0.010105
+mataro_hb_strip,hold_slack_ns,0.009354
 mataro_hb_strip,max_delays_ns,0.8889
 mataro_hb_strip,period_ns,0.8889
-mataro_hb_strip,power_mw,54.0865
-mataro_hb_strip,setup_slack_ns,0.056529
+mataro_hb_strip,power_mw,54.5563
+mataro_hb_strip,setup_slack_ns,0.05936
 mataro_hb_strip,synth_cells,25884
 mataro_hb_strip,timed_endpoints,21132
-mataro_hb_strip,wire_length_um,315458
+mataro_hb_strip,wire_length_um,314636

@@ -24,16 +24,16 @@ starts or ends at a macro rests on an estimate.
 | Target | Limit | Base | Revision | Measured by |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | `signoff run` |
-| Setup, core 1.125 GHz, SS | >= 0 | +46.7 ps | +56.5 ps | sign-off slack |
-| Hold, FF (8 ps uncertainty) | >= 0 | +10.1 ps | +10.1 ps | sign-off slack |
-| Setup, scan shift 100 MHz, SS | >= 0 | +5.42 ns | +5.40 ns | sign-off slack |
-| Insertion delay, core / control, SS | <= 350 / 420 ps | 254.8 / 244.9 ps | 242.7 / 237.1 ps | checks/check_clock.py |
-| Skew with SRAM pins, SS | <= 80 ps | 53.4 ps | 42.8 ps | checks/check_clock.py |
-| Clock transition, every pin of the tree, SS | <= 60 ps | 51.1 ps | 50.8 ps | checks/check_clock.py, every corner and mode |
-| Utilization, routed | 49.5% / 55% | 48.4% | 54.0% | checks/check_floorplan.py, within one point: **missed** by 0.1 and 0.03 points |
+| Setup, core 1.125 GHz, SS | >= 0 | +51.7 ps | +59.4 ps | sign-off slack |
+| Hold, FF (8 ps uncertainty) | >= 0 | +10.1 ps | +9.4 ps | sign-off slack |
+| Setup, scan shift 100 MHz, SS | >= 0 | +5.41 ns | +5.40 ns | sign-off slack |
+| Insertion delay, core / control, SS | <= 350 / 420 ps | 250.4 / 244.2 ps | 246.2 / 241.8 ps | checks/check_clock.py |
+| Skew with SRAM pins, SS | <= 80 ps | 52.8 ps | 42.7 ps | checks/check_clock.py |
+| Clock transition, every pin of the tree, SS | <= 60 ps | 53.7 ps | 51.1 ps | checks/check_clock.py, every corner and mode |
+| Utilization, routed | 49.5% / 55% | 49.7% | 55.6% | checks/check_floorplan.py, within one point |
 | Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | sign-off goals |
 | Static IR drop per rail | <= 3% | 0.67% | 0.71% | sign-off ir, with each macro at its own Liberty power plus the locked 2.0 mW |
-| SLVT share of cells | <= 35% | 4.9% | 3.5% | checks/check_floorplan.py |
+| SLVT share of cells | <= 35% | 3.9% | 9.8% | checks/check_floorplan.py |
 | DRC markers beyond a stock block | 0 | 0 | 0 | sign-off drc |
 | LVS (traced, no device deck in the kit) | pass | pass | pass | sign-off lvs |
 | Signal layers, power layers | M1-M7, M8-M9 | met | met | sign-off routing |
@@ -45,8 +45,8 @@ starts or ends at a macro rests on an estimate.
 | Coverage, lines / branches | >= 90% | 100% / 98.7% | 100% / 98.7% | sign-off coverage |
 | Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off mutants |
 | Scan chains | 8, full scan | 8 chains of 578, all shift | same | checks/scan_shift.py |
-| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; doc/plan.rst, Size) | 25,892 synthesized, 29,383 placed | 29,811 placed | synthesis, sign-off size, placement |
-| Power, workload | estimate | 54.1 mW | 54.1 mW | sign-off power, macros as for the IR drop |
+| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; doc/plan.rst, Size) | 25,892 synthesized, 29,622 placed | 30,154 placed | synthesis, sign-off size, placement |
+| Power, workload | estimate | 54.3 mW | 54.6 mW | sign-off power, macros as for the IR drop |
 
 Sign-off counts 25,884 cells in the synthesized netlist, where synthesis
 reports 25,892. The power and the IR drop rest on a sum: sign-off adds the
@@ -73,9 +73,10 @@ Both revisions give SIGNOFF PASS, also with `signoff run --release`, and
   41,914.9 um2); the revision keeps its own goal of 40,953.1 um2.
 - Hold at the macro inputs: the flow read up to 18 ps better than sign-off,
   because the router's extraction spreads a long wire's coupling along it.
-  The flow now extracts as sign-off does, the two agree exactly, and both
-  revisions have +10.1 ps at FF (runs/macro_hold.rst). The base's SRAM clock
-  lead at FF is 16.3 ps, inside the plan's 10 to 20 ps.
+  The flow now extracts as sign-off does and reads the same hold at the
+  macro inputs. Sign-off gives +10.1 ps (base) and +9.4 ps (revision) at FF,
+  where the record had +8.8 and +3.7 ps (runs/macro_hold.rst). The base's
+  SRAM clock lead at FF is 18.1 ps, inside the plan's 10 to 20 ps.
 - The Liberty check allows 8 ps of pessimism on every port again. The
   written hold on the csr_ inputs reads high because the view writer times
   the enable muxes in front of the control registers faster than their
@@ -87,17 +88,12 @@ Both revisions give SIGNOFF PASS, also with `signoff run --release`, and
   run and on `make check-control-paths`, which shows from static timing that
   those ports reach and are reached from ctl_clk registers alone.
 - Both modes' constraints state the 60 ps clock-path transition. The macro
-  clock branches were rebuilt to meet it, and the clock check reads every pin
-  of the tree at each corner and mode (runs/clock_transition.rst).
+  clock branches were rebuilt to meet it, the tree keeps the leaf aim it was
+  built with, and the clock check reads every pin of the tree at each corner
+  and mode (runs/clock_transition.rst).
 
 These items stay open:
 
-- The routed utilization, 48.4% (base) and 54.0% (revision), lies outside
-  the floorplan check's one-point window around 49.5% and 55% by 0.1 and
-  0.03 points, so `make signoff` fails that one own check (signoff/pending).
-  The leaner clock tree and the exact hold repair made the routed area 1.5%
-  smaller than the locked outline assumed. Only a new outline, 1.08 um
-  lower, would bring it back (doc/plan.rst, Outline).
 - Mutant 99 in the staging register (the send choice stops after the third
   word) still counts as a survivor at sign-off, whose own proof stays
   undecided. `make mutant-proofs` now proves by k-induction that the block

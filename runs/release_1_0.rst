@@ -1,0 +1,136 @@
+Release 1.0
+===========
+
+Release 1.0 was built by ``make signoff`` from a clean checkout of commit
+89d0db4, beside the locked limits, with ``build/`` empty, at the flow's
+pinned 8 threads. The run took 1,161 s (19 min): synthesis, both revisions
+to GDS, the hand-off views, every own check and both sign-off runs, and it
+ended with exit status 0. ``signoff run --release`` then ran on both
+configurations of the same build.
+
+Verdicts
+--------
+
+The two lines of ``make signoff``, then those of ``signoff run --release``
+(440 s and 397 s)::
+
+   SIGNOFF PASS mataro_hb: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS mataro_hb_strip: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS mataro_hb: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS mataro_hb_strip: 32 passed; not applicable: antenna, levels
+
+The record check of both runs compared their figures with runs/signoff.csv,
+which the runs on the layouts of ``build/r3`` had written, within 2%.
+``signoff lock`` gave LOCK PASS, and both runs' ``lock`` check passed. Their
+``rebuilt`` check found the committed release views (LEF, Liberty at three
+corners, SDC, pins) equal to the ones that the run had just built, 8 of 8 in
+each revision.
+
+The own checks of ``make signoff`` all passed on both revisions:
+
+==============================  ==============================================
+Check                           Result
+==============================  ==============================================
+floorplan and layout            0 failed; utilization 49.7% and 55.6% routed,
+                                SLVT 3.9% and 9.8%
+clock, every corner and mode    0 failed; worst transition 53.7 and 51.1 ps
+                                (SS), insertion 250.4 and 246.2 ps
+scan shift                      8 chains of 578 in each netlist, PASS
+pins                            397 pins, none north, 0 differ
+control paths                   65 inputs and 42 outputs on ``ctl_clk``, 0
+                                failures, in each revision
+Liberty views                   six views, 0 failed at 8 ps
+SRAM model                      6 ports match the LEF and Liberty
+four-state run                  no unknown control output in 369 cycles
+==============================  ==============================================
+
+Figures against the previous record
+-----------------------------------
+
+The previous record is Sign-off runs on the mixed-traffic netlist. Sign-off
+figures unless the row says otherwise.
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Base, old   Base        Rev., old   Revision
+=================================  ==========  ==========  ==========  ==========
+setup, SS (ps)                     +42.7       +51.7       +54.1       +59.4
+hold, FF (ps)                      +8.8        +10.1       +3.7        +9.4
+setup, shift, SS (ns)              +5.42       +5.41       +5.38       +5.40
+clock transition, SS (ps, check)   86.9        53.7        80.6        51.1
+SRAM clock lead, FF (ps, check)    9.3         18.1        20.9        13.0
+insertion, core, SS (ps, check)    224.6       250.4       236.2       246.2
+skew with SRAM pins, SS (ps)       51.4        52.8        64.0        42.7
+utilization, routed (check)        49.2%       49.7%       54.7%       55.6%
+placed cells                       30,062      29,622      30,143      30,154
+hold buffers (DEF)                 753         472         721         779
+power, workload (mW)               54.3        54.3        54.3        54.6
+static drop, worst rail            0.65%       0.67%       0.69%       0.71%
+=================================  ==========  ==========  ==========  ==========
+
+Coverage (100% of lines, 98.7% of branches), the mutant scores (30 of 30, 19
+of 20 in control), the bench rates and the latency are those of record,
+since the RTL and the bench's runs are unchanged. DRC markers beyond a stock
+block and router violations are 0 in both.
+
+Checksums
+---------
+
+The base's layout changed, because both modes' constraints now state the
+clock transition limit, the channel branches of the macro clock were rebuilt
+for it, and the routed database is extracted as sign-off extracts it before
+the last repair. Its new files, and the revision's, all equal those of the
+run on ``build/r3`` byte for byte:
+
+=================  ================================================================
+File               SHA-256
+=================  ================================================================
+base DEF           ``11e269634cebb9174bd86ab6ca070844c65b248c698e955ff381cf356a429351``
+base GDS           ``9bf00fdd190a45597f503659c64be4f662b035a68fc152ffade137bb5e3f6dae``
+revision DEF       ``a10f26887c0ed86b972a83a32643d18298c69e0b07af6132c287804ea9e60c34``
+revision GDS       ``58b518c34d8d1dff95415703a5fec29bb5743d2d9b8e3f0f936e14ca477e9c1f``
+=================  ================================================================
+
+The base of record was ``f0a0c3f4...9a11`` (DEF) and ``33a43041...2546``
+(GDS).
+
+Control paths
+-------------
+
+``make check-control-paths`` on the base (the revision's table has the same
+ports, registers and clocks, with a worst setup slack of +259.2 ps on
+``csr_araddr``)::
+
+   port           dir   bits registers  clocks              setup_ps
+   csr_araddr     in      12 32         ctl_clk                277.6
+   csr_arvalid    in       1 34         ctl_clk                432.9
+   csr_awaddr     in      12 116        ctl_clk                317.5
+   csr_awvalid    in       1 118        ctl_clk                335.4
+   csr_bready     in       1 1          ctl_clk                652.0
+   csr_rready     in       1 1          ctl_clk                673.5
+   csr_wdata      in      32 1-70       ctl_clk                420.8
+   csr_wstrb      in       4 8-91       ctl_clk                419.2
+   csr_wvalid     in       1 118        ctl_clk                343.6
+   csr_arready    out      1 2          ctl_clk                431.2
+   csr_awready    out      1 2          ctl_clk                422.3
+   csr_bresp      out      2 0          constant                   -
+   csr_bvalid     out      1 2          ctl_clk                559.5
+   csr_rdata      out     32 1          ctl_clk                667.9
+   csr_rresp      out      2 0          constant                   -
+   csr_rvalid     out      1 2          ctl_clk                563.3
+   csr_wready     out      1 2          ctl_clk                404.2
+   irq            out      1 1          ctl_clk                677.3
+   control paths PASS: 65 inputs, 42 outputs, 0 failures (build/base)
+
+What was not run
+----------------
+
+* ``make model`` (the Murphi models) and ``make sim`` (the bench in the
+  simulator) are outside ``make signoff``. The simulator ran the bench with
+  the new control-clock checks before the release, 11 of 11 passing, and the
+  models are unchanged.
+* ``make mutant-proofs`` is outside it too. Its two new tasks ran before the
+  release (``fourth_word_feed`` PASS in 50 s, ``room_without_retire`` FAIL
+  as expected in 169 s); the others are unchanged.
+* No chip-level timing ran on the new views. The chip constraints are
+  unchanged.
+* Launch-off-shift patterns for the control clock divider are not covered.

@@ -109,10 +109,11 @@ These items stay open:
 - Literals that cross a word are not model-checked, and no mixed-traffic
   case is shown to be the only one that kills its mutation.
 
-To rebuild every view from a clean checkout: `make signoff` (synthesis, both
-layouts, every own check and both sign-off runs), then `make handoff` for the
-views, and `make release-views` to copy the text views into release/. The
-layouts repeat byte for byte only at the pinned thread count of 8.
+To rebuild every view from a clean checkout, run `make signoff`: synthesis,
+both layouts, the hand-off views of `make handoff`, every own check and both
+sign-off runs. `make release-views` then copies the text views into
+release/. The layouts repeat byte for byte only at the pinned thread count
+of 8.
 
 ## Using it
 

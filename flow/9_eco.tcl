@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set out $::env(LAYOUT_DIR)
 set_thread_count $threads
+set eco_hold_margin [dict get $eco_hold_margin $::env(VARIANT)]
 
 set layout_in $out/8_finish.odb
 set clock_tree_built 1

@@ -92,7 +92,12 @@ set clock_root_delays 6             ;# most buffers behind the root, to hold the
 # REPAIR
 set setup_margin 15
 set hold_margin 2
-set eco_hold_margin 10              ;# hold target of the repair round on the extracted layout, at least the base's margin
+# Hold target of the repair round on the extracted layout. The base's round aims at 10 ps and
+# signs off at +10.1. The revision's aims 1 ps higher, to sign off at least at the base's margin:
+# its worst ends are shift-mode port paths, whose budgets the flow's two-corner sessions count
+# from another reference register and read 0.4 ps better than sign-off, and the round's own
+# route cost it 0.2 ps on a macro input.
+set eco_hold_margin {base 10 strip 11}
 
 # ROUTING
 set route_adjustment 0.10

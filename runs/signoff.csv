@@ -20,16 +20,16 @@ mataro_hb_strip,bench_copy_bytes_per_cycle,7.98
 mataro_hb_strip,bench_literal_bytes_per_cycle,8
 mataro_hb_strip,bench_mixed_bytes_per_cycle,8
 mataro_hb_strip,bench_token_latency_cycles,7
-mataro_hb_strip,cell_area_um2,4669.24
+mataro_hb_strip,cell_area_um2,4676.49
 mataro_hb_strip,core_area_um2,38871.9
 mataro_hb_strip,die_area_um2,40953
 mataro_hb_strip,excepted_endpoints,20
 mataro_hb_strip,exceptions,6
-mataro_hb_strip,hold_slack_ns,0.009354
+mataro_hb_strip,hold_slack_ns,0.010456
 mataro_hb_strip,max_delays_ns,0.8889
 mataro_hb_strip,period_ns,0.8889
-mataro_hb_strip,power_mw,54.5563
-mataro_hb_strip,setup_slack_ns,0.05936
+mataro_hb_strip,power_mw,54.5618
+mataro_hb_strip,setup_slack_ns,0.059358
 mataro_hb_strip,synth_cells,25884
 mataro_hb_strip,timed_endpoints,21132
-mataro_hb_strip,wire_length_um,314636
+mataro_hb_strip,wire_length_um,314767

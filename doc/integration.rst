@@ -127,9 +127,9 @@ Figure (ps)                 Limit   Base SS   Base TT   Base FF   Rev. SS   Rev.
 ==========================  ======  ========  ========  ========  ========  ========  ========
 ``core_clk`` insertion      350     250.4     183.8     148.1     246.2     178.0     142.0
 ``ctl_clk`` insertion       420     244.2     177.9     141.2     241.8     175.6     139.6
-``core_clk`` skew           80      52.8      35.9      27.4      42.7      27.7      20.5
+``core_clk`` skew           80      52.8      35.9      27.4      42.6      27.7      20.5
 ``ctl_clk`` skew            80      3.7       3.4       3.0       5.8       5.7       5.8
-SRAM clock lead                     40.6      25.9      18.1      34.5      20.8      13.0
+SRAM clock lead                     40.6      25.9      18.1      34.4      20.7      13.0
 clock transition, worst     60      53.7      45.3      42.3      51.1      41.3      37.3
 ==========================  ======  ========  ========  ========  ========  ========  ========
 

@@ -382,17 +382,17 @@ Sinks                      Plan                 Limit       Base      Revision
 =========================  ===================  ==========  ========  ========
 core flops                 about 300 ps         350 ps      238.4 to  233.1 to
                            insertion                        250.4 ps  246.2 ps
-macro clock pins           40 ps before the     inside the  197.5 to  203.5 to
-                           core flops' mean     window      207.9 ps  208.0 ps
+macro clock pins           40 ps before the     inside the  197.5 to  203.6 to
+                           core flops' mean     window      207.9 ps  208.2 ps
 control flops              with the core flops  420 ps      240.5 to  236.0 to
                                                             244.2 ps  241.8 ps
-all sinks of ``core_clk``  a 60 ps window       80 ps skew  52.8 ps   42.7 ps
+all sinks of ``core_clk``  a 60 ps window       80 ps skew  52.8 ps   42.6 ps
 every clock pin            60 ps transition     60 ps       53.7 ps   51.1 ps
 =========================  ===================  ==========  ========  ========
 
 The ranges are the late arrivals in the clock check's dumps of the final
 layouts, and their extremes give the insertion and skew. The macro pins lead
-the flops' mean by 40.6 ps in the base and 34.5 ps in the revision. The
+the flops' mean by 40.6 ps in the base and 34.4 ps in the revision. The
 branches still speed up less than the flop tree at the fast corner, where the
 lead is 18.1 ps and 13.0 ps, inside the 10 to 20 ps of Clock tree with early
 macro branches. The skew there is 27.4 ps and 20.5 ps. The worst transition
@@ -421,8 +421,10 @@ the same extraction, constraints, derates and reconvergence credit as
 sign-off, so that its slack equals sign-off's (Hold at the macro inputs,
 flow against sign-off). The router's own extraction read the long channel
 wires faster and the hold at the macro inputs up to 18 ps better. Repair pads
-only ends that miss their margin. The final layouts carry 472 (base) and
-779 (revision) hold buffers, against 2,769 and 2,875 for the same netlist with
+only ends that miss their margin. The revision's last repair aims at 11 ps,
+since the flow reads its shift-mode port paths 0.4 ps better than sign-off.
+The final layouts carry 472 (base) and
+900 (revision) hold buffers, against 2,769 and 2,875 for the same netlist with
 chains stitched before the tree and every end padded (Hold buffers on the
 scan shift paths).
 
@@ -727,7 +729,7 @@ macro row                     4.944 um lower (M4 grid), 1.302 um above the
 band after the strip          46.17 um (171 rows)
 free area after the strip     183.168 x 46.17 = 8,456.9 um2
 utilization after the strip   4,641.3 / 8,456.9 = 54.9% planned, 55.6%
-                              routed (4,698 um2)
+                              routed (4,705 um2)
 ============================  ==============================================
 
 The strip is the whole number of rows nearest to a tenth, which for this
@@ -758,11 +760,11 @@ with the run record of each figure.
      - Measured
    * - cells
      - 25,000 planned, 50,000 at most
-     - 25,892 at synthesis, 29,622 and 30,154 placed in the final layouts
+     - 25,892 at synthesis, 29,622 and 30,275 placed in the final layouts
        (Release 1.0)
    * - cell area, routed, taps in
      - 4,641 um2
-     - 4,670 and 4,698 um2 (Release 1.0)
+     - 4,670 and 4,705 um2 (Release 1.0)
    * - utilization and band density
      - 49.5% base, 55.0% strip
      - 49.7% and 55.6% (Release 1.0)
@@ -771,7 +773,7 @@ with the run record of each figure.
      - 3.9% and 9.8% (Release 1.0)
    * - hold buffers
      - only where an end misses
-     - 472 and 779 (Release 1.0)
+     - 472 and 900 (Release 1.0)
    * - worst setup slack
      - positive after the clock tree
      - +51.7 and +59.4 ps at sign-off (Release 1.0)
@@ -781,7 +783,7 @@ with the run record of each figure.
        (Release 1.0)
    * - lead of the macro clock
      - 40 ps
-     - 40.6 and 34.5 ps slow, 18.1 and 13.0 ps fast (clock check on the
+     - 40.6 and 34.4 ps slow, 18.1 and 13.0 ps fast (clock check on the
        final layouts, Release 1.0)
    * - worst clock transition
      - 60 ps

@@ -44,7 +44,9 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `macro_hold`_     base     routed, extracted   +51.6   0       +10.1   0         0    4,670     187.49 x 223.56
 `macro_hold`_     strip    routed, extracted   +58.8   0       +9.8    0         0    4,698     187.49 x 218.43
 `release_1_0`_    base     sign-off            +51.7   0       +10.1   0         0    4,639     187.49 x 223.56
-`release_1_0`_    strip    sign-off            +59.4   0       +9.4    0         0    4,669     187.49 x 218.43
+`release_1_0`_    strip    sign-off, first     +59.4   0       +9.4    0         0    4,669     187.49 x 218.43
+`macro_hold`_     strip    routed, extracted   +58.6   0       +11.0   0         0    4,705     187.49 x 218.43
+`release_1_0`_    strip    sign-off            +59.4   0       +10.5   0         0    4,676     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -67,7 +69,10 @@ extraction as sign-off, so their slack is sign-off's. The first pair of
 `clock_trans`_ rows is the first run with the rebuilt macro clock branches,
 which failed the clock transition limit at the top buffers' outputs, and the
 second pair the run whose leaner tree left the routed utilization outside
-its window. The `macro_hold`_ rows are the layouts that Release 1.0 takes.
+its window. The first pair of `macro_hold`_ rows are the layouts of the
+first release run. Release 1.0 takes that base, and the revision of the last
+`macro_hold`_ row, whose last hold repair aims at 11 ps; the row marked first
+is the first release run's revision.
 The record `liberty_hold`_
 covers the hand-off views of the same layouts.
 

@@ -11,7 +11,7 @@ after.
 The path, arc by arc
 --------------------
 
-We timed the revision's final database in the router at the fast corner,
+The revision's final database was timed in the router at the fast corner,
 once with the flow's own parasitics and once with sign-off's, and once each
 with both corners loaded as the flow's stages load them and with the fast
 corner alone as sign-off does. Loading both corners changed nothing on this
@@ -90,9 +90,9 @@ revision, macro in    +20.1       +3.7            +9.9        +9.9
 revision, all ends    +10.1       +3.7            +9.8        +9.4
 ====================  ==========  ==============  ==========  ==============
 
-The new figures are from the layouts of Release 1.0. The sign-off SPEF of
-each equals the flow's final SPEF byte for byte, apart from the date line,
-and the macro inputs read the same hold in both. The revision's worst end at
+The new figures are from the layouts of the first release run. The
+sign-off SPEF of each equals the flow's final SPEF byte for byte, apart from
+the date line, and the macro inputs read the same hold in both. The revision's worst end at
 sign-off is a shift-mode path from the ``csr_rready`` port (+9.4 ps), whose
 input delay counts from the mean clock arrival. The flow reads it 0.4 ps
 better, since it times both corners in one session, where that mean is taken
@@ -101,6 +101,41 @@ record (+8.8 ps), and it lies 0.7 ps under the base's new one. The last
 repair aims at 10 ps, and the wires that its detailed route lays cost the
 revision 0.2 ps on one macro input. Hold buffers number 472 (base) and 779
 (revision), against 753 and 721.
+
+The revision's repair target
+----------------------------
+
+The first release run signed the revision off at +9.4 ps, 0.7 ps under the
+base's +10.1. The shortfall has two parts, both measured above: the flow's
+two-corner sessions read the shift-mode port paths 0.4 ps better than
+sign-off's one-corner sessions, since the port budgets take their reference
+register from the clock arrivals of every loaded corner, and the repair's own
+detailed route cost 0.2 ps on a macro input. The revision's last repair
+therefore aims at 11 ps (``eco_hold_margin`` in the flow settings), and the
+base's stays at 10 ps, which already signs off at +10.1 ps. The base's
+layout is unchanged by this: its DEF and GDS equal those of the first run.
+
+Hold at the fast corner, in ps, of the first release run (aim 10 ps) and
+the release run (aim 11 ps); the flow's figures are from its final report,
+sign-off's from ``signoff run`` on the same layouts:
+
+=========================  ==========  ==============  ==========  ==============
+Revision                   Flow, 10    Sign-off, 10    Flow, 11    Sign-off, 11
+=========================  ==========  ==============  ==========  ==============
+macro inputs, func         +9.9        +9.9            +11.0       +11.0
+all ends, func             +9.8        +9.9            +11.0       +11.0
+all ends, shift            +9.8        +9.4            +11.0       +10.5
+=========================  ==========  ==============  ==========  ==============
+
+The worst end at sign-off is now the shift-mode path from the
+``csr_wdata[24]`` port into ``u_csr.inj_data[24]`` (+10.5 ps), and the worst
+functional end is ``g_bank[6]``'s address input (+11.0 ps). The round
+added 121 hold buffers (900 against 779), 7 um2 of cell area (4,676.5 against
+4,669.2 um2 at sign-off) and 121 placed cells (30,275); setup at SS stays at
++59.4 ps, and the round's route took out the wires of 30 nets. The macro
+clock pins' arrivals moved by up to 0.2 ps, and the revision's SRAM clock
+lead is 34.4 ps at SS and 13.0 ps at FF (the lead table below is of the
+first release run).
 
 Fast-corner lead of the macro clock
 -----------------------------------

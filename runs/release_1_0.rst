@@ -2,17 +2,25 @@ Release 1.0
 ===========
 
 Release 1.0 was built by ``make signoff`` from a clean checkout of commit
-89d0db4, beside the locked limits, with ``build/`` empty, at the flow's
-pinned 8 threads. The run took 1,161 s (19 min): synthesis, both revisions
+2d21f56, beside the locked limits, with ``build/`` empty, at the flow's
+pinned 8 threads. The run took 1,157 s (19 min): synthesis, both revisions
 to GDS, the hand-off views, every own check and both sign-off runs, and it
 ended with exit status 0. ``signoff run --release`` then ran on both
 configurations of the same build.
+
+A first release run, of commit 89d0db4 (1,161 s), also gave SIGNOFF PASS on
+both revisions, with every own check passing, but its revision signed off
+hold at the fast corner at +9.4 ps, 0.7 ps under the base's +10.1 ps. The
+revision's last hold repair now aims at 11 ps, and the base's stays at
+10 ps (Hold at the macro inputs, flow against sign-off, section The
+revision's repair target). The base came out of both runs byte for byte the
+same. This record gives the second run, and the first where they differ.
 
 Verdicts
 --------
 
 The two lines of ``make signoff``, then those of ``signoff run --release``
-(440 s and 397 s)::
+(862 s and 826 s, the two side by side)::
 
    SIGNOFF PASS mataro_hb: 31 passed; not applicable: frozen, antenna, levels
    SIGNOFF PASS mataro_hb_strip: 32 passed; not applicable: antenna, levels
@@ -20,7 +28,10 @@ The two lines of ``make signoff``, then those of ``signoff run --release``
    SIGNOFF PASS mataro_hb_strip: 32 passed; not applicable: antenna, levels
 
 The record check of both runs compared their figures with runs/signoff.csv,
-which the runs on the layouts of ``build/r3`` had written, within 2%.
+within 2%. Its base rows were written by the run on the layouts of
+``build/r3``, which equal the release's base, and its revision rows by a run
+with ``--record`` on the trial layouts of ``build/r4``, which equal the
+release's revision byte for byte.
 ``signoff lock`` gave LOCK PASS, and both runs' ``lock`` check passed. Their
 ``rebuilt`` check found the committed release views (LEF, Liberty at three
 corners, SDC, pins) equal to the ones that the run had just built, 8 of 8 in
@@ -47,25 +58,26 @@ four-state run                  no unknown control output in 369 cycles
 Figures against the previous record
 -----------------------------------
 
-The previous record is Sign-off runs on the mixed-traffic netlist. Sign-off
-figures unless the row says otherwise.
+The previous record is Sign-off runs on the mixed-traffic netlist; the
+column ``Rev., first`` is the first release run's revision. Sign-off figures
+unless the row says otherwise.
 
-=================================  ==========  ==========  ==========  ==========
-Figure                             Base, old   Base        Rev., old   Revision
-=================================  ==========  ==========  ==========  ==========
-setup, SS (ps)                     +42.7       +51.7       +54.1       +59.4
-hold, FF (ps)                      +8.8        +10.1       +3.7        +9.4
-setup, shift, SS (ns)              +5.42       +5.41       +5.38       +5.40
-clock transition, SS (ps, check)   86.9        53.7        80.6        51.1
-SRAM clock lead, FF (ps, check)    9.3         18.1        20.9        13.0
-insertion, core, SS (ps, check)    224.6       250.4       236.2       246.2
-skew with SRAM pins, SS (ps)       51.4        52.8        64.0        42.7
-utilization, routed (check)        49.2%       49.7%       54.7%       55.6%
-placed cells                       30,062      29,622      30,143      30,154
-hold buffers (DEF)                 753         472         721         779
-power, workload (mW)               54.3        54.3        54.3        54.6
-static drop, worst rail            0.65%       0.67%       0.69%       0.71%
-=================================  ==========  ==========  ==========  ==========
+=================================  ==========  ==========  ==========  ===========  ==========
+Figure                             Base, old   Base        Rev., old   Rev., first  Revision
+=================================  ==========  ==========  ==========  ===========  ==========
+setup, SS (ps)                     +42.7       +51.7       +54.1       +59.4        +59.4
+hold, FF (ps)                      +8.8        +10.1       +3.7        +9.4         +10.5
+setup, shift, SS (ns)              +5.42       +5.41       +5.38       +5.40        +5.40
+clock transition, SS (ps, check)   86.9        53.7        80.6        51.1         51.1
+SRAM clock lead, FF (ps, check)    9.3         18.1        20.9        13.0         13.0
+insertion, core, SS (ps, check)    224.6       250.4       236.2       246.2        246.2
+skew with SRAM pins, SS (ps)       51.4        52.8        64.0        42.7         42.6
+utilization, routed (check)        49.2%       49.7%       54.7%       55.6%        55.6%
+placed cells                       30,062      29,622      30,143      30,154       30,275
+hold buffers (DEF)                 753         472         721         779          900
+power, workload (mW)               54.3        54.3        54.3        54.6         54.6
+static drop, worst rail            0.65%       0.67%       0.69%       0.71%        0.71%
+=================================  ==========  ==========  ==========  ===========  ==========
 
 Coverage (100% of lines, 98.7% of branches), the mutant scores (30 of 30, 19
 of 20 in control), the bench rates and the latency are those of record,
@@ -75,29 +87,31 @@ block and router violations are 0 in both.
 Checksums
 ---------
 
-The base's layout changed, because both modes' constraints now state the
-clock transition limit, the channel branches of the macro clock were rebuilt
-for it, and the routed database is extracted as sign-off extracts it before
-the last repair. Its new files, and the revision's, all equal those of the
-run on ``build/r3`` byte for byte:
+The base's layout changed against the record, because both modes' constraints
+now state the clock transition limit, the channel branches of the macro
+clock were rebuilt for it, and the routed database is extracted as sign-off
+extracts it before the last repair. Its files equal those of the first
+release run and of the run on ``build/r3`` byte for byte, and the
+revision's those of the trial run on ``build/r4``:
 
 =================  ================================================================
 File               SHA-256
 =================  ================================================================
 base DEF           ``11e269634cebb9174bd86ab6ca070844c65b248c698e955ff381cf356a429351``
 base GDS           ``9bf00fdd190a45597f503659c64be4f662b035a68fc152ffade137bb5e3f6dae``
-revision DEF       ``a10f26887c0ed86b972a83a32643d18298c69e0b07af6132c287804ea9e60c34``
-revision GDS       ``58b518c34d8d1dff95415703a5fec29bb5743d2d9b8e3f0f936e14ca477e9c1f``
+revision DEF       ``9329c14ec19e263644789a94d91b733b228146f31aaae21685d9358bef795e6c``
+revision GDS       ``b3acd8f3452561960387b6f1c7686f951f0ac4a7d0303027ccf1e819e66808e2``
 =================  ================================================================
 
 The base of record was ``f0a0c3f4...9a11`` (DEF) and ``33a43041...2546``
-(GDS).
+(GDS). The first release run's revision was ``a10f2688...0c34`` (DEF) and
+``58b518c3...9c1f`` (GDS).
 
 Control paths
 -------------
 
 ``make check-control-paths`` on the base (the revision's table has the same
-ports, registers and clocks, with a worst setup slack of +259.2 ps on
+ports, registers and clocks, with a worst setup slack of +259.1 ps on
 ``csr_araddr``)::
 
    port           dir   bits registers  clocks              setup_ps
@@ -126,11 +140,13 @@ What was not run
 
 * ``make model`` (the Murphi models) and ``make sim`` (the bench in the
   simulator) are outside ``make signoff``. The simulator ran the bench with
-  the new control-clock checks before the release, 11 of 11 passing, and the
-  models are unchanged.
+  the new control-clock checks before the first release run, 11 of 11
+  passing, and the models are unchanged. Neither reads the layout, which is
+  all that changed between the two runs.
 * ``make mutant-proofs`` is outside it too. Its two new tasks ran before the
-  release (``fourth_word_feed`` PASS in 50 s, ``room_without_retire`` FAIL
-  as expected in 169 s); the others are unchanged.
+  first release run (``fourth_word_feed`` PASS in 50 s,
+  ``room_without_retire`` FAIL as expected in 169 s); the others are
+  unchanged.
 * No chip-level timing ran on the new views. The chip constraints are
   unchanged.
 * Launch-off-shift patterns for the control clock divider are not covered.

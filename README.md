@@ -16,7 +16,7 @@ gives up a north strip to the neighbouring block.
 
 Figures come from Release 1.0: `make signoff` from a clean checkout of the
 release commit, built at 8 threads, and `signoff run` on its final layouts
-(runs/release_1_0.rst names the commit and gives the run). runs/signoff.csv
+(the run record Release 1.0 names the commit and gives the run). runs/signoff.csv
 holds the recorded sign-off figures. Timing is with extracted parasitics, 5%
 OCV and the SRAM's typical-only view derated by 10%, so every path that
 starts or ends at a macro rests on an estimate.
@@ -25,10 +25,10 @@ starts or ends at a macro rests on an estimate.
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | `signoff run` |
 | Setup, core 1.125 GHz, SS | >= 0 | +51.7 ps | +59.4 ps | sign-off slack |
-| Hold, FF (8 ps uncertainty) | >= 0 | +10.1 ps | +9.4 ps | sign-off slack |
+| Hold, FF (8 ps uncertainty) | >= 0 | +10.1 ps | +10.5 ps | sign-off slack |
 | Setup, scan shift 100 MHz, SS | >= 0 | +5.41 ns | +5.40 ns | sign-off slack |
 | Insertion delay, core / control, SS | <= 350 / 420 ps | 250.4 / 244.2 ps | 246.2 / 241.8 ps | checks/check_clock.py |
-| Skew with SRAM pins, SS | <= 80 ps | 52.8 ps | 42.7 ps | checks/check_clock.py |
+| Skew with SRAM pins, SS | <= 80 ps | 52.8 ps | 42.6 ps | checks/check_clock.py |
 | Clock transition, every pin of the tree, SS | <= 60 ps | 53.7 ps | 51.1 ps | checks/check_clock.py, every corner and mode |
 | Utilization, routed | 49.5% / 55% | 49.7% | 55.6% | checks/check_floorplan.py, within one point |
 | Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | sign-off goals |
@@ -45,7 +45,7 @@ starts or ends at a macro rests on an estimate.
 | Coverage, lines / branches | >= 90% | 100% / 98.7% | 100% / 98.7% | sign-off coverage |
 | Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off mutants |
 | Scan chains | 8, full scan | 8 chains of 578, all shift | same | checks/scan_shift.py |
-| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; doc/plan.rst, Size) | 25,892 synthesized, 29,622 placed | 30,154 placed | synthesis, sign-off size, placement |
+| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; Mataro-HB plan, section Size) | 25,892 synthesized, 29,622 placed | 30,275 placed | synthesis, sign-off size, placement |
 | Power, workload | estimate | 54.3 mW | 54.6 mW | sign-off power, macros as for the IR drop |
 
 Sign-off counts 25,884 cells in the synthesized netlist, where synthesis
@@ -63,7 +63,7 @@ builds the GDS, the LEF abstract, Liberty views at SS, TT and FF, the final
 netlist, the SPEF, the functional, shift and chip SDC and the pin file in
 build/handoff/base and build/handoff/strip. The text views (LEF, Liberty,
 SDC, pins) are committed in release/, and sign-off's `[[rebuilt]]` check
-holds them equal to the built ones. doc/integration.rst says how the chip
+holds them equal to the built ones. The Mataro-HB integration notes say how the chip
 takes them.
 
 Both revisions give SIGNOFF PASS, also with `signoff run --release`, and
@@ -74,13 +74,16 @@ Both revisions give SIGNOFF PASS, also with `signoff run --release`, and
 - Hold at the macro inputs: the flow read up to 18 ps better than sign-off,
   because the router's extraction spreads a long wire's coupling along it.
   The flow now extracts as sign-off does and reads the same hold at the
-  macro inputs. Sign-off gives +10.1 ps (base) and +9.4 ps (revision) at FF,
-  where the record had +8.8 and +3.7 ps (runs/macro_hold.rst). The base's
-  SRAM clock lead at FF is 18.1 ps, inside the plan's 10 to 20 ps.
+  macro inputs. Sign-off gives +10.1 ps (base) and +10.5 ps (revision) at
+  FF, where the record had +8.8 and +3.7 ps (run record Hold at the macro inputs, flow against sign-off). The
+  revision's last repair aims at 11 ps, 1 ps above the base's, since the
+  flow reads its shift-mode port paths 0.4 ps better than sign-off and the
+  repair's route cost it 0.2 ps. The base's SRAM clock lead at FF is
+  18.1 ps, inside the plan's 10 to 20 ps.
 - The Liberty check allows 8 ps of pessimism on every port again. The
   written hold on the csr_ inputs reads high because the view writer times
   the enable muxes in front of the control registers faster than their
-  Liberty arcs; it is up to 5.7 ps on the final views (runs/liberty_hold.rst).
+  Liberty arcs; it is up to 5.7 ps on the final views (run record Hold of the timing views at the AXI4-Lite inputs).
 - Mutant 99 is proved equivalent in the block, by k-induction on the
   staging register driven by its own sequencer, where a proof at block
   level had stayed undecided.
@@ -90,7 +93,7 @@ Both revisions give SIGNOFF PASS, also with `signoff run --release`, and
 - Both modes' constraints state the 60 ps clock-path transition. The macro
   clock branches were rebuilt to meet it, the tree keeps the leaf aim it was
   built with, and the clock check reads every pin of the tree at each corner
-  and mode (runs/clock_transition.rst).
+  and mode (run record Clock transition limit).
 
 These items stay open:
 
@@ -98,7 +101,7 @@ These items stay open:
   word) still counts as a survivor at sign-off, whose own proof stays
   undecided. `make mutant-proofs` now proves by k-induction that the block
   never reaches the case, so the mutant changes no output
-  (doc/design_review.rst, Listed misses).
+  (Mataro-HB design review, section Listed misses).
 - Launch-off-shift is not covered for the control clock divider. Patterns
   must launch off capture, since a launch off the last shift edge with the
   divider's enable register at 1 would clock `ctl_clk` on two consecutive

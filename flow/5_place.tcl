@@ -137,7 +137,7 @@ read_sdc $::env(SDC)
 
 # PORT BUFFERS
 # Every port that switches meets a buffer first, so its load and drive are the buffer's.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Setup repair takes out buffers in its way, also the one that a port meets first, so these stay.
 set port_pins [get_pins -of_objects [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]]

@@ -308,12 +308,12 @@ foreach net [lsort -unique $released] {
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

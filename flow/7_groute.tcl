@@ -22,7 +22,7 @@ write_figures $out/7_groute_before.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+repair_hold $hold_margin
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental

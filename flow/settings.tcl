@@ -66,6 +66,12 @@ set scan_inverter INVx2_ASAP7_75t_L
 # PLACEMENT
 set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}   ;# LVT is the base flavour, SLVT goes in by slack
+# The kit's hold buffers give 1.6 times the delay per area of a BUFx2 at FF, and 2.3 times that of
+# a BUFx4. They are freed for hold repair alone.
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Port buffers are the smallest of the base flavour. A faster one only adds hold delay on the
+# token inputs, whose setup has over 400 ps to spare.
+set port_buffer BUFx2_ASAP7_75t_L
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
@@ -76,7 +82,10 @@ set bank_read_registers {g_bank*read_data* g_bank*read_poison*}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 20               ;# ps, the tree's own
-set clock_leaf_slew 32.6            ;# ps at the register clock pins, the libraries' pace, as the tree was first built
+# Aim at the register clock pins, three quarters of the 60 ps clock-path limit. The rest is left for
+# the routed wires and the other corners. At the libraries' own pace of 32.6 ps the tree took 609
+# BUFx16f at its leaves and 2.5 points of utilization.
+set clock_leaf_slew 45
 set clock_wire_layer M5
 set channel_mouth_buffer BUFx16f_ASAP7_75t_L
 set channel_mouth_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -92,12 +101,10 @@ set clock_root_delays 6             ;# most buffers behind the root, to hold the
 # REPAIR
 set setup_margin 15
 set hold_margin 2
-# Hold target of the repair round on the extracted layout. The base's round aims at 10 ps and
-# signs off at +10.1. The revision's aims 1 ps higher, to sign off at least at the base's margin:
-# its worst ends are shift-mode port paths, whose budgets the flow's two-corner sessions count
-# from another reference register and read 0.4 ps better than sign-off, and the round's own
-# route cost it 0.2 ps on a macro input.
-set eco_hold_margin {base 10 strip 11}
+# Hold aim of the repair round on the extracted layout, at the fast corner alone. Sign-off must
+# keep 10 ps, and the round's own route moved a macro input by 0.2 ps once extracted.
+set eco_hold_margin 10.5
+set hold_round_max_slew 145         ;# ps at the fast corner, for the slow corner's 320
 
 # ROUTING
 set route_adjustment 0.10

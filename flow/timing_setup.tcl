@@ -1,13 +1,17 @@
 # CORNERS
-define_corners func_slow func_fast
-foreach lib $slow_libs {
-  read_liberty -corner func_slow $lib
+# A stage may load the fast corner alone, as sign-off times it, by setting timing_corners first.
+if {![info exists timing_corners]} {
+  set timing_corners {slow fast}
 }
-foreach lib $fast_libs {
-  read_liberty -corner func_fast $lib
+set corner_libs [dict create slow $slow_libs fast $fast_libs]
+define_corners {*}[lmap corner $timing_corners {string cat func_ $corner}]
+foreach corner $timing_corners {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty -corner func_$corner $lib
+  }
 }
-foreach corner {func_slow func_fast} {
-  read_liberty -corner $corner $macro_lib
+foreach corner $timing_corners {
+  read_liberty -corner func_$corner $macro_lib
 }
 
 read_db $layout_in
@@ -26,9 +30,10 @@ proc read_modes {} {
   read_sdc -mode func $::func_sdc
   if {$::clock_tree_built} {
     read_sdc -mode shift $::shift_sdc
-    if {"shift_slow" ni [lmap scene [sta::scenes] {$scene name}]} {
-      define_scene shift_slow -mode shift -liberty [concat $::slow_libs $::macro_lib]
-      define_scene shift_fast -mode shift -liberty [concat $::fast_libs $::macro_lib]
+    if {"shift_[lindex $::timing_corners 0]" ni [lmap scene [sta::scenes] {$scene name}]} {
+      foreach corner $::timing_corners {
+        define_scene shift_$corner -mode shift -liberty [concat [dict get $::corner_libs $corner] $::macro_lib]
+      }
       read_sdc -mode shift $::shift_sdc
     }
   }
@@ -36,3 +41,10 @@ proc read_modes {} {
 set func_sdc $::env(SDC)
 set shift_sdc [file join $flow_dir .. constraints shift.sdc]
 read_modes
+
+# HOLD REPAIR
+proc repair_hold {margin} {
+  unset_dont_use $::hold_buffers
+  repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
+  set_dont_use $::hold_buffers
+}

@@ -231,6 +231,13 @@ check-control-paths: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final_extract.key) c
 	done; exit $$status
 .PHONY: check-control-paths
 
+# The released views of both revisions, timed in a chip netlist at the slow and fast corners
+CHIP_TIMING ?= build/chiptiming
+CHIP_VIEWS ?= $(foreach v,$(VARIANTS),release/$(v))
+check-chip-timing: checks/chip_timing.py checks/chip_timing.tcl
+	$(PYTHON) checks/chip_timing.py $(CHIP_VIEWS) --out $(CHIP_TIMING)
+.PHONY: check-chip-timing
+
 # SIGN-OFF
 # Builds both layouts from the sources, then runs every check and fails at the end if any failed.
 signoff: layout
@@ -241,6 +248,7 @@ signoff: layout
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory check-control-paths || status=1; \
 	$(MAKE) --no-print-directory check-liberty || status=1; \
+	$(MAKE) --no-print-directory check-chip-timing || status=1; \
 	$(MAKE) --no-print-directory sram-model-check || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	signoff run signoff/mataro_hb.toml || status=1; \

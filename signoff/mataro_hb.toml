@@ -92,3 +92,10 @@ name = "status_without_reset"
 patch = "tests/faults/status_without_reset.patch"
 command = "make xprop"
 says = "XPROP FAIL"
+
+[[fault]]
+name = "dropped_token_arc"
+build = "python3 tests/faults/drop_view_arc.py build/handoff/base 'tok_data[17]'"
+command = "python3 checks/chip_timing.py build/handoff/base --out build/chiptiming/fault"
+says = "has no setup or hold arc in the view"
+needs = ["build/handoff/base/mataro_hb.lef", "build/handoff/base/mataro_hb_chip.sdc", "build/handoff/base/mataro_hb_ss.lib", "build/handoff/base/mataro_hb_ff.lib"]

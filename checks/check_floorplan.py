@@ -10,7 +10,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 import settings  # noqa: E402
 
 TAP_REACH = 30.0          # ASAP7: every cell within this distance of a tap in its row
-UTILIZATION_TOLERANCE = 0.01     # the repair of each run moves the routed cell area by about a point
 SLVT_LIMIT = 0.35
 GRID_TOLERANCE = 0.0005
 DEF_ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
@@ -128,9 +127,9 @@ def check_outline(report, config, plan, design, variant, std_cells, sizes, route
 
     placed = sum(sizes[cell["master"]][0] * sizes[cell["master"]][1] for cell in std_cells)
     if routed:
-        report.check("utilization routed", abs(placed / outline["free_area"] - target) <= UTILIZATION_TOLERANCE,
-                     f"{100 * placed / outline['free_area']:.1f}% of {outline['free_area']:.0f} um2, "
-                     f"{placed:.0f} um2 of cells and taps, target {100 * target:.1f}%")
+        report.check("utilization routed", placed / outline["free_area"] <= target,
+                     f"{100 * placed / outline['free_area']:.2f}% of {outline['free_area']:.0f} um2, "
+                     f"{placed:.0f} um2 of cells and taps, at most {100 * target:.1f}%")
     else:
         report.check("utilization placed", placed / outline["free_area"] <= outline["utilization"] + 0.005,
                      f"{100 * placed / outline['free_area']:.1f}% of {outline['free_area']:.0f} um2 now, "

@@ -99,3 +99,10 @@ build = "python3 tests/faults/drop_view_arc.py build/handoff/base 'tok_data[17]'
 command = "python3 checks/chip_timing.py build/handoff/base --out build/chiptiming/fault"
 says = "has no setup or hold arc in the view"
 needs = ["build/handoff/base/mataro_hb.lef", "build/handoff/base/mataro_hb_chip.sdc", "build/handoff/base/mataro_hb_ss.lib", "build/handoff/base/mataro_hb_ff.lib"]
+
+[[fault]]
+name = "release_1_0_cell_area"
+build = "python3 tests/faults/add_cell_area.py build/base/final.def 143"
+command = "python3 checks/check_floorplan.py --layout build/base --routed"
+says = "FAIL utilization routed"
+needs = ["build/base/final.def"]

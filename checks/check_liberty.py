@@ -24,10 +24,12 @@ UNTIMED = {
 # miss at the chip, so it may differ by 1 ps at most. A pessimistic one only costs the chip margin, and
 # may differ by up to the hold uncertainty, 8 ps. The writer times the enable muxes in front of the
 # control registers (AO32x1, OA331x1) 6 to 10 ps faster than the quickest of their state-dependent
-# arcs while another input of the gate is free, so its hold on the AXI4-Lite inputs reads high by
-# that much. The final layouts stay inside 8 ps there (runs/liberty_hold.rst).
+# arcs while another input of the gate is free, so its hold on the AXI4-Lite inputs, the only ports
+# whose hold paths end in those gates, may read high by up to 10 ps (runs/liberty_hold.rst).
 OPTIMISTIC_PS = 1.0
 PESSIMISTIC_PS = 8.0
+WRITER_MUX_PS = 10.0
+WRITER_MUX_ARCS = ("hold", ["csr_*"])
 
 # The chip applies its own derates to the delay arcs of the view, so those are compared with the
 # block's timing without derates. Setup and hold carry the block's derated paths and are compared
@@ -244,7 +246,10 @@ def main():
                     else:
                         margin = pessimism(figure, view, own[0])
                         compared.append((margin, f"{port} {edge}", view, own[0]))
-                        if margin < -OPTIMISTIC_PS or margin > PESSIMISTIC_PS:
+                        allowed = PESSIMISTIC_PS
+                        if figure == WRITER_MUX_ARCS[0] and matches(port, WRITER_MUX_ARCS[1]):
+                            allowed = WRITER_MUX_PS
+                        if margin < -OPTIMISTIC_PS or margin > allowed:
                             faults.append(f"{port} {edge}: view {view:.2f} ps, block {own[0]:.2f} ps")
             if not compared:
                 faults.append("no port compared")

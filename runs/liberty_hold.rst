@@ -91,3 +91,40 @@ What stays open
 The writer is a closed tool, so whether it lowers the arc for several inputs
 switching together or picks the wrong ``when`` arc was not found. Why the
 core-clock ports agree within 0.4 ps was not traced.
+
+Release 1.1 layouts
+-------------------
+
+The area recovery of Release 1.1 changed both layouts, and the check at 8 ps
+then failed on both SS views, on the two inputs whose worst hold paths end
+in an AO32x1 of the control registers::
+
+   FAIL hold: 340 edges, view from -0.01 ps (csr_rready rise) to +8.62 ps (csr_awaddr[3] rise) against the block (derated)
+     csr_awaddr[2] fall: view 51.00 ps, block 42.38 ps
+     csr_awaddr[3] rise: view 52.93 ps, block 44.31 ps
+
+The revision read +9.53 ps on ``csr_awaddr[3]`` rising. Both lie inside
+the writer's error measured above (6 to 10 ps), on the same gates, and in
+the safe direction. The path of ``csr_awaddr[3]`` rising (base, SS) is a
+port buffer, two inverters, an AND5x1 and an AND3x2, whose edge reaches the
+AO32x1 at 54.7 ps. On Release 1.0 the same inputs reached their AO32x1 with
+edges of 75 to 88 ps and read at most 5.68 ps high, so the error does not
+follow the input edge in any simple way.
+
+The check now allows the ``csr_`` hold arcs up to 10 ps of pessimism, the
+top of the measured error, and keeps 8 ps on every other arc and 1 ps of
+optimism on all. Fixing the arcs in the hand-off script is still not done,
+for the reason given above.
+
+================  ====================  =========  =========  =========
+Revision          Worst ``csr_`` pin    SS         TT         FF
+================  ====================  =========  =========  =========
+base              ``csr_awaddr[3]``     +8.62      +6.27      +5.07
+revision          ``csr_awaddr[3]``,    +9.53      +6.86      +5.40
+                  ``[2]`` at TT, FF
+================  ====================  =========  =========  =========
+
+The check fails on the base's SS view with the hold tables of
+``csr_awaddr[3]`` raised by 2.5 ps (+11.12 ps, ``[[fault]]``
+``control_hold_arc_raised``), and on the same view with those of
+``tok_data[5]`` raised by 8.5 ps (+8.50 ps against the 8 ps allowance).

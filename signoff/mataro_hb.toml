@@ -106,3 +106,10 @@ build = "python3 tests/faults/add_cell_area.py build/base/final.def 143"
 command = "python3 checks/check_floorplan.py --layout build/base --routed"
 says = "FAIL utilization routed"
 needs = ["build/base/final.def"]
+
+[[fault]]
+name = "control_hold_arc_raised"
+build = "python3 tests/faults/raise_view_arc.py build/handoff/base/mataro_hb_ss.lib 'csr_awaddr[3]' 2.5"
+command = "python3 checks/check_liberty.py --liberty build/handoff/base/mataro_hb_ss.lib --ports build/handoff/base/port_timing_ss.tsv"
+says = "FAIL hold"
+needs = ["build/handoff/base/mataro_hb_ss.lib", "build/handoff/base/port_timing_ss.tsv"]

@@ -8,8 +8,10 @@ S1 to S3 came from reading the plan against the specification while it was
 written. Row C1 comes from the same review of a later change, the register
 that holds each bank's corrected word (section Pipeline), and rows C2 to C11
 from the review of the fix for C1. Rows D1 to D5 come from the review of
-the rebuilt macro clock branches (section Clock tree). A later change to
-the architecture is reviewed the same way and adds its rows here.
+the rebuilt macro clock branches (section Clock tree), and rows E1 to E10
+from the review of the area recovery of Release 1.1 (sections Clock tree,
+Outline and The revision). A later change to the architecture is reviewed
+the same way and adds its rows here.
 
 Section names refer to the Mataro-HB plan unless the Mataro-HB interface is
 named.
@@ -99,8 +101,9 @@ named.
        the base must ship alone.
      - ``checks/check_floorplan.py`` (utilization, band density against 60%
        and 70%, on both outlines); the base netlist placed in the revised
-       outline at 51.4% (First placement of both outlines). Still missing:
-       the utilization of a routed layout
+       outline at 51.4% (First placement of both outlines); the routed
+       layouts at 48.2% and 53.9%, held at or under 49.5% and 55% (Release
+       1.1)
    * - R7
      - The control reset, then named ``csr_rst_n``, matched the AXI4-Lite
        budget entry (890 ps input delay) ahead of its own 0.8889 ns maximum
@@ -342,6 +345,100 @@ named.
      - Corrected in section Outline. The channel rows stay out of the
        utilization.
      - ``make check-layout`` (rows and keep-out)
+   * - E1
+     - Section Outline bounded the routed cell area by the band ceilings
+       (5,638 um2 at base, the base binding). The specification's
+       utilization binds first: 0.495 x 9,396.5 = 0.55 x 8,456.9 =
+       4,651 um2 in both, and a base at 5,638 um2 reads 60.0%.
+     - medium
+     - Section Outline gives the 4,651 um2 bound, a growth of at most
+       1.117, and names the revision as the tighter (91 um2 left against
+       124 um2). The floorplan check holds the routed utilization as a
+       ceiling.
+     - ``checks/check_floorplan.py --routed`` and the fault
+       ``release_1_0_cell_area`` (Release 1.1)
+   * - E2
+     - The hold argument at the macro inputs still used a 13 to 18 ps lead
+       at FF, where the revision's is 10.4 ps. With the lead alone and a
+       flop's 38 ps clock-to-Q the revision would miss by 22.6 ps before
+       repair.
+     - minor
+     - Section Clock tree gives the new leads, the worst single-pin pair
+       (E5), and that each macro input is driven through a gate of the
+       bank's logic, so no macro input needs a hold buffer in either
+       revision.
+     - ``make path-classes`` hold into the macros at FF (+10.8 and +11.5
+       ps), ``flow/area_causes.py`` (no hold buffer at a macro input)
+   * - E3
+     - The last hold round's 145 ps data-edge limit at FF stands for the
+       slow corner's 320 ps only for cells whose edges slow down by at most
+       2.2 times. OAI22xp33 reaches 2.26, so a net under 145 ps at FF can
+       still break 320 ps at SS.
+     - minor
+     - None to the limit. The round adds only hold buffers (at most 2.19),
+       and the two-corner session that follows checks every net at SS and
+       repairs what breaks. It found no violation on the final layouts.
+       Section Clock tree says so.
+     - the flow's electrical check after the round, ``signoff run``
+       electrical (Release 1.1)
+   * - E4
+     - Section Clock tree gave the last repair's margin as 10 ps and later
+       as 10.5 ps, and said the round loads one corner as sign-off times
+       hold, where sign-off times hold at every corner.
+     - minor
+     - Corrected. The round aims at 10.5 ps and loads the fast corner as
+       sign-off's session for that corner does. Sign-off's hold at SS is
+       +30.3 and +25.8 ps.
+     - ``signoff run`` hold at SS and FF (Release 1.1)
+   * - E5
+     - The lead is given between means, but a path sees single pins. At SS
+       the latest macro pin and the earliest flop differ by 25.2 and
+       21.9 ps, 13 ps under the mean leads, which takes the read path's
+       budget from 579 to about 566 ps.
+     - note
+     - Section Clock tree gives the single-pin figures at SS and FF. The
+       read path's measured setup slack covers it.
+     - ``signoff run`` setup at SS (+50.6 and +48.4 ps), ``make
+       check-clock``
+   * - E6
+     - The revision's macro row moves 4.944 um, not the 5.13 um of the
+       strip, and sits 1.302 um above the band where the rule gives 1.110
+       um.
+     - note
+     - None in this release. The figures are the floorplan script's,
+       unchanged since Release 1.0, and the reason for the extra 0.192 um
+       was not traced.
+     - ``checks/check_floorplan.py`` (halo at least 1.08 um)
+   * - E7
+     - The macro power does not add up: 1.345 pJ a clock edge and 0.13 mW
+       of leakage give 3.16 mW a macro, 41.3 mW for eight with the locked
+       2.0 mW, where sign-off gives 41.7 mW.
+     - note
+     - None. The 0.4 mW was not traced. It is within the estimate that the
+       typical-only view makes of every macro figure.
+     - ``signoff run`` power (Release 1.1)
+   * - E8
+     - The growth from the scanned netlist to the routed layout was still
+       given as 1.115, where Release 1.1 reads 1.088 and 1.096.
+     - note
+     - Section Outline keeps 1.115 as the figure the outline was locked on
+       and gives the new ones.
+     - ``flow/area_causes.py`` (Cell area by cause)
+   * - E9
+     - Section Clock tree said about 200 ps of the control clock's 420 ps
+       cap stays unused, where the figures give 177 and 186 ps.
+     - note
+     - Corrected.
+     - ``make check-clock`` (Release 1.1)
+   * - E10
+     - Section Outline did not say which halos make the channels no free
+       area. Counted as free, they would add 3,461 um2, and the strip would
+       be 26 rows, not 19.
+     - note
+     - Section Outline states that the whole macro row counts as macros and
+       halos, since the channels hold only the clock rows. The locked
+       outline rests on that reading.
+     - ``checks/check_floorplan.py`` (rows, strip height)
 
 The review also worked these through and found them sound: the token format,
 the window mapping, distance 65536 with whole-word writes, the boundary

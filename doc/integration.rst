@@ -12,7 +12,7 @@ What the ports and registers do is specified in the Mataro-HB interface, and
 the floorplan, clock tree and budgets are derived in the Mataro-HB plan. These
 notes give what the chip needs to place, clock, reset, time, test and power
 the block. The figures below are measured on the final layouts of both
-revisions of Release 1.0, which carry the mixed-traffic netlist (25,892
+revisions of Release 1.1, which carry the mixed-traffic netlist (25,892
 cells at synthesis), and each names the run record in ``runs/`` that gives
 it. Both revisions are routed and pass sign-off.
 Figures that rest on the macro's typical-only view are estimates.
@@ -25,8 +25,8 @@ Both revisions are rectangles with their origin at the south-west corner.
 ================  =====================  ==========  ====================
 Revision          Die                    Die area    Utilization, routed
 ================  =====================  ==========  ====================
-base              187.488 x 223.560 um   41,914.8    49.7%
-strip             187.488 x 218.430 um   40,953.0    55.6%
+base              187.488 x 223.560 um   41,914.8    48.2%
+strip             187.488 x 218.430 um   40,953.0    53.9%
 ================  =====================  ==========  ====================
 
 The die areas are in um2. The base outline is derived in the run record
@@ -125,22 +125,22 @@ less the SRAM pins' mean, in the same dumps.
 ==========================  ======  ========  ========  ========  ========  ========  ========
 Figure (ps)                 Limit   Base SS   Base TT   Base FF   Rev. SS   Rev. TT   Rev. FF
 ==========================  ======  ========  ========  ========  ========  ========  ========
-``core_clk`` insertion      350     250.4     183.8     148.1     246.2     178.0     142.0
-``ctl_clk`` insertion       420     244.2     177.9     141.2     241.8     175.6     139.6
-``core_clk`` skew           80      52.8      35.9      27.4      42.6      27.7      20.5
-``ctl_clk`` skew            80      3.7       3.4       3.0       5.8       5.7       5.8
-SRAM clock lead                     40.6      25.9      18.1      34.4      20.7      13.0
-clock transition, worst     60      53.7      45.3      42.3      51.1      41.3      37.3
+``core_clk`` insertion      350     247.1     181.3     145.8     239.5     174.8     139.2
+``ctl_clk`` insertion       420     243.2     177.7     141.8     234.1     169.1     133.4
+``core_clk`` skew           80      52.6      35.5      26.8      45.9      28.9      19.9
+``ctl_clk`` skew            80      3.1       2.6       3.3       5.6       6.0       6.5
+SRAM clock lead                     38.7      25.0      17.4      34.7      19.0      10.4
+clock transition, worst     60      52.0      44.3      41.6      50.9      38.6      36.1
 ==========================  ======  ========  ========  ========  ========  ========  ========
 
-The figures are from the release run (Release 1.0). ``scan_clk`` in shift
+The figures are from the release run (Release 1.1). ``scan_clk`` in shift
 mode has the arrivals and transitions of ``core_clk``. The block clocks its
 SRAMs ahead of its flops, which gives that time to the read path. The SRAM
 branches still carry more wire than the flop tree, so the lead shrinks at the
 fast corner. The transition is the worst at any pin of the clock network,
 against the constraints' ``set_max_transition -clock_path``. The sign-off
-run, which leaves the macro pins out, gives a latency of 222.9 ps (base) and
-219.6 ps (revision) and a skew at the registers of 12.3 ps and 11.4 ps at
+run, which leaves the macro pins out, gives a latency of 222.3 ps (base) and
+213.0 ps (revision) and a skew at the registers of 11.4 ps and 11.6 ps at
 the slow corner.
 
 Resets
@@ -300,7 +300,7 @@ these rules:
   parasitics, that every path from a ``csr_`` input ends at a register on
   ``ctl_clk`` and every path to a ``csr_`` output or ``irq`` starts at one.
   ``csr_bresp`` and ``csr_rresp`` are tied low and have no path. Its tables
-  are in the run record Release 1.0.
+  are in the run record Release 1.1.
 - ``tok_*``, ``ctl_phase`` and ``out_*`` are single-cycle paths on ``clk``
   and need no exception.
 - The macro has only a typical timing view, derated by 10% at the slow and
@@ -313,9 +313,39 @@ optimistic by at most 1 ps and pessimistic by up to 8 ps. The writer times
 the enable muxes in front of the control registers (AO32x1, OA331x1) 6 to
 10 ps faster than the quickest of their state-dependent Liberty arcs, so the
 written hold on the ``csr_`` inputs reads above the block's own, by up to
-5.7 ps on the final layouts (Hold of the timing views at the AXI4-Lite
-inputs). It costs the chip hold margin on those inputs and hides no miss.
-All six views pass.
+8.6 ps (base) and 9.5 ps (revision) at SS and 5.4 ps at FF on the final
+layouts (Hold of the timing views at the AXI4-Lite inputs). Those arcs may
+read up to 10 ps high. It costs the chip hold margin on those inputs and
+hides no miss. All six views pass.
+
+``make check-chip-timing`` times the released views of each revision at the
+chip level, at SS and FF, one corner a session. The block is a black box
+from its LEF and Liberty view in a small chip netlist, driven by
+BUFx2_ASAP7_75t_R (BUFx4_ASAP7_75t_R on ``clk``) and loaded with 4 fF (8 fF
+on ``out_*``). The neighbours are port delays at the locked budgets, counted
+from the view's latest insertion delay through ``clk``, and
+``mataro_hb_chip.sdc`` is read as shipped. The check fails on a negative
+slack, on a port that has an arc but no timed path, and on a port whose class
+needs an arc that the view lacks. The resets have a setup arc only, and
+``scan_in`` and ``scan_en`` have none, because the views are functional and
+those paths are cut or held there. Worst slacks on the final views, in ps
+(Chip-level timing of the released views):
+
+====================  ==============  ==============  ==============  ==============
+Ports                 Base SS         Base FF         Rev. SS         Rev. FF
+                      setup / hold    setup / hold    setup / hold    setup / hold
+====================  ==============  ==============  ==============  ==============
+tokens in             +171.8 / +82.1  +305.1 / +37.7  +169.5 / +86.1  +304.4 / +39.9
+``tok_ready``         +96.6 / +65.7   +263.7 / +30.6  +110.5 / +63.2  +270.4 / +31.8
+stream out            +247.7 / +64.1  +330.7 / +29.0  +259.0 / +55.3  +339.5 / +22.9
+``out_tready``        +114.8 / +87.6  +246.5 / +39.0  +94.0 / +93.2   +241.9 / +43.4
+AXI4-Lite in          +257.8 / +86.3  +542.0 / +38.1  +240.7 / +83.9  +518.6 / +41.9
+AXI4-Lite out, irq    +381.2 / +59.9  +590.6 / +24.6  +366.0 / +56.3  +596.2 / +21.2
+resets                +671.7          +764.7          +660.4          +759.2
+``scan_out``          +252.9 / +62.0  +360.7 / +27.2  +256.2 / +61.2  +362.2 / +25.3
+====================  ==============  ==============  ==============  ==============
+
+The AXI4-Lite rows are timed on their two-cycle paths.
 
 The kit has no layout for fakeram7_2048x39, so the GDS holds each macro as an
 empty cell of that name. The chip's memory layout takes its place.
@@ -379,13 +409,14 @@ drop down to the M9 pins must fit in what is left of its budget.
 =======================  ================  ================
 Figure                   Base              Revision
 =======================  ================  ================
-power, workload, TT      54.3 mW           54.6 mW
+power, workload, TT      54.0 mW           54.3 mW
 of which macros          41.7 mW           41.7 mW
+leakage, TT              1.07 mW           1.07 mW
 static drop, VDD         0.67% (4.66 mV)   0.54% (3.78 mV)
 static drop, VSS         0.58% (4.09 mV)   0.71% (4.97 mV)
 =======================  ================  ================
 
-The figures are from the release run (Release 1.0). The power
+The figures are from the release run (Release 1.1). The power
 and the drop rest on a sum: sign-off adds the locked 2.0 mW to each macro's
 own Liberty power, and the macro's typical view charges its clock energy on
 every edge whether or not the macro is enabled. Both figures are therefore
@@ -404,8 +435,8 @@ same limits and clock caps. Every west, east and south pin keeps its
 position, layer and order, so a neighbour on those edges sees no change. The
 revision's die is 5.13 um lower, its macro row sits 4.944 um further south,
 and its band is 46.17 um high instead of 51.30 um, so its cells are denser
-(55.6% against 49.7%). Placement, the clock tree and routing are redone, so
-the insertion delay is about 4 ps shorter and the skew about 10 ps narrower
+(53.9% against 48.2%). Placement, the clock tree and routing are redone, so
+the insertion delay is about 8 ps shorter and the skew about 7 ps narrower
 at the slow corner (section Clocks). The layout, and so every timing view and
 the SPEF, differs, so each revision must be timed with its own views from
 its own ``release/`` folder.

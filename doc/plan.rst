@@ -372,61 +372,90 @@ lower half (section Floorplan). The router lays these wires at the default
 width, although they carry a rule of double width and spacing. The mouth
 buffers (BUFx6f to BUFx16f) are sized to trim each branch to the 40 ps lead,
 and up to six BUFx12f behind the root of the flop tree hold the flops back
-where the branches are too slow (Clock tree with early macro branches).
+where the branches are too slow (Clock tree with early macro branches). The
+final layouts use two in the base and one in the revision.
 
 The targets, and the arrivals on the final layouts at the slow corner
-(Release 1.0):
+(Release 1.1):
 
 =========================  ===================  ==========  ========  ========
 Sinks                      Plan                 Limit       Base      Revision
 =========================  ===================  ==========  ========  ========
-core flops                 about 300 ps         350 ps      238.4 to  233.1 to
-                           insertion                        250.4 ps  246.2 ps
-macro clock pins           40 ps before the     inside the  197.5 to  203.6 to
-                           core flops' mean     window      207.9 ps  208.2 ps
-control flops              with the core flops  420 ps      240.5 to  236.0 to
-                                                            244.2 ps  241.8 ps
-all sinks of ``core_clk``  a 60 ps window       80 ps skew  52.8 ps   42.6 ps
-every clock pin            60 ps transition     60 ps       53.7 ps   51.1 ps
+core flops                 about 300 ps         350 ps      234.7 to  226.2 to
+                           insertion                        247.1 ps  239.5 ps
+macro clock pins           40 ps before the     inside the  194.5 to  193.6 to
+                           core flops' mean     window      209.5 ps  204.3 ps
+control flops              with the core flops  420 ps      240.1 to  228.4 to
+                                                            243.2 ps  234.1 ps
+all sinks of ``core_clk``  a 60 ps window       80 ps skew  52.6 ps   45.9 ps
+every clock pin            60 ps transition     60 ps       52.0 ps   50.9 ps
 =========================  ===================  ==========  ========  ========
 
 The ranges are the late arrivals in the clock check's dumps of the final
 layouts, and their extremes give the insertion and skew. The macro pins lead
-the flops' mean by 40.6 ps in the base and 34.4 ps in the revision. The
+the flops' mean by 38.7 ps in the base and 34.7 ps in the revision. The
 branches still speed up less than the flop tree at the fast corner, where the
-lead is 18.1 ps and 13.0 ps, inside the 10 to 20 ps of Clock tree with early
-macro branches. The skew there is 27.4 ps and 20.5 ps. The worst transition
-is at a buffer near the root of the flop tree. The tree builder aims the
-register clock pins at 32.6 ps, the pace of the libraries, as it did before
-the limit was stated. Left to itself it takes the stated limit as its aim,
-which halves the leaf buffers and leaves the routed utilization a point under
-the outline's (Clock transition limit).
+lead is 17.4 ps and 10.4 ps, inside the 10 to 20 ps of Clock tree with early
+macro branches. The skew there is 26.8 ps and 19.9 ps. The worst transition
+is at a buffer near the root of the flop tree in the base and at the top
+buffer of channel 3 in the revision.
+
+The tree builder aims the register clock pins at 45 ps, three quarters of
+the 60 ps limit, and leaves the rest for the routed wires and the other
+corners. Up to Release 1.0 it aimed at 32.6 ps, the pace of the libraries,
+and then built the flop tree almost wholly of BUFx16f (609 of 809 buffers),
+2.5 points of utilization in the base. At 45 ps it takes 523 buffers and 1.2
+points, and the register clock pins read at most 43.9 ps (base) and 45.1 ps
+(revision) at SS (Cell area by cause).
 The sign-off run, which counts the registers without the macro pins, gives a
-latency of 222.9 ps and 219.6 ps, a skew of 12.3 ps and 11.4 ps, and a worst
-clock-pin slew of 22.8 ps in both at the typical corner (Release 1.0).
+latency of 222.3 ps and 213.0 ps, a skew of 11.4 ps and 11.6 ps, and a worst
+clock-pin slew of 30.0 ps and 30.5 ps at the typical corner (Release 1.1).
 
 The divider's gate takes its clock from the trunk one level nearer the root
 than the flop clusters, so its own delay is absorbed and the control flops
 land with the core flops. The core-to-control paths then see ordinary skew,
-and about 200 ps of the 420 ps cap stays unused.
+and 177 ps (base) and 186 ps (revision) of the 420 ps cap stay unused.
 
-Hold into the macros is checked at the fast corner, where the lead is only
-13 to 18 ps. The macro's 50 ps hold and the 8 ps hold uncertainty, plus about
-13 ps of derate on the two clock paths, which share nothing below the clock
-pin, must be covered by the lead and the launching flop's path, whose
-clock-to-Q alone is about 38 ps (SDFHx1 at FF). An input with a short wire
-thus misses by about 20 ps before repair, and hold repair adds the rest. The
-last stage repairs hold to a margin of 10 ps on the extracted layout, with
-the same extraction, constraints, derates and reconvergence credit as
-sign-off, so that its slack equals sign-off's (Hold at the macro inputs,
-flow against sign-off). The router's own extraction read the long channel
-wires faster and the hold at the macro inputs up to 18 ps better. Repair pads
-only ends that miss their margin. The revision's last repair aims at 11 ps,
-since the flow reads its shift-mode port paths 0.4 ps better than sign-off.
-The final layouts carry 472 (base) and
-900 (revision) hold buffers, against 2,769 and 2,875 for the same netlist with
-chains stitched before the tree and every end padded (Hold buffers on the
-scan shift paths).
+Hold into the macros binds at the fast corner, where the lead over the
+flops' mean is only 17.4 ps (base) and 10.4 ps (revision). Between single
+pins it is less: the latest macro pin and the earliest flop differ by 7.6 ps
+in the base and -2.0 ps in the revision at FF (25.2 and 21.9 ps at SS). The
+macro's 50 ps hold and the 8 ps hold uncertainty, plus about 13 ps of
+derate on the two clock paths, which share nothing below the clock pin,
+must be covered by the lead and the launching path. A flop's clock-to-Q
+alone (about 38 ps, SDFHx1 at FF) would miss by 20 ps or more, but every
+macro input is driven through a gate of the bank's own logic (an inverter
+on the address, an AO332x2 on the write data), and the final layouts meet
+hold at the macro inputs with +10.8 ps (base) and +11.5 ps (revision) and
+no hold buffer at any of them (Cell area by cause). The last stage repairs
+hold to 10.5 ps on the extracted layout, with the same extraction,
+constraints, derates and reconvergence credit as sign-off, so that its slack
+equals sign-off's (Hold at the macro inputs, flow against sign-off). The
+router's own extraction read the long channel wires faster and the hold at
+the macro inputs up to 18 ps better. Repair pads only ends that miss their
+margin.
+
+That last round loads the fast corner alone, as sign-off's session for that
+corner does, since hold binds there. With
+both corners loaded, the port budgets count from a reference register chosen
+over both corners' arrivals, and the shift-mode port paths read 0.4 to 0.6
+ps better than at sign-off. It aims at 10.5 ps in both revisions, since its
+own route moved a macro input by 0.2 ps once extracted. It holds data edges
+to 145 ps, which stands for the slow corner's 320 ps limit, which it can't
+see. That holds for the hold buffers it adds, whose edges are at most 2.19
+times slower at SS in the kit's tables (318 ps for 145 ps), but not for
+every cell: OAI22xp33 reaches 2.26. Setup and the electrical
+limits are therefore checked again with both corners loaded, which found
+no violation on the final layouts. At SS, hold reads +30.3 ps (base) and
++25.8 ps (revision) at sign-off. Hold delay is built from the kit's hold buffers
+(HB1xp67 to HB4xp67), which give 1.6 to 2.3 times the delay per area of the
+BUFx2 and BUFx4 used before. The port buffers are BUFx2, so the token inputs
+no longer start with a fast SLVT BUFx3. The final layouts carry 380 (base)
+and 575 (revision) hold buffers, against 472 and 900 in Release 1.0 and
+2,769 and 2,875 for the same netlist with chains stitched before the tree
+and every end padded (Hold buffers on the scan shift paths). The revision
+needs more because it keeps the base's chain order, while its own tree puts
+neighbours of a chain on other leaves (Cell area by cause).
 
 Resets
 ------
@@ -472,8 +501,8 @@ LVT is the base for logic, flops and clock buffers. Repair swaps cells to SLVT
 by slack, and SLVT stays at or below 35% of cells. The decode, rotate and merge
 cone behind the macros was planned in SLVT from the start. With the corrected
 word registered in the bank (section Pipeline) it no longer needs that, and
-the final layouts have 3.9% (base) and 9.8% (revision) SLVT cells (Release
-1.0).
+the final layouts have 2.6% (base) and 2.3% (revision) SLVT cells (Release
+1.1), against 3.9% and 9.8% in Release 1.0.
 
 Floorplan
 ---------
@@ -536,7 +565,9 @@ Outline
 ~~~~~~~
 
 Utilization is standard-cell area (taps in, fill and decap out) over the core
-less macros and halos, on the routed layout. The macro row spans the core
+less macros and halos, on the routed layout. The whole macro row counts as
+macros and halos, channels included, since the channels hold only the
+clock rows. The macro row spans the core
 width, and below it the rows stop at least 1.08 um short of the macros, which
 sit on the M4 grid. All of the free area therefore lies in the band. The
 channel rows (19.4 um2 in all) are left out of it.
@@ -545,8 +576,9 @@ The band was first sized for 6,400 um2 of cells. Synthesis gives about
 3,800 um2, so the floorplan script derives the outline from the synthesis of
 record (``NEAR_BYTES`` = 192, four-word staging register). The growth from
 the scanned netlist to the routed layout was 1.145 on the previous netlist
-and is 1.115 on this one, measured on its routed layouts (Outline proposed
-for locking):
+and 1.115 on this one when the outline was locked, measured on its routed
+layouts (Outline proposed for locking). Release 1.1 reads 1.088 (base) and
+1.096 (revision):
 
 =====================  =====================================================
 Quantity               Value
@@ -569,15 +601,21 @@ die                    187.488 x 223.560 um, with 2.16 um (8 rows) around
 
 The fourth gap lies at the east end of the row. The outline is derived in
 the run record Outline proposed for locking and is now a locked limit. The
-base of Release 1.0 has 4,670 um2 of cells and taps, a utilization of 49.7%
-against the planned 49.4%, and the revision 55.6% against 54.9%.
+base of Release 1.1 has 4,528 um2 of cells and taps, a utilization of 48.2%
+against the planned 49.4%, and the revision 53.9% against 54.9%. The
+floorplan check holds the routed utilization at or under the specification's
+49.5% and 55%. Release 1.0 read 49.7% and 55.6%, mostly because of its clock
+tree (Cell area by cause).
 
 Band density is the cell area in the band over the band's area, so it equals
-the utilization, 49.7% at base and 55.6% after the strip, against ceilings of
-60% and 70%. The ceilings bound how far the routed cell area may grow past
-that of this outline: 0.60 x 9,396.5 = 5,638 um2 (21%) at base, and
-0.70 x 8,456.9 = 5,920 um2 (28%) after the strip. The base binds. The floorplan
-check gives the band density and the utilization of every layout.
+the utilization, 48.2% at base and 53.9% after the strip, against ceilings of
+60% and 70%. The specification's utilization binds first. It allows
+0.495 x 9,396.5 = 0.55 x 8,456.9 = 4,651 um2 of cells and taps in either
+revision, a growth of at most 1.117 from the scanned netlist with its taps.
+Release 1.1 leaves 124 um2 of that in the base and 91 um2 in the revision,
+so the revision binds. The band ceilings only guard a layout whose cells
+leave the band. The floorplan check gives the band density and the
+utilization of every layout.
 
 The floorplan script snaps the outline to the 0.27 um rows and the 0.054 um
 sites. One row of band height moves the utilization by about 0.3 points.
@@ -672,8 +710,8 @@ early is not in them yet. The worst path of that placement (+45.4 ps) lies in
 the staging control, not on the read path. On the final layouts the two
 parts have +66.0 ps and +111.1 ps at the slow corner in the base, with the
 flow's extraction (Worst paths by class on the final layouts), and no path of
-either revision has less than +51.7 ps of setup slack at sign-off
-(Release 1.0).
+either revision has less than +48.4 ps of setup slack at sign-off
+(Release 1.1).
 
 The macro inputs are not critical. With the early macro clock, the macro's
 50 ps setup and the 71 ps clock-to-Q of an SS LVT flop, the address path has
@@ -700,11 +738,11 @@ leakage). The sign-off command adds the locked 2.0 mW to that Liberty power
 of each macro, so the grid is judged with about 5.2 mW a macro. The strap
 widths and pitches are set in the flow's settings.
 
-The sign-off run measures 54.3 mW (base) and 54.6 mW (revision) on the workload. The
+The sign-off run measures 54.0 mW (base) and 54.3 mW (revision) on the workload. The
 macros count 41.7 mW of it, the sum of their own Liberty power and the locked
-2.0 mW each. The static drop on the worst rail is 0.67% (4.66 mV, base) and
+2.0 mW each. Leakage is 1.07 mW in both at the typical corner. The static drop on the worst rail is 0.67% (4.66 mV, base) and
 0.71% (4.97 mV, revision), with the worst point at the clock buffer at the
-top of channel 1 (Release 1.0). The macro power rests on the typical view and that
+top of channel 1 (Release 1.1). The macro power rests on the typical view and that
 sum, so the power and the drop are estimates.
 
 The revision
@@ -728,13 +766,13 @@ macro row                     4.944 um lower (M4 grid), 1.302 um above the
                               band
 band after the strip          46.17 um (171 rows)
 free area after the strip     183.168 x 46.17 = 8,456.9 um2
-utilization after the strip   4,641.3 / 8,456.9 = 54.9% planned, 55.6%
-                              routed (4,705 um2)
+utilization after the strip   4,641.3 / 8,456.9 = 54.9% planned, 53.9%
+                              routed (4,560 um2)
 ============================  ==============================================
 
 The strip is the whole number of rows nearest to a tenth, which for this
 netlist is a tenth to within 0.01%. The routed figures are from the release
-run (Release 1.0). Because the macro row keeps its height, the
+run (Release 1.1). Because the macro row keeps its height, the
 strip comes out of the band, which sets the band ceiling of 70% in section
 Outline. The macro clock pins come 4.9 um nearer the clock pin. The revision has its
 own sign-off configuration with a ``[frozen]`` table for ports, logic, pins
@@ -760,44 +798,44 @@ with the run record of each figure.
      - Measured
    * - cells
      - 25,000 planned, 50,000 at most
-     - 25,892 at synthesis, 29,622 and 30,275 placed in the final layouts
-       (Release 1.0)
+     - 25,892 at synthesis, 29,369 and 29,730 placed in the final layouts
+       (Release 1.1)
    * - cell area, routed, taps in
      - 4,641 um2
-     - 4,670 and 4,705 um2 (Release 1.0)
+     - 4,528 and 4,560 um2 (Release 1.1)
    * - utilization and band density
-     - 49.5% base, 55.0% strip
-     - 49.7% and 55.6% (Release 1.0)
+     - 49.4% and 54.9% planned, at most 49.5% and 55.0%
+     - 48.2% and 53.9% (Release 1.1)
    * - SLVT share
      - by slack, at most 35%
-     - 3.9% and 9.8% (Release 1.0)
+     - 2.6% and 2.3% (Release 1.1)
    * - hold buffers
      - only where an end misses
-     - 472 and 900 (Release 1.0)
+     - 380 and 575 (Release 1.1)
    * - worst setup slack
      - positive after the clock tree
-     - +51.7 and +59.4 ps at sign-off (Release 1.0)
+     - +50.6 and +48.4 ps at sign-off (Release 1.1)
    * - insertion of ``core_clk`` and ``ctl_clk``
      - about 300 ps each
-     - 250.4 and 244.2 ps base, 246.2 and 241.8 ps revision, slow corner
-       (Release 1.0)
+     - 247.1 and 243.2 ps base, 239.5 and 234.1 ps revision, slow corner
+       (Release 1.1)
    * - lead of the macro clock
      - 40 ps
-     - 40.6 and 34.4 ps slow, 18.1 and 13.0 ps fast (clock check on the
-       final layouts, Release 1.0)
+     - 38.7 and 34.7 ps slow, 17.4 and 10.4 ps fast (clock check on the
+       final layouts, Release 1.1)
    * - worst clock transition
      - 60 ps
-     - 53.7 and 51.1 ps, slow corner (Release 1.0)
+     - 52.0 and 50.9 ps, slow corner (Release 1.1)
    * - flops and scan chain length
      - 4,624 flops, eight chains
-     - 578 a chain (Release 1.0)
+     - 578 a chain (Release 1.1)
    * - power of each macro
      - 2.0 mW (estimate)
      - about 5.2 mW, its Liberty power plus the locked 2.0 mW, 41.7 mW for
-       all eight, 54.3 mW for the base (Release 1.0)
+       all eight, 54.0 mW for the base (Release 1.1)
    * - static drop
      - within 3%
-     - 0.67% and 0.71% (Release 1.0)
+     - 0.67% and 0.71% (Release 1.1)
    * - worst token latency
      - 7 cycles
      - 7: literal 6, near copy 7, copy from SRAM 7 (``+test=latency``)

@@ -37,16 +37,19 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `signoff_2`_      strip    sign-off            +54.1   0       +3.7               0    4,596     187.49 x 218.43
 `outline`_        base     proposed outline                                                      187.49 x 223.56
 `outline`_        strip    proposed outline                                                      187.49 x 218.43
-`clock_trans`_    base     routed, extracted   +50.7   0       +10.0   0         0    4,552     187.49 x 223.56
-`clock_trans`_    strip    routed, extracted   +48.4   0       +10.1   0         0    4,564     187.49 x 218.43
-`clock_trans`_    base     routed, extracted   +46.6   0       +10.1   0         0    4,550     187.49 x 223.56
-`clock_trans`_    strip    routed, extracted   +55.9   0       +10.1   0         0    4,565     187.49 x 218.43
-`macro_hold`_     base     routed, extracted   +51.6   0       +10.1   0         0    4,670     187.49 x 223.56
-`macro_hold`_     strip    routed, extracted   +58.8   0       +9.8    0         0    4,698     187.49 x 218.43
-`release_1_0`_    base     sign-off            +51.7   0       +10.1   0         0    4,639     187.49 x 223.56
-`release_1_0`_    strip    sign-off, first     +59.4   0       +9.4    0         0    4,669     187.49 x 218.43
-`macro_hold`_     strip    routed, extracted   +58.6   0       +11.0   0         0    4,705     187.49 x 218.43
-`release_1_0`_    strip    sign-off            +59.4   0       +10.5   0         0    4,676     187.49 x 218.43
+`clock_trans`_    base     routed, extracted   +50.7   0       +10.0    0         0    4,552     187.49 x 223.56
+`clock_trans`_    strip    routed, extracted   +48.4   0       +10.1    0         0    4,564     187.49 x 218.43
+`clock_trans`_    base     routed, extracted   +46.6   0       +10.1    0         0    4,550     187.49 x 223.56
+`clock_trans`_    strip    routed, extracted   +55.9   0       +10.1    0         0    4,565     187.49 x 218.43
+`macro_hold`_     base     routed, extracted   +51.6   0       +10.1    0         0    4,670     187.49 x 223.56
+`macro_hold`_     strip    routed, extracted   +58.8   0       +9.8     0         0    4,698     187.49 x 218.43
+`release_1_0`_    base     sign-off            +51.7   0       +10.1    0         0    4,639     187.49 x 223.56
+`release_1_0`_    strip    sign-off, first     +59.4   0       +9.4     0         0    4,669     187.49 x 218.43
+`macro_hold`_     strip    routed, extracted   +58.6   0       +11.0    0         0    4,705     187.49 x 218.43
+`release_1_0`_    strip    sign-off            +59.4   0       +10.5    0         0    4,676     187.49 x 218.43
+`area_by_cause`_  strip    routed, extracted   +47.9   0       +8.9     0              4,560     187.49 x 218.43
+`release_1_1`_    base     sign-off            +50.6   0       +10.5    0         0    4,496     187.49 x 223.56
+`release_1_1`_    strip    sign-off            +48.4   0       +10.6    0         0    4,531     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -72,7 +75,12 @@ second pair the run whose leaner tree left the routed utilization outside
 its window. The first pair of `macro_hold`_ rows are the layouts of the
 first release run. Release 1.0 takes that base, and the revision of the last
 `macro_hold`_ row, whose last hold repair aims at 11 ps; the row marked first
-is the first release run's revision.
+is the first release run's revision. The `area_by_cause`_ row is the
+first run with the last hold round at the fast corner alone, whose round
+put weak hold buffers in front of SRAM inputs that the two-corner session
+after it resized. The `release_1_1`_ rows are the area-recovered layouts of
+Release 1.1, whose sign-off area counts cells without taps (4,528 and
+4,560 um2 with them).
 The record `liberty_hold`_
 covers the hand-off views of the same layouts.
 
@@ -91,3 +99,5 @@ covers the hand-off views of the same layouts.
 .. _macro_hold: macro_hold.rst
 .. _liberty_hold: liberty_hold.rst
 .. _release_1_0: release_1_0.rst
+.. _area_by_cause: area_by_cause.rst
+.. _release_1_1: release_1_1.rst

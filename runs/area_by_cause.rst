@@ -126,3 +126,111 @@ The placement buffers, 1.3 and 1.5 points, are the largest row that the
 release did not touch. Timing-driven placement buffers about 980 nets of
 the synthesized netlist for load and slew before the tree exists, and the
 later repairs keep most of them. They are unchanged in this release.
+
+Fixes
+-----
+
+Each fix goes at a cause in the tables, and all of them went into one run of
+each revision.
+
+- The tree builder aims the register clock pins at 45 ps, three quarters of
+  the 60 ps clock-path limit, in place of 32.6 ps. The flop tree then has
+  523 buffers (113 BUFx16f) in the base and 577 (121 BUFx16f) in the
+  revision. The register clock pins read at most 43.9 and 45.1 ps at SS,
+  and no pin of the tree reads more than 52.0 ps.
+- Hold repair may use the kit's hold buffers, HB1xp67 to HB4xp67 in LVT.
+  At FF they give 214 to 309 ps of delay per um2, against 194 for a BUFx2
+  and 186 for a BUFx4 (Liberty tables at a 10 ps edge and each table's
+  second load point). They are freed for
+  hold repair alone. Every hold buffer of the new layouts is one of them.
+- The port buffers are BUFx2 LVT, the smallest buffer of the base flavour,
+  where the flow took an SLVT BUFx3 that sped up the token inputs by about
+  4 ps at FF.
+- The last hold round loads the fast corner alone, as sign-off times hold,
+  and aims at 10.5 ps in both revisions, in place of 10 and 11 ps. The
+  revision's extra picosecond had stood for the 0.4 ps by which the flow's
+  two-corner sessions read the shift-mode port paths better than sign-off,
+  because the port budgets count from a reference register chosen over both
+  corners' arrivals. In a session with the fast corner alone the reference
+  is sign-off's: the two-corner session of the new base read those paths
+  at +9.92 ps, the fast-corner session and sign-off at +10.54 ps. The
+  round holds data edges to 145 ps at the fast corner, which stands for the
+  slow corner's 320 ps limit (the kit's buffers switch about 2.2 times
+  faster there under a heavy load). A first run without it put five
+  HB1xp67 in front of SRAM write-data pins that broke the slow limit (323
+  to 379 ps). The two-corner session that follows then resized them and
+  left the revision's hold at +8.9 ps. A second effect of two-corner
+  sessions, a divided clock that takes the slow corner's latency up to its
+  gate, does not show here: ``ctl_clk`` paths read the same at FF in
+  both kinds of session (+10.94 ps worst into ``ctl_clk``).
+
+Ruled out, with the reason:
+
+- The channel branches and the root delays, 4.1 and 0.8 um2 together. The
+  top buffers need their BUFx16f for the 60 ps limit, and the loop that
+  sets the lead used two and one of the six delay buffers it may place.
+- Power recovery to downsize and swap back to LVT. ``repair_timing
+  -recover_power`` took back every move on the routed base of Release 1.0,
+  at 100 percent with a setup margin of 15 ps and at 50 percent with none.
+  The SLVT share fell anyway, from 3.9% and 9.8% to 2.6% and 2.3%, since
+  the leaner tree left setup repair less to do.
+- The revision's own chain order. Its chains keep the base's order, because
+  its netlist is frozen, so its scan links still take 169 hold buffers
+  against the base's 29.
+
+After
+-----
+
+The release layouts, in the same rows (points of the free area):
+
+============================================  ======================  ======================
+Cause                                         Base                    Revision
+============================================  ======================  ======================
+synthesized cells taken out                   203 / -13.2 / -0.14     227 / -14.3 / -0.17
+synthesized cells resized                     9,599 / +22.0 / +0.23   9,670 / +26.0 / +0.31
+clock, flop tree                              523 / 109.1 / 1.16      577 / 118.6 / 1.40
+clock, channel branches                       14 / 3.6 / 0.04         14 / 4.0 / 0.05
+clock, root delays                            2 / 0.5 / 0.01          1 / 0.3 / 0.00
+hold, token inputs                            151 / 12.7 / 0.13       221 / 16.9 / 0.20
+hold, other port paths                        13 / 1.1 / 0.01         15 / 1.2 / 0.01
+hold, scan links                              29 / 1.7 / 0.02         169 / 10.0 / 0.12
+hold, macro inputs                            0 / 0.0 / 0.00          0 / 0.0 / 0.00
+hold, reset inputs                            2 / 0.2 / 0.00          5 / 0.3 / 0.00
+hold, register to register                    185 / 12.8 / 0.14       165 / 11.8 / 0.14
+placement buffers                             1,657 / 123.9 / 1.32    1,735 / 131.4 / 1.55
+setup and electrical repair                   443 / 30.4 / 0.32       502 / 34.2 / 0.40
+port buffers                                  389 / 28.4 / 0.30       389 / 28.4 / 0.34
+scan enable tree, scan-out buffers            280 / 28.3 / 0.30       280 / 28.3 / 0.34
+taps and end caps                             1,084 / 31.6 / 0.34     979 / 28.5 / 0.34
+routed, cells and taps                        30,453 / 4,527.6        30,709 / 4,559.9
+utilization                                   48.18%                  53.92%
+============================================  ======================  ======================
+
+The hold buffers are 160 HB1xp67, 71 HB2xp67, 85 HB3xp67 and 64 HB4xp67 in
+the base, and 329, 86, 115 and 45 in the revision.
+
+=====================================  ============  ============  ============  ============
+Figure                                 Base, 1.0     Base          Rev., 1.0     Revision
+=====================================  ============  ============  ============  ============
+cells, placed                          29,622        29,369        30,275        29,730
+cell area with taps (um2)              4,670.4       4,527.6       4,705.0       4,559.9
+utilization, routed                    49.70%        48.18%        55.64%        53.92%
+hold buffers                           472           380           900           575
+hold buffer area (um2)                 41.5          28.5          69.6          40.2
+SLVT share                             3.9%          2.6%          9.8%          2.3%
+setup, SS, sign-off (ps)               +51.7         +50.6         +59.4         +48.4
+hold, FF, sign-off (ps)                +10.1         +10.5         +10.5         +10.6
+clock transition, SS, worst (ps)       53.7          52.0          51.1          50.9
+SRAM clock lead, SS / FF (ps)          40.6 / 18.1   38.7 / 17.4   34.4 / 13.0   34.7 / 10.4
+power, workload, TT (mW)               54.3          54.0          54.6          54.3
+leakage, TT (mW)                       1.082         1.073         1.103         1.072
+=====================================  ============  ============  ============  ============
+
+Release 1.0's leakage comes from ``signoff run --only power`` on its
+layouts (DEF equal to the record's), whose power equals the record's. The
+register-to-register hold buffers of the base rose from 35 to 185, since the
+leaner tree spreads the leaves' arrivals a little more. The revision's
+setup at SS fell from +59.4 to +48.4 ps, which stays above the flow's 15 ps
+repair margin, and its SRAM clock lead at FF is 10.4 ps, at the bottom of
+the plan's 10 to 20 ps. No hold buffer stands at a macro input in either
+revision.

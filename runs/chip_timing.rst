@@ -1,8 +1,9 @@
-Chip-level timing of the Release 1.0 views
-==========================================
+Chip-level timing of the released views
+=======================================
 
-Release 1.0 left the new timing views untimed at the chip level. This run
-places each revision in a small chip netlist as the chip takes it, a black
+Release 1.0 left the new timing views untimed at the chip level. This record
+first gives the check on the Release 1.0 views and then on those of Release
+1.1. It places each revision in a small chip netlist as the chip takes it, a black
 box from the abstract and the Liberty view of one corner, and times every
 port at SS and FF. The views are the committed ones in ``release/base`` and
 ``release/strip``.
@@ -141,8 +142,37 @@ Open points
   of the two groups for hold. A chip timer that selects arcs by condition
   could drop that group and time hold on the late delays, which is
   optimistic.
-- The revision's ``clk`` pin loads its driver with 8.51 fF at SS against
-  the base's 5.42 fF, so the BUFx4 gives it a 40 ps edge instead of 30 ps.
-  Both abstracts declare ``clk`` with ``USE SIGNAL``.
+- On the Release 1.0 views the revision's ``clk`` pin loaded its driver
+  with 8.51 fF at SS against the base's 5.42 fF, so the BUFx4 gave it a
+  40 ps edge instead of 30 ps. On the Release 1.1 views it is 5.77 fF
+  against 5.14 fF. Both abstracts declare ``clk`` with ``USE SIGNAL``.
 
 The TT views, shift mode and chip wiring were not timed.
+
+Release 1.1 views
+-----------------
+
+``make check-chip-timing`` on the views of Release 1.1 (``release/`` of the
+release commit, equal to the built ones), same model. Both revisions pass at
+both corners. The register clock through ``clk`` lies at 261.47 and
+152.89 ps (base, SS and FF) and 254.43 and 146.72 ps (revision).
+
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+Class           Base SS         Base FF         Rev. SS         Rev. FF
+--------------  --------------  --------------  --------------  --------------
+slack (ps)      setup   hold    setup   hold    setup   hold    setup   hold
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+clock           49.83   346.37  309.27  393.09  47.93   349.94  292.00  393.71
+tokens in       171.78  82.11   305.05  37.70   169.46  86.13   304.35  39.93
+token ready     96.57   65.68   263.72  30.62   110.54  63.18   270.35  31.83
+stream out      247.66  64.09   330.68  28.97   259.02  55.34   339.54  22.91
+stream ready    114.80  87.62   246.50  38.98   94.01   93.15   241.94  43.39
+control in      257.84  86.33   541.97  38.13   240.67  83.88   518.58  41.87
+control out     381.23  59.90   590.59  24.61   365.97  56.26   596.22  21.21
+resets          671.74          764.70          660.44          759.19
+scan            252.94  62.01   360.70  27.20   256.17  61.20   362.16  25.28
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+
+The tightest hold is again on the ``csr_`` read data at FF (21.2 ps,
+revision). The same five classes of pins are reported as not timed, for the
+reasons above.

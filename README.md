@@ -58,10 +58,12 @@ nothing to judge here.
 
 ## Release 1.1
 
-Release 1.1 recovers cell area in both revisions, to the specification's
-utilization, on the released RTL, outline and pins, and times the released
-views at the chip level. Both revisions give SIGNOFF PASS, also with
-`signoff run --release`, and `signoff lock` passes. What this release closed:
+Release 1.1 is commit 70cc7d5. It recovers cell area in both revisions, to
+the specification's utilization, on the released RTL, outline and pins, and
+times the released views at the chip level. `make signoff` from a clean
+checkout of that commit passed in 22 minutes, both revisions give SIGNOFF
+PASS, also with `signoff run --release`, and `signoff lock` passes (run
+record Release 1.1). What this release closed:
 
 - Utilization. Release 1.0 read 49.7% and 55.6% routed, against 49.5% and
   55%. The run record Cell area by cause puts the added points in the flop
@@ -115,8 +117,8 @@ SDC, pins) are committed in release/, and sign-off's `[[rebuilt]]` check
 holds them equal to the built ones. The Mataro-HB integration notes say how the chip
 takes them.
 
-Both revisions give SIGNOFF PASS, also with `signoff run --release`, and
-`signoff lock` passes. What this release closed:
+Both revisions gave SIGNOFF PASS, also with `signoff run --release`, and
+`signoff lock` passed. What that release closed:
 
 - The locked limits now hold the base outline (die area at most
   41,914.9 um2); the revision keeps its own goal of 40,953.1 um2.

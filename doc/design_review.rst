@@ -375,10 +375,10 @@ named.
        2.2 times. OAI22xp33 reaches 2.26, so a net under 145 ps at FF can
        still break 320 ps at SS.
      - minor
-     - None to the limit. The round adds only hold buffers (at most 2.19),
-       and the two-corner session that follows checks every net at SS and
-       repairs what breaks. It found no violation on the final layouts.
-       Section Clock tree says so.
+     - None to the limit. The round adds hold buffers (at most 2.19) and
+       resized 8 cells in the revision, and the two-corner session that
+       follows checks every net at SS and repairs what breaks. It found no
+       violation on the final layouts. Section Clock tree says so.
      - the flow's electrical check after the round, ``signoff run``
        electrical (Release 1.1)
    * - E4

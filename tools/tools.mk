@@ -37,4 +37,17 @@ EQUIV_DIR ?= build/eqcheck
 equiv: $(SYNTH_NETLIST)
 	NEAR_BYTES=$(NEAR_BYTES) $(EQUIV) $(EQUIV_NETLIST) $(SYNTH_HINTS) $(EQUIV_DIR) $(RTL_FILES)
 
-.PHONY: synth equiv synth-depth
+# NETLIST OF RECORD
+# The layouts are built from a committed netlist, so that their base layers stay what they were
+# when the RTL changes. This writes the netlist of the RTL now checked out in its place, with the
+# commit in its first line in place of the tool's own.
+RECORD_NETLIST ?= netlist/mataro_hb.v
+
+netlist-of-record: $(SYNTH_NETLIST)
+	@test -z "$$(git status --porcelain -- $(RTL_FILES) tools/synth.tcl constraints/func.sdc)" \
+	  || { echo "netlist-of-record: the RTL or synthesis inputs differ from the commit"; exit 1; }
+	mkdir -p $(dir $(RECORD_NETLIST))
+	{ echo "// Netlist of record: make netlist-of-record (synthesis by tools/synth.tcl) of the RTL at commit $$(git rev-parse --short HEAD)"; \
+	  sed '1{/^\/\* generated-by: gatesyn /d}' $<; } > $(RECORD_NETLIST)
+
+.PHONY: synth equiv synth-depth netlist-of-record

@@ -1,6 +1,6 @@
 PYTHON ?= python3
 OPENROAD ?= openroad
-NETLIST ?= build/synth/mataro_hb.v
+NETLIST ?= netlist/mataro_hb.v
 SDC ?= constraints/func.sdc
 LAYOUT ?= build
 VARIANTS := base strip
@@ -39,7 +39,7 @@ $(LAYOUT)/%/3_pdn.key: $(LAYOUT)/%/2_pins.key flow/3_pdn.tcl
 	$(call stage,3_pdn)
 $(LAYOUT)/%/4_scan.key: $(LAYOUT)/%/3_pdn.key flow/4_scan.tcl
 	$(call stage,4_scan)
-$(LAYOUT)/%/5_place.key: $(LAYOUT)/%/4_scan.key flow/5_place.tcl flow/scan_stitch.py $(SDC)
+$(LAYOUT)/%/5_place.key: $(LAYOUT)/%/4_scan.key flow/5_place.tcl flow/spare_cells.tcl flow/scan_stitch.py $(SDC)
 	$(call stage,5_place)
 $(LAYOUT)/strip/5_place.key: $(LAYOUT)/base/5_place.key
 $(LAYOUT)/%/6_cts.key: $(LAYOUT)/%/5_place.key $(TIMING_COMMON) flow/6_cts.tcl flow/scan_stitch.py

@@ -782,6 +782,47 @@ east and south edges.
 We lay the revision out again rather than leave the strip empty in the base,
 because the base must ship alone if the neighbour's change is not approved.
 
+Spare cells
+-----------
+
+Both revisions carry spare cells in their base layers, so that a later change
+to the function can be made in the metal and via layers alone. The pool is
+about 1% of the placed cells. It sits in clusters of eleven cells, each a row
+stretch of 4.59 um: a tie-low and a tie-high cell, two inverters, NAND2, NOR2,
+AOI22, OAI22, XOR2, a buffer and a scan flop, all LVT. Every input is tied
+low through the cluster's own tie cell, every output is left open, and the
+cells are named ``spare_CLUSTER_ROLE`` and placed fixed.
+
+===========================  ====================================================
+Quantity                     Value
+===========================  ====================================================
+grid clusters                7 x 3 over the band, ``g00`` to ``g62``
+unit clusters                beside the registers of ``hb_csr``, ``hb_inj_ctl``,
+                             ``hb_err_count``, ``hb_copy_seq``, ``hb_out`` and
+                             ``hb_stage``
+clusters                     27, 297 cells (1.0% of about 29,700 placed)
+cell area                    27 x 1.239 = 33.5 um2
+base utilization             +0.36 points of 9,396.5 um2
+revision utilization         +0.40 points of 8,456.9 um2, planned to stay at
+                             least half a point under 55%
+scan chains                  8 chains of 581 to 582 flops (578 before)
+===========================  ====================================================
+
+The grid puts a cluster within about 13 um of any point of the band in x and
+9 um in y. The unit clusters go where control logic is most often changed.
+The placement stage places the clusters after its first global placement,
+at the nearest free row stretch to each aim, before the scan chains are
+stitched. So the spare flops are scan flops on the chains, with their data
+input tied low and their clock on the core clock, and the tree builder
+hangs each on its nearest leaf. A spare flop that a change uses later is
+then clocked and tested without a new base layer. The spare gates and their
+tie nets are kept from repair; the flops are not, because the tree builder
+refuses a flop that repair may not touch.
+
+The spare cells are added after the floorplan, which is sized from the
+committed netlist of record. So the outline, the rows, the macro places and
+every pin stay those of Release 1.1.
+
 Estimates
 ---------
 

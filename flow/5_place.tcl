@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density
+source $flow_dir/spare_cells.tcl
 
 # SCAN CHAINS
 set stream [open $out/scan_places.txt w]

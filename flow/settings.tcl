@@ -78,6 +78,26 @@ set supply_layers {M8 M9}
 set staging_pins {u_stage*/D}       ;# ends of the read path from the banks
 set bank_read_registers {g_bank*read_data* g_bank*read_poison*}
 
+# SPARE CELLS
+# About one percent of the placed cells, in clusters on a grid over the band and beside the units
+# that late changes most often touch. Each cluster ties its inputs through its own tie cells.
+set spare_grid {7 3}                ;# columns and rows of clusters over the band
+set spare_units {csr u_csr inj_ctl u_inj_ctl err_count u_err_count copy_seq u_copy_seq out u_out stage u_stage}
+set spare_cells {
+  tielo TIELOx1_ASAP7_75t_L
+  tiehi TIEHIx1_ASAP7_75t_L
+  inv0 INVx1_ASAP7_75t_L
+  inv1 INVx1_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2 NOR2x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
+  oai22 OAI22x1_ASAP7_75t_L
+  xor2 XOR2x2_ASAP7_75t_L
+  buf BUFx2_ASAP7_75t_L
+  flop SDFHx1_ASAP7_75t_L
+}
+set spare_search_rows 6             ;# rows above and below the aim searched for a free stretch
+
 # CLOCK TREE
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

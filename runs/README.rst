@@ -50,6 +50,8 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `area_by_cause`_  strip    routed, extracted   +47.9   0       +8.9     0              4,560     187.49 x 218.43
 `release_1_1`_    base     sign-off            +50.6   0       +10.5    0         0    4,496     187.49 x 223.56
 `release_1_1`_    strip    sign-off            +48.4   0       +10.6    0         0    4,531     187.49 x 218.43
+`base_layers`_    base     sign-off            +52.8   0       +10.6    0         0    4,536     187.49 x 223.56
+`base_layers`_    strip    sign-off            +60.4   0       +10.6    0         0    4,554     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -80,7 +82,8 @@ first run with the last hold round at the fast corner alone, whose round
 put weak hold buffers in front of SRAM inputs that the two-corner session
 after it resized. The `release_1_1`_ rows are the area-recovered layouts of
 Release 1.1, whose sign-off area counts cells without taps (4,528 and
-4,560 um2 with them).
+4,560 um2 with them). The `base_layers`_ rows are the base layers with
+297 spare cells, on the Release 1.1 RTL, built from the netlist of record.
 The record `liberty_hold`_
 covers the hand-off views of the same layouts.
 
@@ -101,3 +104,4 @@ covers the hand-off views of the same layouts.
 .. _release_1_0: release_1_0.rst
 .. _area_by_cause: area_by_cause.rst
 .. _release_1_1: release_1_1.rst
+.. _base_layers: base_layers.rst

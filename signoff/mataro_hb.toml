@@ -2,7 +2,7 @@ include = "signoff/mataro_hb.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/mataro_hb.v"
+synth = "netlist/mataro_hb.v"
 def = "build/base/final.def"
 gds = "build/base/final.gds"
 

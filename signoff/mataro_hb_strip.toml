@@ -3,7 +3,7 @@ design = "design.json"
 name = "mataro_hb_strip"
 
 [files]
-synth = "build/synth/mataro_hb.v"
+synth = "netlist/mataro_hb.v"
 def = "build/strip/final.def"
 gds = "build/strip/final.gds"
 

@@ -62,7 +62,8 @@
       "+test=lz4like",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=latency"
+      "+test=latency",
+      "+test=injection"
     ]
   },
   "spec": "doc/interface.rst",

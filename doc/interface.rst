@@ -97,7 +97,8 @@ Reset          Minimum length     Clears
 =============  =================  ===========================================
 ``rst_n``      4 ``clk`` cycles   token input, copy pipeline, SRAM control,
                                   staging, near buffer, output stream, error
-                                  counters, stream offset, armed injection
+                                  counters, stream offset, injection in
+                                  progress
 ``ctl_rst_n``  8 ``clk`` cycles   AXI4-Lite slave, control and status
                (4 ``ctl_clk``)    registers, ``irq``
 =============  =================  ===========================================
@@ -313,14 +314,40 @@ at the same time; a core reset alone keeps them.
 Error injection
 ~~~~~~~~~~~~~~~
 
-Writing INJ_CTRL with ARM set arms one injection. The next write of a word to
-bank INJ_CTRL.BANK after the core has taken the arm stores that word with
-INJ_DATA XORed into its data bits and INJ_CHECK XORed into its check bits,
-after encoding and after any poison marking. INJ_CTRL.ARM then reads 0. A
-core reset cancels an armed injection. While an injection is armed, a write to
-INJ_CTRL is ignored, BANK included. An arm written during a core reset is
-dropped. The masks are read when the injected word is written, so they
-must not change while ARM reads 1.
+Writing INJ_CTRL with ARM set arms one injection. The next word written to
+bank INJ_CTRL.BANK after the core has taken the arm is stored with INJ_DATA
+XORed into its data bits and INJ_CHECK XORed into its check bits, after
+encoding and after any poison marking. A core reset cancels the injection,
+and an arm written during a core reset is dropped.
+
+The injection is busy from the core edge after the control edge that takes
+the arm until the edge at which the SRAM stores the injected word. While it
+is busy, ARM (INJ_CTRL[8] and STATUS[8]) reads 1, and writes to INJ_CTRL,
+INJ_DATA and INJ_CHECK are ignored, with an OKAY response. A control edge
+that takes a read or a write acts on the value that busy had before that
+edge. So the injected word carries exactly the bank and masks written before
+the arm, and a write issued after ARM has been read as 0 always takes
+effect.
+
+The SRAMs read at read slots and write at write slots. Counting as edge 0 the
+first edge of ``clk`` at which ``rst_n`` is high after a core reset, the read
+slots are the even edges from edge 2 on, and the write slots are the odd
+edges between them. The injected word is loaded into its bank write register
+at the edge after it is complete in the staging register, or at a later edge
+while earlier words of its group of banks (0 to 3 or 4 to 7) wait for the
+SRAM. Busy falls at the first write slot after that load:
+
+=======================  ================================
+Load at edge ``L``       SRAM stores the word, busy falls
+=======================  ================================
+read slot                edge ``L+1``
+write slot               edge ``L+2``
+=======================  ================================
+
+For example, a literal token taken at edge ``T`` lands at edge ``T+4``. If
+it completes the 16-byte word that holds the injected word, and no earlier
+word of that group waits, the load is at edge ``T+5`` and busy falls at edge
+``T+6`` or ``T+7``.
 
 Bank ``b`` holds the words whose stream offset divided by 4 is ``b`` modulo 8.
 
@@ -334,7 +361,7 @@ return 0, and writes to them are ignored. Every response is OKAY. Writes obey
 =======  ============  ======  =================================================
 Offset   Name          Access  Fields
 =======  ============  ======  =================================================
-0x000    ID            RO      0x4842_0001
+0x000    ID            RO      0x4842_0002
 0x004    STATUS        W1C     [0] POISON, [1] PROTO, [2] CORR, [3] UNCORR;
                                [8] INJ_ARMED (RO)
 0x008    IRQ_ENABLE    RW      [3:0] enable for STATUS[3:0]
@@ -344,7 +371,7 @@ Offset   Name          Access  Fields
 0x024    UNCORR_COUNT  RO      [15:0] uncorrectable words, saturating
 0x028    PROTO_COUNT   RO      [15:0] protocol errors, saturating
 0x030    INJ_CTRL      RW      [2:0] BANK; [8] ARM (write 1 to arm, reads 1
-                               while armed)
+                               while the injection is busy)
 0x034    INJ_DATA      RW      [31:0] data-bit mask
 0x038    INJ_CHECK     RW      [6:0] check-bit mask
 =======  ============  ======  =================================================
@@ -390,6 +417,42 @@ an event and a control reset in the same cycle     the event is taken after
 an event and a core reset in the same cycle        the event is kept and taken
 an arm taken while a write to the chosen bank is   that write or the next one
 under way                                          is hit; the order is free
+a write to INJ_CTRL, INJ_DATA or INJ_CHECK taken   ignored, with an OKAY
+while the injection is busy                        response; an ARM bit in it
+                                                   arms nothing
+such a write taken at the control edge at which    ignored, since the edge acts
+the SRAM stores the injected word                  on busy before it falls
+a read of ARM taken at the control edge at which   reads 1; a read at the next
+the SRAM stores the injected word                  control edge reads 0
+a read of ARM taken at the control edge after the  reads 1; a read taken at the
+one that takes the arm                             arm's own edge reads 0
+a control reset alone while the injection is busy  INJ_CTRL, INJ_DATA and
+                                                   INJ_CHECK are cleared, and
+                                                   the core keeps the
+                                                   injection. If the word is
+                                                   not loaded before the
+                                                   cleared registers reach
+                                                   the core, the next word
+                                                   written to bank 0 is hit
+                                                   with zero masks, so nothing
+                                                   changes. A word already
+                                                   loaded is stored with the
+                                                   masks written before the
+                                                   arm or with zero masks; the
+                                                   order is free. ARM reads 1,
+                                                   and the three registers
+                                                   ignore writes, until that
+                                                   word is stored
+a core reset alone while the injection is busy     the injection is cancelled
+                                                   and busy falls within 3
+                                                   cycles of the assertion at
+                                                   the pin. A word already
+                                                   loaded is stored or
+                                                   dropped; the order is free.
+                                                   The masks and BANK keep
+                                                   their values, and every
+                                                   write taken after the reset
+                                                   takes effect
 the last word of one stream and the first word of  the later word waits one
 the next need the same bank write register         cycle; both are written
 a last token with no bytes while an empty end      the token waits until that

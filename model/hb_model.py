@@ -11,6 +11,21 @@ PROTO = 2
 CORR = 4
 UNCORR = 8
 
+# REGISTER MAP
+ID_VALUE = 0x4842_0002
+ADDR_ID = 0x000
+ADDR_STATUS = 0x004
+ADDR_IRQ_ENABLE = 0x008
+ADDR_FP_OFFSET_LO = 0x010
+ADDR_FP_OFFSET_HI = 0x014
+ADDR_CORR_COUNT = 0x020
+ADDR_UNCORR_COUNT = 0x024
+ADDR_PROTO_COUNT = 0x028
+ADDR_INJ_CTRL = 0x030
+ADDR_INJ_DATA = 0x034
+ADDR_INJ_CHECK = 0x038
+INJ_ARMED = 0x100
+
 CLEAN = "clean"
 CORRECTED = "corrected"
 UNCORRECTABLE = "uncorrectable"
@@ -182,6 +197,11 @@ class Model:
         self.events = []
         self.status = 0
         self.fp_offset = None
+        self.fp_register = 0
+        self.irq_enable = 0
+        self.inj_bank = 0
+        self.inj_data = 0
+        self.inj_check = 0
         self.corr_count = 0
         self.uncorr_count = 0
         self.proto_count = 0
@@ -203,6 +223,28 @@ class Model:
         if self.injection is None:
             self.injection = (bank & 7, data_mask & 0xFFFFFFFF, check_mask & 0x7F)
 
+    @property
+    def busy(self):
+        return self.injection is not None
+
+    @property
+    def irq(self):
+        return bool(self.status & self.irq_enable)
+
+    def reset_control(self):
+        self.status = 0
+        self.fp_offset = None
+        self.fp_register = 0
+        self.irq_enable = 0
+        self.inj_bank = 0
+        self.inj_data = 0
+        self.inj_check = 0
+        # The core keeps its injection and now reads bank 0 and zero masks.
+        # Words are stored at once here, so none is caught between its load
+        # and the SRAM write.
+        if self.injection is not None:
+            self.injection = (0, 0, 0)
+
     def reset_core(self):
         self.corr_count = 0
         self.uncorr_count = 0
@@ -220,10 +262,53 @@ class Model:
         self.events.append((kind, self.stream, offset))
         if kind == POISON and not self.status & POISON:
             self.fp_offset = offset
+            self.fp_register = offset & MASK64
         self.status |= kind
 
     def _count(self, name):
         setattr(self, name, min(getattr(self, name) + 1, 0xFFFF))
+
+    # REGISTERS
+
+    def read_register(self, address):
+        values = {
+            ADDR_ID: ID_VALUE,
+            ADDR_STATUS: self.status | (INJ_ARMED if self.busy else 0),
+            ADDR_IRQ_ENABLE: self.irq_enable,
+            ADDR_FP_OFFSET_LO: self.fp_register & 0xFFFFFFFF,
+            ADDR_FP_OFFSET_HI: self.fp_register >> 32,
+            ADDR_CORR_COUNT: self.corr_count,
+            ADDR_UNCORR_COUNT: self.uncorr_count,
+            ADDR_PROTO_COUNT: self.proto_count,
+            ADDR_INJ_CTRL: self.inj_bank | (INJ_ARMED if self.busy else 0),
+            ADDR_INJ_DATA: self.inj_data,
+            ADDR_INJ_CHECK: self.inj_check,
+        }
+        return values.get(address, 0)
+
+    def write_register(self, address, value, strobe=0xF):
+        mask = 0
+        for lane in range(4):
+            if (strobe >> lane) & 1:
+                mask |= 0xFF << (8 * lane)
+        value &= mask
+        if address == ADDR_STATUS:
+            self.clear_status(value & 0xF)
+        elif address == ADDR_IRQ_ENABLE:
+            self.irq_enable = (self.irq_enable & ~mask & 0xF) | (value & 0xF)
+        elif address in (ADDR_INJ_CTRL, ADDR_INJ_DATA, ADDR_INJ_CHECK) and self.busy:
+            # Held from the arm until the injected word is stored
+            return
+        elif address == ADDR_INJ_CTRL:
+            if strobe & 1:
+                self.inj_bank = value & 7
+            if value & INJ_ARMED:
+                self.arm(self.inj_bank, self.inj_data, self.inj_check)
+        elif address == ADDR_INJ_DATA:
+            self.inj_data = (self.inj_data & ~mask) | value
+        elif address == ADDR_INJ_CHECK:
+            if strobe & 1:
+                self.inj_check = value & 0x7F
 
     # SRAM
 

@@ -30,7 +30,7 @@ package hb_tb_pkg;
   localparam logic [11:0] ADDR_INJ_CTRL = 12'h030;
   localparam logic [11:0] ADDR_INJ_DATA = 12'h034;
   localparam logic [11:0] ADDR_INJ_CHECK = 12'h038;
-  localparam logic [31:0] ID_VALUE = 32'h4842_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4842_0002;
 
   // TOKENS
   function automatic logic [103:0] literal_token(input logic [63:0] data, input int count, input bit last);
@@ -750,6 +750,9 @@ module mataro_hb_tb;
   logic [31:0] hp_rdata = '0;
   bit irq_low_seen = 1'b0;
   logic [3:0] irq_enable_shadow = '0;
+  longint control_edge = -1;     // last core edge at which ctl_clk rose
+  longint write_take_edge = -1;  // core edge that took the last AXI4-Lite write
+  longint read_take_edge = -1;   // core edge that took the last AXI4-Lite read
 
   // TOKEN BOOKKEEPING
   function automatic longint next_offset(input longint offset, input logic [103:0] token);
@@ -997,6 +1000,11 @@ module mataro_hb_tb;
     s_rdata = csr_rdata;
     s_rresp = csr_rresp;
     s_irq = irq;
+    control_edge = cycle + 1;
+    if (csr_awvalid && csr_awready)
+      write_take_edge = cycle + 1;
+    if (csr_arvalid && csr_arready)
+      read_take_edge = cycle + 1;
     if (!ctl_rst_n && ctl_sampled) begin
       ctl_low_host = at_edge;
       ctl_high_host = -1;
@@ -3899,6 +3907,472 @@ module mataro_hb_tb;
       fail($sformatf("%0d bytes seen, the model gives %0d", bytes_seen, vector_summary[12]));
   endtask
 
+  // INJECTION GUARD
+  // The bench works out the SRAM slots and the control edges from the ports:
+  // slot edge 0 is the first edge that sampled rst_n high, and ctl_clk rises
+  // on every other edge.
+  localparam int GUARD_TAG = 50;
+  localparam int GUARD_ARMED = 0;   // the pair is taken at or before the load
+  localparam int GUARD_LOADED = 1;  // after the load, before the SRAM write
+  localparam int GUARD_STORE = 2;   // at the edge of the SRAM write
+  localparam int GUARD_NEXT = 3;    // within two control cycles after it
+  localparam int GUARD_LATER = 4;
+  localparam int RESET_BEFORE = 0;  // a core reset acts at or before the load
+  localparam int RESET_LOADED = 1;  // after the load, at or before the SRAM write
+  localparam int RESET_AFTER = 2;
+
+  int guard_classes[2][5];  // by load-to-write distance less one, then by class
+  int guard_arm_reads[2] = '{0, 0};  // ARM read at the arm's own edge, at the next control edge
+  int guard_rounds = 0;
+  int guard_writes_after_zero = 0;
+  int guard_resets[3] = '{0, 0, 0};
+
+  function automatic int edge_parity(input longint value);
+    return int'(((value % 2) + 2) % 2);
+  endfunction
+
+  function automatic bit read_slot(input longint at_edge, input longint origin);
+    return edge_parity(at_edge - origin) == 0;
+  endfunction
+
+  // The stream moves on to the start of the 16-byte word that holds the
+  // bank's next word, and the pipeline empties.
+  task automatic guard_position(input int bank);
+    int target;
+    target = bank < 4 ? 0 : 16;
+    send_literal_bytes(int'((target - q_offset % 32 + 32) % 32));
+    wait_idle();
+  endtask
+
+  // A write and a read offered together are taken at one control edge
+  task automatic guard_pair(input logic [11:0] write_address, input logic [31:0] data, input logic [11:0] read_address,
+                            output logic [31:0] value, output longint at_edge);
+    fork
+      csr_write(write_address, data);
+      csr_read(read_address, value);
+    join
+    at_edge = write_take_edge;
+    if (read_take_edge != write_take_edge)
+      fail($sformatf("injection guard: pair taken apart, write at edge %0d and read at edge %0d", write_take_edge,
+                     read_take_edge));
+  endtask
+
+  task automatic guard_wait_disarmed(input string what);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      csr_read(ADDR_STATUS, value);
+      polls++;
+    end while (value[8] && polls < 40);
+    if (value[8])
+      fail({what, ": ARM never fell"});
+  endtask
+
+  // One write to INJ_DATA, INJ_CHECK or INJ_CTRL, taken together with a read
+  // of ARM, at an edge between the arm and a few control cycles after the SRAM
+  // write of the injected word. A mask write that reached the injected word
+  // would turn its single-bit error into a double one, which a copy shows.
+  task automatic guard_round(input int variant, input int shift, input int delay, input bit trailing, input int bank);
+    logic [11:0] address;
+    logic [11:0] read_address;
+    logic [31:0] data_mask;
+    logic [6:0] check_mask;
+    logic [31:0] held;
+    logic [31:0] written;
+    logic [31:0] after_zero;
+    logic [31:0] field;
+    logic [31:0] value;
+    logic [31:0] readback;
+    longint start;
+    longint arm_edge;
+    longint pair_edge;
+    longint load_edge;
+    longint store_edge;
+    longint word;
+    int distance;
+    int kind;
+    int bit_index;
+    bit expect_armed;
+    int errors_before;
+    string what;
+    what = $sformatf("injection guard: variant %0d shift %0d delay %0d trailing %0d bank %0d", variant, shift, delay,
+                     trailing, bank);
+    errors_before = errors + sb.errors;
+    bit_index = random_range(0, 5);
+    case (variant)
+      0: begin
+        address = ADDR_INJ_DATA;
+        read_address = ADDR_STATUS;
+        field = 32'hFFFF_FFFF;
+        data_mask = 32'h1 << bit_index;
+        check_mask = 7'h0;
+        held = data_mask;
+        written = 32'h3 << bit_index;
+        after_zero = 32'h100 << bit_index;
+      end
+      1: begin
+        address = ADDR_INJ_CHECK;
+        read_address = ADDR_INJ_CTRL;
+        field = 32'h7F;
+        data_mask = 32'h0;
+        check_mask = 7'h1 << bit_index;
+        held = 32'(check_mask);
+        written = 32'h3 << bit_index;
+        after_zero = 32'h0;
+      end
+      default: begin
+        address = ADDR_INJ_CTRL;
+        read_address = ADDR_STATUS;
+        field = 32'h1FF;
+        data_mask = 32'h3 << bit_index;
+        check_mask = 7'h0;
+        held = 32'(bank);
+        written = 32'(bank ^ 1);
+        after_zero = 32'(bank ^ 2);
+      end
+    endcase
+    guard_position(bank);
+    start = q_offset;
+    csr_write(ADDR_INJ_DATA, data_mask);
+    csr_write(ADDR_INJ_CHECK, {25'd0, check_mask});
+
+    // the arm, with a read of ARM at its own edge or at the next control edge
+    fork
+      csr_write(ADDR_INJ_CTRL, 32'h100 | 32'(bank));
+      begin
+        if (delay % 2 == 1)
+          host_sync();
+        csr_read(ADDR_STATUS, value);
+      end
+    join
+    arm_edge = write_take_edge;
+    sb.arm(bank, data_mask, check_mask);
+    if (read_take_edge == arm_edge) begin
+      guard_arm_reads[0]++;
+      if (value[8])
+        fail({what, ": ARM reads 1 at the edge that takes the arm"});
+    end else if (read_take_edge == arm_edge + 2) begin
+      guard_arm_reads[1]++;
+      if (!value[8])
+        fail({what, ": ARM reads 0 at the control edge after the arm"});
+    end
+
+    // the word of the bank, and the pair
+    clear_tag(GUARD_TAG);
+    fork
+      begin
+        tick(1 + shift);
+        send(literal_token(random64(), 8, 1'b0), 0, GUARD_TAG);
+        send(literal_token(random64(), 8, 1'b0), 0, GUARD_TAG);
+        if (trailing)
+          send_literal_bytes(96);
+      end
+      begin
+        tick(delay);
+        guard_pair(address, written, read_address, value, pair_edge);
+      end
+    join
+    wait_sent();
+    load_edge = tag_last_edge[GUARD_TAG] + 5;
+    distance = read_slot(load_edge, core_high_edge) ? 1 : 2;
+    store_edge = load_edge + distance;
+    expect_armed = pair_edge <= store_edge;
+    if (pair_edge <= load_edge)
+      kind = GUARD_ARMED;
+    else if (pair_edge < store_edge)
+      kind = GUARD_LOADED;
+    else if (pair_edge == store_edge)
+      kind = GUARD_STORE;
+    else if (pair_edge <= store_edge + 4)
+      kind = GUARD_NEXT;
+    else
+      kind = GUARD_LATER;
+    guard_classes[distance - 1][kind]++;
+    guard_rounds++;
+    if (trace)
+      $display("TRACE %s: arm %0d, load %0d, store %0d, pair %0d", what, arm_edge, load_edge, store_edge, pair_edge);
+    if (value[8] !== expect_armed)
+      fail($sformatf("%s: ARM reads %0d at edge %0d, load at %0d, SRAM write at %0d", what, value[8], pair_edge,
+                     load_edge, store_edge));
+    if (variant == 1 && value[2:0] !== 3'(bank))
+      fail($sformatf("%s: INJ_CTRL.BANK reads %0d while armed on bank %0d", what, value[2:0], bank));
+
+    // the write took effect exactly when ARM read 0 at its edge
+    guard_wait_disarmed(what);
+    csr_read(address, readback);
+    if ((readback & field) !== ((expect_armed ? held : written) & field))
+      fail($sformatf("%s: register %h reads %h after a write of %h at edge %0d, SRAM write at %0d, expected %h", what,
+                     address, readback & field, written, pair_edge, store_edge, (expect_armed ? held : written) & field));
+
+    // a write issued after ARM read 0
+    csr_write(address, after_zero);
+    csr_read(address, readback);
+    guard_writes_after_zero++;
+    if ((readback & field) !== (after_zero & field))
+      fail($sformatf("%s: write of %h after ARM read 0 was dropped, register %h reads %h", what, after_zero,
+                     address, readback & field));
+
+    // the stored word, read back from SRAM
+    if (sb.inj_words.size() == 0 || sb.inj_words[sb.inj_words.size() - 1] != start / 4 + bank % 4) begin
+      fail({what, ": scoreboard hit another word"});
+      return;
+    end
+    word = sb.inj_words[sb.inj_words.size() - 1];
+    send_literal_bytes(NEAR + 8 + random_range(0, 7));
+    send(match_token(4, int'(q_offset - 4 * word), 1'b0));
+    wait_idle();
+    check_status(what);
+    clear_status(4'hF);
+
+    // after a failed round the next one starts from the block's counters
+    if (errors + sb.errors != errors_before) begin
+      csr_read(ADDR_CORR_COUNT, value);
+      sb.corr_count = int'(value[15:0]);
+      csr_read(ADDR_UNCORR_COUNT, value);
+      sb.uncorr_count = int'(value[15:0]);
+      sb.fp_valid = 1'b0;
+    end
+  endtask
+
+  // A core reset released so that ctl_clk rises on the read slots (0) or on
+  // the write slots (1)
+  task automatic guard_align(input int alignment);
+    longint request;
+    new_stream();
+    wait_idle();
+    tick(1);
+    request = cycle + 3;
+    if (edge_parity(request + 4 - control_edge) != alignment)
+      request++;
+    core_reset_at(request, 4);
+    wait_resets_done();
+    if (edge_parity(core_high_edge - control_edge) != alignment)
+      fail($sformatf("injection guard: core reset released at edge %0d, control edge %0d, not alignment %0d",
+                     core_high_edge, control_edge, alignment));
+  endtask
+
+  // The core reset cancels the injection, so the register written in the
+  // first cycle after it takes the value, and no later word is hit. A
+  // negative offset arms with no traffic; otherwise the word of bank 2 is
+  // completed and the reset pin falls offset edges later.
+  task automatic core_reset_while_armed(input int offset);
+    logic [31:0] value;
+    longint origin;
+    longint load_edge;
+    longint store_edge;
+    longint act_edge;
+    string what;
+    what = $sformatf("core reset while armed, offset %0d", offset);
+    guard_position(2);
+    arm_injection(2, 32'h0000_0300, 7'h0);
+    origin = core_high_edge;
+    clear_tag(GUARD_TAG);
+    if (offset >= 0) begin
+      send(literal_token(random64(), 8, 1'b0), 0, GUARD_TAG);
+      send(literal_token(random64(), 8, 1'b0), 0, GUARD_TAG);
+    end
+    tick(1);
+    core_reset_at(cycle + 2 + (offset < 0 ? 0 : offset), 4);
+    send_literal_bytes(64);
+    while (core_req_at >= 0 || !rst_n)
+      @(posedge clk);
+
+    // first cycle after the reset
+    fork
+      csr_write(ADDR_INJ_DATA, 32'h0000_0044);
+      csr_read(ADDR_STATUS, value);
+    join
+    if (value[8])
+      fail({what, ": ARM reads 1 after the core reset"});
+    expect_csr(ADDR_INJ_DATA, 32'h0000_0044, 32'hFFFF_FFFF, {what, ": INJ_DATA written in the first cycle after it"});
+    expect_csr(ADDR_INJ_CTRL, 32'h2, 32'h1FF, {what, ": INJ_CTRL"});
+    wait_resets_done();
+    check_first_token_after_core_reset(what);
+
+    // where the reset met the injected word
+    act_edge = core_low_edge + 2;
+    if (tag_tokens[GUARD_TAG] < 2 || tag_last_edge[GUARD_TAG] + 5 >= act_edge)
+      guard_resets[RESET_BEFORE]++;
+    else begin
+      load_edge = tag_last_edge[GUARD_TAG] + 5;
+      store_edge = load_edge + (read_slot(load_edge, origin) ? 1 : 2);
+      guard_resets[act_edge <= store_edge ? RESET_LOADED : RESET_AFTER]++;
+    end
+
+    // no word of the new stream is hit
+    wait_idle();
+    send_literal_bytes(NEAR + 8);
+    send(match_token(64, int'(q_offset), 1'b0));
+    wait_idle();
+    check_status(what);
+    clear_status(4'hF);
+  endtask
+
+  // The control reset clears BANK and the masks, and the core keeps the
+  // injection: it hits bank 0 with zero masks, and ARM and the guard hold
+  // until then.
+  task automatic control_reset_while_armed();
+    logic [31:0] value;
+    longint start;
+    string what;
+    what = "control reset while armed";
+    guard_position(0);
+    start = q_offset;
+    arm_injection(5, 32'h0000_0003, 7'h0);
+    tick(1);
+    ctl_reset_at(cycle + 2, 8);
+    while (ctl_req_at >= 0 || !ctl_rst_n)
+      @(posedge clk);
+
+    // first cycle after the reset
+    fork
+      csr_write(ADDR_INJ_DATA, 32'h0000_0050);
+      csr_read(ADDR_INJ_CTRL, value);
+    join
+    sb.ctl_reset();
+    irq_enable_shadow = 4'h0;
+    sb.inj_bank = 0;
+    sb.inj_data = '0;
+    sb.inj_check = '0;
+    if (value[8:0] !== 9'h100)
+      fail($sformatf("%s: INJ_CTRL reads %h in the first cycle after the reset, expected 100", what, value));
+    expect_csr(ADDR_INJ_DATA, 32'h0, 32'hFFFF_FFFF, {what, ": INJ_DATA written in the first cycle after the reset"});
+    expect_csr(ADDR_STATUS, 32'h100, 32'h10F, {what, ": STATUS"});
+    csr_write(ADDR_INJ_CTRL, 32'h106);
+    csr_write(ADDR_INJ_CHECK, 32'h3);
+    expect_csr(ADDR_INJ_CTRL, 32'h100, 32'h1FF, {what, ": INJ_CTRL written while busy"});
+    expect_csr(ADDR_INJ_CHECK, 32'h0, 32'h7F, {what, ": INJ_CHECK written while busy"});
+
+    // the word of bank 0 is hit with zero masks
+    send_literal_bytes(64);
+    wait_idle();
+    if (sb.inj_words.size() == 0 || sb.inj_words[sb.inj_words.size() - 1] != start / 4)
+      fail({what, ": scoreboard hit another word"});
+    expect_csr(ADDR_INJ_CTRL, 32'h0, 32'h1FF, {what, ": INJ_CTRL after bank 0 was written"});
+    csr_write(ADDR_INJ_DATA, 32'h0000_0050);
+    expect_csr(ADDR_INJ_DATA, 32'h0000_0050, 32'hFFFF_FFFF, {what, ": INJ_DATA written after ARM fell"});
+    send_literal_bytes(NEAR + 8);
+    send(match_token(64, int'(q_offset - start), 1'b0));
+    wait_idle();
+    check_status(what);
+    clear_status(4'hF);
+  endtask
+
+  // A word that holds no byte of the stream is not written at its end, so an
+  // injection on its bank stays busy until the next stream writes that bank.
+  task automatic injection_at_stream_end(input int fill, input int group);
+    int bank;
+    string what;
+    what = $sformatf("injection at a stream end, %0d bytes in the last 16-byte word of banks %0d to %0d", fill,
+                     4 * group, 4 * group + 3);
+    bank = 4 * group + (fill + 3) / 4;
+    guard_position(4 * group);
+    arm_injection(bank, 32'h1 << random_range(0, 31), 7'h0);
+    send_literal_bytes(fill, 1'b1);
+    wait_idle();
+    expect_csr(ADDR_INJ_CTRL, 32'h100 | 32'(bank), 32'h1FF, {what, ": INJ_CTRL after the stream ended"});
+    send_literal_bytes(32);
+    wait_idle();
+    expect_csr(ADDR_INJ_CTRL, 32'(bank), 32'h1FF, {what, ": INJ_CTRL after the next stream wrote the bank"});
+    send_literal_bytes(NEAR + 8);
+    send(match_token(32, int'(q_offset), 1'b0));
+    wait_idle();
+    check_status(what);
+    clear_status(4'hF);
+  endtask
+
+  // Byte strobes of the injection registers, and an arm written with the ARM
+  // byte alone, which keeps BANK
+  task automatic injection_strobes();
+    logic [31:0] value;
+    string what;
+    what = "injection strobes";
+    csr_write(ADDR_INJ_CTRL, 32'h005);
+    csr_write(ADDR_INJ_CTRL, 32'h003, 4'h2);
+    expect_csr(ADDR_INJ_CTRL, 32'h005, 32'h1FF, {what, ": INJ_CTRL written with byte 1 alone"});
+    csr_write(ADDR_INJ_CTRL, 32'h106, 4'h1);
+    expect_csr(ADDR_INJ_CTRL, 32'h006, 32'h1FF, {what, ": INJ_CTRL with ARM set, written with byte 0 alone"});
+    csr_write(ADDR_INJ_DATA, 32'h0);
+    csr_write(ADDR_INJ_DATA, 32'hFFFF_FFFF, 4'h5);
+    expect_csr(ADDR_INJ_DATA, 32'h00FF_00FF, 32'hFFFF_FFFF, {what, ": INJ_DATA written with bytes 0 and 2"});
+    csr_write(ADDR_INJ_CHECK, 32'h0);
+    csr_write(ADDR_INJ_CHECK, 32'h7F, 4'hE);
+    expect_csr(ADDR_INJ_CHECK, 32'h0, 32'h7F, {what, ": INJ_CHECK written without byte 0"});
+
+    guard_position(5);
+    csr_write(ADDR_INJ_CTRL, 32'h005);
+    csr_write(ADDR_INJ_DATA, 32'h0000_0200);
+    csr_write(ADDR_INJ_CHECK, 32'h0);
+    csr_write(ADDR_INJ_CTRL, 32'h102, 4'h2);
+    sb.arm(5, 32'h0000_0200, 7'h0);
+    expect_csr(ADDR_INJ_CTRL, 32'h105, 32'h1FF, {what, ": INJ_CTRL armed with byte 1 alone"});
+    send_literal_bytes(16);
+    wait_idle();
+    expect_csr(ADDR_INJ_CTRL, 32'h005, 32'h1FF, {what, ": INJ_CTRL after bank 5 was written"});
+    send_literal_bytes(NEAR + 8);
+    send(match_token(16, NEAR + 24, 1'b0));
+    wait_idle();
+    check_status(what);
+    clear_status(4'hF);
+  endtask
+
+  task automatic test_injection();
+    logic [31:0] value;
+    bit missed;
+    initial_reset();
+    csr_write(ADDR_IRQ_ENABLE, 32'hF);
+
+    // ID of the metal revision
+    csr_read(ADDR_ID, value);
+    if (value !== 32'h4842_0002)
+      fail($sformatf("ID: reads %h, expected 48420002", value));
+    $display("check ID: reads %h", value);
+
+    injection_strobes();
+    $display("check injection strobes: done");
+    for (int group = 0; group < 2; group++)
+      for (int fill = 1; fill <= 12; fill++)
+        injection_at_stream_end(fill, group);
+    $display("check injection at a stream end: done");
+
+    // each reset alone while an injection is armed
+    control_reset_while_armed();
+    $display("check control reset while armed: done");
+    for (int offset = -1; offset < 13; offset++)
+      core_reset_while_armed(offset);
+    $display("check core reset while armed: %0d resets before the load, %0d while the word waited, %0d after the write",
+             guard_resets[RESET_BEFORE], guard_resets[RESET_LOADED], guard_resets[RESET_AFTER]);
+    if (guard_resets[RESET_BEFORE] == 0 || guard_resets[RESET_LOADED] == 0)
+      fail("core reset while armed: no reset met the injected word before its load and while it waited");
+
+    // writes against the injection, on both phases of ctl_clk to the slots
+    for (int alignment = 0; alignment < 2; alignment++) begin
+      guard_align(alignment);
+      for (int shift = 0; shift < 2; shift++)
+        for (int variant = 0; variant < 3; variant++)
+          for (int delay = 0; delay < 16; delay++)
+            for (int trailing = 0; trailing < 2; trailing++)
+              guard_round(variant, shift, delay, trailing, random_range(0, 7));
+    end
+    $display("check injection guard: %0d rounds, ARM read at the arm %0d and one control cycle later %0d",
+             guard_rounds, guard_arm_reads[0], guard_arm_reads[1]);
+    for (int distance = 1; distance <= 2; distance++)
+      $display("check injection guard: load to SRAM write %0d: armed %0d, loaded %0d, at the write %0d, next %0d, later %0d",
+               distance, guard_classes[distance - 1][GUARD_ARMED], guard_classes[distance - 1][GUARD_LOADED],
+               guard_classes[distance - 1][GUARD_STORE], guard_classes[distance - 1][GUARD_NEXT],
+               guard_classes[distance - 1][GUARD_LATER]);
+    $display("check injection guard: %0d writes issued after ARM read 0", guard_writes_after_zero);
+    missed = guard_arm_reads[0] == 0 || guard_arm_reads[1] == 0;
+    for (int kind = 0; kind < 5; kind++)
+      missed |= guard_classes[1][kind] == 0 || kind != GUARD_LOADED && guard_classes[0][kind] == 0;
+    if (missed)
+      fail("injection guard: the sweep missed a case");
+    send(end_token());
+    wait_idle();
+    check_status("injection");
+  endtask
+
   // MAIN
   bit started = 1'b0;
   int run_seed = 1;
@@ -3991,6 +4465,15 @@ module mataro_hb_tb;
   end
 
   initial begin
+    wait (started);
+    if (test_name == "injection") begin
+      max_cycles = 400000;
+      test_injection();
+      end_run();
+    end
+  end
+
+  initial begin
     int seed;
     bit known;
     sb = new(NEAR, "scoreboard");
@@ -4015,7 +4498,7 @@ module mataro_hb_tb;
     end
     $display("test %s seed %0d NEAR_BYTES %0d period %0.4f ns", test_name, seed, NEAR, period_ns);
     known = test_name inside {"literals", "copies", "errors", "backpressure", "resets", "host", "lz4like", "random",
-                              "latency", "workload"};
+                              "latency", "workload", "injection"};
     if (!known) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();

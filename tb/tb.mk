@@ -10,7 +10,7 @@ TB_THREADS ?= 3
 
 # One entry per run; commas stand for the spaces between plusargs
 TB_RUNS := test=literals test=copies test=errors test=backpressure test=resets test=host test=lz4like \
-	test=random,seed=1 test=random,seed=2 test=latency test=workload
+	test=random,seed=1 test=random,seed=2 test=latency test=workload test=injection
 
 TB_COMMA := ,
 TB_BIN := $(TB_BUILD)/verilator/Vmataro_hb_tb

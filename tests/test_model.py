@@ -431,6 +431,86 @@ def test_injection_armed_twice_changes_nothing_and_reset_cancels():
     assert model.injected == [(0, 1)]
 
 
+# REGISTERS AND THE INJECTION GUARD
+
+def test_id_reads_the_metal_revision():
+    model = Model(NEAR)
+    assert model.read_register(hb_model.ADDR_ID) == 0x4842_0002
+    assert model.read_register(0x002) == 0
+
+
+def test_injection_registers_hold_from_arm_to_store():
+    model = Model(NEAR)
+    model.write_register(hb_model.ADDR_INJ_DATA, 0x3)
+    model.write_register(hb_model.ADDR_INJ_CHECK, 0x0)
+    model.write_register(hb_model.ADDR_INJ_CTRL, 0x105)
+    assert model.read_register(hb_model.ADDR_STATUS) == 0x100
+    for address, value in ((hb_model.ADDR_INJ_DATA, 0x0), (hb_model.ADDR_INJ_CHECK, 0x1),
+                           (hb_model.ADDR_INJ_CTRL, 0x102), (hb_model.ADDR_INJ_CTRL, 0x003)):
+        model.write_register(address, value)
+    assert model.read_register(hb_model.ADDR_INJ_DATA) == 0x3
+    assert model.read_register(hb_model.ADDR_INJ_CHECK) == 0x0
+    assert model.read_register(hb_model.ADDR_INJ_CTRL) == 0x105
+    data = pattern(32, 30)
+    literals(model, data)
+    assert model.injected == [(0, 5)]
+    assert model.read_register(hb_model.ADDR_INJ_CTRL) == 0x005
+    assert model.read_register(hb_model.ADDR_STATUS) == 0
+    stored = model.sram[5]
+    assert stored == hb_model.encode(int.from_bytes(data[20:24], "little")) ^ 0x3
+    assert hb_model.decode(stored)[1] == UNCORRECTABLE
+    model.write_register(hb_model.ADDR_INJ_DATA, 0x10)
+    model.write_register(hb_model.ADDR_INJ_CTRL, 0x002)
+    assert model.read_register(hb_model.ADDR_INJ_DATA) == 0x10
+    assert model.read_register(hb_model.ADDR_INJ_CTRL) == 0x002
+
+
+def test_injection_registers_obey_strobes():
+    model = Model(NEAR)
+    model.write_register(hb_model.ADDR_INJ_DATA, 0xFFFF_FFFF, strobe=0x5)
+    model.write_register(hb_model.ADDR_INJ_CHECK, 0x7F, strobe=0x2)
+    model.write_register(hb_model.ADDR_INJ_CTRL, 0x106, strobe=0x1)
+    assert model.read_register(hb_model.ADDR_INJ_DATA) == 0x00FF_00FF
+    assert model.read_register(hb_model.ADDR_INJ_CHECK) == 0
+    assert model.read_register(hb_model.ADDR_INJ_CTRL) == 0x006
+    model.write_register(hb_model.ADDR_INJ_CTRL, 0x101, strobe=0x2)
+    assert model.read_register(hb_model.ADDR_INJ_CTRL) == 0x106
+    assert model.injection == (6, 0x00FF_00FF, 0)
+
+
+def test_control_reset_while_busy_fires_zero_masks_on_bank_0():
+    model = Model(NEAR)
+    model.write_register(hb_model.ADDR_INJ_DATA, 0x3)
+    model.write_register(hb_model.ADDR_INJ_CTRL, 0x105)
+    model.reset_control()
+    assert model.read_register(hb_model.ADDR_INJ_CTRL) == 0x100
+    assert model.read_register(hb_model.ADDR_STATUS) == 0x100
+    model.write_register(hb_model.ADDR_INJ_DATA, 0x5)
+    model.write_register(hb_model.ADDR_INJ_CTRL, 0x106)
+    assert model.read_register(hb_model.ADDR_INJ_DATA) == 0
+    assert model.read_register(hb_model.ADDR_INJ_CTRL) == 0x100
+    data = pattern(64, 31)
+    literals(model, data)
+    assert model.injected == [(0, 0)]
+    for word in range(16):
+        assert model.sram[word] == hb_model.encode(int.from_bytes(data[4 * word:4 * word + 4], "little"))
+    assert model.read_register(hb_model.ADDR_STATUS) == 0
+    model.write_register(hb_model.ADDR_INJ_DATA, 0x5)
+    assert model.read_register(hb_model.ADDR_INJ_DATA) == 0x5
+
+
+def test_core_reset_while_busy_frees_the_registers():
+    model = Model(NEAR)
+    model.write_register(hb_model.ADDR_INJ_DATA, 0x3)
+    model.write_register(hb_model.ADDR_INJ_CTRL, 0x102)
+    model.reset_core()
+    assert model.read_register(hb_model.ADDR_INJ_CTRL) == 0x002
+    model.write_register(hb_model.ADDR_INJ_DATA, 0x40)
+    assert model.read_register(hb_model.ADDR_INJ_DATA) == 0x40
+    literals(model, pattern(64, 32), last=True)
+    assert model.injected == []
+
+
 def test_first_poison_offset_holds_until_cleared():
     model = Model(NEAR)
     literals(model, pattern(20, 20))

@@ -15,7 +15,8 @@ module hb_bank (
   output logic [31:0] read_data,       // corrected word, an edge after the macro read it
   output logic        read_poison,     // that word is uncorrectable
   output logic        corrected,       // counted once per word read
-  output logic        uncorrectable
+  output logic        uncorrectable,
+  output logic        injected         // the write register holds the injected word
 );
 
   logic        enable_q;
@@ -58,7 +59,7 @@ module hb_bank (
   // WRITE PATH
   // The word is encoded between the register and the macro, where the path
   // has most of a cycle. The injection masks go on after encoding and after
-  // any poison marking, and stay still while an injection is armed.
+  // any poison marking, and stay still until the injected word is stored.
   always_ff @(posedge clk) begin
     if (load) begin
       write_data_q <= load_data;
@@ -66,6 +67,8 @@ module hb_bank (
       inject_q <= inject;
     end
   end
+
+  assign injected = inject_q;
 
   hb_secded_enc u_enc (
     .data   (write_data_q),

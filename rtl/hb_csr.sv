@@ -26,7 +26,7 @@ module hb_csr (
   input  logic [15:0] corr_count,
   input  logic [15:0] uncorr_count,
   input  logic [15:0] proto_count,
-  input  logic        inj_armed,
+  input  logic        inj_busy,
   output logic [3:0]  event_ack,
   output logic        inj_fire,
   output logic [2:0]  inj_bank,
@@ -35,7 +35,7 @@ module hb_csr (
   output logic        irq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4842_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4842_0002;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -124,14 +124,14 @@ module hb_csr (
     read_value = '0;
     case (csr_araddr)
       ADDR_ID:           read_value = ID_VALUE;
-      ADDR_STATUS:       read_value = {23'd0, inj_armed, 4'd0, status};
+      ADDR_STATUS:       read_value = {23'd0, inj_busy, 4'd0, status};
       ADDR_IRQ_ENABLE:   read_value = {28'd0, irq_enable};
       ADDR_FP_OFFSET_LO: read_value = fp_offset[31:0];
       ADDR_FP_OFFSET_HI: read_value = fp_offset[63:32];
       ADDR_CORR_COUNT:   read_value = {16'd0, corr_count};
       ADDR_UNCORR_COUNT: read_value = {16'd0, uncorr_count};
       ADDR_PROTO_COUNT:  read_value = {16'd0, proto_count};
-      ADDR_INJ_CTRL:     read_value = {23'd0, inj_armed, 5'd0, inj_bank};
+      ADDR_INJ_CTRL:     read_value = {23'd0, inj_busy, 5'd0, inj_bank};
       ADDR_INJ_DATA:     read_value = inj_data;
       ADDR_INJ_CHECK:    read_value = {25'd0, inj_check};
       default:           read_value = '0;
@@ -192,10 +192,11 @@ module hb_csr (
   end
 
   // INJECTION
-  // INJ_CTRL ignores writes while an injection is armed, so the bank under
-  // test cannot move. inj_fire has fallen and inj_armed has risen before the
-  // slave can take another write.
-  assign inj_ctrl_write = write_take && csr_awaddr == ADDR_INJ_CTRL && !inj_armed;
+  // The injection registers ignore writes until the injected word is in the
+  // macro, so neither the bank under test nor the masks can move under it.
+  // inj_fire has fallen and inj_busy has risen before the slave can take
+  // another write.
+  assign inj_ctrl_write = write_take && csr_awaddr == ADDR_INJ_CTRL && !inj_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,10 +209,10 @@ module hb_csr (
       if (inj_ctrl_write && csr_wstrb[0]) begin
         inj_bank <= csr_wdata[2:0];
       end
-      if (write_take && csr_awaddr == ADDR_INJ_DATA) begin
+      if (write_take && csr_awaddr == ADDR_INJ_DATA && !inj_busy) begin
         inj_data <= (inj_data & ~write_mask) | (csr_wdata & write_mask);
       end
-      if (write_take && csr_awaddr == ADDR_INJ_CHECK && csr_wstrb[0]) begin
+      if (write_take && csr_awaddr == ADDR_INJ_CHECK && !inj_busy && csr_wstrb[0]) begin
         inj_check <= csr_wdata[6:0];
       end
     end

@@ -2,15 +2,18 @@
 module hb_inj_ctl (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       inj_fire,    // control-clock level, one control cycle per arm
+  input  logic       inj_fire,       // control-clock level, one control cycle per arm
   input  logic [2:0] inj_bank,
-  input  logic [7:0] bank_write,  // bank b writes a word this cycle
-  output logic       inj_armed,
+  input  logic [7:0] bank_write,     // bank b loads a word into its write register this cycle
+  input  logic [7:0] bank_pending,   // bank b holds a loaded word that the macro has not stored
+  input  logic [7:0] bank_injected,  // that word is the injected one
+  output logic       inj_busy,
   output logic [7:0] inj_hit
 );
 
   logic fire_seen;
   logic arm;
+  logic inj_armed;
 
   // ARM EDGE
   // fire_seen resets high, so a request still high when the core reset ends
@@ -42,5 +45,11 @@ module hb_inj_ctl (
       inj_armed <= 1'b0;
     end
   end
+
+  // BUSY
+  // The masks are applied at the macro's write port, up to two core edges
+  // after the hit loads the word. The control side reads the injection as
+  // armed, and holds the masks, until the macro has stored it.
+  assign inj_busy = inj_armed | |(bank_pending & bank_injected);
 
 endmodule

@@ -58,6 +58,7 @@ module hb_stage (
   output logic [7:0]            bank_load,
   output logic [7:0][31:0]      bank_load_data,
   output logic [7:0]            bank_load_poison,
+  output logic [7:0]            bank_pending,      // loaded words the macros have not stored yet
 
   // output register
   input  logic                  room,
@@ -589,6 +590,8 @@ module hb_stage (
       pending <= bank_load | (pending & {8{~write_now}});
     end
   end
+
+  assign bank_pending = pending;
 
   // A pending word reaches the macro only at a write edge. A load at a read
   // edge would replace it before it is written.

@@ -162,6 +162,8 @@ module mataro_hb #(
   logic [7:0]       bank_poison;
   logic [7:0]       bank_corrected;
   logic [7:0]       bank_uncorrectable;
+  logic [7:0]       bank_pending;
+  logic [7:0]       bank_injected;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     hb_bank u_bank (
@@ -180,7 +182,8 @@ module mataro_hb #(
       .read_data     (bank_data[b]),
       .read_poison   (bank_poison[b]),
       .corrected     (bank_corrected[b]),
-      .uncorrectable (bank_uncorrectable[b])
+      .uncorrectable (bank_uncorrectable[b]),
+      .injected      (bank_injected[b])
     );
   end
 
@@ -291,6 +294,7 @@ module mataro_hb #(
     .bank_load           (bank_load),
     .bank_load_data      (bank_load_data),
     .bank_load_poison    (bank_load_poison),
+    .bank_pending        (bank_pending),
     .room                (room),
     .push                (push),
     .push_data           (push_data),
@@ -329,7 +333,7 @@ module mataro_hb #(
   logic [15:0] proto_count;
   logic        inj_fire;
   logic [2:0]  inj_bank;
-  logic        inj_armed;
+  logic        inj_busy;
 
   assign event_pulse = {|bank_uncorrectable, |bank_corrected, protocol_error, poison_event};
 
@@ -360,9 +364,11 @@ module mataro_hb #(
     .rst_n      (core_rst_n),
     .inj_fire   (inj_fire),
     .inj_bank   (inj_bank),
-    .bank_write (bank_load),
-    .inj_armed  (inj_armed),
-    .inj_hit    (inj_hit)
+    .bank_write    (bank_load),
+    .bank_pending  (bank_pending),
+    .bank_injected (bank_injected),
+    .inj_busy      (inj_busy),
+    .inj_hit       (inj_hit)
   );
 
   // CONTROL REGISTERS
@@ -391,7 +397,7 @@ module mataro_hb #(
     .corr_count     (corr_count),
     .uncorr_count   (uncorr_count),
     .proto_count    (proto_count),
-    .inj_armed      (inj_armed),
+    .inj_busy       (inj_busy),
     .event_ack      (event_ack),
     .inj_fire       (inj_fire),
     .inj_bank       (inj_bank),

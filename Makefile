@@ -55,6 +55,62 @@ $(LAYOUT)/%/9_hold.key: $(LAYOUT)/%/8_extract.key flow/9_hold.tcl flow/eco_round
 	$(call stage,9_hold)
 $(LAYOUT)/%/9_eco.key: $(LAYOUT)/%/9_hold_extract.key flow/9_eco.tcl flow/eco_round.tcl
 	$(call stage,9_eco)
+$(LAYOUT)/%/base_layers.def $(LAYOUT)/%/base_layers.v: $(LAYOUT)/%/9_eco.key ;
+
+# METAL CHANGE
+# The base layers above stay as they are. The change to the function is made in metal alone: the
+# edits are derived from each layout's own netlist, applied in OpenROAD, proved equal to the RTL
+# before any routing, and routed. GOLDEN is the synthesized netlist of the RTL now checked out.
+GOLDEN ?= $(SYNTH_NETLIST)
+METAL_SOURCES := flow/metal_edits.py flow/netlist_model.py flow/settings.tcl flow/settings.py
+%/10_edits.tcl: %/base_layers.v %/base_layers.def $(GOLDEN) $(METAL_SOURCES)
+	$(PYTHON) flow/metal_edits.py --settings flow/settings.tcl --netlist $*/base_layers.v --def $*/base_layers.def \
+	  --golden $(GOLDEN) --tcl $@.new --table $*/10_edits.tsv > $*/10_edits.log 2>&1 \
+	  || { tail -n 20 $*/10_edits.log; exit 1; }
+	@cat $*/10_edits.log
+	mv $@.new $@
+%/10_edit.v: %/10_edits.tcl flow/10_edit.tcl flow/read_layout.tcl
+	rm -f $*/10_freed.txt
+	LAYOUT_DIR=$* $(OPENROAD) -no_init -exit flow/10_edit.tcl > $*/10_edit.log 2>&1 \
+	  || { tail -n 20 $*/10_edit.log; exit 1; }
+	@grep '^metal change' $*/10_edit.log
+# The edited netlist is proved equal to the RTL before it is routed.
+%/10_equiv.ok: %/10_edit.v $(SYNTH_NETLIST)
+	rm -f $@
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$< EQUIV_DIR=$*/eqcheck > $*/10_equiv.log 2>&1 \
+	  || { tail -n 5 $*/10_equiv.log; exit 1; }
+	@tail -n 1 $*/10_equiv.log
+	touch $@
+# The route may take a few attempts: each lists the untouched nets that the touched ones ran into
+# (10_freed.txt), and the next routes those too. A new edit starts the list again.
+$(LAYOUT)/%/10_metal.key: $(LAYOUT)/%/10_equiv.ok flow/10_metal.py flow/10_netlist.tcl flow/read_layout.tcl \
+  flow/settings.tcl flow/settings.py
+	@{ echo "variant $*"; sha256sum $^ $(@D)/10_edit.def; } > $@.new
+	@if cmp -s $@.new $@ && [ -f $(@D)/final.def ]; then rm $@.new; touch $@; else \
+	  echo "10_metal $*"; \
+	  for attempt in 1 2 3 4 5 6; do \
+	    LAYOUT_DIR=$(@D) $(OPENROAD) -python -no_init -threads $(METAL_THREADS) -exit flow/10_metal.py \
+	      > $(@D)/10_metal.log 2>&1 && break; \
+	    cp $(@D)/10_metal.log $(@D)/10_metal_$$attempt.log; \
+	    grep -q 'listed for the next attempt' $(@D)/10_metal.log && [ $$attempt -lt 6 ] \
+	      || { rm -f $@.new; tail -n 30 $(@D)/10_metal.log; exit 1; }; \
+	    grep 'listed for the next attempt' $(@D)/10_metal.log; \
+	  done; \
+	  LAYOUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/10_netlist.tcl > $(@D)/10_netlist.log 2>&1 \
+	    || { rm -f $@.new; tail -n 20 $(@D)/10_netlist.log; exit 1; }; \
+	  grep '^metal change' $(@D)/10_metal.log; \
+	  mv $@.new $@; fi
+METAL_THREADS ?= 8
+
+# The derivation and the proof again, whatever is up to date, for the planted faults of sign-off
+metal-edits-%:
+	$(PYTHON) flow/metal_edits.py --settings flow/settings.tcl --netlist $(LAYOUT)/$*/base_layers.v \
+	  --def $(LAYOUT)/$*/base_layers.def --golden $(GOLDEN) --tcl $(LAYOUT)/$*/10_edits_again.tcl \
+	  --table $(LAYOUT)/$*/10_edits_again.tsv
+metal-proof-%:
+	LAYOUT_DIR=$(LAYOUT)/$* $(OPENROAD) -no_init -exit flow/10_edit.tcl > $(LAYOUT)/$*/10_edit.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT)/$*/10_edit.log; exit 1; }
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT)/$*/10_edit.v EQUIV_DIR=$(LAYOUT)/$*/eqcheck_again
 
 # EXTRACTION
 # Each routed database is extracted from its DEF in OpenROAD, with the platform's rules and cut
@@ -72,18 +128,23 @@ $(LAYOUT)/%/8_extract.key: $(LAYOUT)/%/8_finish.key flow/extract.tcl flow/settin
 	$(call extract,8_finish)
 $(LAYOUT)/%/9_hold_extract.key: $(LAYOUT)/%/9_hold.key flow/extract.tcl flow/settings.tcl
 	$(call extract,9_hold)
-$(LAYOUT)/%/final_extract.key: $(LAYOUT)/%/9_eco.key flow/extract.tcl flow/settings.tcl
+$(LAYOUT)/%/final_extract.key: $(LAYOUT)/%/10_metal.key flow/extract.tcl flow/settings.tcl
 	$(call extract,final)
-$(LAYOUT)/%/final_figures.txt: $(LAYOUT)/%/final_extract.key flow/9_reports.tcl flow/reports.tcl $(TIMING_COMMON)
+$(LAYOUT)/%/final_figures.txt: $(LAYOUT)/%/final_extract.key flow/9_reports.tcl flow/reports.tcl flow/read_layout.tcl $(TIMING_COMMON)
 	LAYOUT_DIR=$(@D) VARIANT=$* SDC=$(SDC) $(PNR) flow/9_reports.tcl $(@D)/9_reports.log \
 	  || { tail -n 30 $(@D)/9_reports.log; exit 1; }
 	@cat $@
 
-# The GDS is streamed from the final DEF with the platform's layer map, cells kept as instances.
-$(LAYOUT)/%/final.gds: $(LAYOUT)/%/9_eco.key flow/gds_merge.py
+# The GDS is streamed from the final DEF with the platform's layer map, cells kept as instances. The
+# base layers' own GDS is kept for the record of what the metal change started from.
+$(LAYOUT)/%/final.gds: $(LAYOUT)/%/10_metal.key flow/gds_merge.py
 	$(PYTHON) flow/gds_merge.py --settings flow/settings.tcl --def $(@D)/final.def --top mataro_hb --out $(@D)/final.new.gds \
 	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 	mv $(@D)/final.new.gds $@
+$(LAYOUT)/%/base_layers.gds: $(LAYOUT)/%/9_eco.key flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --settings flow/settings.tcl --def $(@D)/base_layers.def --top mataro_hb \
+	  --out $(@D)/base_layers.new.gds > $(@D)/base_layers_gds.log 2>&1 || { tail -n 20 $(@D)/base_layers_gds.log; exit 1; }
+	mv $(@D)/base_layers.new.gds $@
 $(LAYOUT)/%/5_summary.txt: $(LAYOUT)/%/5_place.key flow/timing_summary.py
 	$(PYTHON) flow/timing_summary.py $(@D) > $@
 	@cat $@
@@ -99,8 +160,10 @@ place-%: $(LAYOUT)/%/5_summary.txt ;
 cts: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/6_cts.key)
 route: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/7_route.key)
 finish: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/8_finish.key)
-layout: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final.gds $(LAYOUT)/$(v)/final_figures.txt)
-layout-%: $(LAYOUT)/%/final.gds $(LAYOUT)/%/final_figures.txt ;
+layout: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final.gds $(LAYOUT)/$(v)/base_layers.gds $(LAYOUT)/$(v)/final_figures.txt)
+layout-%: $(LAYOUT)/%/final.gds $(LAYOUT)/%/base_layers.gds $(LAYOUT)/%/final_figures.txt ;
+base-layers: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/9_eco.key)
+.PHONY: base-layers
 
 # HAND-OFF
 HANDOFF ?= build/handoff
@@ -118,10 +181,10 @@ $(HANDOFF)/%/mataro_hb.gds: $(LAYOUT)/%/final.gds
 $(HANDOFF)/%/mataro_hb.spef: $(LAYOUT)/%/final_extract.key
 	@mkdir -p $(@D)
 	cp $(LAYOUT)/$*/final.spef $@
-$(HANDOFF)/%/mataro_hb_pins.csv: $(LAYOUT)/%/9_eco.key
+$(HANDOFF)/%/mataro_hb_pins.csv: $(LAYOUT)/%/10_metal.key
 	@mkdir -p $(@D)
 	cp $(LAYOUT)/$*/pins.csv $@
-$(HANDOFF)/%/mataro_hb.lef: $(LAYOUT)/%/final_extract.key flow/handoff.tcl $(SDC) constraints/shift.sdc
+$(HANDOFF)/%/mataro_hb.lef: $(LAYOUT)/%/final_extract.key flow/handoff.tcl flow/read_layout.tcl $(SDC) constraints/shift.sdc
 	@mkdir -p $(@D)
 	VIEW=abstract $(HANDOFF_RUN) $(@D)/abstract.log || { tail -n 20 $(@D)/abstract.log; exit 1; }
 $(HANDOFF)/%/mataro_hb.v $(HANDOFF)/%/mataro_hb_func.sdc $(HANDOFF)/%/mataro_hb_shift.sdc $(HANDOFF)/%/mataro_hb_chip.sdc: \
@@ -164,8 +227,6 @@ release-views: $(foreach v,$(VARIANTS),$(addprefix $(HANDOFF)/$(v)/,$(RELEASE_VI
 .PHONY: check-liberty release-views
 
 # CHECKS
-equiv: $(LAYOUT)/base/5_place.key
-
 layout-early: place
 	signoff run signoff/mataro_hb.toml --early $(LAYOUT)/base/5_place.def
 	signoff run signoff/mataro_hb_strip.toml --early $(LAYOUT)/strip/5_place.def
@@ -188,6 +249,20 @@ $$(LAYOUT)/%/paths_$(1).tsv: $$(LAYOUT)/%/final_extract.key flow/path_classes.tc
 endef
 $(foreach corner,slow fast,$(eval $(call path_classes,$(corner))))
 
+# Worst setup and hold through each net of the metal change, one corner a session
+define metal_paths
+$$(LAYOUT)/%/metal_paths_$(1).tsv: $$(LAYOUT)/%/final_extract.key flow/metal_paths.tcl
+	LAYOUT_DIR=$$(@D) CORNER=$(1) SDC=$$(SDC) DUMP=$$@.new $$(PNR) flow/metal_paths.tcl $$(@D)/metal_paths_$(1).log \
+	  || { tail -n 20 $$(@D)/metal_paths_$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach corner,slow fast,$(eval $(call metal_paths,$(corner))))
+
+metal-paths: $(foreach v,$(VARIANTS),$(foreach c,slow fast,$(LAYOUT)/$(v)/metal_paths_$(c).tsv))
+	@for variant in $(VARIANTS); do echo "$$variant"; cat $(LAYOUT)/$$variant/metal_paths_slow.tsv; \
+	  tail -n +2 $(LAYOUT)/$$variant/metal_paths_fast.tsv; done
+.PHONY: metal-paths
+
 path-classes: $(foreach v,$(VARIANTS),$(foreach c,slow fast,$(LAYOUT)/$(v)/paths_$(c).tsv))
 	@for variant in $(VARIANTS); do cat $(LAYOUT)/$$variant/paths_slow.tsv; tail -n +2 $(LAYOUT)/$$variant/paths_fast.tsv; done
 .PHONY: path-classes
@@ -206,12 +281,14 @@ check-layout: layout
 	$(PYTHON) checks/check_floorplan.py --layout $(LAYOUT)/strip --base $(LAYOUT)/base --routed || status=1; \
 	exit $$status
 
-# The strip revision keeps every west, east and south pin of the base
+# The strip revision keeps every west, east and south pin of the base, and each revision every pin of
+# its committed views, whose pin files are those of Release 1.1.
 check-pins: $(foreach v,$(VARIANTS),$(HANDOFF)/$(v)/mataro_hb_pins.csv $(HANDOFF)/$(v)/mataro_hb.lef)
 	$(PYTHON) checks/compare_pins.py $(HANDOFF)/base $(HANDOFF)/strip
+	$(foreach v,$(VARIANTS),$(PYTHON) checks/compare_pins.py release/$(v) $(HANDOFF)/$(v) &&) true
 
 # Shifts a pattern through every chain of each final netlist in the simulator, with scan_en high
-check-scan: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/9_eco.key)
+check-scan: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/10_metal.key)
 	@status=0; for variant in $(VARIANTS); do \
 	  $(PYTHON) checks/scan_shift.py --netlist $(LAYOUT)/$$variant/final.v --out build/scan/$$variant || status=1; \
 	done; exit $$status
@@ -257,7 +334,7 @@ signoff: layout
 
 # PICTURE
 layout-picture: runs/mataro_hb_base_placed.png doc/mataro_hb_layout.png
-doc/mataro_hb_layout.png: $(LAYOUT)/base/9_eco.key flow/picture.tcl
+doc/mataro_hb_layout.png: $(LAYOUT)/base/10_metal.key flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT)/base/final.def IMAGE=$@ LAYERS="M2 M3 M4 M5 M6 M7" RESOLUTION=0.5 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT)/base/final_picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT)/base/final_picture.log; exit 1; }
@@ -276,7 +353,7 @@ sram-model-check:
 
 # CONTINUOUS INTEGRATION
 # The sign-off groups that need only the sources, the unit tests, and the flow
-# through global placement with its equivalence proof and early sign-off.
+# through global placement with the metal change, its equivalence proof and early sign-off.
 ci: ci-function ci-unit ci-layout
 
 ci-function:
@@ -284,8 +361,14 @@ ci-function:
 
 ci-unit: model-test secded-test sram-model-check
 
+# The placed base layers take the metal change as the routed ones do, and the edited netlist is
+# proved equal to the RTL.
+CI_METAL := build/ci/placed
 ci-layout: check-floorplan
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT)/base/5_place.v
+	mkdir -p $(CI_METAL)
+	cp $(LAYOUT)/base/5_place.def $(CI_METAL)/base_layers.def
+	cp $(LAYOUT)/base/5_place.v $(CI_METAL)/base_layers.v
+	$(MAKE) --no-print-directory $(CI_METAL)/10_equiv.ok
 	signoff run signoff/mataro_hb.toml --early $(LAYOUT)/base/5_place.def --out build/signoff/ci-early-base
 	signoff run signoff/mataro_hb_strip.toml --early $(LAYOUT)/strip/5_place.def --out build/signoff/ci-early-strip
 

@@ -9,7 +9,8 @@ define_corners slow
 foreach lib [concat $slow_libs $macro_lib] {
   read_liberty $lib
 }
-read_db $layout/9_eco.odb
+source $root/flow/read_layout.tcl
+read_layout $layout/final.def
 set clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $layout/final.spef

@@ -34,5 +34,5 @@ if {$setup < 0 || $limits > 0} {
 
 check_net_names
 write_db $out/9_eco.odb
-write_def $out/final.def
-write_verilog $out/final.v
+write_def $out/base_layers.def
+write_verilog $out/base_layers.v

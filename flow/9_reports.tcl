@@ -3,7 +3,7 @@ source $flow_dir/settings.tcl
 set out $::env(LAYOUT_DIR)
 set_thread_count $threads
 
-set layout_in $out/9_eco.odb
+set layout_in $out/final.def
 set clock_tree_built 1
 source $flow_dir/timing_setup.tcl
 source $flow_dir/reports.tcl

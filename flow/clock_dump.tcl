@@ -11,7 +11,8 @@ define_corners $corner
 foreach lib [concat $libs $macro_lib] {
   read_liberty $lib
 }
-read_db $out/9_eco.odb
+source $flow_dir/read_layout.tcl
+read_layout $out/final.def
 source $flow_dir/reports.tcl
 
 set clock_tree_built 1

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/read_layout.tcl
 set out $::env(LAYOUT_DIR)
 set views $::env(HANDOFF_DIR)
 set view $::env(VIEW)
@@ -29,7 +30,7 @@ if {$view ne "abstract"} {
   foreach lib [concat $libs $macro_lib] {
     read_liberty $lib
   }
-  read_db $out/9_eco.odb
+  read_layout $out/final.def
   set clock_tree_built 1
   read_sdc $views/func_undriven.sdc
   read_spef $out/final.spef
@@ -41,7 +42,7 @@ if {$view ne "abstract"} {
   foreach lib [concat $slow_libs $macro_lib] {
     read_liberty $lib
   }
-  read_db $out/9_eco.odb
+  read_layout $out/final.def
   write_abstract_lef $views/mataro_hb.lef
   drop_stamp $views/mataro_hb.lef
   write_verilog $views/mataro_hb.v

@@ -13,7 +13,8 @@ define_corners $corner
 foreach lib [concat $libs $macro_lib] {
   read_liberty $lib
 }
-read_db $out/9_eco.odb
+source $flow_dir/read_layout.tcl
+read_layout $out/final.def
 set clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $out/final.spef

@@ -14,7 +14,12 @@ foreach corner $timing_corners {
   read_liberty -corner func_$corner $macro_lib
 }
 
-read_db $layout_in
+if {[file extension $layout_in] eq ".def"} {
+  source $flow_dir/read_layout.tcl
+  read_layout $layout_in
+} else {
+  read_db $layout_in
+}
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance [dict get $mesh_rc M8]
 set_layer_rc -layer M9 -resistance [dict get $mesh_rc M9]

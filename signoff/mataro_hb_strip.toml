@@ -3,14 +3,18 @@ design = "design.json"
 name = "mataro_hb_strip"
 
 [files]
-synth = "netlist/mataro_hb.v"
+synth = "build/synth/mataro_hb.v"
 def = "build/strip/final.def"
 gds = "build/strip/final.gds"
 
+# One frozen table holds one start. The revision's own base layers are that start, since the change
+# to the function must leave them as they are. That the revision keeps the base's netlist is shown
+# by equiv against the same synthesized netlist as the base, and that it keeps every west, east and
+# south pin by checks/compare_pins.py (make check-pins).
 [frozen]
-start = "build/base/final.def"
-keep = ["ports", "logic", "pins", "pin_order"]
-reason = "the revision keeps the base netlist and every pin of the west, east and south edges; only placement and routing are redone"
+start = "build/strip/base_layers.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "the change to the function is made in metal and vias alone, on the revision's base layers with spare cells"
 
 # The revision's own target, its outline of 187.488 x 218.430 um (runs/outline.rst)
 [[goal]]
@@ -87,3 +91,10 @@ build = "python3 tests/faults/cut_scan_enable.py build/strip/final.v"
 command = "python3 checks/scan_shift.py --netlist build/strip/final.v --out build/scan/strip --threads 4"
 says = "cycles  FAIL"
 needs = ["build/strip/final.v"]
+
+[[fault]]
+name = "late_macro_clock"
+build = "python3 tests/faults/late_macro_clock.py build/strip/clock_fast.tsv"
+command = "python3 checks/check_clock.py --dumps build/strip --sdc constraints/func.sdc constraints/shift.sdc"
+says = "FAIL fast func core_clk macro lead"
+needs = ["build/strip/clock_slow.tsv", "build/strip/clock_typical.tsv", "build/strip/clock_fast.tsv"]

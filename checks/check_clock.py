@@ -7,6 +7,7 @@ from pathlib import Path
 
 INSERTION_LIMIT_PS = {"core_clk": 350.0, "ctl_clk": 420.0}
 SKEW_LIMIT_PS = 80.0
+LEAD_MIN_PS = {"fast": 10.0}   # SRAM clock pins ahead of the mean flop, low end of the plan's 10 to 20 ps
 CORNERS = ("slow", "typical", "fast")
 CLOCKS = {"func": ("core_clk", "ctl_clk"), "shift": ("scan_clk",)}
 MACROS = 8
@@ -96,6 +97,14 @@ def main():
                 if clock in INSERTION_LIMIT_PS:
                     report.check(f"{corner} {mode} {clock} insertion", max(late) <= INSERTION_LIMIT_PS[clock],
                                  f"{max(late):.1f} ps, limit {INSERTION_LIMIT_PS[clock]:.0f}")
+                if mode == "func" and macros:
+                    lead = sum(flops) / len(flops) - sum(macros) / len(macros)
+                    detail = f"macro pins {lead:.1f} ps ahead of the mean flop on average"
+                    if corner in LEAD_MIN_PS:
+                        report.check(f"{corner} {mode} {clock} macro lead", lead >= LEAD_MIN_PS[corner],
+                                     detail + f", at least {LEAD_MIN_PS[corner]:.0f}")
+                    else:
+                        print(f"INFO {corner} {mode} {clock} macro lead: {detail}")
 
             tree = [row for row in rows if row["mode"] == mode]
             worst = max(tree, key=lambda row: row["slew_ps"])

@@ -10,7 +10,10 @@ that holds each bank's corrected word (section Pipeline), and rows C2 to C11
 from the review of the fix for C1. Rows D1 to D5 come from the review of
 the rebuilt macro clock branches (section Clock tree), and rows E1 to E10
 from the review of the area recovery of Release 1.1 (sections Clock tree,
-Outline and The revision). A later change to the architecture is reviewed
+Outline and The revision). Rows F1 to F5 come from the review of Release
+1.2, the spare cells in the base layers and the change of the injection
+registers in metal alone (section Spare cells, and the Mataro-HB interface,
+section Error injection). A later change to the architecture is reviewed
 the same way and adds its rows here.
 
 Section names refer to the Mataro-HB plan unless the Mataro-HB interface is
@@ -439,6 +442,77 @@ named.
        halos, since the channels hold only the clock rows. The locked
        outline rests on that reading.
      - ``checks/check_floorplan.py`` (rows, strip height)
+   * - F1
+     - An injection is armed on bank 5 with INJ_DATA = 0x3, and a write of
+       INJ_DATA = 0 is posted. The armed flag falls at the core edge that
+       loads the injected word into the bank's write register, the control
+       edge after it takes the write, and the macro stores the word one edge
+       later with the mask 0. The planned double error never comes.
+     - high
+     - The injection is busy from the arm until the macro has stored the
+       word: the armed flag, or the bank whose write register holds the
+       injected word and has not written it. ARM reads busy, and INJ_CTRL,
+       INJ_DATA and INJ_CHECK ignore writes while it is high (Mataro-HB
+       interface, section Error injection).
+     - ``+test=injection`` (mask writes in every core cycle from the arm to
+       two control cycles after ARM reads 0, at both distances from load
+       to store; each reset alone while busy); ``tests/test_model.py``
+   * - F2
+     - The floorplan sizes the band from the netlist's cell area. Spare
+       cells in the netlist add a 191st row, so the base die grows to
+       41,965.4 um2 against the locked 41,914.9, the revision's to 41,003.6
+       against 40,953.1, and the west and east pins move by 0.27 um.
+     - high
+     - The spare cells are placed after the floorplan, which is sized from
+       the committed netlist of record of Release 1.1, so the outline,
+       rows, macro places and pins stay (section Spare cells).
+     - sign-off goals (die area); ``rebuilt`` on the pin files, unchanged
+       since Release 1.1; ``make check-pins`` (each revision against its
+       committed views, 0 of 397 differ); run record Base layers with
+       spare cells
+   * - F3
+     - The change was to run in the router tool, whose functional changes
+       are untried and whose database OpenROAD cannot read. Wires made
+       FIXED stall the router, and sign-off opens the frozen start as DEF.
+     - high
+     - The metal stages run in OpenROAD on the base-layer DEF. Only the
+       touched nets lose their wires, with the few untouched nets whose
+       pins the router then cannot reach (DRT-1231). No wire is fixed, and
+       no repair runs. Sign-off reads the final DEF and the base-layer DEF.
+     - the stage's log (nets routed again, router violations); sign-off
+       ``frozen`` (base layers, no cell added, moved or removed)
+   * - F4
+     - Placement and repair dropped and added cells differently in each
+       revision, so an edit list keyed to the netlist of record names nets
+       that are absent or split, and a cloned enable takes the guard on one
+       clone only. A spare output joined to a driven net makes two drivers.
+     - high
+     - ``flow/metal_edits.py`` derives the edits of each revision from its
+       own routed netlist. A gate is inserted at a net's driver, so every
+       load behind it, buffers and clones included, takes the change. The
+       edits are tie cuts, load moves and joins. The edited netlist is
+       simulated against the synthesized RTL on 202,752 patterns and
+       proved equal to it before routing.
+     - the proof of each edited netlist (``make`` target ``10_equiv.ok``);
+       sign-off ``equiv`` and ``rtl``; faults ``arm_read_left_out`` and
+       ``crossed_metal_edit``
+   * - F5
+     - The scan stage swaps flops by master and placement stitches every
+       scan input, so a spare flop with its clock tied sits in a chain that
+       never shifts; left unswapped or unstitched it fails the chain check.
+     - high
+     - The spare flops are scan flops, created before the chains are
+       stitched, with their data input tied low and their clock on the
+       core clock, so the tree builder hangs each on its nearest leaf
+       (section Spare cells).
+     - ``checks/check_floorplan.py`` (8 chains of 581 to 582);
+       ``checks/scan_shift.py`` on both final netlists
+
+The review of Release 1.2 also found that the new paths have one core
+period, not a control period: the busy flag runs from core registers into
+``ctl_clk`` registers, and the ID from ``csr_araddr``, with its 890 ps input
+delay, to the read data register. Sign-off times both as they are, with no
+exception.
 
 The review also worked these through and found them sound: the token format,
 the window mapping, distance 65536 with whole-word writes, the boundary
@@ -573,3 +647,17 @@ Listed misses
   catches its fault.
 - Literals that cross a word are not model-checked. The model's literal is
   one byte, and crossing literals rest on the bench.
+- Row F1's bench run takes its first register write 8 core edges after the
+  control edge of the arm, where the slave could take one at 6, so the two
+  earliest cases are not run. It reads ARM at the arm's own edge and at the
+  next control edge.
+- A control reset alone after the injected word is loaded, and before the
+  SRAM stores it, has no test. Whether a core reset in that window stores or
+  drops the word cannot be seen at the ports, and the specification leaves
+  the order free.
+- The Python model has no time, so it cannot hold a word between its load
+  and the SRAM write. The busy window rests on the bench.
+- With a second draw of mutants (``--seed 2``), mutant 23 survives: bit 6
+  of the data in bank 3's decoder. The errors run injects one random bit per
+  bank. A run that injects every data and check bit in every bank would kill
+  it. Sign-off's own draw does not take it.

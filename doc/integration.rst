@@ -17,6 +17,28 @@ cells at synthesis), and each names the run record in ``runs/`` that gives
 it. Both revisions are routed and pass sign-off.
 Figures that rest on the macro's typical-only view are estimates.
 
+Changes in Release 1.2
+----------------------
+
+Release 1.2 changes the function in the metal and via layers alone. The
+base layers of both revisions, laid out again with 297 spare cells, keep
+the outline, the macro places and every pin of Release 1.1, so the chip's
+floorplan and pin planning do not change. What the chip and its software see:
+
+- ID reads 0x4842_0002 (was 0x4842_0001). Software can tell Release 1.2
+  from it.
+- An injection stays busy until the SRAM has stored the injected word.
+  While it is busy, ARM (STATUS[8] and INJ_CTRL[8]) reads 1, and writes to
+  INJ_CTRL, INJ_DATA and INJ_CHECK are ignored with an OKAY response. A
+  write issued after ARM has been read as 0 always takes effect. Software
+  that kept the old rule, not to change the masks while ARM reads 1, needs
+  no change (Mataro-HB interface, section Error injection).
+- The timing views, the functional and shift SDC and the LEF's blockages
+  are new, since the routing changed. The LEF's size and every pin shape,
+  and the pin files, are those of Release 1.1.
+- The scan chains hold 581 or 582 flops each (578 before), the spare flops
+  among them. Pattern generation must take the new netlist.
+
 Outline and placement
 ---------------------
 

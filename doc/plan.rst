@@ -890,8 +890,10 @@ Verification
 The specification and a Python reference model come first. The testbench is
 written from the specification, and its runs are ``+test=literals``,
 ``copies``, ``errors``, ``backpressure``, ``resets``, ``host``, ``lz4like``,
-``random`` (seeds 1 and 2), ``latency`` and ``workload``. The workload run
-prints the literal and copy rates, and the latency run prints the worst token
-latency. Two small Murphi models (``make model``) check the token and output
+``random`` (seeds 1 and 2), ``latency``, ``workload`` and ``injection``. The
+workload run prints the literal and copy rates, and the latency run prints
+the worst token latency. The injection run checks the busy window of an
+injection against register writes in every control cycle around it. Twelve
+runs are the most that sign-off takes. Two small Murphi models (``make model``) check the token and output
 handshakes and the copy pipeline with its slots, near buffer and staging word.
 The design review table lists which run covers each finding.

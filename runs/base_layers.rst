@@ -99,6 +99,19 @@ revision DEF    ``0a31fb1c9edcfa336e21e7dd07931bb4a36bbce9310d6849e42a085da8c0e0
 revision GDS    ``926b337fb86bb2bd63b62d41cacdf9c4b9bc22ebafa0ccd36db75ba9638c2bed``
 ==============  ====================================================================
 
-Not run in this record: ``signoff run --release`` and the whole sign-off
-after the views were copied, which the next section of the release record
-gives.
+Sign-off of the base-layer commit
+---------------------------------
+
+Commit 0976191 holds these base layers, the netlist of record and the
+copied views. Both sign-off runs and both ``--release`` runs were made on
+it, on the build above, two at a time::
+
+   SIGNOFF PASS mataro_hb: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS mataro_hb_strip: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS mataro_hb: 31 passed; not applicable: frozen, antenna, levels   (--release)
+   SIGNOFF PASS mataro_hb_strip: 32 passed; not applicable: antenna, levels     (--release)
+
+The first ``--release`` run of the base ended in five fault errors, because
+the disk filled while it copied the project for them. It was run again
+alone and passed. The record check passed in all four runs against the
+Release 1.1 figures of runs/signoff.csv, which were not renewed here.

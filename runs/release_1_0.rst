@@ -84,6 +84,51 @@ of 20 in control), the bench rates and the latency are those of record,
 since the RTL and the bench's runs are unchanged. DRC markers beyond a stock
 block and router violations are 0 in both.
 
+Worst paths
+-----------
+
+The worst setup path at SS and the worst hold path at FF of each revision,
+over both modes, from the sign-off reports of the release build (the
+layouts whose checksums are given below). ``flow/path_excerpt.py`` picks
+them and lists each path's largest stages::
+
+   base
+   worst setup at SS, mode func: +51.7 ps
+     from u_stage.base_line[4]$_SDFFE_PP0P_
+     to   u_stage.poison_offset[61]$_SDFF_PP0_
+     24 stages, 766.6 ps; the largest:
+         89.9 ps  u_stage.base_line[4]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+         48.2 ps  _31409_/Y (OR4x2_ASAP7_75t_SL)
+         47.5 ps  _31315_/Y (OR5x1_ASAP7_75t_SL)
+         37.6 ps  _31503_/Y (OA332x1_ASAP7_75t_L)
+   worst hold at FF, mode func: +10.1 ps
+     from u_stage.word_data[464]$_DFFE_PP_
+     to   u_stage.word_data[82]$_DFFE_PP_
+     1 stages, 28.5 ps; the largest:
+         28.5 ps  u_stage.word_data[464]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+
+   revision
+   worst setup at SS, mode func: +59.4 ps
+     from u_stage.present[10]$_SDFF_PP0_
+     to   u_stage.base_line[51]$_SDFFE_PP0P_
+     30 stages, 759.3 ps; the largest:
+         78.5 ps  u_stage.present[10]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+         38.6 ps  _27956_/Y (AO32x2_ASAP7_75t_SL)
+         37.3 ps  _28057_/Y (AO331x1_ASAP7_75t_SL)
+         36.9 ps  _28134_/Y (OA331x2_ASAP7_75t_SL)
+   worst hold at FF, mode shift: +10.5 ps
+     from csr_wdata[24]
+     to   u_csr.inj_data[24]$_SDFFE_PP0P_
+     3 stages, 46.6 ps; the largest:
+         32.1 ps  _30532_/Y (OA331x1_ASAP7_75t_R)
+         12.7 ps  input2608/Y (BUFx3_ASAP7_75t_SL)
+          1.8 ps  csr_wdata[24] (in)
+
+The stage delays exclude the clock paths, which the slack counts too. The
+setup paths are the staging register's offset and line arithmetic, not the
+read path from the banks. The hold paths are a register-to-register path
+with one stage in the base and a port path in shift mode in the revision.
+
 Checksums
 ---------
 

@@ -105,6 +105,50 @@ every class)::
    strip ff: tokens in +304.35 / +39.93, stream out +339.54 / +22.91, control out +596.22 / +21.21
    chip timing PASS (base, strip at ss, ff)
 
+Worst paths
+-----------
+
+The worst setup path at SS and the worst hold path at FF of each revision,
+over both modes. The release build was not kept, so a checkout of 70cc7d5
+was built again with ``make layout`` (the same DEF checksums as below) and
+``signoff run --only slack`` read the paths, which
+``flow/path_excerpt.py`` picks with their largest stages::
+
+   base
+   worst setup at SS, mode func: +50.6 ps
+     from u_stage.present[10]$_SDFF_PP0_
+     to   clockgate$_9
+     25 stages, 696.9 ps; the largest:
+         59.9 ps  u_stage.present[10]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+         39.7 ps  _28054_/Y (AO32x1_ASAP7_75t_L)
+         38.9 ps  _28146_/Y (OA332x1_ASAP7_75t_L)
+         37.8 ps  _27754_/Y (OR4x1_ASAP7_75t_SL)
+   worst hold at FF, mode func: +10.5 ps
+     from u_stage.word_data[45]$_DFFE_PP_
+     to   u_stage.present[5]$_SDFF_PP0_
+     1 stages, 32.7 ps; the largest:
+         32.7 ps  u_stage.word_data[45]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+   revision
+   worst setup at SS, mode func: +48.4 ps
+     from u_copy_seq.split_valid$_SDFFE_PP0P_
+     to   u_copy_seq.offset[15]$_SDFF_PP0_
+     27 stages, 771.7 ps; the largest:
+         88.8 ps  u_copy_seq.split_valid$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+         50.4 ps  _36052_/Y (OR4x2_ASAP7_75t_SL)
+         48.1 ps  _28526_/Y (OA211x2_ASAP7_75t_SL)
+         45.1 ps  _36029_/Y (AO32x2_ASAP7_75t_SL)
+   worst hold at FF, mode func: +10.6 ps
+     from u_out.out_tdata[71]$_SDFFE_PP0P_
+     to   g_bank[2].u_bank.write_data_q[9]$_DFFE_PP_
+     1 stages, 32.9 ps; the largest:
+         32.9 ps  u_out.out_tdata[71]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+
+The stage delays exclude the clock paths, which the slack counts too. The
+worst setup paths are the staging register's arithmetic in the base and the
+copy sequencer's offset in the revision, both far from the read path from
+the banks. Both worst hold paths have a single stage, a register straight
+into a register.
+
 Checksums
 ---------
 
@@ -122,7 +166,7 @@ revision DEF       ``29f1b7ce7513351abbfd416a5ff5aa952b443cfb394ac2a81b1ab95bdfa
 revision GDS       ``732942d794764024003d52487fecce63271c7f36a55106cd6226a4061caa3ba4``
 =================  ================================================================
 
-Release 1.0's base was ``11e26926...9351`` (DEF) and ``9bf00fdd...6dae``
+Release 1.0's base was ``11e26963...9351`` (DEF) and ``9bf00fdd...6dae``
 (GDS), and its revision ``9329c14e...5e6c`` and ``b3acd8f3...08e2``.
 
 Release 1.0 still builds

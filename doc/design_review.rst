@@ -495,7 +495,7 @@ named.
        proved equal to it before routing.
      - the proof of each edited netlist (``make`` target ``10_equiv.ok``);
        sign-off ``equiv`` and ``rtl``; faults ``arm_read_left_out`` and
-       ``crossed_metal_edit``
+       ``metal_edit_tied_high``
    * - F5
      - The scan stage swaps flops by master and placement stitches every
        scan input, so a spare flop with its clock tied sits in a chain that

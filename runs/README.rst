@@ -52,6 +52,8 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `release_1_1`_    strip    sign-off            +48.4   0       +10.6    0         0    4,531     187.49 x 218.43
 `base_layers`_    base     sign-off            +52.8   0       +10.6    0         0    4,536     187.49 x 223.56
 `base_layers`_    strip    sign-off            +60.4   0       +10.6    0         0    4,554     187.49 x 218.43
+`metal_change`_   base     sign-off, failed    +41.9   0       +10.6    0         14   4,536     187.49 x 223.56
+`metal_change`_   strip    sign-off, failed    +21.5   0       +10.6    0         16   4,554     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -84,6 +86,8 @@ after it resized. The `release_1_1`_ rows are the area-recovered layouts of
 Release 1.1, whose sign-off area counts cells without taps (4,528 and
 4,560 um2 with them). The `base_layers`_ rows are the base layers with
 297 spare cells, on the Release 1.1 RTL, built from the netlist of record.
+The `metal_change`_ rows are the change of Release 1.2 made in metal on
+them, whose DRC column counts the routing check's spacing markers.
 The record `liberty_hold`_
 covers the hand-off views of the same layouts.
 
@@ -105,3 +109,4 @@ covers the hand-off views of the same layouts.
 .. _area_by_cause: area_by_cause.rst
 .. _release_1_1: release_1_1.rst
 .. _base_layers: base_layers.rst
+.. _metal_change: metal_change.rst

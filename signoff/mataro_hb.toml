@@ -127,8 +127,8 @@ says = "still differ after the edits"
 needs = ["build/base/base_layers.v", "build/base/base_layers.def", "build/synth/mataro_hb.v"]
 
 [[fault]]
-name = "crossed_metal_edit"
-build = "python3 tests/faults/cross_metal_edit.py build/base/10_edits.tcl"
+name = "metal_edit_tied_high"
+build = "python3 tests/faults/tie_metal_edit_high.py build/base/10_edits.tcl"
 command = "make metal-proof-base"
 says = "Verdict: NOT-EQUIVALENT"
 needs = ["build/base/10_edits.tcl", "build/base/base_layers.def", "build/synth/mataro_hb.v"]

@@ -10,34 +10,39 @@ status, error counters, the first-poison offset and error injection. It is one
 flat ASAP7 block at 1.125 GHz, laid out twice: the base, and a revision that
 gives up a north strip to the neighbouring block.
 
-<img src="doc/mataro_hb_layout.png" alt="Routed base layout" width="300">
+<img src="doc/mataro_hb_layout.png" alt="Routed base layout with the metal change" width="300">
 
 ## Targets and results
 
-Figures come from Release 1.1: `make signoff` from a clean checkout of the
-release commit, built at 8 threads, and `signoff run` on its final layouts
-(the run record Release 1.1 names the commit and gives the run). runs/signoff.csv
-holds the recorded sign-off figures. Timing is with extracted parasitics, 5%
+Figures come from the layouts of Release 1.2 as they stand: the base layers
+with spare cells and the change made in metal on them, built at 8 threads,
+and `signoff run --record` on them (run record Metal change of Release 1.2).
+They are not signed off: the routing and DRC checks find 14 and 16 spacing
+markers at the rerouted nets, listed in tb/pending, and no clean-checkout
+release run was made. runs/signoff.csv holds the recorded sign-off figures.
+Release 1.1 (below) is the signed-off release. Timing is with extracted parasitics, 5%
 OCV and the SRAM's typical-only view derated by 10%, so every path that
 starts or ends at a macro rests on an estimate.
 
 | Target | Limit | Base | Revision | Measured by |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | `signoff run` |
-| Setup, core 1.125 GHz, SS | >= 0 | +50.6 ps | +48.4 ps | sign-off slack |
-| Hold, FF (8 ps uncertainty) | >= 0 | +10.5 ps | +10.6 ps | sign-off slack |
-| Setup, scan shift 100 MHz, SS | >= 0 | +5.42 ns | +5.40 ns | sign-off slack |
-| Insertion delay, core / control, SS | <= 350 / 420 ps | 247.1 / 243.2 ps | 239.5 / 234.1 ps | checks/check_clock.py |
-| Skew with SRAM pins, SS | <= 80 ps | 52.6 ps | 45.9 ps | checks/check_clock.py |
-| Clock transition, every pin of the tree, SS | <= 60 ps | 52.0 ps | 50.9 ps | checks/check_clock.py, every corner and mode |
-| Utilization, routed | <= 49.5% / 55% | 48.2% | 53.9% | checks/check_floorplan.py |
+| Sign-off verdict | SIGNOFF PASS | not signed off: routing, drc (listed) | not signed off: routing, drc (listed) | `signoff run` |
+| Setup, core 1.125 GHz, SS | >= 0 | +41.9 ps | +21.5 ps | sign-off slack |
+| Hold, FF (8 ps uncertainty) | >= 0 | +10.6 ps | +10.6 ps | sign-off slack |
+| Setup, scan shift 100 MHz, SS | >= 0 | +5.37 ns | +5.35 ns | sign-off slack |
+| Insertion delay, core / control, SS | <= 350 / 420 ps | 251.0 / 244.3 ps | 255.7 / 250.6 ps | checks/check_clock.py |
+| Skew with SRAM pins, SS | <= 80 ps | 51.2 ps | 48.6 ps | checks/check_clock.py |
+| SRAM clock lead, FF | >= 10 ps (plan: 10 to 20 ps) | 16.7 ps | 17.0 ps | checks/check_clock.py |
+| Clock transition, every pin of the tree, SS | <= 60 ps | 51.1 ps | 50.8 ps | checks/check_clock.py, every corner and mode |
+| Utilization, routed | <= 49.5% / 55% | 48.6% | 54.2% | checks/check_floorplan.py |
 | Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | sign-off goals |
 | Static IR drop per rail | <= 3% | 0.67% | 0.71% | sign-off ir, with each macro at its own Liberty power plus the locked 2.0 mW |
-| SLVT share of cells | <= 35% | 2.6% | 2.3% | checks/check_floorplan.py |
-| DRC markers beyond a stock block | 0 | 0 | 0 | sign-off drc |
+| SLVT share of cells | <= 35% | 2.3% | 2.7% | checks/check_floorplan.py |
+| DRC markers beyond a stock block | 0 | 8 (at the metal change) | 11 (at the metal change) | sign-off drc |
 | LVS (traced, no device deck in the kit) | pass | pass | pass | sign-off lvs |
 | Signal layers, power layers | M1-M7, M8-M9 | met | met | sign-off routing |
-| Pins west, east, south; none north | as planned | met | same as base, 0 of 397 differ | checks/compare_pins.py, `[frozen]` |
+| Pins west, east, south; none north | as planned | met, 0 of 397 differ from Release 1.1 | same as base, 0 of 397 differ | checks/compare_pins.py, `[frozen]` |
+| Metal-only change | no cell added, moved, removed or resized | 0, 42 nets routed again | 0, 41 nets routed again | sign-off frozen (base layers) |
 | Timing views at the chip, SS and FF | no negative slack, every port timed | met | met | checks/chip_timing.py |
 | Literal throughput | >= 7.9 B/cycle | 8.00 | 8.00 | bench +test=workload |
 | Copy throughput | >= 7.9 B/cycle | 7.98 | 7.98 | bench +test=workload |
@@ -45,16 +50,58 @@ starts or ends at a macro rests on an estimate.
 | Token latency | <= 7 cycles | 7 (literal 6, near copy 7, copy from SRAM 7) | (same netlist) | bench +test=latency |
 | Coverage, lines / branches | >= 90% | 100% / 98.7% | 100% / 98.7% | sign-off coverage |
 | Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off mutants |
-| Scan chains | 8, full scan | 8 chains of 578, all shift | same | checks/scan_shift.py |
-| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; Mataro-HB plan, section Size) | 25,892 synthesized, 29,369 placed | 29,730 placed | synthesis, sign-off size, placement |
-| Power, workload (leakage) | estimate | 54.0 mW (1.07 mW) | 54.3 mW (1.07 mW) | sign-off power, macros as for the IR drop |
+| Scan chains | 8, full scan | 8 chains of 581 and 582, all shift | same | checks/scan_shift.py |
+| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; Mataro-HB plan, section Size) | 25,892 in the netlist of record, 29,638 placed with 297 spare | 29,838 placed | synthesis, sign-off size, placement |
+| Power, workload (leakage) | estimate | 54.2 mW (1.07 mW) | 54.0 mW (1.07 mW) | sign-off power, macros as for the IR drop |
 
-Sign-off counts 25,884 cells in the synthesized netlist, where synthesis
-reports 25,892. The power and the IR drop rest on a sum: sign-off adds the
+Sign-off counts 26,363 cells in the synthesis of the changed RTL, which
+is now its reference for equivalence; the layouts keep the netlist of
+record. The power and the IR drop rest on a sum: sign-off adds the
 locked 2.0 mW to each macro's own Liberty power, which the typical view
 charges on every clock edge, so the eight macros count 41.7 mW of the
 total. The block is a single level, so flat timing across a hierarchy has
 nothing to judge here.
+
+## Release 1.2 (in progress, not released)
+
+Release 1.2 puts spare cells into the base layers of both revisions and then
+changes the function in metal and vias alone, as a change after the base
+layers of the chip are made would be.
+
+- Base layers. 297 spare cells in 27 clusters (about 1% of the placed
+  cells, 33.5 um2) on a grid over the band and beside the control slave and
+  the units most often changed; spare flops on the scan chains and the core
+  clock. The layouts are built from the committed netlist of record of the
+  Release 1.1 RTL (`netlist/mataro_hb.v`), so the outline, rows, macros and
+  every pin stay. Commit 0976191 holds them; both revisions gave SIGNOFF
+  PASS there, also with `--release` (run record Base layers with spare
+  cells). Utilization 48.6% and 54.2%.
+- The change. INJ_CTRL, INJ_DATA and INJ_CHECK ignore writes, and ARM reads
+  1, until the SRAM has stored the injected word, and ID reads 0x4842_0002
+  (Mataro-HB interface, section Error injection). Specification, model and
+  the bench's `injection` run came first (commit ced22a0), then the RTL
+  (a2945d9).
+- The metal change (9b6d8a6). `flow/metal_edits.py` derives each
+  revision's edits from its own routed netlist: 55 pin edits and 14 spare
+  gates in each. Each edited netlist is proved equal to the changed RTL
+  before routing. The touched nets are then routed in OpenROAD with every
+  other net held. Sign-off's frozen check finds no cell added, moved,
+  removed or resized against each revision's base-layer DEF, and `rtl` and
+  `equiv` pass against the changed RTL. Setup at SS is +41.9 and +21.5 ps,
+  hold at FF +10.6 ps in both (run record Metal change of Release 1.2).
+
+Open:
+
+- The routing and DRC checks find 14 and 16 spacing markers (corner
+  spacing and end of line) between the rerouted nets and the held wires, so
+  the metal change is not signed off. They stand in tb/pending. A route with
+  every net ordinary meets the router's DRT-1231 on pins of untouched nets.
+- No `make signoff` from a clean checkout and no `--release` run were made
+  on the metal change, and the release views in `release/` are those of
+  this build, not of a release run.
+- The items that Releases 1.1 and 1.0 left open stay open. With a second
+  draw of mutants, mutant 23 (a data bit of bank 3's decoder) survives
+  (Mataro-HB design review, section Listed misses).
 
 ## Release 1.1
 
@@ -178,15 +225,19 @@ The test command, which CI runs on every landing:
 It runs the sign-off groups that need only the sources (lock, design, bench,
 coverage, mutants), the reference model's tests, the SECDED decoder test, the
 SRAM model's pin check, synthesis, the flow through global placement for both
-revisions with the floorplan check, the equivalence proof of the placed
-netlist and the early sign-off run on both placed layouts.
+revisions with the floorplan check, the metal change derived on the placed
+base and its equivalence proof against the RTL, and the early sign-off run on
+both placed layouts. It took 7.5 minutes on a clean clone.
 
 Other targets:
 
 | Target | What it builds or runs |
 |---|---|
 | `make synth` | synthesis at the mission clock into build/synth |
-| `make layout` | both revisions to GDS in build/base and build/strip |
+| `make layout` | both revisions to GDS in build/base and build/strip: the base layers from the netlist of record, then the metal change |
+| `make base-layers` | the base layers alone (`base_layers.def`) |
+| `make netlist-of-record` | the synthesized netlist of the checked-out RTL into `netlist/` |
+| `make metal-paths` | the worst setup and hold through every net of the metal change |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin file in build/handoff |
 | `make signoff` | everything from a clean checkout, both sign-off runs and the own checks |
 | `make check-clock`, `make check-control-paths` | the clock check of both final layouts, the control-path check |

@@ -20,10 +20,13 @@ Figures that rest on the macro's typical-only view are estimates.
 Changes in Release 1.2
 ----------------------
 
-Release 1.2 changes the function in the metal and via layers alone. The
-base layers of both revisions, laid out again with 297 spare cells, keep
-the outline, the macro places and every pin of Release 1.1, so the chip's
-floorplan and pin planning do not change. What the chip and its software see:
+Release 1.2 changes the function in the metal and via layers alone. It is
+not released yet: its metal change leaves spacing markers that the sign-off
+routing and DRC checks fail on (Mataro-HB run record Metal change of Release
+1.2). The base layers of both revisions, laid out again with 297 spare
+cells, keep the outline, the macro places and every pin of Release 1.1, so
+the chip's floorplan and pin planning do not change. What the chip and its
+software will see:
 
 - ID reads 0x4842_0002 (was 0x4842_0001). Software can tell Release 1.2
   from it.
@@ -38,6 +41,10 @@ floorplan and pin planning do not change. What the chip and its software see:
   and the pin files, are those of Release 1.1.
 - The scan chains hold 581 or 582 flops each (578 before), the spare flops
   among them. Pattern generation must take the new netlist.
+
+The views in ``release/`` are now those of this Release 1.2 build, which is
+not signed off. Until it is, the chip takes the views of Release 1.1 from
+commit 70cc7d5, whose figures these notes give.
 
 Outline and placement
 ---------------------

@@ -161,12 +161,22 @@ DRC deck: M4.S.2 (spacing)                4     2
 ========================================  ====  ========
 
 The router holds its new wires to the plain spacing of special wiring, not
-to the corner and end-of-line rules that hold between ordinary wires. A
-route in a session with every net ordinary, and the touched nets' wires
-taken out, meets DRT-1231 instead. A third try held only the 43 nets that
-the five attempts had listed, and met DRT-1231 on two more pins. These
-markers stay open (tb/pending), so neither revision's metal change is
-signed off.
+to the corner and end-of-line rules that hold between ordinary wires. Three
+other routes were tried, none of them committed:
+
+- Every net ordinary, with the touched nets' wires taken out, meets
+  DRT-1231 (first section).
+- Every net ordinary but those whose pins the router had failed on, held as
+  special wiring and listed attempt by attempt: the lists did not settle.
+  The base held 45 nets after seven attempts (18, 3, 1, 1, 20 and 2 new
+  pins), the revision 65 after six (22, 4, 22, 2 and 15).
+- Every untouched net held, and the touched nets given twice the spacing of
+  the rules: over 400 router violations were left after six iterations in
+  each revision, against the doubled spacing.
+
+These markers stay open (tb/pending), so neither revision's metal change is
+signed off. A next try can hold every net but the few that lie beside the
+rerouted wires, so that the router sees all rules between those.
 
 Timing of the new paths, each the worst through any net that the change
 added (``make metal-paths``, one corner a session, the flow's extraction):

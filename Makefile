@@ -59,7 +59,7 @@ $(LAYOUT)/%/base_layers.def $(LAYOUT)/%/base_layers.v: $(LAYOUT)/%/9_eco.key ;
 
 # METAL CHANGE
 # The base layers above stay as they are. The change to the function is made in metal alone: the
-# edits are derived from each layout's own netlist, applied in OpenROAD, proved equal to the RTL
+# edits are derived from each layout's own netlist, applied by the layout tool, proved equal to the RTL
 # before any routing, and routed. GOLDEN is the synthesized netlist of the RTL now checked out.
 GOLDEN ?= $(SYNTH_NETLIST)
 METAL_SOURCES := flow/metal_edits.py flow/netlist_model.py flow/settings.tcl flow/settings.py
@@ -69,10 +69,8 @@ METAL_SOURCES := flow/metal_edits.py flow/netlist_model.py flow/settings.tcl flo
 	  || { tail -n 20 $*/10_edits.log; exit 1; }
 	@cat $*/10_edits.log
 	mv $@.new $@
-%/10_edit.v: %/10_edits.tcl flow/10_edit.tcl flow/read_layout.tcl
-	rm -f $*/10_freed.txt
-	LAYOUT_DIR=$* $(OPENROAD) -no_init -exit flow/10_edit.tcl > $*/10_edit.log 2>&1 \
-	  || { tail -n 20 $*/10_edit.log; exit 1; }
+%/10_edit.v: %/10_edits.tcl flow/10_edit.tcl flow/metal_apply.tcl flow/read_layout.tcl
+	LAYOUT_DIR=$* $(PNR) flow/10_edit.tcl $*/10_edit.log || { tail -n 20 $*/10_edit.log; exit 1; }
 	@grep '^metal change' $*/10_edit.log
 # The edited netlist is proved equal to the RTL before it is routed.
 %/10_equiv.ok: %/10_edit.v $(SYNTH_NETLIST)
@@ -81,26 +79,14 @@ METAL_SOURCES := flow/metal_edits.py flow/netlist_model.py flow/settings.tcl flo
 	  || { tail -n 5 $*/10_equiv.log; exit 1; }
 	@tail -n 1 $*/10_equiv.log
 	touch $@
-# The route may take a few attempts: each lists the untouched nets that the touched ones ran into
-# (10_freed.txt), and the next routes those too. A new edit starts the list again.
-$(LAYOUT)/%/10_metal.key: $(LAYOUT)/%/10_equiv.ok flow/10_metal.py flow/10_netlist.tcl flow/read_layout.tcl \
-  flow/settings.tcl flow/settings.py
-	@{ echo "variant $*"; sha256sum $^ $(@D)/10_edit.def; } > $@.new
-	@if cmp -s $@.new $@ && [ -f $(@D)/final.def ]; then rm $@.new; touch $@; else \
-	  echo "10_metal $*"; \
-	  for attempt in 1 2 3 4 5 6; do \
-	    LAYOUT_DIR=$(@D) $(OPENROAD) -python -no_init -threads $(METAL_THREADS) -exit flow/10_metal.py \
-	      > $(@D)/10_metal.log 2>&1 && break; \
-	    cp $(@D)/10_metal.log $(@D)/10_metal_$$attempt.log; \
-	    grep -q 'listed for the next attempt' $(@D)/10_metal.log && [ $$attempt -lt 6 ] \
-	      || { rm -f $@.new; tail -n 30 $(@D)/10_metal.log; exit 1; }; \
-	    grep 'listed for the next attempt' $(@D)/10_metal.log; \
-	  done; \
-	  LAYOUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/10_netlist.tcl > $(@D)/10_netlist.log 2>&1 \
-	    || { rm -f $@.new; tail -n 20 $(@D)/10_netlist.log; exit 1; }; \
-	  grep '^metal change' $(@D)/10_metal.log; \
-	  mv $@.new $@; fi
-METAL_THREADS ?= 8
+# The route starts from the ECO stage's database, which is the base-layer DEF. It applies the
+# proved edit list again, and stops unless the connections before routing are the proved ones.
+$(LAYOUT)/%/10_metal.key: $(LAYOUT)/%/9_eco.key $(LAYOUT)/%/10_equiv.ok $(LAYOUT)/%/10_edits.tcl $(LAYOUT)/%/10_edit.v \
+  flow/10_metal.tcl flow/metal_apply.tcl $(TIMING_COMMON)
+	$(call stage,10_metal)
+	@cmp -s $(@D)/10_edit.conn $(@D)/10_metal_edit.conn \
+	  || { rm -f $@; echo "10_metal $*: its connections before routing are not the proved ones"; exit 1; }
+	@grep '^metal change' $(@D)/10_metal.log
 
 # The derivation and the proof again, whatever is up to date, for the planted faults of sign-off
 metal-edits-%:
@@ -108,7 +94,7 @@ metal-edits-%:
 	  --def $(LAYOUT)/$*/base_layers.def --golden $(GOLDEN) --tcl $(LAYOUT)/$*/10_edits_again.tcl \
 	  --table $(LAYOUT)/$*/10_edits_again.tsv
 metal-proof-%:
-	LAYOUT_DIR=$(LAYOUT)/$* $(OPENROAD) -no_init -exit flow/10_edit.tcl > $(LAYOUT)/$*/10_edit.log 2>&1 \
+	LAYOUT_DIR=$(LAYOUT)/$* $(PNR) flow/10_edit.tcl $(LAYOUT)/$*/10_edit.log \
 	  || { tail -n 20 $(LAYOUT)/$*/10_edit.log; exit 1; }
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT)/$*/10_edit.v EQUIV_DIR=$(LAYOUT)/$*/eqcheck_again
 

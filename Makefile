@@ -75,7 +75,7 @@ METAL_SOURCES := flow/metal_edits.py flow/netlist_model.py flow/settings.tcl flo
 # The edited netlist is proved equal to the RTL before it is routed.
 %/10_equiv.ok: %/10_edit.v $(SYNTH_NETLIST)
 	rm -f $@
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$< EQUIV_DIR=$*/eqcheck > $*/10_equiv.log 2>&1 \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$< EQUIV_DIR=$*/equiv > $*/10_equiv.log 2>&1 \
 	  || { tail -n 5 $*/10_equiv.log; exit 1; }
 	@tail -n 1 $*/10_equiv.log
 	touch $@
@@ -96,7 +96,7 @@ metal-edits-%:
 metal-proof-%:
 	LAYOUT_DIR=$(LAYOUT)/$* $(PNR) flow/10_edit.tcl $(LAYOUT)/$*/10_edit.log \
 	  || { tail -n 20 $(LAYOUT)/$*/10_edit.log; exit 1; }
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT)/$*/10_edit.v EQUIV_DIR=$(LAYOUT)/$*/eqcheck_again
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT)/$*/10_edit.v EQUIV_DIR=$(LAYOUT)/$*/equiv_again
 
 # EXTRACTION
 # Each routed database is extracted from its DEF in OpenROAD, with the platform's rules and cut

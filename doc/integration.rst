@@ -12,18 +12,20 @@ What the ports and registers do is specified in the Mataro-HB interface, and
 the floorplan, clock tree and budgets are derived in the Mataro-HB plan. These
 notes give what the chip needs to place, clock, reset, time, test and power
 the block. The figures below are measured on the final layouts of both
-revisions of Release 1.1, which carry the mixed-traffic netlist (25,892
-cells at synthesis), and each names the run record in ``runs/`` that gives
-it. Both revisions are routed and pass sign-off.
+revisions of Release 1.2, which carry the mixed-traffic netlist of record
+(25,892 cells at synthesis) with 297 spare cells and the metal change, and
+each names the run record in ``runs/`` that gives it; where a section gives
+Release 1.1's figures, it says so. Both revisions are routed and pass
+sign-off.
 Figures that rest on the macro's typical-only view are estimates.
 
 Changes in Release 1.2
 ----------------------
 
-Release 1.2 changes the function in the metal and via layers alone. It is
-not released yet: its metal change leaves spacing markers that the sign-off
-routing and DRC checks fail on (Mataro-HB run record Metal change of Release
-1.2). The base layers of both revisions, laid out again with 297 spare
+Release 1.2 changes the function in the metal and via layers alone, and
+both revisions are signed off (Mataro-HB run records Metal change of
+Release 1.2 and Release 1.2). The base layers of both revisions, laid out
+again with 297 spare
 cells, keep the outline, the macro places and every pin of Release 1.1, so
 the chip's floorplan and pin planning do not change. What the chip and its
 software will see:
@@ -40,11 +42,11 @@ software will see:
   are new, since the routing changed. The LEF's size and every pin shape,
   and the pin files, are those of Release 1.1.
 - The scan chains hold 581 or 582 flops each (578 before), the spare flops
-  among them. Pattern generation must take the new netlist.
+  among them, and five of the eight chains now invert (section Scan).
+  Pattern generation must take the new netlist.
 
-The views in ``release/`` are now those of this Release 1.2 build, which is
-not signed off. Until it is, the chip takes the views of Release 1.1 from
-commit 70cc7d5, whose figures these notes give.
+The views in ``release/`` are those of Release 1.2. Release 1.1's stay at
+commit 70cc7d5.
 
 Outline and placement
 ---------------------
@@ -54,8 +56,8 @@ Both revisions are rectangles with their origin at the south-west corner.
 ================  =====================  ==========  ====================
 Revision          Die                    Die area    Utilization, routed
 ================  =====================  ==========  ====================
-base              187.488 x 223.560 um   41,914.8    48.2%
-strip             187.488 x 218.430 um   40,953.0    53.9%
+base              187.488 x 223.560 um   41,914.8    48.6%
+strip             187.488 x 218.430 um   40,953.0    54.2%
 ================  =====================  ==========  ====================
 
 The die areas are in um2. The base outline is derived in the run record
@@ -154,22 +156,22 @@ less the SRAM pins' mean, in the same dumps.
 ==========================  ======  ========  ========  ========  ========  ========  ========
 Figure (ps)                 Limit   Base SS   Base TT   Base FF   Rev. SS   Rev. TT   Rev. FF
 ==========================  ======  ========  ========  ========  ========  ========  ========
-``core_clk`` insertion      350     247.1     181.3     145.8     239.5     174.8     139.2
-``ctl_clk`` insertion       420     243.2     177.7     141.8     234.1     169.1     133.4
-``core_clk`` skew           80      52.6      35.5      26.8      45.9      28.9      19.9
-``ctl_clk`` skew            80      3.1       2.6       3.3       5.6       6.0       6.5
-SRAM clock lead                     38.7      25.0      17.4      34.7      19.0      10.4
-clock transition, worst     60      52.0      44.3      41.6      50.9      38.6      36.1
+``core_clk`` insertion      350     251.0     184.1     147.5     255.7     186.4     148.1
+``ctl_clk`` insertion       420     244.3     176.9     140.7     250.6     184.0     147.5
+``core_clk`` skew           80      51.2      35.0      25.9      48.6      33.1      24.4
+``ctl_clk`` skew            80      3.1       3.4       4.1       4.8       5.5       6.5
+SRAM clock lead                     38.8      24.5      16.7      38.4      24.8      17.0
+clock transition, worst     60      51.1      43.1      40.2      50.8      36.1      31.4
 ==========================  ======  ========  ========  ========  ========  ========  ========
 
-The figures are from the release run (Release 1.1). ``scan_clk`` in shift
+The figures are from the release run (Release 1.2). ``scan_clk`` in shift
 mode has the arrivals and transitions of ``core_clk``. The block clocks its
 SRAMs ahead of its flops, which gives that time to the read path. The SRAM
 branches still carry more wire than the flop tree, so the lead shrinks at the
 fast corner. The transition is the worst at any pin of the clock network,
 against the constraints' ``set_max_transition -clock_path``. The sign-off
-run, which leaves the macro pins out, gives a latency of 222.3 ps (base) and
-213.0 ps (revision) and a skew at the registers of 11.4 ps and 11.6 ps at
+run, which leaves the macro pins out, gives a latency of 224.5 ps (base) and
+229.3 ps (revision) and a skew at the registers of 10.1 ps and 13.4 ps at
 the slow corner.
 
 Resets
@@ -328,8 +330,9 @@ these rules:
   at the slow corner with the functional constraints and the extracted
   parasitics, that every path from a ``csr_`` input ends at a register on
   ``ctl_clk`` and every path to a ``csr_`` output or ``irq`` starts at one.
-  ``csr_bresp`` and ``csr_rresp`` are tied low and have no path. Its tables
-  are in the run record Release 1.1.
+  ``csr_bresp`` and ``csr_rresp`` are tied low and have no path. It passed
+  on the layouts of Release 1.2 (65 inputs, 42 outputs, 0 failures in each
+  revision); its tables are in the run record Release 1.1.
 - ``tok_*``, ``ctl_phase`` and ``out_*`` are single-cycle paths on ``clk``
   and need no exception.
 - The macro has only a typical timing view, derated by 10% at the slow and
@@ -342,8 +345,9 @@ optimistic by at most 1 ps and pessimistic by up to 8 ps. The writer times
 the enable muxes in front of the control registers (AO32x1, OA331x1) 6 to
 10 ps faster than the quickest of their state-dependent Liberty arcs, so the
 written hold on the ``csr_`` inputs reads above the block's own, by up to
-8.6 ps (base) and 9.5 ps (revision) at SS and 5.4 ps at FF on the final
-layouts (Hold of the timing views at the AXI4-Lite inputs). Those arcs may
+8.8 ps (base) and 9.6 ps (revision) at SS and 5.5 ps at FF on the final
+layouts of Release 1.2 (run record Release 1.2; the cause is in Hold of the
+timing views at the AXI4-Lite inputs). Those arcs may
 read up to 10 ps high. It costs the chip hold margin on those inputs and
 hides no miss. All six views pass.
 
@@ -357,21 +361,22 @@ from the view's latest insertion delay through ``clk``, and
 slack, on a port that has an arc but no timed path, and on a port whose class
 needs an arc that the view lacks. The resets have a setup arc only, and
 ``scan_in`` and ``scan_en`` have none, because the views are functional and
-those paths are cut or held there. Worst slacks on the final views, in ps
-(Chip-level timing of the released views):
+those paths are cut or held there. Worst slacks on the final views of
+Release 1.2, in ps (run record Release 1.2; the method is in Chip-level
+timing of the released views):
 
 ====================  ==============  ==============  ==============  ==============
 Ports                 Base SS         Base FF         Rev. SS         Rev. FF
                       setup / hold    setup / hold    setup / hold    setup / hold
 ====================  ==============  ==============  ==============  ==============
-tokens in             +171.8 / +82.1  +305.1 / +37.7  +169.5 / +86.1  +304.4 / +39.9
-``tok_ready``         +96.6 / +65.7   +263.7 / +30.6  +110.5 / +63.2  +270.4 / +31.8
-stream out            +247.7 / +64.1  +330.7 / +29.0  +259.0 / +55.3  +339.5 / +22.9
-``out_tready``        +114.8 / +87.6  +246.5 / +39.0  +94.0 / +93.2   +241.9 / +43.4
-AXI4-Lite in          +257.8 / +86.3  +542.0 / +38.1  +240.7 / +83.9  +518.6 / +41.9
-AXI4-Lite out, irq    +381.2 / +59.9  +590.6 / +24.6  +366.0 / +56.3  +596.2 / +21.2
-resets                +671.7          +764.7          +660.4          +759.2
-``scan_out``          +252.9 / +62.0  +360.7 / +27.2  +256.2 / +61.2  +362.2 / +25.3
+tokens in             +148.4 / +87.7  +292.0 / +38.7  +138.9 / +83.3  +287.9 / +39.0
+``tok_ready``         +114.3 / +65.7  +276.1 / +33.0  +200.0 / +66.2  +307.4 / +30.1
+stream out            +248.8 / +62.8  +333.1 / +26.7  +259.1 / +56.7  +337.7 / +25.5
+``out_tready``        +109.1 / +89.0  +245.7 / +42.2  +114.6 / +100.8 +249.7 / +45.6
+AXI4-Lite in          +225.3 / +87.7  +518.7 / +42.6  +223.1 / +96.5  +522.5 / +41.2
+AXI4-Lite out, irq    +393.4 / +58.1  +602.3 / +21.5  +476.0 / +60.0  +641.9 / +25.7
+resets                +669.8          +762.0          +668.0          +763.7
+``scan_out``          +162.6 / +62.9  +302.0 / +25.7  +142.0 / +67.6  +285.6 / +30.7
 ====================  ==============  ==============  ==============  ==============
 
 The AXI4-Lite rows are timed on their two-cycle paths.
@@ -385,7 +390,8 @@ Scan
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_en`` high shifts them, at up to 100 MHz on ``clk``. In
 shift the control clock gate is held open, so every flop sees ``clk``. The
-4,624 flops make eight chains of 578, which is 5.78 us a load at 100 MHz.
+4,624 flops and 27 spare scan flops make eight chains of 581 and 582, which
+is 5.82 us a load at 100 MHz.
 
 Each chain is stitched along the clock tree after the tree is built, so
 neighbours on a chain share a leaf buffer where they can (Hold buffers on the
@@ -396,10 +402,12 @@ take it from the netlist it is given.
 The scan flops have only an inverted output, so a chain inverts the data
 once for every flop and inverter on it. The scan shift simulation
 (``make check-scan``) traces each chain in the final netlist and shifts a
-pattern through it. In both revisions every chain has 578 flops and an even
-number of inversions, so ``scan_out`` carries ``scan_in`` true. The tester
-must still take the polarity from the netlist it is given, since a later
-layout can add or remove inverters on a chain.
+pattern through it. In both revisions of Release 1.2 chains 0 to 2 (582
+flops) have an even number of inversions, so their ``scan_out`` carries
+``scan_in`` true, and chains 3 to 7 (581 flops) an odd number, so theirs
+carries it inverted; in Release 1.1 all eight were true. The tester must
+take the polarity from the netlist it is given, since a later layout can
+add or remove inverters on a chain.
 
 For at-speed capture, ``scan_en`` is low and ``clk`` runs at 1.125 GHz.
 ``ctl_phase`` must toggle as in mission mode, since the control side captures
@@ -438,14 +446,14 @@ drop down to the M9 pins must fit in what is left of its budget.
 =======================  ================  ================
 Figure                   Base              Revision
 =======================  ================  ================
-power, workload, TT      54.0 mW           54.3 mW
+power, workload, TT      54.2 mW           54.0 mW
 of which macros          41.7 mW           41.7 mW
 leakage, TT              1.07 mW           1.07 mW
-static drop, VDD         0.67% (4.66 mV)   0.54% (3.78 mV)
+static drop, VDD         0.67% (4.66 mV)   0.63% (4.38 mV)
 static drop, VSS         0.58% (4.09 mV)   0.71% (4.97 mV)
 =======================  ================  ================
 
-The figures are from the release run (Release 1.1). The power
+The figures are from the release run (Release 1.2). The power
 and the drop rest on a sum: sign-off adds the locked 2.0 mW to each macro's
 own Liberty power, and the macro's typical view charges its clock energy on
 every edge whether or not the macro is enabled. Both figures are therefore
@@ -464,8 +472,8 @@ same limits and clock caps. Every west, east and south pin keeps its
 position, layer and order, so a neighbour on those edges sees no change. The
 revision's die is 5.13 um lower, its macro row sits 4.944 um further south,
 and its band is 46.17 um high instead of 51.30 um, so its cells are denser
-(53.9% against 48.2%). Placement, the clock tree and routing are redone, so
-the insertion delay is about 8 ps shorter and the skew about 7 ps narrower
+(54.2% against 48.6%). Placement, the clock tree and routing are redone, so
+the insertion delay is about 5 ps longer and the skew about 3 ps narrower
 at the slow corner (section Clocks). The layout, and so every timing view and
 the SPEF, differs, so each revision must be timed with its own views from
 its own ``release/`` folder.

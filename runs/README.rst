@@ -54,6 +54,8 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `base_layers`_    strip    sign-off            +60.4   0       +10.6    0         0    4,554     187.49 x 218.43
 `metal_change`_   base     sign-off, failed    +41.9   0       +10.6    0         14   4,536     187.49 x 223.56
 `metal_change`_   strip    sign-off, failed    +21.5   0       +10.6    0         16   4,554     187.49 x 218.43
+`release_1_2`_    base     sign-off            +50.7   0       +10.6    0         0    4,536     187.49 x 223.56
+`release_1_2`_    strip    sign-off            +26.1   0       +10.6    0         0    4,554     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -87,7 +89,9 @@ Release 1.1, whose sign-off area counts cells without taps (4,528 and
 4,560 um2 with them). The `base_layers`_ rows are the base layers with
 297 spare cells, on the Release 1.1 RTL, built from the netlist of record.
 The `metal_change`_ rows are the change of Release 1.2 made in metal on
-them, whose DRC column counts the routing check's spacing markers.
+them by the first, special-wiring route, whose DRC column counts the
+routing check's spacing markers; the `release_1_2`_ rows are the same
+change routed by the layout tool, in the release run.
 The record `liberty_hold`_
 covers the hand-off views of the same layouts.
 
@@ -110,3 +114,4 @@ covers the hand-off views of the same layouts.
 .. _release_1_1: release_1_1.rst
 .. _base_layers: base_layers.rst
 .. _metal_change: metal_change.rst
+.. _release_1_2: release_1_2.rst

@@ -5,8 +5,9 @@ The injection registers now ignore writes, and ARM reads 1, until the SRAM
 has stored the injected word, and ID reads 0x4842_0002 (Mataro-HB interface,
 section Error injection). The change was made in metal and vias alone, on
 the base layers of the run record Base layers with spare cells, in both
-revisions. The stages are ``make layout`` from ``9_eco`` on, at commit
-9b6d8a6 with the RTL of a2945d9, built at 8 threads.
+revisions. The stages are ``make layout`` from ``9_eco`` on, built at 8
+threads: the edits as at commit 9b6d8a6, with the RTL of a2945d9, and the
+route as at commit 5ca67e4.
 
 How the edits were found
 ------------------------
@@ -70,9 +71,10 @@ revision            ``spare_g42_oai22``, ``spare_g52_oai22``, ``spare_inj_ctl_oa
 Proof before routing
 --------------------
 
-OpenROAD applied each edit list to the base-layer DEF (``flow/10_edit.tcl``)
-and wrote the edited netlist. The equivalence tool proved each equal to the
-changed RTL, with the hints of its synthesis, before any routing::
+The layout tool applied each edit list to the base-layer DEF
+(``flow/10_edit.tcl``) and wrote the edited netlist. The equivalence tool
+proved each equal to the changed RTL, with the hints of its synthesis,
+before any routing::
 
    base      Verdict: EQUIVALENT (exit 0) ... instances dropped: 0 in the golden
    revision  Verdict: EQUIVALENT (exit 0) ... instances dropped: 0 in the golden
@@ -82,28 +84,53 @@ CI proves the edits of the placed base the same way.
 Route
 -----
 
-The first route ran OpenROAD's detailed router on the whole base-layer DEF
-with the touched nets' wires taken out. It stopped with DRT-1231 (a pin
-without an access point) on pins of untouched nets, among them scan enables,
-clock leaves and port buffers. Each further attempt that took those nets'
-wires out too found new ones: 18, 3, 1, 1 and 1 pins in five attempts on the
-base. The route of the touched nets now runs in a scratch session in which
-every other net is held as special wiring of the same shapes
-(``flow/10_metal.py``), and their new wiring is put back into the base-layer
-DEF. No wire is fixed, and no repair runs.
+The route runs in the layout tool, on its own database of the ECO stage,
+which holds the layout that the base-layer DEF holds (``flow/10_metal.tcl``,
+commit 5ca67e4). Inside an incremental global route it applies the edit list
+again with the script that wrote the proved netlist (``flow/metal_apply.tcl``),
+and stops unless every pin's net equals the proof's. It then takes out the
+touched nets' wires and runs the incremental global route and the detailed
+route. No wire is fixed, and no repair runs.
 
 =================================  ===========  ===========
 Route                              Base         Revision
 =================================  ===========  ===========
-nets held as special wiring        29,899       30,105
-touched nets routed again          42           41
-attempts                           2            1
+touched nets                       41           41
+wires taken out (others are new)   27           27
+router violations, iteration 0     1            3
 router violations at the end       0            0
+untouched nets whose wires moved   1            0
+detailed route, wall time          1.0 s        0.6 s
 =================================  ===========  ===========
 
-In the base the first attempt left one short on M2 between the reroute of
-the tie net ``spare_g42_low`` and the held ``net2168``. The stage lists such
-a held net, and the next attempt routes it with the touched ones.
+The one untouched net whose wires moved is ``net2168`` in the base, beside
+the reroute of the tie net ``spare_g42_low`` on M2. A trial of the same
+steps at 4 threads in place of 8 wrote the same base DEF.
+
+Routes tried before
+~~~~~~~~~~~~~~~~~~~
+
+The route first ran in OpenROAD on the base-layer DEF, since the layout
+tool's functional changes were untried. None of these routes is used:
+
+- Every net ordinary, with the touched nets' wires taken out: the router
+  stopped with DRT-1231 (a pin without an access point) on pins of
+  untouched nets, among them scan enables, clock leaves and port buffers.
+  Each attempt that took those nets' wires out too found new ones: 18, 3,
+  1, 1 and 1 pins in five attempts on the base.
+- Every untouched net held as special wiring of the same shapes, and the
+  touched nets' new wiring put back into the base-layer DEF: it routed with
+  no router violation, but the router kept the new wires only to the plain
+  spacing of special wiring. Sign-off's routing check found 14 and 16
+  markers (corner spacing on M2 and M3, end of line on M4), and its DRC
+  deck 8 and 11 (M2.S.6, M3.S.6, M4.S.2), all beside rerouted nets.
+- Every net ordinary but those whose pins the router had failed on, held as
+  special wiring and listed attempt by attempt: the lists did not settle.
+  The base held 45 nets after seven attempts (18, 3, 1, 1, 20 and 2 new
+  pins), the revision 65 after six (22, 4, 22, 2 and 15).
+- Every untouched net held, and the touched nets given twice the spacing of
+  the rules: over 400 router violations were left after six iterations in
+  each revision, against the doubled spacing.
 
 Timing, first attempts
 ----------------------
@@ -123,11 +150,11 @@ timing exception was added.
 Sign-off
 --------
 
-Both revisions were judged by ``signoff run --record`` on this build, with
-the committed views renewed by ``make release-views`` first. The own checks
-of ``make signoff`` (layout, clock, scan, pins, control paths, Liberty views,
-chip-level timing, SRAM model, four-state run) all passed on both. The
-frozen check compared each final DEF with its own base-layer DEF::
+The release run (run record Release 1.2) judged both revisions: ``make
+signoff`` from a clean checkout of commit 5298846, then ``signoff run
+--record`` and ``signoff run --release`` on the same build. Every own check
+passed, and all six runs gave SIGNOFF PASS. The frozen check compared each
+final DEF with its own base-layer DEF::
 
    base      frozen  base_layers 0 changes, ports, pins, pin_order, outline 0 changes
              cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 42
@@ -137,95 +164,71 @@ frozen check compared each final DEF with its own base-layer DEF::
 ``rtl`` and ``equiv`` passed against the changed RTL and its synthesis in
 both, so the two revisions still carry the same function and their pins
 are unchanged (``make check-pins``, 0 of 397 differ, each revision also
-against the committed pin files of Release 1.1). The verdicts::
+against the committed pin files). ``routing`` and ``drc`` passed with no
+marker. The ``faults`` check of the base includes ``arm_read_left_out``
+(a derivation that leaves the ARM bit on the armed flag alone stops with
+registers that still differ) and ``metal_edit_tied_high`` (the proof of
+an edit list with the ID edit's pin tied high says NOT-EQUIVALENT); both
+were caught.
 
-   SIGNOFF FAIL mataro_hb (not signed off): 28 passed; failed: routing, drc, faults
-   SIGNOFF FAIL mataro_hb_strip (not signed off): 29 passed; failed: routing, drc
-
-The base's fault check failed on one planted fault whose script looked for
-the first edit list's AOI22; the script now ties the ID edit's pin high, and
-the proof fails on it (``Verdict: NOT-EQUIVALENT``, run by hand). The
-routing and DRC checks fail on spacing between the rerouted nets and the
-held wires, at the rerouted nets alone:
-
-========================================  ====  ========
-Marker                                    Base  Revision
-========================================  ====  ========
-routing: Corner_Spacing M2                2     6
-routing: Corner_Spacing M3                4     6
-routing: Lef58EolKeepOut M4               6     3
-routing: Lef58SpacingEndOfLine M4         2     1
-DRC deck: M2.S.6 (corner to corner)       1     3
-DRC deck: M3.S.6 (corner to corner)       3     6
-DRC deck: M4.S.2 (spacing)                4     2
-========================================  ====  ========
-
-The router holds its new wires to the plain spacing of special wiring, not
-to the corner and end-of-line rules that hold between ordinary wires. Three
-other routes were tried, none of them committed:
-
-- Every net ordinary, with the touched nets' wires taken out, meets
-  DRT-1231 (first section).
-- Every net ordinary but those whose pins the router had failed on, held as
-  special wiring and listed attempt by attempt: the lists did not settle.
-  The base held 45 nets after seven attempts (18, 3, 1, 1, 20 and 2 new
-  pins), the revision 65 after six (22, 4, 22, 2 and 15).
-- Every untouched net held, and the touched nets given twice the spacing of
-  the rules: over 400 router violations were left after six iterations in
-  each revision, against the doubled spacing.
-
-These markers stay open (tb/pending), so neither revision's metal change is
-signed off. A next try can hold every net but the few that lie beside the
-rerouted wires, so that the router sees all rules between those.
+The special-wiring route of the section Routes tried before was judged by
+``signoff run --record`` on its own build, at commit e172b71: SIGNOFF FAIL
+in both revisions, on routing and drc (and, in the base, on a planted-fault
+script written for an earlier edit list, since rewritten).
 
 Timing of the new paths, each the worst through any net that the change
-added (``make metal-paths``, one corner a session, the flow's extraction):
+added (``make metal-paths`` on the layouts of the release, one corner a
+session, the flow's extraction):
 
 ========================================  ===========  ===========
 Path                                      Base (ps)    Revision
 ========================================  ===========  ===========
-setup, SS: ``inject_q`` to ``inj_data``   +53.5        +69.5
-setup, SS: busy to ARM read data          +277.1       +242.3
-setup, SS: ID decode to ``read_data[1]``  +249.3       +232.9
-hold, FF: ``csr_araddr`` to               +53.8        +57.6
+setup, SS: ``inject_q`` to ``inj_data``   +105.1       +98.8
+setup, SS: busy to ARM read data          +295.7       +264.9
+setup, SS: ID decode to ``read_data[1]``  +253.5       +241.2
+hold, FF: ``csr_araddr`` to               +53.7        +53.5
 ``read_data[1]``
-hold, FF: ``csr_awaddr`` through the      +94.8        +104.0
+hold, FF: ``csr_awaddr`` through the      +87.6        +89.0
 guard
-hold, FF: busy to ARM read data           +132.3       +132.2
+hold, FF: busy to ARM read data           +126.7       +127.2
 ========================================  ===========  ===========
 
-Before and after, sign-off figures:
+Before and after, sign-off figures (the base layers' from their run record,
+the rest from the release run):
 
 ==============================  ===========  ===========  ===========  ===========
 Figure                          Base layers  Base         Rev. layers  Revision
 ==============================  ===========  ===========  ===========  ===========
 placed cells                    29,638       29,638       29,838       29,838
 utilization, routed (check)     48.60%       48.60%       54.19%       54.19%
-setup, SS (ps)                  +52.8        +41.9        +60.4        +21.5
+setup, SS (ps)                  +52.8        +50.7        +60.4        +26.1
 hold, FF (ps)                   +10.6        +10.6        +10.6        +10.6
-hold, SS (ps)                   +30.6        +30.6        +25.9        +25.8
+hold, SS (ps)                   +30.6        +30.6        +25.9        +25.9
 power, workload (mW)            54.2         54.2         54.0         54.0
 SRAM clock lead, FF (ps)        16.7         16.7         17.0         17.0
 ==============================  ===========  ===========  ===========  ===========
 
 The worst setup path of the revision is now the staging register's
-``pending[2]`` into ``end_after[2]``, whose first stage carries the extra
-wire to the spare OAI22 (QN slew 118 ps). Both stay above the 15 ps margin.
+``pending[2]`` into ``end_after[1]``, whose first stage carries the extra
+wire to the spare OAI22 (108 ps of the path's 795). It stays above the 15 ps
+margin.
 
 Checksums
 ---------
 
-The base-layer DEFs of this build equal those of the run record Base layers
-with spare cells (``c86567b1...ce04`` and ``0a31fb1c...e0fd``).
+The base-layer DEFs and GDS of the release run equal those of the run
+record Base layers with spare cells (``c86567b1...ce04``,
+``249b48b9...5d1c``, ``0a31fb1c...e0fd``, ``926b337f...2bed``).
 
 ==============  ====================================================================
 File            SHA-256
 ==============  ====================================================================
-base DEF        ``2c536bc52a2195286d49b491ac8948693245a21e05405a37514dedba76cf50de``
-base GDS        ``0224206e8f2608b9059b94ad6be4cb4840120bcb98e64edf024f5a737e54a64c``
-revision DEF    ``0386419ec6ef5a91bca1a5350dd15d86de8a2a9b37e5a3d8c8b5be1137253699``
-revision GDS    ``9c0a4eed9be69a7bbb6395e01cef69e391115c328ed5f086312020a06bb64eea``
+base DEF        ``b236e007b5d29b3c3dfd452d55c7aafb4070fc97cc67081586930935edd7cdf1``
+base GDS        ``a5203cb2d9bf875f84628da3d528eb9ee4e08a54004cb9b58cd798d9771aa04a``
+revision DEF    ``90982d760838c1ef8188b1cadcbc1a9d2b3a3d8deb99b83d9b3f945e1808273c``
+revision GDS    ``062c89a8e032fa760a7a1a1a4512071b1221c7fc937e968b702bc13a8f6d3b36``
 ==============  ====================================================================
 
-Not run: ``signoff run --release`` on these layouts, and ``make signoff``
-from a clean checkout, since the routing and DRC markers stay open.
+The special-wiring route's final files were ``2c536bc5...50de`` and
+``0224206e...a64c`` (base), ``0386419e...3699`` and ``9c0a4eed...4eea``
+(revision).

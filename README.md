@@ -10,26 +10,23 @@ status, error counters, the first-poison offset and error injection. It is one
 flat ASAP7 block at 1.125 GHz, laid out twice: the base, and a revision that
 gives up a north strip to the neighbouring block.
 
-<img src="doc/mataro_hb_layout.png" alt="Routed base layout with the metal change" width="300">
+<img src="doc/mataro_hb_layout.png" alt="Routed base layout of Release 1.2, with the metal change" width="300">
 
 ## Targets and results
 
-Figures come from the layouts of Release 1.2 as they stand: the base layers
-with spare cells and the change made in metal on them, built at 8 threads,
-and `signoff run --record` on them (run record Metal change of Release 1.2).
-They are not signed off: the routing and DRC checks find 14 and 16 spacing
-markers at the rerouted nets, listed in tb/pending, and no clean-checkout
-release run was made. runs/signoff.csv holds the recorded sign-off figures.
-Release 1.1 (below) is the signed-off release. Timing is with extracted parasitics, 5%
-OCV and the SRAM's typical-only view derated by 10%, so every path that
-starts or ends at a macro rests on an estimate.
+Figures come from the release run of Release 1.2: `make signoff` from a
+clean checkout of commit 5298846, built at 8 threads, with both revisions
+SIGNOFF PASS, also with `signoff run --release` (run record Release 1.2).
+runs/signoff.csv holds the recorded sign-off figures. Timing is with
+extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
+10%, so every path that starts or ends at a macro rests on an estimate.
 
 | Target | Limit | Base | Revision | Measured by |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not signed off: routing, drc (listed) | not signed off: routing, drc (listed) | `signoff run` |
-| Setup, core 1.125 GHz, SS | >= 0 | +41.9 ps | +21.5 ps | sign-off slack |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, also `--release` | SIGNOFF PASS, also `--release` | `signoff run` |
+| Setup, core 1.125 GHz, SS | >= 0 | +50.7 ps | +26.1 ps | sign-off slack |
 | Hold, FF (8 ps uncertainty) | >= 0 | +10.6 ps | +10.6 ps | sign-off slack |
-| Setup, scan shift 100 MHz, SS | >= 0 | +5.37 ns | +5.35 ns | sign-off slack |
+| Setup, scan shift 100 MHz, SS | >= 0 | +5.38 ns | +5.38 ns | sign-off slack |
 | Insertion delay, core / control, SS | <= 350 / 420 ps | 251.0 / 244.3 ps | 255.7 / 250.6 ps | checks/check_clock.py |
 | Skew with SRAM pins, SS | <= 80 ps | 51.2 ps | 48.6 ps | checks/check_clock.py |
 | SRAM clock lead, FF | >= 10 ps (plan: 10 to 20 ps) | 16.7 ps | 17.0 ps | checks/check_clock.py |
@@ -38,7 +35,7 @@ starts or ends at a macro rests on an estimate.
 | Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | sign-off goals |
 | Static IR drop per rail | <= 3% | 0.67% | 0.71% | sign-off ir, with each macro at its own Liberty power plus the locked 2.0 mW |
 | SLVT share of cells | <= 35% | 2.3% | 2.7% | checks/check_floorplan.py |
-| DRC markers beyond a stock block | 0 | 8 (at the metal change) | 11 (at the metal change) | sign-off drc |
+| DRC markers beyond a stock block | 0 | 0 | 0 | sign-off drc |
 | LVS (traced, no device deck in the kit) | pass | pass | pass | sign-off lvs |
 | Signal layers, power layers | M1-M7, M8-M9 | met | met | sign-off routing |
 | Pins west, east, south; none north | as planned | met, 0 of 397 differ from Release 1.1 | same as base, 0 of 397 differ | checks/compare_pins.py, `[frozen]` |
@@ -62,46 +59,58 @@ charges on every clock edge, so the eight macros count 41.7 mW of the
 total. The block is a single level, so flat timing across a hierarchy has
 nothing to judge here.
 
-## Release 1.2 (in progress, not released)
+## Release 1.2
 
-Release 1.2 puts spare cells into the base layers of both revisions and then
-changes the function in metal and vias alone, as a change after the base
-layers of the chip are made would be.
+Release 1.2 is commit 5298846. It puts spare cells into the base layers of
+both revisions and then changes the function in metal and vias alone, as a
+change after the base layers of the chip are made would be. `make signoff`
+from a clean checkout of that commit passed in 31 minutes (with `make -j2
+layout` first), both revisions give SIGNOFF PASS, also with `signoff run
+--release`, and `signoff lock` passes (run record Release 1.2). What this
+release closed:
 
-- Base layers. 297 spare cells in 27 clusters (about 1% of the placed
-  cells, 33.5 um2) on a grid over the band and beside the control slave and
-  the units most often changed; spare flops on the scan chains and the core
-  clock. The layouts are built from the committed netlist of record of the
-  Release 1.1 RTL (`netlist/mataro_hb.v`), so the outline, rows, macros and
-  every pin stay. Commit 0976191 holds them; both revisions gave SIGNOFF
-  PASS there, also with `--release` (run record Base layers with spare
-  cells). Utilization 48.6% and 54.2%.
+- Base layers (commit 0976191). 297 spare cells in 27 clusters (about 1% of
+  the placed cells, 33.5 um2) on a grid over the band and beside the
+  control slave and the units most often changed; spare flops on the scan
+  chains and the core clock. The layouts are built from the committed
+  netlist of record of the Release 1.1 RTL (`netlist/mataro_hb.v`), so the
+  outline, rows, macros and every pin stay. Both revisions gave SIGNOFF PASS
+  there, also with `--release` (run record Base layers with spare cells).
+  Utilization 48.6% and 54.2%.
 - The change. INJ_CTRL, INJ_DATA and INJ_CHECK ignore writes, and ARM reads
   1, until the SRAM has stored the injected word, and ID reads 0x4842_0002
   (Mataro-HB interface, section Error injection). Specification, model and
   the bench's `injection` run came first (commit ced22a0), then the RTL
   (a2945d9).
-- The metal change (9b6d8a6). `flow/metal_edits.py` derives each
-  revision's edits from its own routed netlist: 55 pin edits and 14 spare
-  gates in each. Each edited netlist is proved equal to the changed RTL
-  before routing. The touched nets are then routed in OpenROAD with every
-  other net held. Sign-off's frozen check finds no cell added, moved,
-  removed or resized against each revision's base-layer DEF, and `rtl` and
-  `equiv` pass against the changed RTL. Setup at SS is +41.9 and +21.5 ps,
-  hold at FF +10.6 ps in both (run record Metal change of Release 1.2).
+- The metal change. `flow/metal_edits.py` derives each revision's edits
+  from its own routed netlist: 55 pin edits and 14 spare gates in each. Each
+  edited netlist is proved equal to the changed RTL before routing. The
+  layout tool then applies the same edits to its own database of the base
+  layers and routes the touched nets again (commit 5ca67e4); the router ends
+  with no violation, and one untouched net in the base moves. Sign-off's
+  frozen check finds no cell added, moved, removed or resized against each
+  revision's base-layer DEF, 42 and 41 nets routed again, and `rtl` and
+  `equiv` pass against the changed RTL. Setup at SS is +50.7 and +26.1 ps
+  (from +52.8 and +60.4 on the base layers), hold at FF +10.6 ps in both
+  (run record Metal change of Release 1.2).
+- Release 1.0's base DEF checksum is corrected in the Release 1.1 record,
+  and each release record gives the worst setup and hold paths.
 
-Open:
+These items stay open or were found:
 
-- The routing and DRC checks find 14 and 16 spacing markers (corner
-  spacing and end of line) between the rerouted nets and the held wires, so
-  the metal change is not signed off. They stand in tb/pending. A route with
-  every net ordinary meets the router's DRT-1231 on pins of untouched nets.
-- No `make signoff` from a clean checkout and no `--release` run were made
-  on the metal change, and the release views in `release/` are those of
-  this build, not of a release run.
-- The items that Releases 1.1 and 1.0 left open stay open. With a second
-  draw of mutants, mutant 23 (a data bit of bank 3's decoder) survives
-  (Mataro-HB design review, section Listed misses).
+- The revision's setup at SS fell to +26.1 ps: its worst path starts at a
+  staging flag whose output now also drives a spare OAI22 of the busy flag.
+  It stays above the 15 ps margin.
+- The route in OpenROAD on the base-layer DEF, tried first, did not serve:
+  with every net ordinary it stopped on pins of untouched nets (DRT-1231),
+  and with the other nets held as special wiring it left spacing markers
+  that sign-off failed. The metal change now runs in the layout tool.
+- The bench's injection run takes its first register write 8 core edges
+  after the arm, where the slave could take one at 6, and a control reset
+  between the load of the injected word and its store has no test. With a
+  second draw of mutants, mutant 23 (a data bit of bank 3's decoder)
+  survives (Mataro-HB design review, section Listed misses).
+- The items that Releases 1.1 and 1.0 left open stay open.
 
 ## Release 1.1
 
@@ -110,7 +119,10 @@ the specification's utilization, on the released RTL, outline and pins, and
 times the released views at the chip level. `make signoff` from a clean
 checkout of that commit passed in 22 minutes, both revisions give SIGNOFF
 PASS, also with `signoff run --release`, and `signoff lock` passes (run
-record Release 1.1). What this release closed:
+record Release 1.1). A checkout of it still builds its layouts and views
+with `make layout handoff`, with the same DEF and GDS checksums and views
+equal to its release/ folder (run record Release 1.2). What this release
+closed:
 
 - Utilization. Release 1.0 read 49.7% and 55.6% routed, against 49.5% and
   55%. The run record Cell area by cause puts the added points in the flop

@@ -239,7 +239,9 @@ coverage, mutants), the reference model's tests, the SECDED decoder test, the
 SRAM model's pin check, synthesis, the flow through global placement for both
 revisions with the floorplan check, the metal change derived on the placed
 base and its equivalence proof against the RTL, and the early sign-off run on
-both placed layouts. It took 7.5 and 9 minutes on two clean clones.
+both placed layouts. It took 8.7 minutes on a clean clone of commit
+a78e375, with a sign-off run beside it, and 7.5 and 9 minutes on two clean
+clones of commit ed82d88.
 
 Other targets:
 

@@ -79,9 +79,9 @@ METAL_SOURCES := flow/metal_edits.py flow/netlist_model.py flow/settings.tcl flo
 	  || { tail -n 5 $*/10_equiv.log; exit 1; }
 	@tail -n 1 $*/10_equiv.log
 	touch $@
-# The route starts from the ECO stage's database, which is the base-layer DEF. It applies the
-# proved edit list again, and stops unless the connections before routing are the proved ones.
-$(LAYOUT)/%/10_metal.key: $(LAYOUT)/%/9_eco.key $(LAYOUT)/%/10_equiv.ok $(LAYOUT)/%/10_edits.tcl $(LAYOUT)/%/10_edit.v \
+# The route starts from the base-layer DEF, the frozen start. It applies the proved edit list
+# again, and stops unless the connections before routing are the proved ones.
+$(LAYOUT)/%/10_metal.key: $(LAYOUT)/%/base_layers.def $(LAYOUT)/%/10_equiv.ok $(LAYOUT)/%/10_edits.tcl $(LAYOUT)/%/10_edit.v \
   flow/10_metal.tcl flow/metal_apply.tcl $(TIMING_COMMON)
 	$(call stage,10_metal)
 	@cmp -s $(@D)/10_edit.conn $(@D)/10_metal_edit.conn \

@@ -5,8 +5,8 @@ set out $::env(LAYOUT_DIR)
 set_thread_count $threads
 
 # START
-# The routed base layers as the ECO stage left them, the same layout as base_layers.def.
-set layout_in $out/9_eco.odb
+# The frozen start itself: the base-layer DEF that sign-off compares the final layout with.
+set layout_in $out/base_layers.def
 set clock_tree_built 1
 source $flow_dir/timing_setup.tcl
 set block [ord::get_db_block]

@@ -475,16 +475,16 @@ named.
        are untried and whose database OpenROAD cannot read. Wires made
        FIXED stall the router, and sign-off opens the frozen start as DEF.
      - high
-     - The metal stages run in the router tool after all, on its own
-       database of the ECO stage, which holds the layout of the base-layer
-       DEF. The proved edit list is applied there again, and its
-       connections are checked against the proof's. Only the touched nets
-       lose their wires. No
-       wire is fixed, and no repair runs. The final layout is written as
-       DEF, which sign-off reads with the base-layer DEF. A route in
-       OpenROAD on the DEF, tried first, stopped on pins of untouched nets
-       (DRT-1231), and with the other nets held as special wiring left
-       spacing markers (run record Metal change of Release 1.2).
+     - The metal stages run in the router tool after all, on the
+       base-layer DEF, which it reads as OpenROAD does. The proved edit list
+       is applied there again, and its connections are checked against the
+       proof's. Only the touched nets lose their wires, and no other net's
+       wiring moves. No wire is fixed, and no repair runs. The final layout
+       is written as DEF, which sign-off reads with the base-layer DEF. A
+       route in OpenROAD on the DEF, tried first, stopped on pins of
+       untouched nets (DRT-1231), and with the other nets held as special
+       wiring left spacing markers (run record Metal change of Release
+       1.2).
      - the stage's log (nets routed again, router violations) and its
        connection check; sign-off ``frozen`` (base layers, no cell added,
        moved or removed), ``routing`` and ``drc``

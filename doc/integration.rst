@@ -373,8 +373,8 @@ tokens in             +148.4 / +87.7  +292.0 / +38.7  +138.9 / +83.3  +287.9 / +
 ``tok_ready``         +114.3 / +65.7  +276.1 / +33.0  +200.0 / +66.2  +307.4 / +30.1
 stream out            +248.8 / +62.8  +333.1 / +26.7  +259.1 / +56.7  +337.7 / +25.5
 ``out_tready``        +109.1 / +89.0  +245.7 / +42.2  +114.6 / +100.8 +249.7 / +45.6
-AXI4-Lite in          +225.3 / +87.7  +518.7 / +42.6  +223.1 / +96.5  +522.5 / +41.2
-AXI4-Lite out, irq    +393.4 / +58.1  +602.3 / +21.5  +476.0 / +60.0  +641.9 / +25.7
+AXI4-Lite in          +227.1 / +87.7  +522.0 / +42.6  +223.5 / +96.5  +522.7 / +41.2
+AXI4-Lite out, irq    +392.5 / +58.1  +601.7 / +21.5  +476.0 / +60.0  +641.9 / +25.7
 resets                +669.8          +762.0          +668.0          +763.7
 ``scan_out``          +162.6 / +62.9  +302.0 / +25.7  +142.0 / +67.6  +285.6 / +30.7
 ====================  ==============  ==============  ==============  ==============

@@ -54,8 +54,8 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `base_layers`_    strip    sign-off            +60.4   0       +10.6    0         0    4,554     187.49 x 218.43
 `metal_change`_   base     sign-off, failed    +41.9   0       +10.6    0         14   4,536     187.49 x 223.56
 `metal_change`_   strip    sign-off, failed    +21.5   0       +10.6    0         16   4,554     187.49 x 218.43
-`release_1_2`_    base     sign-off            +50.7   0       +10.6    0         0    4,536     187.49 x 223.56
-`release_1_2`_    strip    sign-off            +26.1   0       +10.6    0         0    4,554     187.49 x 218.43
+`release_1_2`_    base     sign-off            +51.8   0       +10.6    0         0    4,536     187.49 x 223.56
+`release_1_2`_    strip    sign-off            +26.3   0       +10.6    0         0    4,554     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the

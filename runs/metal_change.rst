@@ -7,7 +7,7 @@ section Error injection). The change was made in metal and vias alone, on
 the base layers of the run record Base layers with spare cells, in both
 revisions. The stages are ``make layout`` from ``9_eco`` on, built at 8
 threads: the edits as at commit 9b6d8a6, with the RTL of a2945d9, and the
-route as at commit 5ca67e4.
+route as at commit 3638fc9.
 
 How the edits were found
 ------------------------
@@ -84,34 +84,48 @@ CI proves the edits of the placed base the same way.
 Route
 -----
 
-The route runs in the layout tool, on its own database of the ECO stage,
-which holds the layout that the base-layer DEF holds (``flow/10_metal.tcl``,
-commit 5ca67e4). Inside an incremental global route it applies the edit list
-again with the script that wrote the proved netlist (``flow/metal_apply.tcl``),
-and stops unless every pin's net equals the proof's. It then takes out the
-touched nets' wires and runs the incremental global route and the detailed
-route. No wire is fixed, and no repair runs.
+The route runs in the layout tool, on the base-layer DEF itself, the
+frozen start that sign-off compares the final layout with
+(``flow/10_metal.tcl``, commit 3638fc9). Inside an incremental global route
+it applies the edit list again with the script that wrote the proved
+netlist (``flow/metal_apply.tcl``), and stops unless every pin's net equals
+the proof's. It then takes out the touched nets' wires and runs the
+incremental global route and the detailed route. No wire is fixed, and no
+repair runs.
 
 =================================  ===========  ===========
 Route                              Base         Revision
 =================================  ===========  ===========
 touched nets                       41           41
 wires taken out (others are new)   27           27
-router violations, iteration 0     1            3
+router violations, iteration 0     0            2
 router violations at the end       0            0
-untouched nets whose wires moved   1            0
-detailed route, wall time          1.0 s        0.6 s
+untouched nets whose wires moved   0            0
+detailed route, wall time          1.4 s        0.9 s
 =================================  ===========  ===========
 
-The one untouched net whose wires moved is ``net2168`` in the base, beside
-the reroute of the tie net ``spare_g42_low`` on M2. A trial of the same
-steps at 4 threads in place of 8 wrote the same base DEF.
+Outside the NETS section the final DEF equals the base-layer DEF line for
+line in both revisions, and inside it only the 27 touched nets differ and
+the 14 new ones are added.
 
 Routes tried before
 ~~~~~~~~~~~~~~~~~~~
 
-The route first ran in OpenROAD on the base-layer DEF, since the layout
-tool's functional changes were untried. None of these routes is used:
+The same steps in the layout tool, started from its own database of the ECO
+stage (``9_eco.odb``, the layout that the base-layer DEF holds, commit
+5ca67e4), also routed with no router violation and passed sign-off, with
+the release run of that commit: SIGNOFF PASS in both revisions, also with
+``--record`` and ``--release``. It moved one untouched net in the base,
+``net2168``, beside the reroute of the tie net ``spare_g42_low`` on M2
+(nets rerouted 42 and 41), and it started from a tool's database rather
+than from the frozen DEF, so the stage now reads the DEF. Its files were
+``b236e007...cdf1`` and ``a5203cb2...a04a`` (base DEF and GDS) and
+``90982d76...273c`` and ``062c89a8...3b36`` (revision), and its setup at SS
++50.7 and +26.1 ps.
+
+Before that, the route ran in OpenROAD on the base-layer DEF, since the
+layout tool's functional changes were untried. None of these routes is
+used:
 
 - Every net ordinary, with the touched nets' wires taken out: the router
   stopped with DRT-1231 (a pin without an access point) on pins of
@@ -151,13 +165,13 @@ Sign-off
 --------
 
 The release run (run record Release 1.2) judged both revisions: ``make
-signoff`` from a clean checkout of commit 5298846, then ``signoff run
+signoff`` from a clean checkout of commit 4e27d3f, then ``signoff run
 --record`` and ``signoff run --release`` on the same build. Every own check
 passed, and all six runs gave SIGNOFF PASS. The frozen check compared each
 final DEF with its own base-layer DEF::
 
    base      frozen  base_layers 0 changes, ports, pins, pin_order, outline 0 changes
-             cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 42
+             cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 41
    revision  frozen  base_layers 0 changes, ports, pins, pin_order, outline 0 changes
              cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 41
 
@@ -183,14 +197,14 @@ session, the flow's extraction):
 ========================================  ===========  ===========
 Path                                      Base (ps)    Revision
 ========================================  ===========  ===========
-setup, SS: ``inject_q`` to ``inj_data``   +105.1       +98.8
-setup, SS: busy to ARM read data          +295.7       +264.9
-setup, SS: ID decode to ``read_data[1]``  +253.5       +241.2
-hold, FF: ``csr_araddr`` to               +53.7        +53.5
+setup, SS: ``inject_q`` to ``inj_data``   +109.0       +97.1
+setup, SS: busy to ARM read data          +299.5       +263.6
+setup, SS: ID decode to ``read_data[1]``  +248.5       +243.3
+hold, FF: ``csr_araddr`` to               +53.5        +53.8
 ``read_data[1]``
-hold, FF: ``csr_awaddr`` through the      +87.6        +89.0
+hold, FF: ``csr_awaddr`` through the      +86.0        +88.8
 guard
-hold, FF: busy to ARM read data           +126.7       +127.2
+hold, FF: busy to ARM read data           +124.7       +126.9
 ========================================  ===========  ===========
 
 Before and after, sign-off figures (the base layers' from their run record,
@@ -201,7 +215,7 @@ Figure                          Base layers  Base         Rev. layers  Revision
 ==============================  ===========  ===========  ===========  ===========
 placed cells                    29,638       29,638       29,838       29,838
 utilization, routed (check)     48.60%       48.60%       54.19%       54.19%
-setup, SS (ps)                  +52.8        +50.7        +60.4        +26.1
+setup, SS (ps)                  +52.8        +51.8        +60.4        +26.3
 hold, FF (ps)                   +10.6        +10.6        +10.6        +10.6
 hold, SS (ps)                   +30.6        +30.6        +25.9        +25.9
 power, workload (mW)            54.2         54.2         54.0         54.0
@@ -209,8 +223,8 @@ SRAM clock lead, FF (ps)        16.7         16.7         17.0         17.0
 ==============================  ===========  ===========  ===========  ===========
 
 The worst setup path of the revision is now the staging register's
-``pending[2]`` into ``end_after[1]``, whose first stage carries the extra
-wire to the spare OAI22 (108 ps of the path's 795). It stays above the 15 ps
+``pending[3]`` into ``end_after[1]``, whose first stage carries the extra
+wire to a spare OAI22 (103 ps of the path's 795). It stays above the 15 ps
 margin.
 
 Checksums
@@ -223,10 +237,10 @@ record Base layers with spare cells (``c86567b1...ce04``,
 ==============  ====================================================================
 File            SHA-256
 ==============  ====================================================================
-base DEF        ``b236e007b5d29b3c3dfd452d55c7aafb4070fc97cc67081586930935edd7cdf1``
-base GDS        ``a5203cb2d9bf875f84628da3d528eb9ee4e08a54004cb9b58cd798d9771aa04a``
-revision DEF    ``90982d760838c1ef8188b1cadcbc1a9d2b3a3d8deb99b83d9b3f945e1808273c``
-revision GDS    ``062c89a8e032fa760a7a1a1a4512071b1221c7fc937e968b702bc13a8f6d3b36``
+base DEF        ``1e6c8d5414711f3608566a4fcbfb89f4639fff20d407bc2f3d21055bfd3f6f3d``
+base GDS        ``460114abc9ab160251a3fd9556d387220d3fddf400d94a988dacba1e30567e36``
+revision DEF    ``eec89352c711a3cf40dd7611fefc8c326f8279661ebdb423f693c9675e572258``
+revision GDS    ``130279dc32938f6d5c27179acb696d1571057a3f5099c4b596afed0a37388549``
 ==============  ====================================================================
 
 The special-wiring route's final files were ``2c536bc5...50de`` and

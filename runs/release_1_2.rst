@@ -1,16 +1,20 @@
 Release 1.2
 ===========
 
-Release 1.2 was built from a clean checkout of commit 5298846 with
-``build/`` empty, at the flow's pinned 8 threads: ``make -j2 layout``
-(277 s: synthesis of the changed RTL, both revisions' base layers from the
-netlist of record, the metal change and GDS), then ``make signoff``
-(1,601 s, 26 min 41 s: the hand-off views, every own check and both sign-off
-runs), which ended with exit status 0. In all 31 min 18 s. The base's
-``signoff run --record`` ran beside the revision's sign-off run, so the
-second half is slower than one run alone. ``signoff run --record`` and then
-``signoff run --release`` ran on both configurations of the same build,
-with the locked limits beside the checkout.
+Release 1.2 was built from a clean checkout of commit 4e27d3f with
+``build/`` empty, beside the locked limits, at the flow's pinned 8 threads:
+``make -j2 layout`` (260 s: synthesis of the changed RTL, both revisions'
+base layers from the netlist of record, the metal change and GDS), then
+``make signoff`` (1,216 s, 20 min 16 s: the hand-off views, every own check
+and both sign-off runs), which ended with exit status 0. In all 24 min 36 s.
+``signoff lock``, then ``signoff run --record`` on both configurations side
+by side, then ``signoff run --release`` on both side by side, ran on the
+same build.
+
+An earlier release run, of commit 5298846, whose metal change started from
+the layout tool's database of the ECO stage, also passed in every run; the
+route now starts from the base-layer DEF (run record Metal change of
+Release 1.2, section Routes tried before), so this run replaces it.
 
 Verdicts
 --------
@@ -18,27 +22,24 @@ Verdicts
 The two lines of ``make signoff``, of the ``--record`` runs and of the
 ``--release`` runs::
 
-   SIGNOFF PASS mataro_hb: 31 passed; not applicable: lock, antenna, levels
-   SIGNOFF PASS mataro_hb_strip: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS mataro_hb: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS mataro_hb_strip: 32 passed; not applicable: antenna, levels
    SIGNOFF PASS mataro_hb: 31 passed; not applicable: antenna, levels, record
    SIGNOFF PASS mataro_hb_strip: 31 passed; not applicable: antenna, levels, record
    SIGNOFF PASS mataro_hb: 32 passed; not applicable: antenna, levels
    SIGNOFF PASS mataro_hb_strip: 32 passed; not applicable: antenna, levels
 
-``make signoff`` ran without the locked limits beside the checkout, so its
-``lock`` check had nothing to compare; the ``--record`` and ``--release``
-runs had them, and their ``lock`` check passed. ``signoff lock`` gave LOCK
-PASS (1 locked file). The testbench is no longer locked, since this change
-of function changes it. Both runs of ``make signoff`` passed their
-``record`` check (19 of 19) against the figures recorded on the earlier
-build; the ``--record`` runs then renewed ``runs/signoff.csv`` with this
-build's figures, and the ``--release`` runs compared against those. The
-``rebuilt`` check found the committed release views (LEF, Liberty at three
-corners, SDC, pins) equal to those just built, 8 of 8 in each revision.
-``faults`` passed with 11 planted faults in the base, among them
-``arm_read_left_out`` and ``metal_edit_tied_high`` on the metal change, and
-4 in the revision. ``frozen`` passed in both, against each revision's own
-base-layer DEF.
+``signoff lock`` gave LOCK PASS (1 locked file), and every run's ``lock``
+check passed. The testbench is no longer locked, since this change of
+function changes it. Both runs of ``make signoff`` passed their ``record``
+check (19 of 19) against the figures recorded before; the ``--record`` runs
+then renewed ``runs/signoff.csv`` with this build's figures, and the
+``--release`` runs compared against those. The ``rebuilt`` check found the
+committed release views (LEF, Liberty at three corners, SDC, pins) equal to
+those just built, 8 of 8 in each revision. ``faults`` passed with 11 planted
+faults in the base, among them ``arm_read_left_out`` and
+``metal_edit_tied_high`` on the metal change, and 4 in the revision.
+``frozen`` passed in both, against each revision's own base-layer DEF.
 
 The own checks of ``make signoff`` all passed on both revisions:
 
@@ -77,10 +78,11 @@ What changed
   (Mataro-HB interface, section Error injection).
 - Metal change: 55 pin edits and 14 spare gates in each revision, derived
   from each revision's own routed netlist, proved equal to the changed RTL
-  before routing, and routed by the layout tool on its own database of the
-  base layers (run record Metal change of Release 1.2). Sign-off's frozen
+  before routing, and routed by the layout tool on the base-layer DEF (run
+  record Metal change of Release 1.2). Sign-off's frozen
   check: base layers, ports, pins, pin order and outline 0 changes; cells
-  added, removed, resized and moved 0; nets rerouted 42 and 41.
+  added, removed, resized and moved 0; nets rerouted 41 and 41, the touched
+  nets alone.
 
 The bench against Release 1.1: one run added, ``+test=injection`` (mask
 writes in every core cycle from the arm until two control cycles after ARM
@@ -106,10 +108,10 @@ placed cells                       29,369      29,638      29,730      29,838
 cell area with taps (um2, check)   4,527.6     4,567       4,559.9     4,582
 utilization, routed (check)        48.18%      48.60%      53.92%      54.19%
 SLVT share (check)                 2.6%        2.3%        2.3%        2.7%
-setup, SS (ps)                     +50.6       +50.7       +48.4       +26.1
+setup, SS (ps)                     +50.6       +51.8       +48.4       +26.3
 hold, FF (ps)                      +10.5       +10.6       +10.6       +10.6
 hold, SS (ps)                      +30.3       +30.6       +25.8       +25.9
-setup, shift, SS (ns)              +5.42       +5.38       +5.40       +5.38
+setup, shift, SS (ns)              +5.42       +5.39       +5.40       +5.38
 clock transition, SS (ps, check)   52.0        51.1        50.9        50.8
 insertion, core, SS (ps, check)    247.1       251.0       239.5       255.7
 skew with SRAM pins, SS (ps)       52.6        51.2        45.9        48.6
@@ -124,8 +126,8 @@ router violations                  0           0           0           0
 The synthesis count of Release 1.2 is that of the changed RTL, sign-off's
 reference for equivalence; the layouts carry the netlist of record (25,892
 cells) with the spare cells. The revision's setup fell from +60.4 ps on its
-base layers to +26.1 ps: its worst path now starts at ``pending[2]``, whose
-output also drives the spare OAI22 of the busy flag (below). It stays above
+base layers to +26.3 ps: its worst path now starts at ``pending[3]``, whose
+output also drives a spare OAI22 of the busy flag (below). It stays above
 the 15 ps margin.
 
 Worst paths
@@ -136,12 +138,12 @@ over both modes, read from the timing folders of the ``make signoff`` runs
 by ``flow/path_excerpt.py`` with their largest stages::
 
    base
-   worst setup at SS, mode func: +50.7 ps
+   worst setup at SS, mode func: +51.8 ps
      from u_stage.pending[3]$_SDFF_PP0_
      to   u_copy_seq.offset[15]$_SDFF_PP0_
-     24 stages, 765.4 ps; the largest:
-        102.3 ps  u_stage.pending[3]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
-         55.6 ps  _27740_/Y (AND4x2_ASAP7_75t_SL)
+     24 stages, 764.3 ps; the largest:
+        101.6 ps  u_stage.pending[3]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+         55.3 ps  _27740_/Y (AND4x2_ASAP7_75t_SL)
          50.5 ps  _36052_/Y (OR4x2_ASAP7_75t_SL)
          47.0 ps  _36029_/Y (AO32x2_ASAP7_75t_SL)
    worst hold at FF, mode func: +10.6 ps
@@ -151,12 +153,12 @@ by ``flow/path_excerpt.py`` with their largest stages::
          31.9 ps  u_stage.hold_poison$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
           6.1 ps  _36667_/Y (INVx1_ASAP7_75t_R)
    revision
-   worst setup at SS, mode func: +26.1 ps
-     from u_stage.pending[2]$_SDFF_PP0_
+   worst setup at SS, mode func: +26.3 ps
+     from u_stage.pending[3]$_SDFF_PP0_
      to   u_stage.end_after[1]$_SDFF_PP0_
-     25 stages, 795.1 ps; the largest:
-        108.0 ps  u_stage.pending[2]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
-         51.7 ps  _27740_/Y (AND4x2_ASAP7_75t_SL)
+     25 stages, 794.7 ps; the largest:
+        102.8 ps  u_stage.pending[3]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+         56.7 ps  _27740_/Y (AND4x2_ASAP7_75t_SL)
          38.2 ps  _28151_/Y (AND5x2_ASAP7_75t_SL)
          37.8 ps  _36403_/Y (AO32x1_ASAP7_75t_L)
    worst hold at FF, mode func: +10.6 ps
@@ -168,7 +170,7 @@ by ``flow/path_excerpt.py`` with their largest stages::
 The stage delays exclude the clock paths, which the slack counts too. Both
 worst setup paths start at a ``pending`` flag of the staging register, whose
 QN now also drives a spare OAI22 of the busy flag; its first stage is 102
-and 108 ps, the largest of either path.
+and 103 ps, the largest of either path.
 
 Chip-level timing
 -----------------
@@ -177,10 +179,10 @@ Chip-level timing
 slacks in ps, setup / hold (Chip-level timing of the released views gives
 every class)::
 
-   base ss:  tokens in +148.38 / +87.70, control in +225.29 / +87.69, control out +393.40 / +58.11
-   base ff:  tokens in +292.03 / +38.71, stream out +333.11 / +26.69, control out +602.29 / +21.48
-   strip ss: tokens in +138.87 / +83.30, control in +223.10 / +96.50, control out +476.02 / +60.03
-   strip ff: tokens in +287.86 / +38.96, stream out +337.69 / +25.46, control out +641.89 / +25.74
+   base ss:  tokens in +148.38 / +87.70, control in +227.08 / +87.68, control out +392.53 / +58.12
+   base ff:  tokens in +292.02 / +38.71, stream out +333.12 / +26.69, control out +601.73 / +21.48
+   strip ss: tokens in +138.87 / +83.30, control in +223.53 / +96.52, control out +476.04 / +60.02
+   strip ff: tokens in +287.86 / +38.96, stream out +337.69 / +25.46, control out +641.90 / +25.73
    chip timing PASS (base, strip at ss, ff)
 
 Checksums
@@ -195,14 +197,14 @@ File                   SHA-256
 =====================  ================================================================
 base, base-layer DEF   ``c86567b1b758558447d449b3e21ccaec6645a42c135396dcb6e6b068926cce04``
 base, base-layer GDS   ``249b48b96acac338f4f096770937470e335a8e7c2dafdf250971e70c98745d1c``
-base, final DEF        ``b236e007b5d29b3c3dfd452d55c7aafb4070fc97cc67081586930935edd7cdf1``
-base, final GDS        ``a5203cb2d9bf875f84628da3d528eb9ee4e08a54004cb9b58cd798d9771aa04a``
+base, final DEF        ``1e6c8d5414711f3608566a4fcbfb89f4639fff20d407bc2f3d21055bfd3f6f3d``
+base, final GDS        ``460114abc9ab160251a3fd9556d387220d3fddf400d94a988dacba1e30567e36``
 revision, base-layer   ``0a31fb1c9edcfa336e21e7dd07931bb4a36bbce9310d6849e42a085da8c0e0fd``
 DEF
 revision, base-layer   ``926b337fb86bb2bd63b62d41cacdf9c4b9bc22ebafa0ccd36db75ba9638c2bed``
 GDS
-revision, final DEF    ``90982d760838c1ef8188b1cadcbc1a9d2b3a3d8deb99b83d9b3f945e1808273c``
-revision, final GDS    ``062c89a8e032fa760a7a1a1a4512071b1221c7fc937e968b702bc13a8f6d3b36``
+revision, final DEF    ``eec89352c711a3cf40dd7611fefc8c326f8279661ebdb423f693c9675e572258``
+revision, final GDS    ``130279dc32938f6d5c27179acb696d1571057a3f5099c4b596afed0a37388549``
 =====================  ================================================================
 
 Release 1.1 still builds

@@ -11,8 +11,8 @@ mataro_hb,exceptions,6
 mataro_hb,hold_slack_ns,0.010564
 mataro_hb,max_delays_ns,0.8889
 mataro_hb,period_ns,0.8889
-mataro_hb,power_mw,54.2257
-mataro_hb,setup_slack_ns,0.05071
+mataro_hb,power_mw,54.2255
+mataro_hb,setup_slack_ns,0.051766
 mataro_hb,synth_cells,26363
 mataro_hb,timed_endpoints,21186
 mataro_hb,wire_length_um,312360
@@ -29,7 +29,7 @@ mataro_hb_strip,hold_slack_ns,0.010551
 mataro_hb_strip,max_delays_ns,0.8889
 mataro_hb_strip,period_ns,0.8889
 mataro_hb_strip,power_mw,53.9806
-mataro_hb_strip,setup_slack_ns,0.026098
+mataro_hb_strip,setup_slack_ns,0.026321
 mataro_hb_strip,synth_cells,26363
 mataro_hb_strip,timed_endpoints,21186
 mataro_hb_strip,wire_length_um,316835

@@ -15,7 +15,7 @@ gives up a north strip to the neighbouring block.
 ## Targets and results
 
 Figures come from the release run of Release 1.2: `make signoff` from a
-clean checkout of commit 5298846, built at 8 threads, with both revisions
+clean checkout of commit 4e27d3f, built at 8 threads, with both revisions
 SIGNOFF PASS, also with `signoff run --release` (run record Release 1.2).
 runs/signoff.csv holds the recorded sign-off figures. Timing is with
 extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
@@ -24,9 +24,9 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 | Target | Limit | Base | Revision | Measured by |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, also `--release` | SIGNOFF PASS, also `--release` | `signoff run` |
-| Setup, core 1.125 GHz, SS | >= 0 | +50.7 ps | +26.1 ps | sign-off slack |
+| Setup, core 1.125 GHz, SS | >= 0 | +51.8 ps | +26.3 ps | sign-off slack |
 | Hold, FF (8 ps uncertainty) | >= 0 | +10.6 ps | +10.6 ps | sign-off slack |
-| Setup, scan shift 100 MHz, SS | >= 0 | +5.38 ns | +5.38 ns | sign-off slack |
+| Setup, scan shift 100 MHz, SS | >= 0 | +5.39 ns | +5.38 ns | sign-off slack |
 | Insertion delay, core / control, SS | <= 350 / 420 ps | 251.0 / 244.3 ps | 255.7 / 250.6 ps | checks/check_clock.py |
 | Skew with SRAM pins, SS | <= 80 ps | 51.2 ps | 48.6 ps | checks/check_clock.py |
 | SRAM clock lead, FF | >= 10 ps (plan: 10 to 20 ps) | 16.7 ps | 17.0 ps | checks/check_clock.py |
@@ -39,7 +39,7 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 | LVS (traced, no device deck in the kit) | pass | pass | pass | sign-off lvs |
 | Signal layers, power layers | M1-M7, M8-M9 | met | met | sign-off routing |
 | Pins west, east, south; none north | as planned | met, 0 of 397 differ from Release 1.1 | same as base, 0 of 397 differ | checks/compare_pins.py, `[frozen]` |
-| Metal-only change | no cell added, moved, removed or resized | 0, 42 nets routed again | 0, 41 nets routed again | sign-off frozen (base layers) |
+| Metal-only change | no cell added, moved, removed or resized | 0, 41 nets routed again | 0, 41 nets routed again | sign-off frozen (base layers) |
 | Timing views at the chip, SS and FF | no negative slack, every port timed | met | met | checks/chip_timing.py |
 | Literal throughput | >= 7.9 B/cycle | 8.00 | 8.00 | bench +test=workload |
 | Copy throughput | >= 7.9 B/cycle | 7.98 | 7.98 | bench +test=workload |
@@ -61,10 +61,10 @@ nothing to judge here.
 
 ## Release 1.2
 
-Release 1.2 is commit 5298846. It puts spare cells into the base layers of
+Release 1.2 is commit 4e27d3f. It puts spare cells into the base layers of
 both revisions and then changes the function in metal and vias alone, as a
 change after the base layers of the chip are made would be. `make signoff`
-from a clean checkout of that commit passed in 31 minutes (with `make -j2
+from a clean checkout of that commit passed in 25 minutes (with `make -j2
 layout` first), both revisions give SIGNOFF PASS, also with `signoff run
 --release`, and `signoff lock` passes (run record Release 1.2). What this
 release closed:
@@ -85,12 +85,12 @@ release closed:
 - The metal change. `flow/metal_edits.py` derives each revision's edits
   from its own routed netlist: 55 pin edits and 14 spare gates in each. Each
   edited netlist is proved equal to the changed RTL before routing. The
-  layout tool then applies the same edits to its own database of the base
-  layers and routes the touched nets again (commit 5ca67e4); the router ends
-  with no violation, and one untouched net in the base moves. Sign-off's
-  frozen check finds no cell added, moved, removed or resized against each
-  revision's base-layer DEF, 42 and 41 nets routed again, and `rtl` and
-  `equiv` pass against the changed RTL. Setup at SS is +50.7 and +26.1 ps
+  layout tool then applies the same edits to the base-layer DEF and routes
+  the touched nets again (commit 3638fc9); the router ends with no
+  violation, and no other net's wiring moves. Sign-off's frozen check finds
+  no cell added, moved, removed or resized against each revision's
+  base-layer DEF, 41 nets routed again in each, and `rtl` and `equiv` pass
+  against the changed RTL. Setup at SS is +51.8 and +26.3 ps
   (from +52.8 and +60.4 on the base layers), hold at FF +10.6 ps in both
   (run record Metal change of Release 1.2).
 - Release 1.0's base DEF checksum is corrected in the Release 1.1 record,
@@ -98,13 +98,16 @@ release closed:
 
 These items stay open or were found:
 
-- The revision's setup at SS fell to +26.1 ps: its worst path starts at a
+- The revision's setup at SS fell to +26.3 ps: its worst path starts at a
   staging flag whose output now also drives a spare OAI22 of the busy flag.
   It stays above the 15 ps margin.
 - The route in OpenROAD on the base-layer DEF, tried first, did not serve:
   with every net ordinary it stopped on pins of untouched nets (DRT-1231),
   and with the other nets held as special wiring it left spacing markers
-  that sign-off failed. The metal change now runs in the layout tool.
+  that sign-off failed. The metal change now runs in the layout tool. A
+  first release run, of commit 5298846, routed from the layout tool's own
+  database of the ECO stage, passed too but moved one untouched net; this
+  release replaces it.
 - The bench's injection run takes its first register write 8 core edges
   after the arm, where the slave could take one at 6, and a control reset
   between the load of the injected word and its store has no test. With a

@@ -55,7 +55,8 @@ clock, every corner and mode    0 failed; worst transition 51.1 and 50.8 ps
 scan shift                      8 chains of 581 and 582 in each final
                                 netlist, PASS
 pins                            397 pins, none north; 0 differ between the
-                                revisions, and 0 against the committed views
+                                revisions, and 0 against the committed pin
+                                files, unchanged since Release 1.1
 control paths                   65 inputs and 42 outputs on ``ctl_clk``, 0
                                 failures, in each revision
 Liberty views                   six views, 0 failed
@@ -79,10 +80,10 @@ What changed
 - Metal change: 55 pin edits and 14 spare gates in each revision, derived
   from each revision's own routed netlist, proved equal to the changed RTL
   before routing, and routed by the layout tool on the base-layer DEF (run
-  record Metal change of Release 1.2). Sign-off's frozen
-  check: base layers, ports, pins, pin order and outline 0 changes; cells
-  added, removed, resized and moved 0; nets rerouted 41 and 41, the touched
-  nets alone.
+  record Metal change of Release 1.2). Sign-off's frozen check: base
+  layers, ports, pins, pin order and outline 0 changes; cells added,
+  removed, resized and moved 0; nets rerouted 41 and 41, the touched nets
+  alone.
 
 The bench against Release 1.1: one run added, ``+test=injection`` (mask
 writes in every core cycle from the arm until two control cycles after ARM

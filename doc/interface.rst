@@ -430,13 +430,14 @@ a control reset alone while the injection is busy  INJ_CTRL, INJ_DATA and
                                                    INJ_CHECK are cleared, and
                                                    the core keeps the
                                                    injection. If the word is
-                                                   not loaded before the
-                                                   cleared registers reach
-                                                   the core, the next word
-                                                   written to bank 0 is hit
-                                                   with zero masks, so nothing
-                                                   changes. A word already
-                                                   loaded is stored with the
+                                                   not loaded by the edge at
+                                                   which the cleared registers
+                                                   reach the core, the next
+                                                   word written to bank 0 is
+                                                   hit with zero masks, so
+                                                   nothing changes. A word
+                                                   loaded at that edge or
+                                                   earlier is stored with the
                                                    masks written before the
                                                    arm or with zero masks; the
                                                    order is free. ARM reads 1,

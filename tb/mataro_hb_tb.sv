@@ -2829,6 +2829,64 @@ module mataro_hb_tb;
     sb.fp_offset = fp_value;
   endtask
 
+  // Every data and check bit alone, in a word of each bank. A bank's 39 words
+  // are hit first, one per 32 bytes, and then copied back one at a time, so
+  // that each count and STATUS read belongs to one bit.
+  task automatic every_bit_in_every_bank();
+    longint words[39];
+    logic [31:0] data_mask;
+    logic [6:0] check_mask;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] status_value;
+    int corrected;
+    string what;
+    corrected = 0;
+    clear_status(4'hF);
+    for (int bank = 0; bank < 8; bank++) begin
+      pad_to(0);
+
+      // one injected word per bit
+      for (int bit_index = 0; bit_index < 39; bit_index++) begin
+        data_mask = bit_index < 32 ? 32'h1 << bit_index : 32'h0;
+        check_mask = bit_index < 32 ? 7'h0 : 7'h1 << (bit_index - 32);
+        csr_write(ADDR_INJ_DATA, data_mask);
+        csr_write(ADDR_INJ_CHECK, {25'd0, check_mask});
+        csr_write(ADDR_INJ_CTRL, 32'h100 | 32'(bank));
+        sb.arm(bank, data_mask, check_mask);
+        send_literal_bytes(32);
+        wait_sent();
+        words[bit_index] = sb.inj_words[sb.inj_words.size() - 1];
+        guard_wait_disarmed($sformatf("every bit: bank %0d bit %0d", bank, bit_index));
+      end
+
+      // each word copied back alone
+      send_literal_bytes(NEAR + 8);
+      csr_read(ADDR_CORR_COUNT, count_before);
+      for (int bit_index = 0; bit_index < 39; bit_index++) begin
+        if (bit_index < 32)
+          what = $sformatf("every bit: bank %0d data bit %0d (word %0d)", bank, bit_index, words[bit_index]);
+        else
+          what = $sformatf("every bit: bank %0d check bit %0d (word %0d)", bank, bit_index - 32, words[bit_index]);
+        send(match_token(4, int'(q_offset - 4 * words[bit_index]), 1'b0));
+        wait_idle(2);
+        csr_read(ADDR_CORR_COUNT, count_after);
+        csr_read(ADDR_STATUS, status_value);
+        if (count_after[15:0] !== count_before[15:0] + 16'd1)
+          fail($sformatf("%s: CORR_COUNT went from %0d to %0d on its copy, expected one more", what,
+                         count_before[15:0], count_after[15:0]));
+        else if (status_value[3:0] !== EV_CORR)
+          fail($sformatf("%s: STATUS[3:0] %b after its copy, expected 0100 (CORR alone)", what, status_value[3:0]));
+        else
+          corrected++;
+        count_before = count_after;
+        clear_status(4'hF);
+      end
+      check_status($sformatf("every bit in bank %0d", bank));
+    end
+    $display("check every bit in every bank: %0d injections, %0d corrected", 8 * 39, corrected);
+  endtask
+
   task automatic test_errors();
     int outcome;
     int together;
@@ -2990,6 +3048,12 @@ module mataro_hb_tb;
     send(end_token());
     wait_idle();
     check_status("errors");
+
+    // every data and check bit in every bank
+    every_bit_in_every_bank();
+    send(end_token());
+    wait_idle();
+    check_status("every bit in every bank");
   endtask
 
   task automatic test_backpressure();
@@ -4135,6 +4199,190 @@ module mataro_hb_tb;
     end
   endtask
 
+  int guard_earliest[2][5];  // rounds with the write at the earliest edge after the arm, as guard_classes
+
+  // The arm and one write to INJ_DATA, INJ_CHECK or INJ_CTRL are offered back
+  // to back with BREADY high, so that the slave takes the write three control
+  // cycles after the arm, the earliest it allows, together with a read of
+  // ARM. The word of the bank is queued one control cycle before the arm,
+  // which puts its load from 3 to 8 edges after the arm's edge.
+  task automatic guard_earliest_round(input int variant, input int gap, input int bank);
+    logic [11:0] address;
+    logic [11:0] read_address;
+    logic [31:0] data_mask;
+    logic [6:0] check_mask;
+    logic [31:0] held;
+    logic [31:0] written;
+    logic [31:0] after_zero;
+    logic [31:0] field;
+    logic [31:0] value;
+    logic [31:0] readback;
+    longint start;
+    longint expected_arm;
+    longint arm_edge;
+    longint pair_edge;
+    longint load_edge;
+    longint store_edge;
+    longint word;
+    int distance;
+    int kind;
+    int bit_index;
+    int waited;
+    bit expect_armed;
+    int errors_before;
+    string what;
+    what = $sformatf("injection guard at the earliest write: variant %0d gap %0d bank %0d", variant, gap, bank);
+    errors_before = errors + sb.errors;
+    bit_index = random_range(0, 5);
+    case (variant)
+      0: begin
+        address = ADDR_INJ_DATA;
+        read_address = ADDR_STATUS;
+        field = 32'hFFFF_FFFF;
+        data_mask = 32'h1 << bit_index;
+        check_mask = 7'h0;
+        held = data_mask;
+        written = 32'h3 << bit_index;
+        after_zero = 32'h100 << bit_index;
+      end
+      1: begin
+        address = ADDR_INJ_CHECK;
+        read_address = ADDR_INJ_CTRL;
+        field = 32'h7F;
+        data_mask = 32'h0;
+        check_mask = 7'h1 << bit_index;
+        held = 32'(check_mask);
+        written = 32'h3 << bit_index;
+        after_zero = 32'h0;
+      end
+      default: begin
+        address = ADDR_INJ_CTRL;
+        read_address = ADDR_STATUS;
+        field = 32'h1FF;
+        data_mask = 32'h3 << bit_index;
+        check_mask = 7'h0;
+        held = 32'(bank);
+        written = 32'(bank ^ 1);
+        after_zero = 32'(bank ^ 2);
+      end
+    endcase
+    guard_position(bank);
+    start = q_offset;
+    csr_write(ADDR_INJ_DATA, data_mask);
+    csr_write(ADDR_INJ_CHECK, {25'd0, check_mask});
+    sb.arm(bank, data_mask, check_mask);
+
+    // the word of the bank
+    clear_tag(GUARD_TAG);
+    host_sync();
+    send(literal_token(random64(), 8, 1'b0), gap, GUARD_TAG);
+    send(literal_token(random64(), 8, 1'b0), 0, GUARD_TAG);
+
+    // the arm, then the write held valid behind it
+    host_sync();
+    expected_arm = control_edge + 4;
+    csr_awvalid = 1'b1;
+    csr_awaddr = ADDR_INJ_CTRL;
+    csr_wvalid = 1'b1;
+    csr_wdata = 32'h100 | 32'(bank);
+    csr_wstrb = 4'hF;
+    csr_bready = 1'b1;
+    waited = 0;
+    do begin
+      host_sync();
+      waited++;
+    end while (!s_awready && waited < 8);
+    arm_edge = write_take_edge;
+    csr_awaddr = address;
+    csr_wdata = written;
+    fork
+      csr_read(read_address, value);
+      begin
+        do begin
+          host_sync();
+          waited++;
+        end while (!s_awready && waited < 16);
+        csr_awvalid = 1'b0;
+        csr_wvalid = 1'b0;
+        do begin
+          host_sync();
+          waited++;
+        end while (!s_bvalid && waited < 24);
+        csr_bready = 1'b0;
+      end
+    join
+    pair_edge = write_take_edge;
+    if (arm_edge != expected_arm)
+      fail($sformatf("%s: arm taken at edge %0d, expected %0d", what, arm_edge, expected_arm));
+    if (pair_edge != arm_edge + 6)
+      fail($sformatf("%s: write taken at edge %0d, %0d edges after the arm, where the slave allows 6", what,
+                     pair_edge, pair_edge - arm_edge));
+    if (read_take_edge != pair_edge)
+      fail($sformatf("%s: read of ARM taken at edge %0d, write at edge %0d", what, read_take_edge, pair_edge));
+
+    // where the write met the injected word
+    wait_sent();
+    load_edge = tag_last_edge[GUARD_TAG] + 5;
+    distance = read_slot(load_edge, core_high_edge) ? 1 : 2;
+    store_edge = load_edge + distance;
+    if (load_edge < arm_edge + 3)
+      fail($sformatf("%s: word loaded at edge %0d, before the core took the arm of edge %0d", what, load_edge,
+                     arm_edge));
+    expect_armed = pair_edge <= store_edge;
+    if (pair_edge <= load_edge)
+      kind = GUARD_ARMED;
+    else if (pair_edge < store_edge)
+      kind = GUARD_LOADED;
+    else if (pair_edge == store_edge)
+      kind = GUARD_STORE;
+    else
+      kind = GUARD_NEXT;
+    if (pair_edge == arm_edge + 6)
+      guard_earliest[distance - 1][kind]++;
+    if (trace)
+      $display("TRACE %s: arm %0d, load %0d, store %0d, pair %0d", what, arm_edge, load_edge, store_edge, pair_edge);
+    if (value[8] !== expect_armed)
+      fail($sformatf("%s: ARM reads %0d at edge %0d, load at %0d, SRAM write at %0d", what, value[8], pair_edge,
+                     load_edge, store_edge));
+    if (variant == 1 && value[2:0] !== 3'(bank))
+      fail($sformatf("%s: INJ_CTRL.BANK reads %0d while armed on bank %0d", what, value[2:0], bank));
+
+    // the write took effect exactly when ARM read 0 at its edge
+    guard_wait_disarmed(what);
+    csr_read(address, readback);
+    if ((readback & field) !== ((expect_armed ? held : written) & field))
+      fail($sformatf("%s: register %h reads %h after a write of %h at edge %0d, SRAM write at %0d, expected %h", what,
+                     address, readback & field, written, pair_edge, store_edge, (expect_armed ? held : written) & field));
+
+    // a write issued after ARM read 0
+    csr_write(address, after_zero);
+    csr_read(address, readback);
+    if ((readback & field) !== (after_zero & field))
+      fail($sformatf("%s: write of %h after ARM read 0 was dropped, register %h reads %h", what, after_zero,
+                     address, readback & field));
+
+    // the stored word, read back from SRAM
+    if (sb.inj_words.size() == 0 || sb.inj_words[sb.inj_words.size() - 1] != start / 4 + bank % 4) begin
+      fail({what, ": scoreboard hit another word"});
+      return;
+    end
+    word = sb.inj_words[sb.inj_words.size() - 1];
+    send_literal_bytes(NEAR + 8 + random_range(0, 7));
+    send(match_token(4, int'(q_offset - 4 * word), 1'b0));
+    wait_idle();
+    check_status(what);
+    clear_status(4'hF);
+
+    // after a failed round the next one starts from the block's counters
+    if (errors + sb.errors != errors_before) begin
+      csr_read(ADDR_CORR_COUNT, value);
+      sb.corr_count = int'(value[15:0]);
+      csr_read(ADDR_UNCORR_COUNT, value);
+      sb.uncorr_count = int'(value[15:0]);
+      sb.fp_valid = 1'b0;
+    end
+  endtask
+
   // A core reset released so that ctl_clk rises on the read slots (0) or on
   // the write slots (1)
   task automatic guard_align(input int alignment);
@@ -4259,6 +4507,156 @@ module mataro_hb_tb;
     clear_status(4'hF);
   endtask
 
+  localparam int WINDOW_BEFORE = 0;  // the cleared registers reach the core before the load
+  localparam int WINDOW_LOADED = 1;  // at the load, or after it and before the SRAM write
+  localparam int WINDOW_STORE = 2;   // at the edge of the SRAM write
+  localparam int WINDOW_AFTER = 3;
+
+  int control_windows[2][4];  // by load-to-write distance less one, then by window
+  int control_masked[4] = '{0, 0, 0, 0};  // by window, resets after which the word kept its masks
+
+  // A control reset alone, at its minimum length, whose cleared registers
+  // reach the core around the load of the injected word. The registers clear
+  // at the third control edge at or after the fall of the pin, once the two
+  // synchronizer stages have passed it on. A word loaded by then is stored
+  // with the masks or clean, so its copy counts one corrected word or none.
+  task automatic control_reset_while_loaded(input int delay, input int gap);
+    logic [31:0] data_mask;
+    logic [31:0] value;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint start;
+    longint word;
+    longint region;
+    longint pin_edge;
+    longint clear_edge;
+    longint load_edge;
+    longint store_edge;
+    int bank;
+    int distance;
+    int window;
+    bit pending;
+    bit masked;
+    int errors_before;
+    string what;
+    bank = random_range(1, 7);
+    data_mask = 32'h1 << random_range(0, 31);
+    what = $sformatf("control reset while loaded: delay %0d gap %0d bank %0d", delay, gap, bank);
+    guard_position(bank);
+    start = q_offset;
+    word = start / 4 + bank % 4;
+    clear_status(4'hF);
+    arm_injection(bank, data_mask, 7'h0);
+
+    // the word of the bank, and the reset
+    clear_tag(GUARD_TAG);
+    host_sync();
+    send(literal_token(random64(), 8, 1'b0), gap, GUARD_TAG);
+    send(literal_token(random64(), 8, 1'b0), 0, GUARD_TAG);
+    pin_edge = cycle + 2 + delay;
+    ctl_reset_at(pin_edge, 8);
+    clear_edge = pin_edge + edge_parity(control_edge - pin_edge) + 4;
+    while (ctl_req_at >= 0 || !ctl_rst_n)
+      @(posedge clk);
+
+    // first cycle after the reset
+    fork
+      csr_write(ADDR_INJ_DATA, 32'h0000_0060);
+      csr_read(ADDR_STATUS, value);
+    join
+    sb.ctl_reset();
+
+    // where the reset met the injected word
+    if (tag_tokens[GUARD_TAG] != 2) begin
+      fail({what, ": the word of the bank was not sent"});
+      return;
+    end
+    load_edge = tag_last_edge[GUARD_TAG] + 5;
+    distance = read_slot(load_edge, core_high_edge) ? 1 : 2;
+    store_edge = load_edge + distance;
+    if (clear_edge < load_edge)
+      window = WINDOW_BEFORE;
+    else if (clear_edge < store_edge)
+      window = WINDOW_LOADED;
+    else if (clear_edge == store_edge)
+      window = WINDOW_STORE;
+    else
+      window = WINDOW_AFTER;
+    control_windows[distance - 1][window]++;
+    if (trace)
+      $display("TRACE %s: load %0d, store %0d, registers cleared at %0d", what, load_edge, store_edge, clear_edge);
+
+    // Cleared before the load, the injection moves to bank 0 with zero
+    // masks. Bank 0's next word is in the same 16 bytes for banks 1 to 3, and
+    // not yet sent for banks 4 to 7.
+    pending = window == WINDOW_BEFORE && bank >= 4;
+    if (value[8] !== pending)
+      fail($sformatf("%s: ARM reads %0d in the first control cycle after the reset (load %0d, SRAM write %0d, registers cleared at %0d)",
+                     what, value[8], load_edge, store_edge, clear_edge));
+    expect_csr(ADDR_INJ_DATA, pending ? 32'h0 : 32'h0000_0060, 32'hFFFF_FFFF,
+               {what, ": INJ_DATA written in the first control cycle after the reset"});
+    expect_csr(ADDR_INJ_CTRL, pending ? 32'h100 : 32'h0, 32'h1FF, {what, ": INJ_CTRL after the reset"});
+    expect_csr(ADDR_INJ_CHECK, 32'h0, 32'h7F, {what, ": INJ_CHECK after the reset"});
+
+    // writes after ARM reads 0
+    if (pending) begin
+      send_literal_bytes(16);
+      wait_idle();
+    end
+    guard_wait_disarmed(what);
+    csr_write(ADDR_INJ_DATA, 32'h0000_0090);
+    csr_write(ADDR_INJ_CHECK, 32'h5);
+    expect_csr(ADDR_INJ_DATA, 32'h0000_0090, 32'hFFFF_FFFF, {what, ": INJ_DATA written after ARM read 0"});
+    expect_csr(ADDR_INJ_CHECK, 32'h5, 32'h7F, {what, ": INJ_CHECK written after ARM read 0"});
+
+    // the injected word alone, read back from SRAM
+    if (sb.inj_words.size() == 0 || sb.inj_words[sb.inj_words.size() - 1] != word) begin
+      fail({what, ": scoreboard hit another word"});
+      return;
+    end
+    send_literal_bytes(NEAR + 8 + random_range(0, 7));
+    pad_to(0);
+    wait_idle();
+    errors_before = errors + sb.errors;
+    csr_read(ADDR_CORR_COUNT, count_before);
+    send(match_token(4, int'(q_offset - 4 * word), 1'b0));
+    wait_idle();
+    if (errors + sb.errors != errors_before)
+      fail($sformatf("%s: copy of the injected word failed (load %0d, SRAM write %0d, registers cleared at %0d)", what,
+                     load_edge, store_edge, clear_edge));
+    csr_read(ADDR_CORR_COUNT, count_after);
+    masked = count_after[15:0] == count_before[15:0] + 16'd1;
+    if (!masked && count_after[15:0] != count_before[15:0])
+      fail($sformatf("%s: CORR_COUNT went from %0d to %0d on one word", what, count_before[15:0], count_after[15:0]));
+    else if (window == WINDOW_BEFORE && masked)
+      fail($sformatf("%s: word stored with the masks of the arm, where the registers were cleared at edge %0d before its load at %0d",
+                     what, clear_edge, load_edge));
+    else if (window == WINDOW_AFTER && !masked)
+      fail($sformatf("%s: word stored clean, where its SRAM write at edge %0d came before the registers were cleared at %0d",
+                     what, store_edge, clear_edge));
+    if (masked)
+      control_masked[window]++;
+
+    // The scoreboard took the word as masked, so a clean word moves its
+    // count and STATUS.CORR back.
+    if (!masked) begin
+      sb.sram[word % WINDOW_WORDS] ^= {7'h0, data_mask};
+      sb.corr_count = int'(count_after[15:0]);
+      sb.status[2] = 1'b0;
+    end
+
+    // no other word of the two 32-byte rounds around it is hit
+    region = start - start % 32;
+    send(match_token(64, int'(q_offset - region), 1'b0));
+    wait_idle();
+    csr_read(ADDR_CORR_COUNT, value);
+    if (value[15:0] != 16'(sb.corr_count))
+      fail($sformatf("%s: CORR_COUNT %0d after a copy of offsets %0d to %0d, expected %0d", what, value[15:0], region,
+                     region + 63, sb.corr_count));
+    check_status(what);
+    clear_status(4'hF);
+  endtask
+
   // A word that holds no byte of the stream is not written at its end, so an
   // injection on its bank stays busy until the next stream writes that bank.
   task automatic injection_at_stream_end(input int fill, input int group);
@@ -4368,6 +4766,49 @@ module mataro_hb_tb;
       missed |= guard_classes[1][kind] == 0 || kind != GUARD_LOADED && guard_classes[0][kind] == 0;
     if (missed)
       fail("injection guard: the sweep missed a case");
+
+    // a control reset alone around the load of the injected word
+    for (int alignment = 0; alignment < 2; alignment++) begin
+      guard_align(alignment);
+      for (int gap = 3; gap <= 4; gap++)
+        for (int delay = 0; delay <= 10; delay++)
+          control_reset_while_loaded(delay, gap);
+    end
+    for (int distance = 1; distance <= 2; distance++)
+      $display("check control reset while loaded: load to SRAM write %0d: registers cleared before the load %0d, loaded %0d, at the write %0d, after %0d",
+               distance, control_windows[distance - 1][WINDOW_BEFORE], control_windows[distance - 1][WINDOW_LOADED],
+               control_windows[distance - 1][WINDOW_STORE], control_windows[distance - 1][WINDOW_AFTER]);
+    $display("check control reset while loaded: word stored with its masks after %0d of %0d resets while loaded, %0d of %0d at the write",
+             control_masked[WINDOW_LOADED], control_windows[0][WINDOW_LOADED] + control_windows[1][WINDOW_LOADED],
+             control_masked[WINDOW_STORE], control_windows[0][WINDOW_STORE] + control_windows[1][WINDOW_STORE]);
+    for (int distance = 1; distance <= 2; distance++)
+      if (control_windows[distance - 1][WINDOW_LOADED] == 0)
+        fail($sformatf("control reset while loaded: no reset reached the core between the load and the SRAM write at load-to-write distance %0d",
+                       distance));
+
+    // the earliest write after the arm
+    for (int alignment = 0; alignment < 2; alignment++) begin
+      guard_align(alignment);
+      for (int variant = 0; variant < 3; variant++)
+        for (int gap = 1; gap <= 6; gap++)
+          guard_earliest_round(variant, gap, random_range(0, 7));
+    end
+    for (int distance = 1; distance <= 2; distance++)
+      $display("check injection guard at the earliest write: load to SRAM write %0d: armed %0d, loaded %0d, at the write %0d, after it %0d",
+               distance, guard_earliest[distance - 1][GUARD_ARMED], guard_earliest[distance - 1][GUARD_LOADED],
+               guard_earliest[distance - 1][GUARD_STORE], guard_earliest[distance - 1][GUARD_NEXT]);
+    for (int distance = 1; distance <= 2; distance++) begin
+      int reached;
+      reached = 0;
+      for (int kind = 0; kind < 5; kind++)
+        reached += guard_earliest[distance - 1][kind];
+      if (reached == 0)
+        fail($sformatf("injection guard: no write taken at the earliest edge after the arm at load-to-write distance %0d",
+                       distance));
+      else if (guard_earliest[distance - 1][GUARD_LOADED] + guard_earliest[distance - 1][GUARD_STORE] == 0)
+        fail($sformatf("injection guard: no write at the earliest edge after the arm met a loaded word at load-to-write distance %0d",
+                       distance));
+    end
     send(end_token());
     wait_idle();
     check_status("injection");

@@ -454,9 +454,11 @@ named.
        injected word and has not written it. ARM reads busy, and INJ_CTRL,
        INJ_DATA and INJ_CHECK ignore writes while it is high (Mataro-HB
        interface, section Error injection).
-     - ``+test=injection`` (mask writes in every core cycle from the arm to
-       two control cycles after ARM reads 0, at both distances from load
-       to store; each reset alone while busy); ``tests/test_model.py``
+     - ``+test=injection`` (mask writes at every control edge from the
+       first that the slave allows after the arm to two control cycles
+       after ARM reads 0, at both distances from load to store; each reset
+       alone while busy, and a control reset between the load and the
+       store); ``tests/test_model.py``
    * - F2
      - The floorplan sizes the band from the netlist's cell area. Spare
        cells in the netlist add a 191st row, so the base die grows to
@@ -654,17 +656,26 @@ Listed misses
   catches its fault.
 - Literals that cross a word are not model-checked. The model's literal is
   one byte, and crossing literals rest on the bench.
-- Row F1's bench run takes its first register write 8 core edges after the
-  control edge of the arm, where the slave could take one at 6, so the two
-  earliest cases are not run. It reads ARM at the arm's own edge and at the
-  next control edge.
-- A control reset alone after the injected word is loaded, and before the
-  SRAM stores it, has no test. Whether a core reset in that window stores or
-  drops the word cannot be seen at the ports, and the specification leaves
-  the order free.
+- Row F1's bench run took its first register write 8 core edges after the
+  control edge of the arm in Release 1.2, where the slave can take one at 6,
+  and a control reset between the load of the injected word and its store
+  had no test. Both were added to ``+test=injection`` after that release
+  (run record Bench additions after Release 1.2). A write can be taken only
+  at a control edge, so the edge 6 core edges after the arm is the only one
+  that was missing. Whether a core reset in the load-to-store window stores
+  or drops the word still cannot be seen at the ports, and the specification
+  leaves that order free.
 - The Python model has no time, so it cannot hold a word between its load
   and the SRAM write. The busy window rests on the bench.
-- With a second draw of mutants (``--seed 2``), mutant 23 survives: bit 6
-  of the data in bank 3's decoder. The errors run injects one random bit per
-  bank. A run that injects every data and check bit in every bank would kill
-  it. Sign-off's own draw does not take it.
+- With a second draw of mutants (``--seed 2``), mutant 23 (bit 6 of the
+  data in bank 3's decoder) survived the bench of Release 1.2, whose errors
+  run injects one random bit per bank. ``+test=errors`` now also injects
+  every data and check bit alone into a word of every bank, and the
+  second draw catches it (run record Bench additions after Release 1.2).
+- A third draw of mutants (``--seed 3``) leaves 6 survivors and fails the
+  85% bar with 25 of 30: mutant 9 (a stuck syndrome bit at one check-bit
+  compare of bank 7's decoder, which only a double error of that check bit
+  and another bit would show), 21, 24, 25 and 27 in the staging register,
+  and 107 (the reset value of the arm's edge detector, which shows only for
+  an arm whose request is still high at the first core edge after a core
+  reset) (run record Bench additions after Release 1.2).

@@ -93,7 +93,9 @@ them by the first, special-wiring route, whose DRC column counts the
 routing check's spacing markers; the `release_1_2`_ rows are the same
 change routed by the layout tool, in the release run.
 The record `liberty_hold`_
-covers the hand-off views of the same layouts.
+covers the hand-off views of the same layouts, and the record
+`bench_additions`_ the tests added to the bench after Release 1.2, run on
+the `release_1_2`_ layouts.
 
 .. _grid_mesh: grid_mesh.rst
 .. _placement_1: placement_1.rst
@@ -115,3 +117,4 @@ covers the hand-off views of the same layouts.
 .. _base_layers: base_layers.rst
 .. _metal_change: metal_change.rst
 .. _release_1_2: release_1_2.rst
+.. _bench_additions: bench_additions.rst

@@ -86,13 +86,17 @@ What changed
   alone.
 
 The bench against Release 1.1: one run added, ``+test=injection`` (mask
-writes in every core cycle from the arm until two control cycles after ARM
-reads 0, at both distances from load to store; a control reset alone and a
-core reset alone while busy, each with an access in the first cycle after;
-strobes; the ID), and the ID it expects is 0x4842_0002. No other line of
-the bench changed, so every check of Release 1.1 stays. Coverage is 100% of
-lines and 98.7% of branches, and the mutant scores 30 of 30 and 19 of 20 in
-control, in both revisions' runs.
+writes at every control edge from 8 core edges after the arm until two
+control cycles after ARM reads 0, at both distances from load to store; a
+control reset alone and a core reset alone while busy, each with an access
+in the first cycle after; strobes; the ID), and the ID it expects is
+0x4842_0002. No other line of the bench changed, so every check of Release
+1.1 stays. Coverage is 100% of lines and 98.7% of branches, and the mutant
+scores 30 of 30 and 19 of 20 in control, in both revisions' runs. The write
+at the earliest control edge after the arm (6 core edges), a control reset
+between the load and the store, and every bit of every bank were added to
+the bench after this release (run record Bench additions after Release
+1.2).
 
 Figures against Release 1.1
 ---------------------------

@@ -1,0 +1,110 @@
+Bench additions after Release 1.2
+=================================
+
+Three gaps of the Release 1.2 bench were listed in the design review
+(section Listed misses). We closed them with additions to the bench alone,
+on the same RTL and layouts, in commit 284c69d. No existing check changed.
+
+- ``+test=injection`` took its first register write after an arm at the
+  second control edge that the slave allows (8 core edges). The new rounds
+  offer the arm and the write back to back, with ``csr_bready`` high, so
+  the slave takes the write 6 core edges after the arm, together with a read
+  of ARM. A write can be taken only at a control edge, so that edge was the
+  only one missing.
+- No test put a control reset between the load of the injected word into
+  its bank write register and the SRAM write. The new rounds place the
+  reset (8 control cycles, the minimum) so that the cleared registers reach
+  the core before, at and after the load and the store. Each round copies
+  the injected word back and accepts the word with its masks or the clean
+  word where the specification leaves the order free, and only the one it
+  states elsewhere.
+- ``+test=errors`` injected one random bit in each bank, so a second draw
+  of mutants (``--seed 2``) left mutant 23 (data bit 6 of bank 3's decoder
+  stuck at 0) alive. The errors run now injects each of the 32 data and 7
+  check bits alone into a word of every bank and copies each word back.
+
+While writing the reset rounds we found the specification's row for a
+control reset alone while busy unclear for a reset whose cleared registers
+reach the core at the very edge that loads the word. The block counts that
+word as loaded and stores it clean, as every edge acts on the values before
+it, and the row now says so (commit f61cb62).
+
+Counts
+------
+
+From the runs' own summary lines:
+
+::
+
+   check injection guard at the earliest write: load to SRAM write 1: armed 9, loaded 0, at the write 3, after it 6
+   check injection guard at the earliest write: load to SRAM write 2: armed 9, loaded 3, at the write 3, after it 3
+   check control reset while loaded: load to SRAM write 1: registers cleared before the load 10, loaded 2, at the write 2, after 8
+   check control reset while loaded: load to SRAM write 2: registers cleared before the load 10, loaded 4, at the write 2, after 6
+   check control reset while loaded: word stored with its masks after 0 of 6 resets while loaded, 4 of 4 at the write
+   check every bit in every bank: 312 injections, 312 corrected
+
+At distance 1 the word is stored at the edge after its load, so no control
+edge falls between them. Where the order is free, the block stored the
+word clean after every reset between load and store, and with its masks
+after every reset at the store, because the masks are applied at the SRAM
+write from the live registers. Each run fails if a distance never meets
+its window. The two runs took 0.23 and 0.48 s in Verilator, against 0.09
+and 0.39 s before, and all twelve runs about 2 s.
+
+Seen to fail
+------------
+
+Each new check was run against a scratch copy of the RTL with one change,
+where the bench of Release 1.2 passed all its runs:
+
+================================================  ===================================================
+Change                                            First failure
+================================================  ===================================================
+a mask write taken three control cycles after     ``injection guard at the earliest write: variant 0
+the arm takes effect                              gap 3 bank 3: register 034 reads 00000006 after a
+                                                  write of 00000006 at edge 100449, SRAM write at
+                                                  100450, expected 00000002``
+a control reset drops the SRAM write of a word    the scoreboard's data mismatch, then ``control
+loaded into its bank write register               reset while loaded: ... copy of the injected word
+                                                  failed (load 86800, SRAM write 86802, registers
+                                                  cleared at 86801)``
+data bit 6 of bank 3's decoder stuck at 0         ``every bit: bank 3 data bit 6 (word 1267):
+(mutant 23 of the second draw)                    CORR_COUNT went from 164 to 164 on its copy,
+                                                  expected one more``
+================================================  ===================================================
+
+Sign-off
+--------
+
+``signoff run`` on both configurations on commit 284c69d's build, whose
+layouts are those of Release 1.2 (final DEF checksums 1e6c8d54...
+and eec89352...):
+
+::
+
+   SIGNOFF PASS mataro_hb: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS mataro_hb_strip: 32 passed; not applicable: antenna, levels
+
+``bench`` 15 of 15, ``gatesim`` 24 of 24 (every run on both netlists from
+random starts and all ones), ``record`` 19 of 19 in both. Coverage stays
+at 100% of lines and 98.7% of branches (the three saturation branches of
+the error counters), and the default draw of mutants at 30 of 30 and 19 of
+20 in control, with mutant 99 still counted as a survivor.
+
+Other draws of mutants, ``signoff run signoff/mataro_hb.toml --only
+bench,mutants --seed N``, on the same commit:
+
+====  ====================  ====================  ====================================
+Draw  All                   Control               Survivors
+====  ====================  ====================  ====================================
+2     30 of 30              20 of 20              none; mutant 23 caught by
+                                                  ``+test=errors``
+3     25 of 30, under the   19 of 20              9 (bank 7's check-bit compare), 21,
+      85% bar                                     24, 25, 27 (staging register), 107
+                                                  (reset value of the arm edge
+                                                  detector)
+====  ====================  ====================  ====================================
+
+The third draw fails the bar. Its survivors are listed in the design review
+(section Listed misses) until the bench catches them or a proof shows that
+they change no output.

@@ -108,11 +108,17 @@ These items stay open or were found:
   first release run, of commit 5298846, routed from the layout tool's own
   database of the ECO stage, passed too but moved one untouched net; this
   release replaces it.
-- The bench's injection run takes its first register write 8 core edges
-  after the arm, where the slave could take one at 6, and a control reset
-  between the load of the injected word and its store has no test. With a
-  second draw of mutants, mutant 23 (a data bit of bank 3's decoder)
-  survives (Mataro-HB design review, section Listed misses).
+- The bench of Release 1.2 took its first register write 8 core edges
+  after the arm, where the slave could take one at 6, had no control reset
+  between the load of the injected word and its store, and with a second
+  draw of mutants left mutant 23 (a data bit of bank 3's decoder) alive.
+  Tests for all three were added to the bench after the release, on the
+  same RTL and layouts, and both revisions still give SIGNOFF PASS with it
+  (run record Bench additions after Release 1.2).
+- A third draw of mutants (`--seed 3`) leaves 6 survivors, 25 of 30 under
+  the 85% bar: one in bank 7's decoder that only a double error shows, four
+  in the staging register and one in the arm's edge detector after a core
+  reset (Mataro-HB design review, section Listed misses).
 - The items that Releases 1.1 and 1.0 left open stay open.
 
 ## Release 1.1

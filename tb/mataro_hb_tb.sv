@@ -2604,6 +2604,63 @@ module mataro_hb_tb;
              runs, worst);
   endtask
 
+  // A last token without bytes that lands on the edge that sends its stream's full word 1. The
+  // one-word streams before it hold group 0's bank write register, so that word 0 can still be in
+  // the staging register then, and word 1 with it. Word 1 has left, so the end needs an empty beat.
+  task automatic case_end_after_sent_word();
+    for (int parity = 0; parity < 2; parity++)
+      for (int streams = 1; streams <= 3; streams++)
+        for (int gap = 0; gap < 2; gap++) begin
+          string what;
+          longint lasts_before;
+          what = $sformatf("end without bytes after %0d one-word streams and a full word 1, gap %0d, parity %0d", streams,
+                           gap, parity);
+          new_stream();
+          wait_idle(4);
+          clear_tag(30);
+          at_parity(parity);
+          lasts_before = lasts_seen;
+          for (int i = 0; i < streams; i++)
+            send(literal_token(random64(), 8, 1'b1), 0, 30);
+          send(literal_token(random64(), 8, 1'b0), 0, 30);
+          send(literal_token(random64(), 8, 1'b0), 0, 30);
+          send(match_token(16, 16, 1'b0), 0, 30);
+          send(end_token(), gap, 30);
+          wait_idle(4);
+          check_parity(30, parity, what);
+          if (lasts_seen - lasts_before != streams + 1)
+            fail($sformatf("%s: %0d beats with tlast", what, lasts_seen - lasts_before));
+        end
+  endtask
+
+  // A literal that lands on the edge that sends the partial beat before it in its word waits its own
+  // two edges. Four words in a row put the word in every staging slot.
+  task automatic case_literal_behind_partial_beat();
+    int lanes[] = '{0, 3, 7};
+    foreach (lanes[i])
+      for (int parity = 0; parity < 2; parity++)
+        for (int word = 0; word < 4; word++) begin
+          pad_to(0);
+          pad_to(lanes[i]);
+          wait_idle(4);
+          clear_tag(30);
+          clear_tag(31);
+          at_parity(parity);
+          send(literal_token(random64(), 2, 1'b0), 0, 30);
+          send(literal_token(random64(), 3, 1'b0), 1, 31);
+          wait_idle(4);
+          check_parity(30, parity, "literal behind a partial beat");
+          if (tag_first_edge[31] != tag_first_edge[30] + 2)
+            fail($sformatf("literals 2 and 3 from lane %0d: the second taken %0d edges after the first, not 2",
+                           lanes[i], tag_first_edge[31] - tag_first_edge[30]));
+          else if (tag_worst_latency[30] != LANDING_EDGES + 2 || tag_worst_latency[31] != LANDING_EDGES + 2)
+            fail($sformatf("literals 2 and 3 from lane %0d, taken two edges apart: latency %0d and %0d, expected %0d",
+                           lanes[i], tag_worst_latency[30], tag_worst_latency[31], LANDING_EDGES + 2));
+        end
+    new_stream();
+    wait_idle();
+  endtask
+
   // MIXED TRAFFIC
   // Tokens from the ninth to the last but one are measured, so the window
   // leaves out the pipeline fill and starts and ends on the same lane. The
@@ -2755,6 +2812,8 @@ module mataro_hb_tb;
     case_literal_at_full_rate();
     case_lane_15_depth();
     case_crossing_literals_and_beats();
+    case_end_after_sent_word();
+    case_literal_behind_partial_beat();
     check_status("copies");
   endtask
 

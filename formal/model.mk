@@ -113,8 +113,9 @@ model-mutants: model-tool
 # its 600 s limit) are left out; name them in MUTANT_TASKS to run them.
 MUTANT_BUILD ?= build/formal/mutants
 MUTANT_TASKS ?= hold_data_enable|PASS second_lane_ten|PASS second_lane_bound|PASS \
-  fourth_word_feed|PASS \
-  search_after_first|FAIL second_lane_every|FAIL count_uncapped|FAIL room_without_retire|FAIL
+  fourth_word_feed|PASS line_slot_one|PASS literal_lane_ten|PASS \
+  search_after_first|FAIL second_lane_every|FAIL count_uncapped|FAIL room_without_retire|FAIL \
+  line_slot_three|FAIL literal_lane_six|FAIL
 MUTANT_PATCHES := $(basename $(notdir $(wildcard formal/mutants/*.patch)))
 
 .PHONY: mutant-proofs mutant-sources

@@ -182,6 +182,14 @@ module stage_miter (
   end
 `endif
 
+  // A literal reaches lane 6 of its second word at most, which the block-level
+  // check second_lane_bound proves
+`ifdef SECOND_LANE_BOUND
+  always_comb begin
+    assume (near_literal_second[0][15:7] == '0);
+  end
+`endif
+
   // Every output counts in every cycle, valid or not
   always_comb begin
     assert (base_seq[0] == base_seq[1]);

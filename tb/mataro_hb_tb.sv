@@ -2887,6 +2887,102 @@ module mataro_hb_tb;
     $display("check every bit in every bank: %0d injections, %0d corrected", 8 * 39, corrected);
   endtask
 
+  // One double error for each syndrome of weight 2 or 4, in a word of each
+  // bank. A column compare whose input bit is stuck at the column's own value
+  // also matches that column with the bit flipped, which has weight 2 or 4,
+  // so these 56 of the 245 pairs of a check bit with another bit find every
+  // such fault. Each copy reads one injected word, so the bank's count grows
+  // by one per injection.
+  task automatic double_errors_in_every_bank();
+    logic [31:0] data_masks[$];
+    logic [6:0] check_masks[$];
+    bit covered[128];
+    longint words[$];
+    logic [31:0] value;
+    logic [31:0] corr_after;
+    logic [31:0] uncorr_after;
+    longint pair_edge;
+    int corr_before;
+    int uncorr_before;
+    int hits_before;
+    int polls;
+    int uncorrectable;
+    int injections;
+    string what;
+
+    // one pair per syndrome
+    for (int syndrome = 0; syndrome < 128; syndrome++)
+      covered[syndrome] = 1'b0;
+    for (int low = 0; low < 7; low++)
+      for (int high = low + 1; high < 7; high++) begin
+        data_masks.push_back(32'h0);
+        check_masks.push_back(7'(1 << low) | 7'(1 << high));
+        covered[(1 << low) | (1 << high)] = 1'b1;
+      end
+    for (int i = 0; i < 32; i++)
+      for (int k = 0; k < 7; k++)
+        if (!sb.code.column[i][k] && !covered[sb.code.column[i] | 7'(1 << k)]) begin
+          data_masks.push_back(32'h1 << i);
+          check_masks.push_back(7'(1 << k));
+          covered[sb.code.column[i] | 7'(1 << k)] = 1'b1;
+        end
+    injections = data_masks.size();
+    uncorrectable = 0;
+    clear_status(4'hF);
+    for (int bank = 0; bank < 8; bank++) begin
+      pad_to(0);
+      hits_before = sb.inj_words.size();
+
+      // One injected word per 32 bytes. The mask write and the read of ARM
+      // are taken at one control edge, so the write took effect exactly when
+      // ARM reads 0.
+      for (int n = 0; n < injections; n++) begin
+        what = $sformatf("double errors: bank %0d data %h check %b", bank, data_masks[n], check_masks[n]);
+        polls = 0;
+        do begin
+          guard_pair(ADDR_INJ_CHECK, {25'd0, check_masks[n]}, ADDR_STATUS, value, pair_edge);
+          polls++;
+        end while (value[8] && polls < 40);
+        if (value[8])
+          fail({what, ": ARM never fell"});
+        if (n == 0 || data_masks[n] != data_masks[n - 1])
+          csr_write(ADDR_INJ_DATA, data_masks[n]);
+        csr_write(ADDR_INJ_CTRL, 32'h100 | 32'(bank));
+        sb.arm(bank, data_masks[n], check_masks[n]);
+        send_literal_bytes(32);
+      end
+      wait_sent();
+      guard_wait_disarmed($sformatf("double errors: bank %0d", bank));
+      if (sb.inj_words.size() != hits_before + injections) begin
+        fail($sformatf("double errors: bank %0d: scoreboard hit %0d words, expected %0d", bank,
+                       sb.inj_words.size() - hits_before, injections));
+        return;
+      end
+
+      // every word copied back once
+      words = sb.inj_words[hits_before:$];
+      send_literal_bytes(NEAR + 8);
+      corr_before = sb.corr_count;
+      uncorr_before = sb.uncorr_count;
+      foreach (words[n])
+        send(match_token(4, int'(q_offset - 4 * words[n]), 1'b0));
+      wait_idle();
+      csr_read(ADDR_UNCORR_COUNT, uncorr_after);
+      csr_read(ADDR_CORR_COUNT, corr_after);
+      if (corr_after[15:0] != 16'(corr_before))
+        fail($sformatf("double errors: bank %0d: CORR_COUNT went from %0d to %0d on the copies, expected no change",
+                       bank, corr_before, corr_after[15:0]));
+      if (uncorr_after[15:0] != 16'(uncorr_before + injections))
+        fail($sformatf("double errors: bank %0d: UNCORR_COUNT went from %0d to %0d on the copies, expected %0d more",
+                       bank, uncorr_before, uncorr_after[15:0], injections));
+      else
+        uncorrectable += injections;
+      check_status($sformatf("double errors in bank %0d", bank));
+      clear_status(4'hF);
+    end
+    $display("check double errors in every bank: %0d injections, %0d uncorrectable", 8 * injections, uncorrectable);
+  endtask
+
   task automatic test_errors();
     int outcome;
     int together;
@@ -3054,6 +3150,12 @@ module mataro_hb_tb;
     send(end_token());
     wait_idle();
     check_status("every bit in every bank");
+
+    // a double error of each syndrome in every bank
+    double_errors_in_every_bank();
+    send(end_token());
+    wait_idle();
+    check_status("double errors in every bank");
   endtask
 
   task automatic test_backpressure();

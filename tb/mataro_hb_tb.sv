@@ -3383,6 +3383,65 @@ module mataro_hb_tb;
     expect_csr(ADDR_CORR_COUNT, 32'(sb.corr_count), 32'hFFFF, {what, ": CORR_COUNT"});
   endtask
 
+  string reset_end_armed = "";  // ARM read after each arm at a core reset's end, in order
+
+  // An arm taken at control edge `at`, counted from the first edge that
+  // samples rst_n high after a core reset of minimum length. The core's
+  // registers see the synchronized reset through edge 1, so an arm at edge 0
+  // or before is dropped, and one at edge 2 or later is taken. An arm at edge
+  // 1 reaches the core at edge 2, its first edge out of reset: either outcome
+  // is accepted there, and the run prints which one it saw.
+  task automatic arm_at_reset_end(input int at);
+    logic [31:0] value;
+    longint origin;
+    longint release_edge;
+    bit armed;
+    string what;
+    what = $sformatf("arm at edge %0d of a core reset's end", at);
+    new_stream();
+    wait_idle();
+    clear_status(4'hF);
+    csr_write(ADDR_INJ_DATA, 32'h0000_0800);
+    csr_write(ADDR_INJ_CHECK, 32'h0);
+    csr_write(ADDR_INJ_CTRL, 32'h6);
+
+    // A write issued after a host edge is taken three control edges later
+    host_sync();
+    origin = cycle;
+    release_edge = origin + 12 + edge_parity(at);
+    core_reset_at(release_edge - 4, 4);
+    repeat ((release_edge + at - 6 - origin) / 2)
+      host_sync();
+    csr_write(ADDR_INJ_CTRL, 32'h106);
+    wait_resets_done();
+    if (write_take_edge - core_high_edge != at)
+      fail($sformatf("%s: arm taken at edge %0d, rst_n first sampled high at %0d", what, write_take_edge,
+                     core_high_edge));
+
+    // ARM before any word is written
+    csr_read(ADDR_INJ_CTRL, value);
+    armed = value[8];
+    if (value[2:0] !== 3'd6)
+      fail($sformatf("%s: INJ_CTRL reads %h, expected BANK 6", what, value));
+    if (at <= 0 && armed)
+      fail({what, ": ARM reads 1 after an arm written during the core reset"});
+    if (at >= 2 && !armed)
+      fail({what, ": ARM reads 0 after an arm written after the core reset"});
+    reset_end_armed = {reset_end_armed, armed ? "1" : "0"};
+    if (at >= 2 || at == 1 && armed)
+      sb.arm(6, 32'h0000_0800, 7'h0);
+
+    // two words of bank 6, the first hit if armed, copied back
+    send_literal_bytes(64);
+    wait_idle();
+    expect_csr(ADDR_INJ_CTRL, 32'h6, 32'h1FF, {what, ": INJ_CTRL after two words of bank 6"});
+    send_literal_bytes(NEAR + 8);
+    send(match_token(4, int'(q_offset) - 24, 1'b0));
+    send(match_token(4, int'(q_offset) - 56, 1'b1));
+    wait_idle();
+    check_status(what);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit aborted;
@@ -3506,6 +3565,11 @@ module mataro_hb_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset < 12; offset++)
         arm_against_reset(kind, offset);
+
+    // an arm at each control edge around the end of a core reset, on both phases
+    for (int at = -4; at <= 4; at++)
+      arm_at_reset_end(at);
+    $display("check arm at the end of a core reset: ARM after arms at edges -4 to 4: %s", reset_end_armed);
 
     // a core reset cancels an armed injection
     clear_status(4'hF);

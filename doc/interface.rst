@@ -318,7 +318,10 @@ Writing INJ_CTRL with ARM set arms one injection. The next word written to
 bank INJ_CTRL.BANK after the core has taken the arm is stored with INJ_DATA
 XORed into its data bits and INJ_CHECK XORed into its check bits, after
 encoding and after any poison marking. A core reset cancels the injection,
-and an arm written during a core reset is dropped.
+and an arm taken during a core reset is dropped. The core's registers leave
+the reset at edge 2 (edges are counted as below), so an arm taken at a
+control edge up to edge 1 is dropped, and one taken at edge 2 or later
+arms.
 
 The injection is busy from the core edge after the control edge that takes
 the arm until the edge at which the SRAM stores the injected word. While it
@@ -415,6 +418,9 @@ the same control cycle                             POISON the new offset is
 an event and a control reset in the same cycle     the event is taken after
                                                    the reset
 an event and a core reset in the same cycle        the event is kept and taken
+an arm taken at edge 1 after a core reset, the     dropped, since the core's
+last edge before the core's registers leave it     registers leave the reset
+                                                   at edge 2
 an arm taken while a write to the chosen bank is   that write or the next one
 under way                                          is hit; the order is free
 a write to INJ_CTRL, INJ_DATA or INJ_CHECK taken   ignored, with an OKAY

@@ -3446,10 +3446,8 @@ module mataro_hb_tb;
 
   // An arm taken at control edge `at`, counted from the first edge that
   // samples rst_n high after a core reset of minimum length. The core's
-  // registers see the synchronized reset through edge 1, so an arm at edge 0
-  // or before is dropped, and one at edge 2 or later is taken. An arm at edge
-  // 1 reaches the core at edge 2, its first edge out of reset: either outcome
-  // is accepted there, and the run prints which one it saw.
+  // registers leave the reset at edge 2, so an arm at edge 1 or before is
+  // dropped, and one at edge 2 or later is taken.
   task automatic arm_at_reset_end(input int at);
     logic [31:0] value;
     longint origin;
@@ -3482,12 +3480,12 @@ module mataro_hb_tb;
     armed = value[8];
     if (value[2:0] !== 3'd6)
       fail($sformatf("%s: INJ_CTRL reads %h, expected BANK 6", what, value));
-    if (at <= 0 && armed)
+    if (at <= 1 && armed)
       fail({what, ": ARM reads 1 after an arm written during the core reset"});
     if (at >= 2 && !armed)
       fail({what, ": ARM reads 0 after an arm written after the core reset"});
     reset_end_armed = {reset_end_armed, armed ? "1" : "0"};
-    if (at >= 2 || at == 1 && armed)
+    if (at >= 2)
       sb.arm(6, 32'h0000_0800, 7'h0);
 
     // two words of bank 6, the first hit if armed, copied back

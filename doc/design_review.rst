@@ -643,6 +643,26 @@ Listed misses
          ``fourth_word_bound`` stays undecided at its 600 s limit, and so
          does the sign-off command's own proof, so the sign-off run still
          counts the mutant as a survivor.
+     * - 21 (third draw)
+       - ``hb_stage``: lane 10 of a literal's second word is never written
+       - equivalent
+       - A literal has at most 8 bytes, so it reaches lane 6 of the next
+         word at most. ``literal_lane_ten`` proves ``hb_stage`` and the
+         mutant equal with lanes 7 to 15 of ``near_literal_second`` low,
+         which ``second_lane_bound`` proves in the whole block (PDR, 9 s).
+         The same change on lane 6 (``literal_lane_six``) gives a
+         counterexample at step 2. The sign-off command's own proof stays
+         undecided, so its third draw counts the mutant as a survivor.
+     * - 24 (third draw)
+       - ``hb_stage``: in slot 1's line number, the final flag of slot 2 is
+         read inverted where it is the word after the oldest
+       - equivalent
+       - That select reads slot 2 only when slot 1 is the oldest, and then
+         its age is 0, so no final flag counts. ``line_slot_one`` proves a
+         miter with all inputs free (PDR after signal correspondence,
+         10 s; PDR alone about 4 minutes). The same change in slot 3's line
+         number (``line_slot_three``) gives a counterexample. The sign-off
+         command's own proof stays undecided, as for 21.
 
 - Row S2 covers launch-off-capture only. The gate's test enable is
   ``scan_en``, so ``ctl_clk`` rises on every shift edge, and an at-speed
@@ -672,10 +692,15 @@ Listed misses
   run injects one random bit per bank. ``+test=errors`` now also injects
   every data and check bit alone into a word of every bank, and the
   second draw catches it (run record Bench additions after Release 1.2).
-- A third draw of mutants (``--seed 3``) leaves 6 survivors and fails the
-  85% bar with 25 of 30: mutant 9 (a stuck syndrome bit at one check-bit
-  compare of bank 7's decoder, which only a double error of that check bit
-  and another bit would show), 21, 24, 25 and 27 in the staging register,
-  and 107 (the reset value of the arm's edge detector, which shows only for
-  an arm whose request is still high at the first core edge after a core
-  reset) (run record Bench additions after Release 1.2).
+- A third draw of mutants (``--seed 3``) left 6 survivors on the bench of
+  Release 1.2 with the additions above, 25 of 30 under the 85% bar. The
+  bench now catches four of them: mutant 9 (a stuck syndrome bit at a
+  check-bit compare of bank 7's decoder) by double errors of every
+  syndrome next to a column in every bank, 25 and 27 in the staging
+  register by a last token without bytes behind a full word already sent
+  and by a literal landing on the edge that sends the partial beat before
+  it, and 107 (the reset value of the arm's edge detector) by arms at each
+  control edge around the end of a core reset. Mutants 21 and 24 change no
+  output and are proved so above, but the sign-off command's own proof
+  does not decide them, so the third draw reads 28 of 30 (run record Bench
+  additions after Release 1.2).

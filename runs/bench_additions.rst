@@ -105,6 +105,60 @@ Draw  All                   Control               Survivors
                                                   detector)
 ====  ====================  ====================  ====================================
 
-The third draw fails the bar. Its survivors are listed in the design review
-(section Listed misses) until the bench catches them or a proof shows that
-they change no output.
+The third draw failed the bar, so we went on with its survivors.
+
+Third draw
+----------
+
+Four of the six survivors change an output that the bench did not reach,
+and the bench now catches them (commits 0d9a8f3, 3e40d7e, 3f98718):
+
+- Mutant 9 falsely matches one syndrome of weight 2 at a check-bit compare
+  of bank 7's decoder. A compare input stuck at its column's own value
+  matches exactly one more syndrome, the column with one bit flipped, and
+  every such syndrome has weight 2 or 4. ``+test=errors`` now injects one
+  double error for each of those 56 syndromes in every bank (448 in all)
+  and expects each to be uncorrectable.
+- Mutant 25 marks a stream's full word final, where the last token has no
+  bytes and the word has already been sent, so ``tlast`` never comes. The
+  copies run now ends a stream so, behind one to three one-word streams
+  that hold group 0's bank write register.
+- Mutant 27 sends a literal one edge early where it lands on the edge that
+  sends the partial beat before it in its word. The copies run now times
+  such literals in every staging slot and on both edge parities.
+- Mutant 107 takes an arm whose request is still high at the first core
+  edge after a core reset. The resets run now takes an arm at each control
+  edge from 4 before to 4 after the end of a core reset of minimum length.
+  The specification did not say what an arm at edge 1 does; it now states
+  that such an arm is dropped, as the core's registers leave the reset at
+  edge 2 (commit d4f3b58), and the bench holds the block to it (b71bcc6).
+
+The other two change no output, and ``make mutant-proofs`` proves so
+(commit 4ff075b): mutant 21 writes lane 10 of a literal's second word,
+which no literal reaches, and mutant 24 inverts a final flag that its
+select reads only where no flag counts. The design review's table of
+mutants gives the proofs and the failing set-ups paired with them. The
+sign-off command's own proof does not decide either, so it still counts
+them as survivors.
+
+``signoff run`` on both configurations on commit b71bcc6's build, on the
+same layouts:
+
+::
+
+   SIGNOFF PASS mataro_hb: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS mataro_hb_strip: 32 passed; not applicable: antenna, levels
+
+``bench`` 15 of 15, ``gatesim`` 24 of 24, ``record`` 19 of 19, coverage and
+the default draw as above. The draws on the same commit:
+
+====  ====================  ====================  ====================================
+Draw  All                   Control               Survivors
+====  ====================  ====================  ====================================
+2     30 of 30              20 of 20              none
+3     28 of 30              20 of 20              21 and 24, proved equivalent by
+                                                  ``make mutant-proofs``
+====  ====================  ====================  ====================================
+
+The new runs added about 0.6 s to the twelve runs in Verilator (2.5 s in
+all); the errors run now takes 0.42 s and the copies run 0.21 s.

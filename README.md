@@ -115,10 +115,11 @@ These items stay open or were found:
   Tests for all three were added to the bench after the release, on the
   same RTL and layouts, and both revisions still give SIGNOFF PASS with it
   (run record Bench additions after Release 1.2).
-- A third draw of mutants (`--seed 3`) leaves 6 survivors, 25 of 30 under
-  the 85% bar: one in bank 7's decoder that only a double error shows, four
-  in the staging register and one in the arm's edge detector after a core
-  reset (Mataro-HB design review, section Listed misses).
+- A third draw of mutants (`--seed 3`) left 6 survivors on that bench,
+  25 of 30 under the 85% bar. The bench now catches four, and the other
+  two are proved to change no output, but sign-off's own proof does not
+  decide them, so the draw reads 28 of 30 (Mataro-HB design review,
+  section Listed misses).
 - The items that Releases 1.1 and 1.0 left open stay open.
 
 ## Release 1.1

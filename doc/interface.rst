@@ -131,7 +131,11 @@ A control reset alone (``ctl_rst_n``):
   fall, and ``csr_awready``, ``csr_wready`` and ``csr_arready`` stay low while
   the synchronized reset is active.
 - clears STATUS, IRQ_ENABLE, the first-poison offset and the injection
-  registers, and lowers ``irq``.
+  registers, and lowers ``irq``. Counting as edge 0 the first edge of
+  ``ctl_clk`` that samples ``ctl_rst_n`` low, these registers see the reset
+  at edge 2, and ``irq`` is low from edge 2 on. Counting again from the first
+  edge that samples ``ctl_rst_n`` high, they leave the reset at edge 2, and
+  ``irq`` stays low at least until edge 3, since IRQ_ENABLE is then clear.
 - leaves the stream, the core pipeline and the error counters running.
 - does not lose a status event from the core: an event that the control side
   had not taken before the reset is taken after it. An event taken in the last

@@ -569,6 +569,7 @@ module mataro_hb_tb;
   logic host_gate = 1'b0;
   logic host_clk;
   int phase_mode = 0;
+  int phase_hold = 0;  // falling edges at which ctl_phase keeps its level
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -627,6 +628,41 @@ module mataro_hb_tb;
     control_changed = changed;
     control_previous = control_outputs;
   end
+
+  // IRQ AROUND A CONTROL RESET
+  // irq is judged half a core cycle before each host edge and ctl_rst_n at the edge, as the
+  // block's synchronizer samples it. The block may have a control edge at power-up that the host
+  // model lacks, which only brings the reset forward.
+  int ctl_low_edges = 0;      // host edges that sampled ctl_rst_n low in this reset
+  int ctl_high_edges = 99;    // host edges that sampled ctl_rst_n high since that reset
+  logic irq_at_reset = 1'b0;  // irq before the control registers saw the reset
+  int irq_reset_checks = 0;   // resets that lowered irq from high
+
+  always @(negedge clk) begin : irq_reset_check
+    if (host_en) begin
+      if (ctl_low_edges == 2 && ctl_high_edges == 0)
+        irq_at_reset = irq;
+      if (ctl_low_edges >= 3 && ctl_high_edges <= 3) begin
+        if (irq !== 1'b0)
+          fail($sformatf("irq %b with ctl_rst_n sampled low at %0d control edges and high at %0d since", irq,
+                         ctl_low_edges, ctl_high_edges));
+        else if (ctl_low_edges == 3 && ctl_high_edges == 0 && irq_at_reset === 1'b1)
+          irq_reset_checks++;
+      end
+    end
+  end
+
+  always @(posedge clk)
+    if (host_gate) begin
+      if (!ctl_rst_n) begin
+        if (ctl_high_edges > 0)
+          ctl_low_edges = 0;
+        ctl_low_edges++;
+        ctl_high_edges = 0;
+      end else if (ctl_high_edges < 99) begin
+        ctl_high_edges++;
+      end
+    end
 
   // TOKEN DRIVER STATE
   typedef struct {
@@ -1094,6 +1130,8 @@ module mataro_hb_tb;
     end
     if (phase_mode == 1)
       ctl_phase = 1'b1;
+    else if (phase_hold > 0)
+      phase_hold--;
     else
       ctl_phase = ~ctl_phase;
   endfunction
@@ -3662,6 +3700,8 @@ module mataro_hb_tb;
     expect_csr(ADDR_FP_LO, 32'd21, 32'hFFFF_FFFF, "FP_OFFSET after an event during control reset");
     clear_status(4'hF);
 
+    irq_through_control_reset();
+
     // a final stream after all of it
     random_traffic(100, 0, 0);
     send(end_token());
@@ -3802,6 +3842,9 @@ module mataro_hb_tb;
     join
     wait_idle();
     check_status("counters read in traffic");
+
+    read_behind_waiting_response();
+    control_clock_realign();
   endtask
 
   task automatic test_lz4like();
@@ -5035,6 +5078,109 @@ module mataro_hb_tb;
     send(end_token());
     wait_idle();
     check_status("injection");
+  endtask
+
+  // READ BEHIND A WAITING RESPONSE
+  // csr_arvalid stays high for a second read while the first read's response is held off, so the
+  // second read may be taken only at the second control edge after the first response completes.
+  task automatic read_behind_waiting_response();
+    int waited;
+    csr_write(ADDR_INJ_DATA, 32'h5A5A_0F0F);
+    for (int hold = 1; hold <= 3; hold++) begin
+      host_sync();
+      csr_arvalid = 1'b1;
+      csr_araddr = ADDR_ID;
+      csr_rready = 1'b0;
+      waited = 0;
+      do begin
+        host_sync();
+        waited++;
+      end while (!s_arready && waited < 64);
+      if (!s_arready)
+        fail("first read not taken");
+      csr_araddr = ADDR_INJ_DATA;
+
+      for (int k = 0; k <= hold; k++) begin
+        if (k == hold)
+          csr_rready = 1'b1;
+        host_sync();
+        if (s_arready)
+          fail($sformatf("second read taken %0d control cycles after the first, its response still waiting", k + 1));
+        if (!s_rvalid || s_rdata !== ID_VALUE)
+          fail($sformatf("first read response: rvalid %b rdata %h, expected the ID", s_rvalid, s_rdata));
+      end
+      csr_rready = 1'b0;
+
+      host_sync();
+      if (s_arready || s_rvalid)
+        fail($sformatf("at the edge after the first response: arready %b rvalid %b", s_arready, s_rvalid));
+      host_sync();
+      if (!s_arready)
+        fail("second read not taken at the second control edge after the first response");
+      csr_arvalid = 1'b0;
+      csr_araddr = 12'(random32());
+      csr_rready = 1'b1;
+      host_sync();
+      if (!s_rvalid || s_rdata !== 32'h5A5A_0F0F)
+        fail($sformatf("second read response: rvalid %b rdata %h, expected 5a5a0f0f", s_rvalid, s_rdata));
+      csr_rready = 1'b0;
+    end
+    csr_write(ADDR_INJ_DATA, 32'h0);
+  endtask
+
+  // CONTROL CLOCK REALIGNED
+  // ctl_phase keeps its level for one more core cycle, low and then high, which moves ctl_clk to
+  // the other core edges. The host model follows the divider rule, so the register accesses and
+  // the control clock check find a block whose ctl_clk does not follow.
+  task automatic control_clock_realign();
+    for (int level = 0; level < 2; level++) begin
+      do
+        @(posedge clk);
+      while (ctl_phase !== 1'(level));
+      phase_hold = 1;
+      tick(4);
+      expect_csr(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("ID after ctl_phase held %0d", level));
+      csr_write(ADDR_INJ_DATA, 32'h0000_0100 << level);
+      expect_csr(ADDR_INJ_DATA, 32'h0000_0100 << level, 32'hFFFF_FFFF,
+                 $sformatf("INJ_DATA after ctl_phase held %0d", level));
+      send_literal_bytes(random_range(1, 8));
+      send(literal_token(random64(), 9, 1'b0));
+      wait_idle();
+      check_status($sformatf("POISON after ctl_phase held %0d", level));
+      clear_status(4'hF);
+    end
+    csr_write(ADDR_INJ_DATA, 32'h0);
+    send(end_token());
+    wait_idle();
+  endtask
+
+  // IRQ THROUGH A CONTROL RESET
+  // irq is high with STATUS.PROTO and STATUS.POISON enabled when each control reset asserts
+  task automatic irq_through_control_reset();
+    int checks;
+    csr_write(ADDR_IRQ_ENABLE, 32'hF);
+    for (int shift = 0; shift < 4; shift++) begin
+      send_literal_bytes(random_range(1, 8));
+      send(literal_token(random64(), 9, 1'b0));
+      wait_idle();
+      host_sync();
+      host_sync();
+      check_status($sformatf("events before control reset %0d", shift));
+      if (!s_irq)
+        fail("irq low with enabled STATUS bits set");
+      checks = irq_reset_checks;
+      tick(shift);
+      ctl_reset_at(cycle + 2, 8);
+      wait_resets_done();
+      sb.ctl_reset();
+      if (irq_reset_checks != checks + 1)
+        fail($sformatf("control reset %0d: irq not judged low after being high", shift));
+      csr_write(ADDR_IRQ_ENABLE, 32'hF);
+    end
+    csr_write(ADDR_IRQ_ENABLE, 32'h0);
+    send(end_token());
+    wait_idle();
+    clear_status(4'hF);
   endtask
 
   // MAIN

@@ -106,8 +106,8 @@ model-mutants: model-tool
 # MUTANT PROOFS
 # Each entry: sby task|status it must end with. The proofs show survivors of
 # the sign-off mutant run to change no output; the FAIL entries are visible
-# mutations of the same places, so each set-up is seen to give a
-# counterexample. Every patch in formal/mutants is applied to a copy of its
+# mutations of the same places, or the same mutant with the reset below its
+# minimum length, so each set-up is seen to give a counterexample. Every patch in formal/mutants is applied to a copy of its
 # RTL file, and a second copy takes the module name with _mutant added.
 # search_after_third (about 7 minutes) and fourth_word_bound (undecided at
 # its 600 s limit) are left out; name them in MUTANT_TASKS to run them.
@@ -115,7 +115,7 @@ MUTANT_BUILD ?= build/formal/mutants
 MUTANT_TASKS ?= hold_data_enable|PASS second_lane_ten|PASS second_lane_bound|PASS \
   fourth_word_feed|PASS line_slot_one|PASS literal_lane_ten|PASS \
   search_after_first|FAIL second_lane_every|FAIL count_uncapped|FAIL room_without_retire|FAIL \
-  line_slot_three|FAIL literal_lane_six|FAIL
+  line_slot_three|FAIL literal_lane_six|FAIL corr_words_reset|PASS corr_words_short_reset|FAIL
 MUTANT_PATCHES := $(basename $(notdir $(wildcard formal/mutants/*.patch)))
 
 .PHONY: mutant-proofs mutant-sources

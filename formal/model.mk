@@ -115,7 +115,9 @@ MUTANT_BUILD ?= build/formal/mutants
 MUTANT_TASKS ?= hold_data_enable|PASS second_lane_ten|PASS second_lane_bound|PASS \
   fourth_word_feed|PASS line_slot_one|PASS literal_lane_ten|PASS \
   search_after_first|FAIL second_lane_every|FAIL count_uncapped|FAIL room_without_retire|FAIL \
-  line_slot_three|FAIL literal_lane_six|FAIL corr_words_reset|PASS corr_words_short_reset|FAIL
+  line_slot_three|FAIL literal_lane_six|FAIL corr_words_reset|PASS corr_words_short_reset|FAIL \
+  bank_idle_in_reset|PASS pending_kept_in_reset|FAIL enable_reset|PASS enable_short_reset|FAIL \
+  bank_lanes_in_reset|PASS bank_lanes_at_reset|FAIL
 MUTANT_PATCHES := $(basename $(notdir $(wildcard formal/mutants/*.patch)))
 
 .PHONY: mutant-proofs mutant-sources

@@ -75,6 +75,23 @@ module block_check (
     end
   end
 
+`ifdef BANK_IDLE_IN_RESET
+  // BANKS IDLE IN A CORE RESET
+  // From the second cycle of a core reset on, no bank reads or writes
+  logic reset_seen;  // the last edge saw the core reset
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !dut.core_rst_n;
+  end
+
+  always_comb begin
+    if (reset_seen && !dut.core_rst_n) begin
+      assert (dut.bank_read == '0);
+      assert (dut.bank_write == '0);
+    end
+  end
+`endif
+
   // PROPERTIES
   always_comb begin
 `ifdef SECOND_LANE_BOUND

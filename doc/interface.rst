@@ -70,7 +70,8 @@ high at edge ``n``, and the control clock did not rise at edge ``n``, then
 ``ctl_phase`` high in every other core cycle, so ``ctl_clk`` runs at
 562.5 MHz. The host's AXI4-Lite clock must rise on the same core edges: that is,
 on the edge after the one that samples ``ctl_phase`` high, exactly as the block
-does.
+does. Where the controller moves that phase, by holding ``ctl_phase`` low or
+high for an extra cycle, ``ctl_clk`` follows by the same rule.
 
 ::
 

@@ -3042,6 +3042,49 @@ module mataro_hb_tb;
     $display("check double errors in every bank: %0d injections, %0d uncorrectable", 8 * injections, uncorrectable);
   endtask
 
+  // PROTO_COUNT through every bit to saturation, then UNCORR_COUNT from copies of poisoned words
+  task automatic counters_to_saturation();
+    int errors;
+    int marks[$];
+    int copies;
+    errors = sb.proto_count;
+    for (int b = 1; b <= 16; b++) begin
+      marks.push_back((1 << b) - 1);
+      marks.push_back(1 << b);
+    end
+    marks.push_back((1 << 16) + 300);
+    foreach (marks[i]) begin
+      if (marks[i] <= errors)
+        continue;
+      while (errors < marks[i]) begin
+        send(literal_token(random64(), 0, 1'b0));
+        errors++;
+        fill_queue_limit(16);
+      end
+      wait_idle(4);
+      check_status($sformatf("%0d protocol errors", errors));
+    end
+
+    // A copy at distance 256 from lane 1 reads five poisoned words a beat
+    // and writes them poisoned again, so one copy gives about 20000 reads.
+    new_stream();
+    send(literal_token(random64(), 1, 1'b0));
+    for (int i = 0; i < 32; i++)
+      send(literal_token(random64(), 9, 1'b0));
+    copies = 0;
+    while (sb.uncorr_count < 16'hFFFF || copies < 5) begin
+      send(match_token(copies < 4 ? 65535 : 1000, 256, 1'b0));
+      copies++;
+      wait_idle(4);
+      check_status($sformatf("%0d poisoned copies", copies));
+    end
+    if (sb.uncorr_count != 16'hFFFF)
+      fail($sformatf("poisoned copies: model UNCORR_COUNT %0d, expected it saturated", sb.uncorr_count));
+    send(end_token());
+    wait_idle();
+    $display("check counters: %0d protocol errors, UNCORR_COUNT saturated after %0d copies", errors, copies);
+  endtask
+
   task automatic test_errors();
     int outcome;
     int together;
@@ -3215,6 +3258,9 @@ module mataro_hb_tb;
     send(end_token());
     wait_idle();
     check_status("double errors in every bank");
+
+    // counters at 0xFFFF hold
+    counters_to_saturation();
   endtask
 
   task automatic test_backpressure();
@@ -3856,6 +3902,24 @@ module mataro_hb_tb;
       check_parity(tag, parity, "latency probe");
   endtask
 
+  // A word that its token fills is loaded one edge after landing, also while
+  // an older word that has been sent still waits for its bank write register.
+  task automatic full_word_behind_waiting_word();
+    for (int parity = 0; parity < 2; parity++)
+      for (int streams = 1; streams <= 4; streams++)
+        for (int bytes = 1; bytes <= 8; bytes++) begin
+          new_stream();
+          wait_idle(2);
+          clear_tag(2);
+          at_parity(parity);
+          for (int i = 0; i < streams; i++)
+            send(literal_token(random64(), bytes, 1'b1));
+          send(literal_token(random64(), 8, 1'b0));
+          send(literal_token(random64(), 8, 1'b0), 0, 2);
+          wait_idle(2);
+        end
+  endtask
+
   task automatic test_latency();
     int distances[] = '{1, 3, 9, 15, 16, 40, NEAR - 1, NEAR, NEAR + 1, 1000, 65536};
     int wrap_distances[] = '{8, 20, NEAR, NEAR + 1, 1000};
@@ -3908,6 +3972,7 @@ module mataro_hb_tb;
     latency_probe(literal_token(random64(), 4, 1'b1));
     latency_probe(literal_token(random64(), 5, 1'b0));
     latency_probe(match_token(7, 5, 1'b1));
+    full_word_behind_waiting_word();
     latency_assert = 1'b0;
     wait_idle();
     check_status("latency");

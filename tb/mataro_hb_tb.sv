@@ -3042,11 +3042,14 @@ module mataro_hb_tb;
     $display("check double errors in every bank: %0d injections, %0d uncorrectable", 8 * injections, uncorrectable);
   endtask
 
-  // PROTO_COUNT through every bit to saturation, then UNCORR_COUNT from copies of poisoned words
+  // PROTO_COUNT through every bit to saturation, then UNCORR_COUNT and CORR_COUNT from copies
   task automatic counters_to_saturation();
     int errors;
     int marks[$];
     int copies;
+    int uncorr_copies;
+    int sites;
+    int beyond;
     errors = sb.proto_count;
     for (int b = 1; b <= 16; b++) begin
       marks.push_back((1 << b) - 1);
@@ -3080,9 +3083,55 @@ module mataro_hb_tb;
     end
     if (sb.uncorr_count != 16'hFFFF)
       fail($sformatf("poisoned copies: model UNCORR_COUNT %0d, expected it saturated", sb.uncorr_count));
+    uncorr_copies = copies;
     send(end_token());
     wait_idle();
-    $display("check counters: %0d protocol errors, UNCORR_COUNT saturated after %0d copies", errors, copies);
+
+    // A corrected word is not written back, so CORR_COUNT grows by reads of
+    // injected words alone. Each 2-byte copy reads the last byte of one word
+    // and the first of the next, both with a flipped bit, and a site serves
+    // until its words leave the window.
+    sites = 0;
+    copies = 0;
+    beyond = 0;
+    while (beyond < 64) begin
+      longint words[2];
+      longint source;
+      longint line_start;
+      pad_to(0);
+      line_start = q_offset;
+      for (int w = 0; w < 2; w++) begin
+        arm_injection(int'((line_start / 4 + 3 + w) % 8), 32'h1 << (8 + w), 7'h0);
+        send_literal_bytes(16);
+        wait_sent();
+        guard_wait_disarmed($sformatf("counters: site %0d word %0d", sites, w));
+        words[w] = sb.inj_words[sb.inj_words.size() - 1];
+      end
+      if (words[1] != words[0] + 1) begin
+        fail($sformatf("counters: injected words %0d and %0d, expected neighbours", words[0], words[1]));
+        break;
+      end
+      sites++;
+      send_literal_bytes(NEAR + 16);
+      source = 4 * words[0] + 3;
+      while (q_offset - source <= 65536 && beyond < 64) begin
+        send(match_token(2, int'(q_offset - source), 1'b0));
+        copies++;
+        if (sb.corr_count == 16'hFFFF)
+          beyond++;
+        fill_queue_limit(16);
+        if (copies % 8192 == 0) begin
+          wait_idle(4);
+          check_status($sformatf("%0d copies of corrected words", copies));
+        end
+      end
+      wait_idle(4);
+      check_status($sformatf("%0d copies of corrected words at %0d sites", copies, sites));
+    end
+    send(end_token());
+    wait_idle();
+    $display("check counters: %0d protocol errors, UNCORR_COUNT saturated after %0d copies, CORR_COUNT after %0d at %0d sites",
+             errors, uncorr_copies, copies, sites);
   endtask
 
   task automatic test_errors();
@@ -5132,6 +5181,7 @@ module mataro_hb_tb;
   initial begin
     wait (started);
     if (test_name == "errors") begin
+      max_cycles = 400000;
       test_errors();
       end_run();
     end

@@ -3080,6 +3080,98 @@ module mataro_hb_tb;
     $display("check double errors in every bank: %0d injections, %0d uncorrectable", 8 * injections, uncorrectable);
   endtask
 
+  // PROTO_COUNT through every bit to saturation, then UNCORR_COUNT and CORR_COUNT from copies
+  task automatic counters_to_saturation();
+    int errors;
+    int marks[$];
+    int copies;
+    int uncorr_copies;
+    int sites;
+    int beyond;
+    errors = sb.proto_count;
+    for (int b = 1; b <= 16; b++) begin
+      marks.push_back((1 << b) - 1);
+      marks.push_back(1 << b);
+    end
+    marks.push_back((1 << 16) + 300);
+    foreach (marks[i]) begin
+      if (marks[i] <= errors)
+        continue;
+      while (errors < marks[i]) begin
+        send(literal_token(random64(), 0, 1'b0));
+        errors++;
+        fill_queue_limit(16);
+      end
+      wait_idle(4);
+      check_status($sformatf("%0d protocol errors", errors));
+    end
+
+    // A copy at distance 256 from lane 1 reads five poisoned words a beat
+    // and writes them poisoned again, so one copy gives about 20000 reads.
+    new_stream();
+    send(literal_token(random64(), 1, 1'b0));
+    for (int i = 0; i < 32; i++)
+      send(literal_token(random64(), 9, 1'b0));
+    copies = 0;
+    while (sb.uncorr_count < 16'hFFFF || copies < 5) begin
+      send(match_token(copies < 4 ? 65535 : 1000, 256, 1'b0));
+      copies++;
+      wait_idle(4);
+      check_status($sformatf("%0d poisoned copies", copies));
+    end
+    if (sb.uncorr_count != 16'hFFFF)
+      fail($sformatf("poisoned copies: model UNCORR_COUNT %0d, expected it saturated", sb.uncorr_count));
+    uncorr_copies = copies;
+    send(end_token());
+    wait_idle();
+
+    // A corrected word is not written back, so CORR_COUNT grows by reads of
+    // injected words alone. Each 2-byte copy reads the last byte of one word
+    // and the first of the next, both with a flipped bit, and a site serves
+    // until its words leave the window.
+    sites = 0;
+    copies = 0;
+    beyond = 0;
+    while (beyond < 64) begin
+      longint words[2];
+      longint source;
+      longint line_start;
+      pad_to(0);
+      line_start = q_offset;
+      for (int w = 0; w < 2; w++) begin
+        arm_injection(int'((line_start / 4 + 3 + w) % 8), 32'h1 << (8 + w), 7'h0);
+        send_literal_bytes(16);
+        wait_sent();
+        guard_wait_disarmed($sformatf("counters: site %0d word %0d", sites, w));
+        words[w] = sb.inj_words[sb.inj_words.size() - 1];
+      end
+      if (words[1] != words[0] + 1) begin
+        fail($sformatf("counters: injected words %0d and %0d, expected neighbours", words[0], words[1]));
+        break;
+      end
+      sites++;
+      send_literal_bytes(NEAR + 16);
+      source = 4 * words[0] + 3;
+      while (q_offset - source <= 65536 && beyond < 64) begin
+        send(match_token(2, int'(q_offset - source), 1'b0));
+        copies++;
+        if (sb.corr_count == 16'hFFFF)
+          beyond++;
+        fill_queue_limit(16);
+        if (copies % 8192 == 0) begin
+          wait_idle(4);
+          check_status($sformatf("%0d copies of corrected words", copies));
+        end
+      end
+      wait_idle(4);
+      check_status($sformatf("%0d copies of corrected words at %0d sites", copies, sites));
+    end
+    send(end_token());
+    wait_idle();
+    $display("check counters: %0d protocol errors, UNCORR_COUNT saturated after %0d copies, CORR_COUNT after %0d at %0d sites",
+             errors, uncorr_copies, copies, sites);
+  endtask
+
   task automatic test_errors();
     int outcome;
     int together;
@@ -3253,6 +3345,9 @@ module mataro_hb_tb;
     send(end_token());
     wait_idle();
     check_status("double errors in every bank");
+
+    // counters at 0xFFFF hold
+    counters_to_saturation();
   endtask
 
   task automatic test_backpressure();
@@ -3899,6 +3994,24 @@ module mataro_hb_tb;
       check_parity(tag, parity, "latency probe");
   endtask
 
+  // A word that its token fills is loaded one edge after landing, also while
+  // an older word that has been sent still waits for its bank write register.
+  task automatic full_word_behind_waiting_word();
+    for (int parity = 0; parity < 2; parity++)
+      for (int streams = 1; streams <= 4; streams++)
+        for (int bytes = 1; bytes <= 8; bytes++) begin
+          new_stream();
+          wait_idle(2);
+          clear_tag(2);
+          at_parity(parity);
+          for (int i = 0; i < streams; i++)
+            send(literal_token(random64(), bytes, 1'b1));
+          send(literal_token(random64(), 8, 1'b0));
+          send(literal_token(random64(), 8, 1'b0), 0, 2);
+          wait_idle(2);
+        end
+  endtask
+
   task automatic test_latency();
     int distances[] = '{1, 3, 9, 15, 16, 40, NEAR - 1, NEAR, NEAR + 1, 1000, 65536};
     int wrap_distances[] = '{8, 20, NEAR, NEAR + 1, 1000};
@@ -3951,6 +4064,7 @@ module mataro_hb_tb;
     latency_probe(literal_token(random64(), 4, 1'b1));
     latency_probe(literal_token(random64(), 5, 1'b0));
     latency_probe(match_token(7, 5, 1'b1));
+    full_word_behind_waiting_word();
     latency_assert = 1'b0;
     wait_idle();
     check_status("latency");
@@ -5213,6 +5327,7 @@ module mataro_hb_tb;
   initial begin
     wait (started);
     if (test_name == "errors") begin
+      max_cycles = 400000;
       test_errors();
       end_run();
     end

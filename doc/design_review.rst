@@ -663,6 +663,37 @@ Listed misses
          10 s; PDR alone about 4 minutes). The same change in slot 3's line
          number (``line_slot_three``) gives a counterexample. The sign-off
          command's own proof stays undecided, as for 21.
+     * - 2 (fifth draw)
+       - ``hb_err_count``: ``corr_words`` loses its reset
+       - equivalent after a reset of minimum length
+       - ``corr_words`` is loaded from ``corr_q``, which the reset clears,
+         so both hold 0 from the second reset cycle. ``corr_words_reset``
+         proves the counters equal with the core reset, through its
+         synchronizer, low for at least 4 cycles and 8 at power-up
+         (Mataro-HB interface, section Resets; PDR, 1 s). With one-cycle
+         resets allowed (``corr_words_short_reset``) ``corr_count``
+         differs at step 13.
+     * - 4 (fifth draw), 13 (fourth draw)
+       - ``hb_bank``: the macro enable register of bank 7, or of bank 4,
+         loses its reset
+       - equivalent after a reset of minimum length, with the macro
+         model's output undefined after an idle edge
+       - ``bank_idle_in_reset`` proves in the whole block that no bank
+         reads or writes from the second cycle of a core reset (PDR, 4 s);
+         a staging register that keeps its pending writes through a reset
+         (``pending_kept_in_reset``) fails at step 9. ``enable_reset``
+         proves ``hb_bank`` and the mutant equal at every output, their
+         macro pins differing only by one read in the cycle after the
+         reset's first edge (PDR, 20 s); with one-cycle resets
+         (``enable_short_reset``) it fails at step 14.
+         ``bank_lanes_in_reset`` proves that the staging register takes no
+         bank lane from the second cycle of a reset (27 s;
+         ``bank_lanes_at_reset`` fails at step 2). Not proved: the proofs
+         take the macro's output after an idle edge as undefined, as the
+         bench's SRAM model does. A macro that holds its last word keeps
+         the extra read's word until the bank next reads, and no proof
+         shows that the block never uses a bank's word before its first
+         read after a reset.
 
 - Row S2 covers launch-off-capture only. The gate's test enable is
   ``scan_en``, so ``ctl_clk`` rises on every shift edge, and an at-speed
@@ -704,3 +735,16 @@ Listed misses
   output and are proved so above, but the sign-off command's own proof
   does not decide them, so the third draw reads 28 of 30 (run record Bench
   additions after Release 1.2).
+- The fourth and fifth draws (``--seed 4`` and ``--seed 5``) passed their
+  bars with 29 of 30 and 18 of 20, and 26 of 30 and 19 of 20, and left
+  eight survivors. The bench now catches five of them: 92 and 110 of the
+  fourth draw by a word that fills at landing behind an older sent word
+  still waiting for its write register, and by PROTO_COUNT driven through
+  every bit to 0xFFFF (CORR_COUNT and UNCORR_COUNT are also driven to
+  0xFFFF and held, which reaches the counters' saturation branches), and
+  6, 13 and 96 of the fifth by ``irq`` through a control reset, a moved
+  control clock phase and a read held behind a waiting response. The
+  other three lose a reset that a reset of minimum length makes
+  unobservable, as proved above. The sign-off command's own proof does
+  not decide them, so the draws read 29 of 30 and 28 of 30, and 20 of 20
+  in control (run record Bench additions after Release 1.2).

@@ -162,3 +162,73 @@ Draw  All                   Control               Survivors
 
 The new runs added about 0.6 s to the twelve runs in Verilator (2.5 s in
 all); the errors run now takes 0.42 s and the copies run 0.21 s.
+
+Fourth and fifth draws
+----------------------
+
+The fourth and fifth draws passed their bars on commit b71bcc6, with 29 of
+30 and 18 of 20, and 26 of 30 and 19 of 20, and left eight survivors. Five
+change an output that the bench did not reach, and the bench now catches
+them (commits 83a60f5, ff24b48, 9ff6789):
+
+- Mutant 92 of the fourth draw stops the send choice at the oldest word
+  when that word has been sent but still waits for its bank write
+  register, so the next word's beat goes out an edge late. The latency run
+  now fills a word at landing behind one to four one-word streams and
+  holds its load to the edge after landing.
+- Mutant 110 of the fourth draw holds bit 9 of PROTO_COUNT at 0. The errors
+  run now drives PROTO_COUNT through every bit to 0xFFFF and past it,
+  reading it after 2^k - 1 and 2^k errors, and also drives UNCORR_COUNT
+  (long copies of poisoned words) and CORR_COUNT (2-byte copies over two
+  neighbouring words with one flipped bit each) to 0xFFFF and holds them.
+  Coverage now reaches all 236 branches, the counters' saturation
+  included.
+- Mutant 6 of the fifth draw keeps ``irq`` high one control edge longer in
+  a control reset. The specification did not say when ``irq`` falls; it
+  now states that it is low from the second control edge after the
+  reset is sampled, and stays low until the edge after the registers
+  leave it (commit 0c8bc05). The resets run checks it at every control
+  reset.
+- Mutant 13 of the fifth draw lets the control clock run free of
+  ``ctl_phase``. The host run now moves the phase by holding ``ctl_phase``
+  low for an extra core cycle and back, which the specification now
+  allows in words (commit ac28c21), and checks that the control outputs
+  change only where ``ctl_clk`` rises.
+- Mutant 96 of the fifth draw takes a read while a read response waits.
+  The host run now holds ``csr_rready`` low for one to three cycles with
+  ``csr_arvalid`` high, and checks the edge that takes the second read and
+  both responses.
+
+The other three (13 of the fourth draw, 2 and 4 of the fifth) take a
+register's reset away where the register's input is itself reset, so a
+core reset of the specification's minimum length hides them. The proofs
+of commits fd3e802 and f5e7987 show so, each with a failing set-up on a
+one-cycle reset or a visible mutation; the design review's table of
+mutants gives them and the one assumption that the bank proofs rest on.
+The sign-off command's own proof does not decide these three.
+
+``make mutant-proofs`` ended with every one of its 20 tasks as expected.
+``signoff run`` on both configurations on commit 99b1ec3's build, on the
+same layouts:
+
+::
+
+   SIGNOFF PASS mataro_hb: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS mataro_hb_strip: 32 passed; not applicable: antenna, levels
+
+``bench`` 15 of 15, ``gatesim`` 24 of 24, ``record`` 19 of 19, coverage
+100% of lines (646) and of branches (236), and the default draw 30 of 30
+and 19 of 20, with mutant 99 as before. The draws on the same commit:
+
+====  ========  ========  ==========================================
+Draw  All       Control   Survivors
+====  ========  ========  ==========================================
+3     28 of 30  20 of 20  21 and 24, proved to change no output
+4     29 of 30  20 of 20  13, proved under the minimum reset
+5     28 of 30  20 of 20  2 and 4, proved under the minimum reset
+====  ========  ========  ==========================================
+
+The twelve runs now take about 3.3 s in Verilator, the errors run 1.0 s
+of it. The simulator runs them all too (``make sim``, all 12 pass). Each
+sign-off run took about 20 minutes, two side by side with three draws
+beside them, against about 15 before.

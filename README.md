@@ -115,11 +115,14 @@ These items stay open or were found:
   Tests for all three were added to the bench after the release, on the
   same RTL and layouts, and both revisions still give SIGNOFF PASS with it
   (run record Bench additions after Release 1.2).
-- A third draw of mutants (`--seed 3`) left 6 survivors on that bench,
-  25 of 30 under the 85% bar. The bench now catches four, and the other
-  two are proved to change no output, but sign-off's own proof does not
-  decide them, so the draw reads 28 of 30 (Mataro-HB design review,
-  section Listed misses).
+- Further draws of mutants (`--seed 3`, `4` and `5`) left 6, 3 and 5
+  survivors on that bench, the third draw under the 85% bar. The bench
+  now catches nine of them, among them the error counters' saturation,
+  which brings branch coverage to 100%, and the other five are proved to
+  change no output, three of them under the specification's minimum reset
+  length. Sign-off's own proof does not decide those five, so the draws
+  read 28, 29 and 28 of 30, and 20 of 20 in control (Mataro-HB design
+  review, section Listed misses).
 - The items that Releases 1.1 and 1.0 left open stay open.
 
 ## Release 1.1

@@ -1,14 +1,17 @@
-# usage (from the project root): gatesyn tools/synth.tcl [NEAR_BYTES=N] [OUT=DIR] [SOURCES...]
+# usage (from the project root): gatesyn tools/synth.tcl [NEAR_BYTES=N] [OUT=DIR] [SDC=FILE] [SOURCES...]
 
 # ARGUMENTS
 set near_bytes ""
 set out_dir build/synth
+set sdc constraints/func.sdc
 set sources {}
 foreach word $argv {
   if {[regexp {^NEAR_BYTES=(\d+)$} $word -> value]} {
     set near_bytes $value
   } elseif {[regexp {^OUT=(.+)$} $word -> value]} {
     set out_dir $value
+  } elseif {[regexp {^SDC=(.+)$} $word -> value]} {
+    set sdc $value
   } else {
     lappend sources $word
   }
@@ -66,7 +69,8 @@ set_keep_registers
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# A grade's constraints read the shared functional file one folder up, so that folder may be read too.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize [file join [file dirname $sdc] ..]] $sdc
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages

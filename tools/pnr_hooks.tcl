@@ -23,3 +23,14 @@ proc short_edges {text} {
 proc hold_repair_options {} {
   return {-hold_missed_only}
 }
+
+# Setup repair by threshold-voltage swaps alone, which cost no area
+proc vt_swap_options {} {
+  return {-sequence vt_swap}
+}
+
+# Setup repair that changes the cells of the failing paths alone. Without it the router's setup repair
+# sizes every cell again before detailed routing, paths that met included (RSZ-9969).
+proc failing_paths_options {} {
+  return {-few_cells}
+}

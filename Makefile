@@ -1,8 +1,33 @@
 PYTHON ?= python3
 OPENROAD ?= openroad
-NETLIST ?= netlist/mataro_hb.v
-SDC ?= constraints/func.sdc
-LAYOUT ?= build
+
+# SPEED GRADES
+# The design is built in two speed grades from the same RTL: 1125 (1.125 GHz, Release 1.2, the
+# default) and 1250 (1.25 GHz). They share nothing built from the RTL: each has its own constraints,
+# synthesis, netlist of record, layouts and hand-off views, and only the 1.125 GHz grade carries the
+# metal change, since the other is synthesized from the changed RTL.
+GRADE ?= 1125
+GRADES := 1125 1250
+ifeq ($(GRADE),1125)
+GRADE_PATH :=
+METAL_CHANGE := 1
+else ifeq ($(GRADE),1250)
+GRADE_PATH := /grade_1250
+METAL_CHANGE := 0
+else
+$(error GRADE must be one of $(GRADES))
+endif
+GRADE_BUILD := build$(GRADE_PATH)
+NETLIST ?= netlist/mataro_hb$(if $(GRADE_PATH),_$(GRADE)).v
+SDC ?= constraints$(GRADE_PATH)/func.sdc
+SHIFT_SDC ?= constraints$(GRADE_PATH)/shift.sdc
+CONFIGS := $(if $(GRADE_PATH),mataro_hb_$(GRADE) mataro_hb_$(GRADE)_strip,mataro_hb mataro_hb_strip)
+RELEASE_DIR := release$(GRADE_PATH)
+LAYOUT ?= $(GRADE_BUILD)
+# The SRAM clock lead's band by corner: the 1.25 GHz grade keeps the lead built for Release 1.2
+# (35 to 39 ps at SS, by the plan's budget for the grade, and the 10 to 20 ps at FF of Release 1.2)
+CLOCK_CHECK_OPTIONS := $(if $(GRADE_PATH),--lead-band slow:35:39 fast:10:20)
+export SHIFT_SDC GRADE
 VARIANTS := base strip
 PNR := tools/pnr.sh
 EQUIV_NETLIST ?= $(LAYOUT)/base/5_place.v
@@ -29,7 +54,7 @@ define stage
 endef
 
 FLOW_COMMON := flow/settings.tcl flow/settings.py
-TIMING_COMMON := flow/timing_setup.tcl flow/reports.tcl flow/channel_blockages.tcl tools/pnr_hooks.tcl constraints/shift.sdc
+TIMING_COMMON := flow/timing_setup.tcl flow/reports.tcl flow/channel_blockages.tcl tools/pnr_hooks.tcl constraints/shift.sdc $(SHIFT_SDC)
 
 $(LAYOUT)/%/1_floorplan.key: $(NETLIST) $(FLOW_COMMON) flow/floorplan.py flow/1_floorplan.tcl
 	$(call stage,1_floorplan)
@@ -88,6 +113,18 @@ $(LAYOUT)/%/10_metal.key: $(LAYOUT)/%/base_layers.def $(LAYOUT)/%/10_equiv.ok $(
 	  || { rm -f $@; echo "10_metal $*: its connections before routing are not the proved ones"; exit 1; }
 	@grep '^metal change' $(@D)/10_metal.log
 
+# The final layout: the metal change on the base layers where the grade carries one, else the base
+# layers themselves.
+ifeq ($(METAL_CHANGE),1)
+$(LAYOUT)/%/final.key: $(LAYOUT)/%/10_metal.key
+	@sha256sum $(@D)/final.def $(@D)/final.v > $@
+else
+$(LAYOUT)/%/final.key: $(LAYOUT)/%/9_eco.key
+	cp $(@D)/base_layers.def $(@D)/final.def
+	cp $(@D)/base_layers.v $(@D)/final.v
+	@sha256sum $(@D)/final.def $(@D)/final.v > $@
+endif
+
 # The derivation and the proof again, whatever is up to date, for the planted faults of sign-off
 metal-edits-%:
 	$(PYTHON) flow/metal_edits.py --settings flow/settings.tcl --netlist $(LAYOUT)/$*/base_layers.v \
@@ -114,16 +151,25 @@ $(LAYOUT)/%/8_extract.key: $(LAYOUT)/%/8_finish.key flow/extract.tcl flow/settin
 	$(call extract,8_finish)
 $(LAYOUT)/%/9_hold_extract.key: $(LAYOUT)/%/9_hold.key flow/extract.tcl flow/settings.tcl
 	$(call extract,9_hold)
-$(LAYOUT)/%/final_extract.key: $(LAYOUT)/%/10_metal.key flow/extract.tcl flow/settings.tcl
+$(LAYOUT)/%/final_extract.key: $(LAYOUT)/%/final.key flow/extract.tcl flow/settings.tcl
 	$(call extract,final)
-$(LAYOUT)/%/final_figures.txt: $(LAYOUT)/%/final_extract.key flow/9_reports.tcl flow/reports.tcl flow/read_layout.tcl $(TIMING_COMMON)
-	LAYOUT_DIR=$(@D) VARIANT=$* SDC=$(SDC) $(PNR) flow/9_reports.tcl $(@D)/9_reports.log \
-	  || { tail -n 30 $(@D)/9_reports.log; exit 1; }
+# The final figures, one corner a session as sign-off times them, then in one file: the slow corner's
+# and the fast corner's slack by mode, the clocks at both, and the cells.
+define final_figures
+$$(LAYOUT)/%/final_figures_$(1).txt: $$(LAYOUT)/%/final_extract.key flow/9_reports.tcl flow/reports.tcl flow/read_layout.tcl $$(TIMING_COMMON)
+	LAYOUT_DIR=$$(@D) VARIANT=$$* CORNER=$(1) SDC=$$(SDC) $$(PNR) flow/9_reports.tcl $$(@D)/9_reports_$(1).log \
+	  || { tail -n 30 $$(@D)/9_reports_$(1).log; exit 1; }
+endef
+$(foreach corner,slow fast,$(eval $(call final_figures,$(corner))))
+$(LAYOUT)/%/final_figures.txt: $(LAYOUT)/%/final_figures_slow.txt $(LAYOUT)/%/final_figures_fast.txt
+	{ for mode in func shift; do grep -h "^timing $${mode}_" $^; done; grep -h '^clock ' $^; \
+	  grep -h '^cells ' $<; } > $@.new
+	mv $@.new $@
 	@cat $@
 
 # The GDS is streamed from the final DEF with the platform's layer map, cells kept as instances. The
 # base layers' own GDS is kept for the record of what the metal change started from.
-$(LAYOUT)/%/final.gds: $(LAYOUT)/%/10_metal.key flow/gds_merge.py
+$(LAYOUT)/%/final.gds: $(LAYOUT)/%/final.key flow/gds_merge.py
 	$(PYTHON) flow/gds_merge.py --settings flow/settings.tcl --def $(@D)/final.def --top mataro_hb --out $(@D)/final.new.gds \
 	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 	mv $(@D)/final.new.gds $@
@@ -146,13 +192,15 @@ place-%: $(LAYOUT)/%/5_summary.txt ;
 cts: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/6_cts.key)
 route: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/7_route.key)
 finish: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/8_finish.key)
-layout: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final.gds $(LAYOUT)/$(v)/base_layers.gds $(LAYOUT)/$(v)/final_figures.txt)
-layout-%: $(LAYOUT)/%/final.gds $(LAYOUT)/%/base_layers.gds $(LAYOUT)/%/final_figures.txt ;
+# The base layers' own GDS is kept where a metal change follows them.
+BASE_LAYERS_GDS := $(if $(filter 1,$(METAL_CHANGE)),base_layers.gds)
+layout: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final.gds $(addprefix $(LAYOUT)/$(v)/,$(BASE_LAYERS_GDS)) $(LAYOUT)/$(v)/final_figures.txt)
+layout-%: $(LAYOUT)/%/final.gds $(addprefix $(LAYOUT)/%/,$(BASE_LAYERS_GDS)) $(LAYOUT)/%/final_figures.txt ;
 base-layers: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/9_eco.key)
 .PHONY: base-layers
 
 # HAND-OFF
-HANDOFF ?= build/handoff
+HANDOFF ?= $(GRADE_BUILD)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_VIEWS := mataro_hb.gds mataro_hb.lef mataro_hb.v mataro_hb.spef mataro_hb_func.sdc mataro_hb_shift.sdc \
   mataro_hb_chip.sdc mataro_hb_pins.csv mataro_hb_ss.lib mataro_hb_tt.lib mataro_hb_ff.lib
@@ -167,10 +215,10 @@ $(HANDOFF)/%/mataro_hb.gds: $(LAYOUT)/%/final.gds
 $(HANDOFF)/%/mataro_hb.spef: $(LAYOUT)/%/final_extract.key
 	@mkdir -p $(@D)
 	cp $(LAYOUT)/$*/final.spef $@
-$(HANDOFF)/%/mataro_hb_pins.csv: $(LAYOUT)/%/10_metal.key
+$(HANDOFF)/%/mataro_hb_pins.csv: $(LAYOUT)/%/final.key
 	@mkdir -p $(@D)
 	cp $(LAYOUT)/$*/pins.csv $@
-$(HANDOFF)/%/mataro_hb.lef: $(LAYOUT)/%/final_extract.key flow/handoff.tcl flow/read_layout.tcl $(SDC) constraints/shift.sdc
+$(HANDOFF)/%/mataro_hb.lef: $(LAYOUT)/%/final_extract.key flow/handoff.tcl flow/read_layout.tcl $(SDC) constraints/shift.sdc $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	VIEW=abstract $(HANDOFF_RUN) $(@D)/abstract.log || { tail -n 20 $(@D)/abstract.log; exit 1; }
 $(HANDOFF)/%/mataro_hb.v $(HANDOFF)/%/mataro_hb_func.sdc $(HANDOFF)/%/mataro_hb_shift.sdc $(HANDOFF)/%/mataro_hb_chip.sdc: \
@@ -209,7 +257,7 @@ check-liberty: handoff $(foreach v,$(VARIANTS),$(foreach c,$(HANDOFF_CORNERS),$(
 RELEASE_VIEWS := mataro_hb.lef mataro_hb_ss.lib mataro_hb_tt.lib mataro_hb_ff.lib mataro_hb_func.sdc mataro_hb_shift.sdc \
   mataro_hb_chip.sdc mataro_hb_pins.csv
 release-views: $(foreach v,$(VARIANTS),$(addprefix $(HANDOFF)/$(v)/,$(RELEASE_VIEWS)))
-	$(foreach v,$(VARIANTS),mkdir -p release/$(v) && cp $(addprefix $(HANDOFF)/$(v)/,$(RELEASE_VIEWS)) release/$(v)/ &&) true
+	$(foreach v,$(VARIANTS),mkdir -p $(RELEASE_DIR)/$(v) && cp $(addprefix $(HANDOFF)/$(v)/,$(RELEASE_VIEWS)) $(RELEASE_DIR)/$(v)/ &&) true
 .PHONY: check-liberty release-views
 
 # CHECKS
@@ -249,12 +297,29 @@ metal-paths: $(foreach v,$(VARIANTS),$(foreach c,slow fast,$(LAYOUT)/$(v)/metal_
 	  tail -n +2 $(LAYOUT)/$$variant/metal_paths_fast.tsv; done
 .PHONY: metal-paths
 
+# The same classes at global placement (ideal clocks) and after the clock tree, from the placement's
+# wires, so that a step's effect on each class is read before routing
+define step_path_classes
+$$(LAYOUT)/%/paths_$(1)_$(2).tsv: $$(LAYOUT)/%/$(1).key flow/path_classes.tcl
+	LAYOUT_DIR=$$(@D) STEP=$(1) CORNER=$(2) SDC=$$(SDC) DUMP=$$@.new $$(PNR) flow/path_classes.tcl $$(@D)/paths_$(1)_$(2).log \
+	  || { tail -n 20 $$(@D)/paths_$(1)_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach step,5_place 6_cts,$(foreach corner,slow typical fast,$(eval $(call step_path_classes,$(step),$(corner)))))
+$(foreach corner,typical,$(eval $(call path_classes,$(corner))))
+
+PATH_STEPS := 5_place 6_cts final
+path-classes-steps: $(foreach v,$(VARIANTS),$(foreach s,$(PATH_STEPS),$(foreach c,slow typical fast,\
+  $(LAYOUT)/$(v)/paths_$(if $(filter final,$(s)),,$(s)_)$(c).tsv)))
+	$(PYTHON) flow/path_table.py --layout $(LAYOUT) --variants $(VARIANTS) --steps $(PATH_STEPS)
+.PHONY: path-classes-steps
+
 path-classes: $(foreach v,$(VARIANTS),$(foreach c,slow fast,$(LAYOUT)/$(v)/paths_$(c).tsv))
 	@for variant in $(VARIANTS); do cat $(LAYOUT)/$$variant/paths_slow.tsv; tail -n +2 $(LAYOUT)/$$variant/paths_fast.tsv; done
 .PHONY: path-classes
 
 check-clock: $(foreach v,$(VARIANTS),$(foreach c,slow typical fast,$(LAYOUT)/$(v)/clock_$(c).tsv))
-	$(foreach v,$(VARIANTS),$(PYTHON) checks/check_clock.py --dumps $(LAYOUT)/$(v) --sdc $(SDC) constraints/shift.sdc &&) true
+	$(foreach v,$(VARIANTS),$(PYTHON) checks/check_clock.py --dumps $(LAYOUT)/$(v) --sdc $(SDC) $(SHIFT_SDC) $(CLOCK_CHECK_OPTIONS) &&) true
 
 check-floorplan: place
 	$(PYTHON) checks/check_floorplan.py --layout $(LAYOUT)/base
@@ -274,15 +339,15 @@ check-pins: $(foreach v,$(VARIANTS),$(HANDOFF)/$(v)/mataro_hb_pins.csv $(HANDOFF
 	$(foreach v,$(VARIANTS),$(PYTHON) checks/compare_pins.py release/$(v) $(HANDOFF)/$(v) &&) true
 
 # Shifts a pattern through every chain of each final netlist in the simulator, with scan_en high
-check-scan: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/10_metal.key)
+check-scan: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final.key)
 	@status=0; for variant in $(VARIANTS); do \
-	  $(PYTHON) checks/scan_shift.py --netlist $(LAYOUT)/$$variant/final.v --out build/scan/$$variant || status=1; \
+	  $(PYTHON) checks/scan_shift.py --netlist $(LAYOUT)/$$variant/final.v --out $(GRADE_BUILD)/scan/$$variant || status=1; \
 	done; exit $$status
 .PHONY: check-scan check-pins
 
 # The csr_ ports and irq reach, and are reached from, registers on ctl_clk alone, which the chip's
 # two-cycle paths on them rest on
-CONTROL_PATHS ?= build/ctlpaths
+CONTROL_PATHS ?= $(GRADE_BUILD)/ctlpaths
 check-control-paths: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final_extract.key) checks/control_paths.tcl
 	@status=0; for variant in $(VARIANTS); do \
 	  mkdir -p $(CONTROL_PATHS)/$$variant; rm -f $(CONTROL_PATHS)/$$variant/control_paths.txt; \
@@ -295,15 +360,25 @@ check-control-paths: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final_extract.key) c
 .PHONY: check-control-paths
 
 # The released views of both revisions, timed in a chip netlist at the slow and fast corners
-CHIP_TIMING ?= build/chiptiming
-CHIP_VIEWS ?= $(foreach v,$(VARIANTS),release/$(v))
+CHIP_TIMING ?= $(GRADE_BUILD)/chiptiming
+CHIP_VIEWS ?= $(foreach v,$(VARIANTS),$(RELEASE_DIR)/$(v))
 check-chip-timing: checks/chip_timing.py checks/chip_timing.tcl
 	$(PYTHON) checks/chip_timing.py $(CHIP_VIEWS) --out $(CHIP_TIMING)
 .PHONY: check-chip-timing
 
 # SIGN-OFF
-# Builds both layouts from the sources, then runs every check and fails at the end if any failed.
-signoff: layout
+# Builds the layouts of both grades from the sources, then runs every check and fails at the end if
+# any failed. Release 1.2's rebuilt base layers and final layouts are compared with its record.
+signoff:
+	@status=0; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; done; \
+	$(MAKE) --no-print-directory check-release-1-2 || status=1; \
+	$(MAKE) --no-print-directory sram-model-check || status=1; \
+	$(MAKE) --no-print-directory xprop || status=1; \
+	exit $$status
+
+# One grade: its own checks, then sign-off of both of its configurations
+signoff-grade: layout
 	@status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
@@ -312,15 +387,19 @@ signoff: layout
 	$(MAKE) --no-print-directory check-control-paths || status=1; \
 	$(MAKE) --no-print-directory check-liberty || status=1; \
 	$(MAKE) --no-print-directory check-chip-timing || status=1; \
-	$(MAKE) --no-print-directory sram-model-check || status=1; \
-	$(MAKE) --no-print-directory xprop || status=1; \
-	signoff run signoff/mataro_hb.toml || status=1; \
-	signoff run signoff/mataro_hb_strip.toml || status=1; \
+	for config in $(CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	exit $$status
+
+# Release 1.2 is the 1.125 GHz grade as it was released: its base-layer and final DEF and GDS rebuild
+# with the checksums of its record.
+check-release-1-2:
+	$(MAKE) --no-print-directory GRADE=1125 layout
+	sha256sum -c release/release_1_2.sha256
+.PHONY: signoff signoff-grade check-release-1-2
 
 # PICTURE
 layout-picture: runs/mataro_hb_base_placed.png doc/mataro_hb_layout.png
-doc/mataro_hb_layout.png: $(LAYOUT)/base/10_metal.key flow/picture.tcl
+doc/mataro_hb_layout.png: $(LAYOUT)/base/final.key flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT)/base/final.def IMAGE=$@ LAYERS="M2 M3 M4 M5 M6 M7" RESOLUTION=0.5 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT)/base/final_picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT)/base/final_picture.log; exit 1; }

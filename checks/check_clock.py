@@ -7,7 +7,9 @@ from pathlib import Path
 
 INSERTION_LIMIT_PS = {"core_clk": 350.0, "ctl_clk": 420.0}
 SKEW_LIMIT_PS = 80.0
-LEAD_MIN_PS = {"fast": 10.0}   # SRAM clock pins ahead of the mean flop, low end of the plan's 10 to 20 ps
+# SRAM clock pins ahead of the mean flop, by corner: (least, most or None). The default is the low
+# end of the plan's 10 to 20 ps at the fast corner; a grade may give its own band (--lead-band).
+LEAD_BAND_PS = {"fast": (10.0, None)}
 CORNERS = ("slow", "typical", "fast")
 CLOCKS = {"func": ("core_clk", "ctl_clk"), "shift": ("scan_clk",)}
 MACROS = 8
@@ -63,7 +65,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dumps", required=True, help="folder with clock_CORNER.tsv of one layout")
     parser.add_argument("--sdc", nargs="+", required=True)
+    parser.add_argument("--lead-band", nargs="+", metavar="CORNER:MIN:MAX", default=[],
+                        help="the SRAM clock lead's band at a corner, in ps, in place of the default")
     args = parser.parse_args()
+    bands = dict(LEAD_BAND_PS) if not args.lead_band else {}
+    for band in args.lead_band:
+        parts = band.split(":")
+        try:
+            if len(parts) != 3 or parts[0] not in CORNERS:
+                raise ValueError
+            bands[parts[0]] = (float(parts[1]), float(parts[2]))
+        except ValueError:
+            raise SystemExit(f"FAIL --lead-band: can't read '{band}', CORNER:MIN:MAX expected")
 
     report = Report()
     limit = clock_slew_limit(args.sdc)
@@ -100,9 +113,12 @@ def main():
                 if mode == "func" and macros:
                     lead = sum(flops) / len(flops) - sum(macros) / len(macros)
                     detail = f"macro pins {lead:.1f} ps ahead of the mean flop on average"
-                    if corner in LEAD_MIN_PS:
-                        report.check(f"{corner} {mode} {clock} macro lead", lead >= LEAD_MIN_PS[corner],
-                                     detail + f", at least {LEAD_MIN_PS[corner]:.0f}")
+                    if corner in bands:
+                        least, most = bands[corner]
+                        report.check(f"{corner} {mode} {clock} macro lead",
+                                     lead >= least and (most is None or lead <= most),
+                                     detail + (f", at least {least:.0f}" if most is None
+                                               else f", band {least:.0f} to {most:.0f}"))
                     else:
                         print(f"INFO {corner} {mode} {clock} macro lead: {detail}")
 

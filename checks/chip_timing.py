@@ -137,12 +137,25 @@ def write_netlist(pins, path):
 
 
 # SESSIONS
+def core_period(views):
+    """The core clock's period in ps, from the block's written functional constraints among the views,
+    so that each speed grade's chip is timed at its own clock."""
+    path = os.path.join(views, f"{CELL}_func.sdc")
+    for line in open(path).read().splitlines():
+        if line.startswith("create_clock") and "-name core_clk" in line:
+            match = re.search(r"-period\s+([\d.]+)", line)
+            if match:
+                return match.group(1)
+    raise ValueError(f"no period of core_clk in {path}")
+
+
 def run_session(views, corner, netlist, folder):
     table = os.path.join(folder, f"{corner}.tsv")
     log = os.path.join(folder, f"{corner}.log")
     if os.path.exists(table):
         os.remove(table)
-    environment = dict(os.environ, VIEWS=views, CORNER=corner, NETLIST=netlist, TABLE=table)
+    environment = dict(os.environ, VIEWS=views, CORNER=corner, NETLIST=netlist, TABLE=table,
+                       PERIOD=core_period(views))
     command = [os.path.join(ROOT, "tools", "pnr.sh"), os.path.join(ROOT, "checks", "chip_timing.tcl"), log]
     result = subprocess.run(command, env=environment)
     if result.returncode:
@@ -320,7 +333,7 @@ def main():
         variant = os.path.basename(os.path.normpath(views))
         folder = os.path.join(args.out, variant)
         os.makedirs(folder, exist_ok=True)
-        needed = [f"{CELL}.lef", f"{CELL}_chip.sdc"] + [f"{CELL}_{corner}.lib" for corner in args.corners]
+        needed = [f"{CELL}.lef", f"{CELL}_chip.sdc", f"{CELL}_func.sdc"] + [f"{CELL}_{corner}.lib" for corner in args.corners]
         absent = [name for name in needed if not os.path.isfile(os.path.join(views, name))]
         if absent:
             failures.append(f"{variant}: {', '.join(absent)} missing in {views}")

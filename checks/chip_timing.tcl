@@ -17,7 +17,8 @@ link_design mataro_hb_chip
 set block u_mataro_hb
 
 # CHIP CLOCK
-set period 888.9
+# At the block's own core period, read from its functional constraints
+set period $::env(PERIOD)
 create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
 

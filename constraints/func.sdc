@@ -1,5 +1,13 @@
+# GRADE
+# The core period is the one setting in which the speed grades differ. A grade's own functional
+# constraints set it and read this file; read alone, this file gives the 1.125 GHz grade. The
+# control clock's period and the reset bound follow from it.
+if {![info exists core_period]} {
+  set core_period 888.9
+}
+
 # CORE CLOCK
-create_clock -name core_clk -period 888.9 [get_ports clk]
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -68,7 +76,7 @@ set_output_delay {*}$control -min 0 [get_ports -filter "direction == output" {cs
 # Both resets are asynchronous at the pins and feed only the first stage of a
 # two-flop synchronizer. The wire to it is bounded to one core period, and it
 # has no hold check because the synchronizer takes any arrival.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
 
 # SCAN PORTS
@@ -87,3 +95,6 @@ if {[llength [get_fanout -from [get_ports scan_in*] -endpoints_only]]} {
   # scan_out has no defined value in functional mode
   set_false_path -to [get_ports scan_out*]
 }
+
+# The setting ends with this file, so that a later read of it starts from the default again.
+unset core_period

@@ -16,10 +16,11 @@ read_layout $out/final.def
 source $flow_dir/reports.tcl
 
 set clock_tree_built 1
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : [file join $flow_dir .. constraints shift.sdc]}]
 read_sdc -mode func $::env(SDC)
-read_sdc -mode shift [file join $flow_dir .. constraints shift.sdc]
+read_sdc -mode shift $shift_sdc
 define_scene shift_$corner -mode shift -liberty [concat $libs $macro_lib]
-read_sdc -mode shift [file join $flow_dir .. constraints shift.sdc]
+read_sdc -mode shift $shift_sdc
 read_spef $out/final.spef
 set scenes [list func $corner shift shift_$corner]
 

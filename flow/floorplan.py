@@ -98,6 +98,11 @@ def plan(config, masters, counts):
     for _ in range(5):
         taps = tap_estimate(config, core_width, rows, masters)
         rows = round((grown + taps) / target / core_width / row)
+    sized_rows = rows
+    # The outline is fixed once released: the settings then name the band's rows, whatever the
+    # netlist's area, and the sizing above is only reported.
+    if config.get("band_rows"):
+        rows = int(config["band_rows"])
     band_height = rows * row
     free = core_width * band_height
 
@@ -142,6 +147,8 @@ def plan(config, masters, counts):
         "channels": channels,
         "strip": round(strip, 4),
         "strip_share": round(strip * core_width / free, 4),
+        "band_rows": rows,
+        "sized_rows": sized_rows,
         "base": outline(core_ury, macro_y, band_top, free),
         "strip_variant": outline(strip_core_ury, strip_macro_y, strip_band_top, strip_free),
     }
@@ -183,6 +190,7 @@ def main():
     print(f"cells {result['cell_area']:.0f} um2, scanned {result['scan_cell_area']:.0f}, "
           f"routed estimate {result['routed_cell_area']:.0f}, taps {result['tap_area']:.0f}; "
           f"utilization {100 * chosen['utilization']:.1f}% ({args.variant})")
+    print(f"band of {result['band_rows']} rows; the netlist's area alone would size it at {result['sized_rows']}")
 
 
 if __name__ == "__main__":

@@ -48,7 +48,7 @@ if {$view ne "abstract"} {
   write_verilog $views/mataro_hb.v
 
   set clock_tree_built 1
-  set shift_sdc [file join $flow_dir .. constraints shift.sdc]
+  set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : [file join $flow_dir .. constraints shift.sdc]}]
   read_sdc -mode func $::env(SDC)
   read_sdc -mode shift $shift_sdc
   define_scene shift -mode shift -liberty [concat $slow_libs $macro_lib]

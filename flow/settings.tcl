@@ -32,6 +32,9 @@ set target_utilization 0.495
 set routed_growth 1.115             ;# cell area from the scanned netlist to the routed layout
 set band_density_limit {base 0.60 strip 0.70}
 set strip_share 0.10
+# The band's rows are fixed since the outline was locked at RTL freeze (Release 1.1), whatever the
+# netlist's area, so that both grades keep the outline, rows, macro places and pins of the release.
+set band_rows 190
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set channel_rows 2                  ;# rows at the top and halfway up each channel, for the macro clock buffers
@@ -120,6 +123,11 @@ set clock_root_delays 6             ;# most buffers behind the root, to hold the
 
 # REPAIR
 set setup_margin 15
+# Speed grade, from the Makefile's GRADE. The 1.25 GHz grade buys speed first with threshold voltage,
+# which costs no area: each setup repair first swaps cells to a faster flavour alone, and only then
+# may size and buffer.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1125}]
+set vt_first [expr {$grade == 1250}]
 set hold_margin 2
 # Hold aim of the repair round on the extracted layout, at the fast corner alone. Sign-off must
 # keep 10 ps, and the round's own route moved a macro input by 0.2 ps once extracted.

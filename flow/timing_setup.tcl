@@ -44,7 +44,8 @@ proc read_modes {} {
   }
 }
 set func_sdc $::env(SDC)
-set shift_sdc [file join $flow_dir .. constraints shift.sdc]
+# The grade's shift constraints, where the Makefile names them
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : [file join $flow_dir .. constraints shift.sdc]}]
 read_modes
 
 # HOLD REPAIR

@@ -307,12 +307,12 @@ foreach net [lsort -unique $released] {
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_setup $setup_margin
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_setup $setup_margin
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose

@@ -21,7 +21,7 @@ write_figures $out/7_groute_before.txt
 # REPAIR
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_setup $setup_margin
 repair_hold $hold_margin
 detailed_placement
 utl::teeStringBegin

@@ -28,7 +28,7 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit violations on the extra
 if {$setup < 0 || $limits > 0} {
   eco_round $out/9_eco_drc.rpt {
     repair_design
-    repair_timing -setup -setup_margin 0 -skip_pin_swap
+    repair_setup 0
   }
 }
 

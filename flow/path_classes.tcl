@@ -10,11 +10,23 @@ define_corners $corner
 foreach lib [concat $libs $macro_lib] {
   read_liberty $lib
 }
-source $flow_dir/read_layout.tcl
-read_layout $out/final.def
-set clock_tree_built 1
-read_sdc $::env(SDC)
-read_spef $out/final.spef
+# The layout of a step: the final one with its extracted parasitics, or the placed one (ideal clocks)
+# or the one after the clock tree (propagated), both with wires estimated from placement.
+set step [expr {[info exists ::env(STEP)] ? $::env(STEP) : "final"}]
+if {$step eq "final"} {
+  source $flow_dir/read_layout.tcl
+  read_layout $out/final.def
+  set clock_tree_built 1
+  read_sdc $::env(SDC)
+  read_spef $out/final.spef
+} else {
+  read_db $out/$step.odb
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set clock_tree_built [expr {$step ne "5_place"}]
+  read_sdc $::env(SDC)
+  estimate_parasitics -placement
+}
 
 # PATH CLASSES
 # Each class is a set of report_checks arguments. The worst path of each is written for setup and hold.
@@ -23,9 +35,12 @@ set bank_registers [get_cells -quiet {g_bank*u_bank.*}]
 set stage_registers [get_cells -quiet {u_stage.*}]
 set select_registers [get_cells -quiet {u_near_buf.*}]
 set near_words [get_pins -quiet {u_stage.word_data*/D}]
+set pending_flags [get_cells -quiet {u_stage.pending*}]
+set sequencer_registers [get_cells -quiet {u_copy_seq.*}]
 set control [get_clocks ctl_clk]
 set classes [list \
   worst {} \
+  pending_to_sequencer [list -from $pending_flags -to $sequencer_registers] \
   sram_to_bank [list -from $banks -to $bank_registers] \
   bank_to_stage [list -from $bank_registers -to $stage_registers] \
   near_select [list -from $select_registers -to $near_words] \
@@ -53,4 +68,10 @@ foreach {name arguments} $classes {
     puts $stream [join [list $corner $name $check $slack $start $end [expr {[llength $points] / 2}]] \t]
   }
 }
+# Leakage of the whole block at this corner, from the power report's total line (watts)
+with_output_to_variable power {report_power -digits 6}
+if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power -> internal switching leakage total]} {
+  error "path_classes: no total line in the power report"
+}
+puts $stream [format "# leakage_mw %.4f" [expr {$leakage * 1e3}]]
 close $stream

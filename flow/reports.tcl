@@ -50,7 +50,11 @@ proc write_figures {path} {
     set tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
     puts $stream [format "timing %s setup_wns %.1f setup_tns %.1f hold_wns %.1f" $name $setup $tns $hold]
   }
+  set loaded [lmap scene [sta::scenes] {$scene name}]
   foreach scene {func_slow func_fast} {
+    if {$scene ni $loaded} {
+      continue
+    }
     foreach clock {core_clk ctl_clk} {
       set late {}
       set flops {}
@@ -95,7 +99,7 @@ proc write_figures {path} {
   close $stream
 }
 
-proc write_path_reports {prefix} {
+proc write_path_reports {prefix {electrical 1}} {
   foreach scene [sta::scenes] {
     set name [$scene name]
     report_checks -scenes $name -path_delay max -group_path_count 10 -endpoint_path_count 1 \
@@ -103,5 +107,22 @@ proc write_path_reports {prefix} {
     report_checks -scenes $name -path_delay min -group_path_count 10 -endpoint_path_count 1 \
       -fields {slew capacitance fanout} -digits 1 > ${prefix}_${name}_min.rpt
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > ${prefix}_electrical.rpt
+  if {$electrical} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > ${prefix}_electrical.rpt
+  }
+}
+
+# Setup repair. Where the grade buys speed with threshold voltage first, a round of swaps alone goes
+# ahead, and a round that may size and buffer follows only if that round left ends under the margin.
+# That round changes the cells of the failing paths alone, since a full one sizes every cell again.
+proc repair_setup {margin} {
+  if {$::vt_first} {
+    repair_timing -setup -setup_margin $margin -skip_pin_swap {*}[vt_swap_options]
+    if {[sta::worst_slack_cmd max] * 1e12 >= $margin} {
+      return
+    }
+    repair_timing -setup -setup_margin $margin -skip_pin_swap {*}[failing_paths_options]
+    return
+  }
+  repair_timing -setup -setup_margin $margin -skip_pin_swap
 }

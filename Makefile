@@ -226,9 +226,11 @@ $(HANDOFF)/%/mataro_hb.v $(HANDOFF)/%/mataro_hb_func.sdc $(HANDOFF)/%/mataro_hb_
 
 # The timing views are written from constraints without set_driving_cell, so that the chip's own
 # drivers are not counted twice.
-$(HANDOFF)/%/func_undriven.sdc: $(SDC)
+# A grade's own constraints read the shared file, so its settings come first and the shared file is
+# written out after them.
+$(HANDOFF)/%/func_undriven.sdc: $(SDC) constraints/func.sdc
 	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+	{ $(if $(GRADE_PATH),sed '/^source /d' $(SDC);) sed '/set_driving_cell/d' constraints/func.sdc; } > $@
 define liberty_view
 $$(HANDOFF)/%/mataro_hb_$(1).lib: $$(LAYOUT)/%/final_extract.key $$(HANDOFF)/%/func_undriven.sdc flow/handoff.tcl flow/liberty_view.py
 	VIEW=$(1) $$(HANDOFF_RUN) $$(@D)/liberty_$(1).log || { tail -n 20 $$(@D)/liberty_$(1).log; exit 1; }
@@ -291,6 +293,24 @@ $$(LAYOUT)/%/metal_paths_$(1).tsv: $$(LAYOUT)/%/final_extract.key flow/metal_pat
 	mv $$@.new $$@
 endef
 $(foreach corner,slow fast,$(eval $(call metal_paths,$(corner))))
+
+# Setup at SS through each net of the base layers that the metal change taps (gives a new load),
+# before the change and after it
+$(LAYOUT)/%/base_layers_extract.key: $(LAYOUT)/%/9_eco.key flow/extract.tcl flow/settings.tcl
+	$(call extract,base_layers)
+$(LAYOUT)/%/metal_taps_before.tsv: $(LAYOUT)/%/base_layers_extract.key $(LAYOUT)/%/10_edits.tcl flow/metal_paths.tcl
+	LAYOUT_DIR=$(@D) STEP=base_layers TAPS=1 CORNER=slow SDC=$(SDC) DUMP=$@.new $(PNR) flow/metal_paths.tcl \
+	  $(@D)/metal_taps_before.log || { tail -n 20 $(@D)/metal_taps_before.log; exit 1; }
+	mv $@.new $@
+$(LAYOUT)/%/metal_taps_after.tsv: $(LAYOUT)/%/final_extract.key $(LAYOUT)/%/10_edits.tcl flow/metal_paths.tcl
+	LAYOUT_DIR=$(@D) STEP=final TAPS=1 CORNER=slow SDC=$(SDC) DUMP=$@.new $(PNR) flow/metal_paths.tcl \
+	  $(@D)/metal_taps_after.log || { tail -n 20 $(@D)/metal_taps_after.log; exit 1; }
+	mv $@.new $@
+metal-taps: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/metal_taps_before.tsv $(LAYOUT)/$(v)/metal_taps_after.tsv)
+	@for variant in $(VARIANTS); do echo "$$variant"; \
+	  $(PYTHON) flow/metal_taps.py $(LAYOUT)/$$variant/metal_taps_before.tsv $(LAYOUT)/$$variant/metal_taps_after.tsv \
+	  || exit 1; done
+.PHONY: metal-taps
 
 metal-paths: $(foreach v,$(VARIANTS),$(foreach c,slow fast,$(LAYOUT)/$(v)/metal_paths_$(c).tsv))
 	@for variant in $(VARIANTS); do echo "$$variant"; cat $(LAYOUT)/$$variant/metal_paths_slow.tsv; \

@@ -1,3 +1,7 @@
+# SPEED GRADE
+# From the Makefile's GRADE: 1125 (Release 1.2) or 1250
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1125}]
+
 # PLATFORM
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -118,15 +122,26 @@ set channel_middle_buffer BUFx12f_ASAP7_75t_L
 set channel_feed_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_lead 40             ;# macro clock pins ahead of the mean flop, ps
 set macro_clock_window 6            ;# accepted error on that lead, ps
+# The 1.25 GHz grade keeps the lead at SS in its band of 35 to 39 ps. The base's tree, built as for
+# Release 1.2, puts it at 36 ps once routed. The revision's flop tree is faster, its strongest mouth
+# buffers left one channel 5 ps late, and the routed lead came to 33 ps, so the revision's branches
+# are trimmed finer: within 3 ps of the aim (which adds a second delay buffer behind the root), with
+# mouth buffers in finer steps, and at an aim of 41 ps, since the routed wires take about 4 ps off it
+# (run record The 1.25 GHz grade).
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+if {$grade == 1250 && $variant eq "strip"} {
+  set channel_mouth_buffers {BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set macro_clock_lead 41
+  set macro_clock_window 3
+}
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_root_delays 6             ;# most buffers behind the root, to hold the flops back for the macros
 
 # REPAIR
 set setup_margin 15
-# Speed grade, from the Makefile's GRADE. The 1.25 GHz grade buys speed first with threshold voltage,
-# which costs no area: each setup repair first swaps cells to a faster flavour alone, and only then
-# may size and buffer.
-set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1125}]
+# The 1.25 GHz grade buys speed first with threshold voltage, which costs no area: each setup repair
+# first swaps cells to a faster flavour alone, and only then may size and buffer.
 set vt_first [expr {$grade == 1250}]
 set hold_margin 2
 # Hold aim of the repair round on the extracted layout, at the fast corner alone. Sign-off must

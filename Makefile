@@ -119,9 +119,14 @@ ifeq ($(METAL_CHANGE),1)
 $(LAYOUT)/%/final.key: $(LAYOUT)/%/10_metal.key
 	@sha256sum $(@D)/final.def $(@D)/final.v > $@
 else
-$(LAYOUT)/%/final.key: $(LAYOUT)/%/9_eco.key
-	cp $(@D)/base_layers.def $(@D)/final.def
-	cp $(@D)/base_layers.v $(@D)/final.v
+# Without a metal change the last stage pads the scan inputs' hold in shift mode alone, timed as
+# sign-off times it (flow/9_shift.tcl), on the extracted base layers.
+$(LAYOUT)/%/9_shift.key: $(LAYOUT)/%/base_layers_extract.key flow/9_shift.tcl flow/eco_round.tcl flow/reports.tcl \
+  flow/channel_blockages.tcl tools/pnr_hooks.tcl $(SHIFT_SDC) constraints/shift.sdc
+	$(call stage,9_shift)
+$(LAYOUT)/%/final.key: $(LAYOUT)/%/9_shift.key
+	cp $(@D)/9_shift.def $(@D)/final.def
+	cp $(@D)/9_shift.v $(@D)/final.v
 	@sha256sum $(@D)/final.def $(@D)/final.v > $@
 endif
 
@@ -439,7 +444,7 @@ sram-model-check:
 # CONTINUOUS INTEGRATION
 # The sign-off groups that need only the sources, the unit tests, and the flow
 # through global placement with the metal change, its equivalence proof and early sign-off.
-ci: ci-function ci-unit ci-layout
+ci: ci-function ci-unit ci-layout ci-grade
 
 ci-function:
 	signoff run signoff/mataro_hb.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
@@ -457,4 +462,12 @@ ci-layout: check-floorplan
 	signoff run signoff/mataro_hb.toml --early $(LAYOUT)/base/5_place.def --out build/signoff/ci-early-base
 	signoff run signoff/mataro_hb_strip.toml --early $(LAYOUT)/strip/5_place.def --out build/signoff/ci-early-strip
 
-.PHONY: secded-test sram-model-check ci ci-function ci-unit ci-layout
+# The 1.25 GHz grade through global placement from its netlist of record, with the floorplan check
+# and early sign-off of both of its configurations
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1250 check-floorplan
+	signoff run signoff/mataro_hb_1250.toml --early build/grade_1250/base/5_place.def --out build/signoff/ci-early-1250
+	signoff run signoff/mataro_hb_1250_strip.toml --early build/grade_1250/strip/5_place.def \
+	  --out build/signoff/ci-early-1250-strip
+
+.PHONY: secded-test sram-model-check ci ci-function ci-unit ci-layout ci-grade

@@ -9,6 +9,11 @@ synth = "build/grade_1250/synth/mataro_hb.v"
 def = "build/grade_1250/base/final.def"
 gds = "build/grade_1250/base/final.gds"
 
+# The bench's workload run at the grade's period: the plusarg comes ahead of the one that sign-off adds
+# from design.json, which names the 1.125 GHz clock, and the bench takes the first.
+[power]
+workload = "test=workload +period_ns=0.8"
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]

@@ -22,6 +22,11 @@ reason = "the revision keeps the base netlist and every pin of the west, east an
 figure = "die_area_um2"
 max = 40953.1
 
+# The bench's workload run at the grade's period: the plusarg comes ahead of the one that sign-off adds
+# from design.json, which names the 1.125 GHz clock, and the bench takes the first.
+[power]
+workload = "test=workload +period_ns=0.8"
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]

@@ -16,11 +16,34 @@ MACROS = 8
 FIELDS = ["corner", "mode", "clock", "pin", "kind", "early_ps", "late_ps", "slew_ps"]
 
 
+SOURCED = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+(.+)\]\s*$")
+
+
+def constraint_lines(path, seen=()):
+    """The lines of a constraints file, with the files that it sources beside itself read in their place
+    (a grade's own constraints set their period and read the shared file). A sourced file that can't be
+    read fails."""
+    path = Path(path)
+    if path.resolve() in seen:
+        raise SystemExit(f"FAIL sdc: {path} sources itself")
+    lines = []
+    for line in path.read_text().splitlines():
+        match = SOURCED.match(line.split("#")[0])
+        if match:
+            target = path.parent.joinpath(*match.group(1).split())
+            if not target.is_file():
+                raise SystemExit(f"FAIL sdc: {path} sources {target}, which can't be read")
+            lines += constraint_lines(target, seen + (path.resolve(),))
+        else:
+            lines.append(line)
+    return lines
+
+
 def clock_slew_limit(sdc_files):
     """The tightest set_max_transition on clock paths in the constraints, or None."""
     limits = []
     for path in sdc_files:
-        for line in Path(path).read_text().splitlines():
+        for line in constraint_lines(path):
             line = line.split("#")[0]
             if "set_max_transition" in line and "-clock_path" in line:
                 number = re.search(r"set_max_transition\s+(?:-\S+\s+)*?([\d.]+)", line)

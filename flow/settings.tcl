@@ -130,7 +130,8 @@ set macro_clock_window 6            ;# accepted error on that lead, ps
 # (run record The 1.25 GHz grade).
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
 if {$grade == 1250 && $variant eq "strip"} {
-  set channel_mouth_buffers {BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  # BUFx4f, weaker still, left the lower wire of channel 0 at 64 ps at SS, over the 60 ps clock-path limit.
+  set channel_mouth_buffers {BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
     BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   set macro_clock_lead 41
   set macro_clock_window 3

@@ -16,6 +16,23 @@ mataro_hb,setup_slack_ns,0.051766
 mataro_hb,synth_cells,26363
 mataro_hb,timed_endpoints,21186
 mataro_hb,wire_length_um,312360
+mataro_hb_1250,bench_copy_bytes_per_cycle,7.98
+mataro_hb_1250,bench_literal_bytes_per_cycle,8
+mataro_hb_1250,bench_mixed_bytes_per_cycle,8
+mataro_hb_1250,bench_token_latency_cycles,7
+mataro_hb_1250,cell_area_um2,4538.51
+mataro_hb_1250,core_area_um2,39811.6
+mataro_hb_1250,die_area_um2,41914.8
+mataro_hb_1250,excepted_endpoints,20
+mataro_hb_1250,exceptions,6
+mataro_hb_1250,hold_slack_ns,0.010541
+mataro_hb_1250,max_delays_ns,0.8
+mataro_hb_1250,period_ns,0.8
+mataro_hb_1250,power_mw,60.3677
+mataro_hb_1250,setup_slack_ns,0.023991
+mataro_hb_1250,synth_cells,26020
+mataro_hb_1250,timed_endpoints,21192
+mataro_hb_1250,wire_length_um,314230
 mataro_hb_strip,bench_copy_bytes_per_cycle,7.98
 mataro_hb_strip,bench_literal_bytes_per_cycle,8
 mataro_hb_strip,bench_mixed_bytes_per_cycle,8

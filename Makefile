@@ -119,14 +119,20 @@ ifeq ($(METAL_CHANGE),1)
 $(LAYOUT)/%/final.key: $(LAYOUT)/%/10_metal.key
 	@sha256sum $(@D)/final.def $(@D)/final.v > $@
 else
-# Without a metal change the last stage pads the scan inputs' hold in shift mode alone, timed as
-# sign-off times it (flow/9_shift.tcl), on the extracted base layers.
-$(LAYOUT)/%/9_shift.key: $(LAYOUT)/%/base_layers_extract.key flow/9_shift.tcl flow/eco_round.tcl flow/reports.tcl \
-  flow/channel_blockages.tcl tools/pnr_hooks.tcl $(SHIFT_SDC) constraints/shift.sdc
-	$(call stage,9_shift)
-$(LAYOUT)/%/final.key: $(LAYOUT)/%/9_shift.key
-	cp $(@D)/9_shift.def $(@D)/final.def
-	cp $(@D)/9_shift.v $(@D)/final.v
+# Without a metal change the last two stages pad the hold of the paths from the input ports, in the
+# functional mode and then in scan shift, each timed alone as sign-off times it (flow/ports_hold.tcl),
+# on the extracted base layers.
+PORTS_HOLD := flow/ports_hold.tcl flow/eco_round.tcl flow/reports.tcl flow/channel_blockages.tcl tools/pnr_hooks.tcl
+$(LAYOUT)/%/9_ports_func.key: $(LAYOUT)/%/base_layers_extract.key flow/9_ports_func.tcl $(PORTS_HOLD) $(SDC) constraints/func.sdc
+	$(call stage,9_ports_func)
+$(LAYOUT)/%/9_ports_func_extract.key: $(LAYOUT)/%/9_ports_func.key flow/extract.tcl flow/settings.tcl
+	$(call extract,9_ports_func)
+$(LAYOUT)/%/9_ports_shift.key: $(LAYOUT)/%/9_ports_func_extract.key flow/9_ports_shift.tcl $(PORTS_HOLD) \
+  $(SHIFT_SDC) constraints/shift.sdc
+	$(call stage,9_ports_shift)
+$(LAYOUT)/%/final.key: $(LAYOUT)/%/9_ports_shift.key
+	cp $(@D)/9_ports_shift.def $(@D)/final.def
+	cp $(@D)/9_ports_shift.v $(@D)/final.v
 	@sha256sum $(@D)/final.def $(@D)/final.v > $@
 endif
 

@@ -13,7 +13,9 @@ from the review of the area recovery of Release 1.1 (sections Clock tree,
 Outline and The revision). Rows F1 to F5 come from the review of Release
 1.2, the spare cells in the base layers and the change of the injection
 registers in metal alone (section Spare cells, and the Mataro-HB interface,
-section Error injection). A later change to the architecture is reviewed
+section Error injection), and row F6 from the review of the released metal
+change (section Metal changes). Rows G1 to G4 come from the review of the
+plan for the 1.25 GHz grade (section The 1.25 GHz grade). A later change to the architecture is reviewed
 the same way and adds its rows here.
 
 Section names refer to the Mataro-HB plan unless the Mataro-HB interface is
@@ -516,6 +518,82 @@ named.
        (section Spare cells).
      - ``checks/check_floorplan.py`` (8 chains of 581 to 582);
        ``checks/scan_shift.py`` on both final netlists
+   * - F6
+     - The metal change took 34 ps from the revision's setup at SS (+60.4
+       to +26.3 ps): a spare OAI22 of the busy flag takes its input from
+       ``u_stage.pending[3]``'s QN, which starts the revision's worst path.
+     - medium
+     - The rule for the next change: a new load on a net with little setup
+       margin goes through a spare buffer or taps a less critical copy of
+       the signal, and the edit's stage reports each tapped net's slack at
+       SS before and after (section Metal changes). Release 1.2's layouts
+       are not changed.
+     - ``make metal-taps`` on Release 1.2's layouts: 20 tapped nets per
+       revision, ``pending[3]`` QN +76.4 to +25.9 ps in the revision, none
+       under 15 ps (section Metal changes); ``flow/metal_taps.py`` fails a
+       net under the margin or missing from either layout
+   * - G1
+     - At 0.800 ns the SRAM read path (bank register) and the write and
+       address path (into the SRAM) lose 89 ps each, from +66 and +76 ps on
+       the earlier layouts; the SRAM clock lead moves slack from one to the
+       other, and is pinned by hold at the macro inputs (about 11 ps at FF
+       on a lead of 10 to 17 ps) and by skew (51 of 80 ps with the SRAM
+       pins). The plan listed neither the write class nor the pair, and
+       counted 35 ps of OCV where the unshared clock paths carry about 22.
+     - high
+     - The read and write paths are budgeted as a pair with the lead kept
+       at its built value; the classes and hold at the macro inputs are
+       judged at global placement before the grade's netlist of record is
+       committed (section The 1.25 GHz grade).
+     - the path-class table at placement, after the clock tree and final
+       (``make GRADE=1250 path-classes-steps``, run record The 1.25 GHz
+       grade): SRAM to bank register +41.4 / +46.4 ps placed and +39.3 /
+       +37.5 ps final, into the SRAM +94.8 / +70.9 placed and +71.0 /
+       +72.5 final, hold at the macro inputs at FF +11.2 ps in both; the
+       clock check's lead band (35 to 39 ps at SS, 10 to 20 at FF);
+       sign-off's slack on both grade configurations (release record
+       Release 1.3)
+   * - G2
+     - The revision was at 54.19% routed, 68 um2 under its ceiling, and
+       repair moves utilization by up to half a point; synthesis at 0.800
+       ns, repair of the missing classes and hold buffers all draw on that.
+     - high
+     - Area is the grade's first budget: synthesis held to about Release
+       1.2's cell area, the grade's netlist placed in the revision's outline
+       and its utilization read before timing work, speed bought first with
+       Vt. The flow of Release 1.2 at the new period reached 55.02% and
+       failed; the grade's setup repair swaps Vt first and then mends the
+       failing paths alone (section The 1.25 GHz grade).
+     - ``checks/check_floorplan.py --routed`` on the grade's revision:
+       54.43% (placed 52.5%, run record The 1.25 GHz grade); fault
+       ``grade_buffers_placed_twice`` of ``mataro_hb_1250_strip``
+   * - G3
+     - A speed rewrite in ``hb_copy_seq`` draws new mutants that the locked
+       bench cannot answer, and since ``rtl/`` is shared, Release 1.2's
+       configurations are judged again on the changed RTL.
+     - high
+     - An RTL change is kept only if sign-off's design and bench checks
+       pass in all four configurations at the draws the project tracks;
+       nothing moves across registers.
+     - No RTL change was made: the grade closed by Vt and the clock trim
+       alone, and ``rtl/`` is that of Release 1.2. Sign-off's design and
+       bench checks pass in all four configurations in the release run
+       (release record Release 1.3).
+   * - G4
+     - Synthesis read the one functional SDC at 888.9 ps and wrote the one
+       netlist that is Release 1.2's equivalence reference and source of its
+       metal edits; building the grade in place changes Release 1.2's
+       reference and checksums, and leaving it fails the grade's constraint
+       check.
+     - high
+     - Each grade has its own constraints from one period setting (888.9 ps
+       by default), synthesis folder, netlist of record, layout and hand-off
+       folders, and configurations that name them (``GRADE`` in the
+       Makefile).
+     - ``make check-release-1-2`` in ``make signoff``: Release 1.2's
+       base-layer and final DEF and GDS from main equal to its record
+       (``release/release_1_2.sha256``); both Release 1.2 configurations
+       SIGNOFF PASS in the release run (release record Release 1.3)
 
 The review of Release 1.2 also found that the new paths have one core
 period, not a control period: the busy flag runs from core registers into
@@ -585,6 +663,16 @@ clock, whose divider hangs below the delay buffers.
 
 Listed misses
 -------------
+
+- The Liberty check (``make GRADE=1250 check-liberty``) fails on three views
+  of the 1.25 GHz grade: the written setup of the AXI4-Lite write-address
+  inputs lies up to 15.86 ps (base, SS), 10.45 ps (base, TT) and 8.02 ps
+  (revision, SS) above the block's own, over the 8 ps allowed a pessimistic
+  view. Most of the gap comes with the extracted wires of the write-address
+  decode, where the view writer's delay exceeds the block's timer; the
+  cause inside the writer was not found, and the check was not changed (run
+  record Setup of the 1.25 GHz grade's views at the AXI4-Lite inputs). The
+  chip-level timing of those views passes.
 
 - The mutant check (``signoff run --only bench,mutants``, default draw)
   leaves one survivor, mutant 99 on the four-word staging register, which

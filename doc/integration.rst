@@ -19,6 +19,60 @@ Release 1.1's figures, it says so. Both revisions are routed and pass
 sign-off.
 Figures that rest on the macro's typical-only view are estimates.
 
+Speed grades (Release 1.3)
+--------------------------
+
+The block comes in two speed grades of the same RTL, function and registers:
+1.125 GHz (Release 1.2) and 1.25 GHz (Release 1.3, 10 GB/s at 8 bytes a
+cycle). Both ship in both revisions, with the same outline, macro places and
+pins: every pin file of the 1.25 GHz grade equals Release 1.2's (0 of 397
+pins differ). The grades differ in their cells, placement and routing, so
+each must be timed, placed and powered with its own views:
+
+==========  ==================  ========================  =====================
+Grade       Revision            Views                     GDS, netlist, SPEF
+==========  ==================  ========================  =====================
+1.125 GHz   base, strip         ``release/base``,         ``make handoff``
+                                ``release/strip``         (``build/handoff``)
+1.25 GHz    base, strip         ``release/grade_1250/     ``make GRADE=1250
+                                base``, ``.../strip``     handoff``
+                                                          (``build/grade_1250/
+                                                          handoff``)
+==========  ==================  ========================  =====================
+
+Clocks and budgets of the 1.25 GHz grade:
+
+- ``core_clk`` 1.25 GHz (0.800 ns), ``ctl_clk`` 625 MHz, made inside the
+  block from ``clk`` and ``ctl_phase`` as in the other grade (section
+  Clocks), ``scan_clk`` 100 MHz.
+- The port budgets keep their absolute values: 400 ps on the tokens and
+  ``ctl_phase``, 445 ps on the output stream, 890 ps on AXI4-Lite and
+  ``irq``. The block's own share of each port path is therefore 89 ps
+  smaller on the core ports and 178 ps smaller on the AXI4-Lite side.
+- The reset pins' wire to their synchronizers is bounded at 0.800 ns.
+- The chip constraints (``mataro_hb_chip.sdc``) and the two-cycle paths on
+  ``csr_*`` and ``irq`` are the same; the chip's AXI4-Lite clock runs at 625
+  MHz. ``make GRADE=1250 check-chip-timing`` times the grade's views in a
+  chip at 0.800 ns at SS and FF, and passes in both revisions.
+
+Power of the 1.25 GHz grade, from sign-off's power and IR checks on the
+workload run at 0.800 ns (release run of Release 1.3), against Release 1.2:
+
+=========================  ===========  ===========  ===========  ===========
+Figure                     1.125 base   1.125 rev.   1.25 base    1.25 rev.
+=========================  ===========  ===========  ===========  ===========
+power, workload, TT        54.2 mW      54.0 mW      60.4 mW      60.4 mW
+of which macros            41.7 mW      41.7 mW      46.2 mW      46.2 mW
+leakage, TT                1.07 mW      1.07 mW      1.16 mW      1.12 mW
+static drop, worst rail    0.67%        0.71%        0.74%        0.79%
+SLVT share of cells        2.3%         2.7%         33.6%        16.4%
+=========================  ===========  ===========  ===========  ===========
+
+The grade's power rises with its clock (the macros are charged 2.23 mW each
+instead of 2.0), and its leakage by the SLVT cells that closed its timing.
+Its function, registers, reset behaviour, scan chains (8 of 581 and 582
+flops) and software view (ID 0x4842_0002) are those of Release 1.2.
+
 Changes in Release 1.2
 ----------------------
 
@@ -45,8 +99,8 @@ software will see:
   among them, and five of the eight chains now invert (section Scan).
   Pattern generation must take the new netlist.
 
-The views in ``release/`` are those of Release 1.2. Release 1.1's stay at
-commit 70cc7d5.
+The views in ``release/base`` and ``release/strip`` are those of Release
+1.2, the 1.125 GHz grade. Release 1.1's stay at commit 70cc7d5.
 
 Outline and placement
 ---------------------
@@ -365,19 +419,19 @@ those paths are cut or held there. Worst slacks on the final views of
 Release 1.2, in ps (run record Release 1.2; the method is in Chip-level
 timing of the released views):
 
-====================  ==============  ==============  ==============  ==============
-Ports                 Base SS         Base FF         Rev. SS         Rev. FF
-                      setup / hold    setup / hold    setup / hold    setup / hold
-====================  ==============  ==============  ==============  ==============
-tokens in             +148.4 / +87.7  +292.0 / +38.7  +138.9 / +83.3  +287.9 / +39.0
-``tok_ready``         +114.3 / +65.7  +276.1 / +33.0  +200.0 / +66.2  +307.4 / +30.1
-stream out            +248.8 / +62.8  +333.1 / +26.7  +259.1 / +56.7  +337.7 / +25.5
-``out_tready``        +109.1 / +89.0  +245.7 / +42.2  +114.6 / +100.8 +249.7 / +45.6
-AXI4-Lite in          +227.1 / +87.7  +522.0 / +42.6  +223.5 / +96.5  +522.7 / +41.2
-AXI4-Lite out, irq    +392.5 / +58.1  +601.7 / +21.5  +476.0 / +60.0  +641.9 / +25.7
-resets                +669.8          +762.0          +668.0          +763.7
-``scan_out``          +162.6 / +62.9  +302.0 / +25.7  +142.0 / +67.6  +285.6 / +30.7
-====================  ==============  ==============  ==============  ==============
+====================  ================  ================  ================  ================
+Ports                 Base SS           Base FF           Rev. SS           Rev. FF
+                      setup / hold      setup / hold      setup / hold      setup / hold
+====================  ================  ================  ================  ================
+tokens in             +148.4 / +87.7    +292.0 / +38.7    +138.9 / +83.3    +287.9 / +39.0
+``tok_ready``         +114.3 / +65.7    +276.1 / +33.0    +200.0 / +66.2    +307.4 / +30.1
+stream out            +248.8 / +62.8    +333.1 / +26.7    +259.1 / +56.7    +337.7 / +25.5
+``out_tready``        +109.1 / +89.0    +245.7 / +42.2    +114.6 / +100.8   +249.7 / +45.6
+AXI4-Lite in          +227.1 / +87.7    +522.0 / +42.6    +223.5 / +96.5    +522.7 / +41.2
+AXI4-Lite out, irq    +392.5 / +58.1    +601.7 / +21.5    +476.0 / +60.0    +641.9 / +25.7
+resets                +669.8            +762.0            +668.0            +763.7
+``scan_out``          +162.6 / +62.9    +302.0 / +25.7    +142.0 / +67.6    +285.6 / +30.7
+====================  ================  ================  ================  ================
 
 The AXI4-Lite rows are timed on their two-cycle paths.
 

@@ -821,7 +821,130 @@ refuses a flop that repair may not touch.
 
 The spare cells are added after the floorplan, which is sized from the
 committed netlist of record. So the outline, the rows, the macro places and
-every pin stay those of Release 1.1.
+every pin stay those of Release 1.1. Since Release 1.3 the settings also fix
+the band at its 190 rows, so that a netlist of larger area (the 1.25 GHz
+grade's) cannot grow the outline either.
+
+Metal changes
+-------------
+
+A change in metal alone joins spare cells to nets of the base layers. Release
+1.2's change cost the revision 34 ps of setup at SS (+60.4 to +26.3 ps): one
+of its spare OAI22 cells took its input from ``u_stage.pending[3]``'s QN,
+which starts the revision's worst path, and the extra load slowed it
+(``make metal-taps``: +76.4 to +25.9 ps through that net). The rule for the
+next change:
+
+- A new load on a net with little setup margin goes through a spare buffer,
+  placed at the driver, or taps a less critical copy of the signal (another
+  driver of the same value, such as a buffer or clone further along the net,
+  or the register's other output).
+- The edit's stage reports each tapped net's slack at SS before and after:
+  ``make metal-taps`` times the worst setup path through every net that the
+  edits give a new load, on the extracted base layers and on the final
+  layout, and fails a net that ends under the 15 ps margin.
+
+Release 1.2's layouts are not changed; its tapped nets read:
+
+======================  ===================  ===================
+Net, Release 1.2        Base, before/after   Revision, before/after
+======================  ===================  ===================
+``pending[3]`` QN       +91.6 / +51.3 ps     +76.4 / +25.9 ps
+``pending[2]`` QN       +94.0 / +59.4 ps     +70.5 / +26.2 ps
+least of the other 18   +83.1 / +54.0 ps     +65.4 / +34.8 ps
+======================  ===================  ===================
+
+The 1.25 GHz grade
+------------------
+
+Release 1.3 adds a second implementation of the same RTL at 1.25 GHz
+(core period 0.800 ns, ``ctl_clk`` at 625 MHz), as the grade
+``mataro_hb_1250``, beside the 1.125 GHz grade of Release 1.2. The function,
+registers, pins, outlines, rows and macro places are the same, and so are
+the clock caps, utilization ceilings, SLVT cap and hold margin. The grade
+has its own constraints (``constraints/grade_1250``, which set the core
+period and read the shared functional constraints), synthesis, netlist of
+record (``netlist/mataro_hb_1250.v``), layouts (``build/grade_1250``) and
+views (``release/grade_1250``); ``make GRADE=1250`` builds it. It carries no
+metal change: it is synthesized from the changed RTL.
+
+Budgets. Uncertainty keeps its absolute values (27 ps setup on the core
+clock, 53 on the control clock, 8 ps hold), and so do the port budgets (400
+ps on the tokens, 445 ps on the stream, 890 ps on AXI4-Lite and ``irq``), so
+the block's own share of each port path shrinks by the whole change of
+period: 89 ps on the core ports and 178 ps on the AXI4-Lite side. The SRAM
+read and write paths are one budget, since the SRAM clock lead gives one
+what it takes from the other:
+
+=============================================  ==========  ============
+Item at SS (ps)                                Read        Write and
+                                                           address
+=============================================  ==========  ============
+period                                         800         800
+setup uncertainty                              -27         -27
+capture setup (flop / SRAM)                    -25         -50
+OCV on unshared clock paths and data           -47         -35
+SRAM clock to ``rd_out``, 218 + 10%            -240
+SRAM clock lead, kept at its built 35 to 39    +37         -37
+left for the path                              498         651
+=============================================  ==========  ============
+
+Area came first. The grade's synthesis is 3,835 um2 against the netlist of
+record's 3,797 um2, and the revision had 0.8 points left under its 55%
+ceiling in Release 1.2. Placed in the revision's outline before any timing
+work, it read 52.5% placed and 55.4% by the floorplan's estimate for the
+routed layout.
+
+Path classes, and how each was closed. The flow's final report, now timed
+one corner a session, lies within 0.5 ps of sign-off on Release 1.2's
+layouts (run record Flow against sign-off), so its figures steered the
+closure. Setup at SS and hold at FF on the final layouts, flow's figures
+(run record The 1.25 GHz grade, ``make GRADE=1250 path-classes-steps``):
+
+=================================  ==============  ==============
+Class                              Base            Revision
+=================================  ==============  ==============
+``pending`` flags into sequencer   +69.9 / +176.7  +66.4 / +175.0
+near-buffer select into hb_stage   +47.5 / +110.3  +37.7 / +118.4
+SRAM to bank register              +39.3 / +159.6  +37.5 / +155.6
+bank register to hb_stage          +171.6 / +12.7  +120.7 / +12.5
+into the SRAM                      +71.0 / +11.2   +72.5 / +11.2
+input ports                        +38.2 / +15.6   +26.5 / +10.5
+output ports                       +76.2 / +26.4   +85.8 / +28.2
+control clock                      +192.3 / +12.9  +171.5 / +11.0
+control to core                    +112.6 / +13.0  +105.7 / +11.1
+=================================  ==============  ==============
+
+- Vt first. Each setup repair of the grade swaps cells to SLVT alone first,
+  which costs no area, and then mends only the paths still under the 15 ps
+  margin, changing their cells alone. A full repair after the swaps sized
+  every cell again and added 800 to 1,200 buffers (revision at 54.67%), and
+  the flow of Release 1.2 at the new period met timing at 55.02%, over the
+  ceiling. The swaps closed every class above.
+- Placement. ``hb_stage``, ``hb_near_buf`` and ``hb_align`` stay under the
+  middle channels and the bank registers at the channel mouths, as in
+  Release 1.2. No region or net weight was needed.
+- SRAM clock lead. Kept at its built value: 36.3 ps (base) and 38.0 ps
+  (revision) at SS, 16.2 and 16.5 ps at FF, inside the grade's band of 35 to
+  39 ps at SS and the 10 to 20 ps at FF. The revision's branches are trimmed
+  finer than the base's (a 3 ps window on a 41 ps aim, mouth buffers from
+  BUFx5 to BUFx16f in seven sizes), since with Release 1.2's trim its routed
+  lead came to 33.3 ps. No other skew is scheduled.
+- Hold at the input ports. The hold round times both modes in one session,
+  and chose other reference registers for the port budgets than sign-off,
+  which times each mode alone; on the revision it read the scan inputs 2.8
+  ps and the token inputs 1.1 ps better. The grade's layouts end with two
+  stages that time the functional mode and then scan shift alone, as
+  sign-off does, and pad the paths from the input ports to the hold round's
+  10.5 ps aim (the revision's inputs only; the base needed none).
+- Sizing. None beyond what the failing-path repair chose.
+- RTL. No change was made.
+
+Vt mix and leakage. SLVT is 33.6% of cells in the base and 16.4% in the
+revision, under the 35% cap, against 2.3% and 2.7% in Release 1.2. The
+leakage at TT is 1.151 and 1.112 mW, against 1.070 and 1.072 mW in Release
+1.2 (+8% and +4%), by the same power report of the flow
+(``flow/path_classes.tcl``). Utilization is 48.64% and 54.44% routed.
 
 Estimates
 ---------

@@ -56,6 +56,18 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `metal_change`_   strip    sign-off, failed    +21.5   0       +10.6    0         16   4,554     187.49 x 218.43
 `release_1_2`_    base     sign-off            +51.8   0       +10.6    0         0    4,536     187.49 x 223.56
 `release_1_2`_    strip    sign-off            +26.3   0       +10.6    0         0    4,554     187.49 x 218.43
+`correlation`_    base     routed, compared    +51.3   0       +10.6    0         0    4,567     187.49 x 223.56
+`correlation`_    strip    routed, compared    +25.9   0       +10.6    0         0    4,582     187.49 x 218.43
+`grade_1250`_     base     routed, first       +39.5   0       +10.5    0         0    4,612     187.49 x 223.56
+`grade_1250`_     strip    routed, first       +26.4   0       +10.6    0         0    4,653     187.49 x 218.43
+`grade_1250`_     base     routed, second      +42.0   0       +10.5    0         0    4,599     187.49 x 223.56
+`grade_1250`_     strip    routed, second      +44.5   0       +10.6    0         0    4,624     187.49 x 218.43
+`grade_1250`_     base     routed, third       +23.5   0       +10.6    0         0    4,570     187.49 x 223.56
+`grade_1250`_     strip    routed, third       +28.3   0       +10.6    0         0    4,607     187.49 x 218.43
+`grade_1250`_     strip    routed, fourth      +28.4   0       +10.6    0         0    4,603     187.49 x 218.43
+`grade_1250`_     base     sign-off            +24.0   0       +10.5    0         0    4,539     187.49 x 223.56
+`grade_1250`_     strip    sign-off, fourth    +28.1   0       +8.6     0         0    4,574     187.49 x 218.43
+`grade_1250`_     strip    sign-off            +24.5   0       +10.6    0         0    4,575     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -92,7 +104,17 @@ The `metal_change`_ rows are the change of Release 1.2 made in metal on
 them by the first, special-wiring route, whose DRC column counts the
 routing check's spacing markers; the `release_1_2`_ rows are the same
 change routed by the layout tool, in the release run.
-The record `liberty_hold`_
+The `correlation`_ rows time
+the `release_1_2`_ layouts with the flow's final report, one corner a
+session. The `grade_1250`_ rows are the 1.25 GHz grade (core period 0.800
+ns) from its own synthesis, on Release 1.2's outline, rows, macros and pins:
+the first with the flow of Release 1.2 (revision over its utilization
+ceiling), the second with threshold-voltage swaps ahead of a full setup
+repair, the third with the swaps ahead of a repair of the failing paths
+alone, the fourth with the revision's SRAM clock branches trimmed finer;
+its sign-off rows are the committed layouts, whose revision also carries the
+input-port hold stages. The record `liberty_setup_1250`_ covers the grade's
+base views. The record `liberty_hold`_
 covers the hand-off views of the same layouts, and the record
 `bench_additions`_ the tests added to the bench after Release 1.2, run on
 the `release_1_2`_ layouts.
@@ -118,3 +140,6 @@ the `release_1_2`_ layouts.
 .. _metal_change: metal_change.rst
 .. _release_1_2: release_1_2.rst
 .. _bench_additions: bench_additions.rst
+.. _correlation: correlation.rst
+.. _grade_1250: grade_1250.rst
+.. _liberty_setup_1250: liberty_setup_1250.rst

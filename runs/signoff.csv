@@ -37,19 +37,19 @@ mataro_hb_1250_strip,bench_copy_bytes_per_cycle,7.98
 mataro_hb_1250_strip,bench_literal_bytes_per_cycle,8
 mataro_hb_1250_strip,bench_mixed_bytes_per_cycle,8
 mataro_hb_1250_strip,bench_token_latency_cycles,7
-mataro_hb_1250_strip,cell_area_um2,4574.24
+mataro_hb_1250_strip,cell_area_um2,4575.35
 mataro_hb_1250_strip,core_area_um2,38871.9
 mataro_hb_1250_strip,die_area_um2,40953
 mataro_hb_1250_strip,excepted_endpoints,20
 mataro_hb_1250_strip,exceptions,6
-mataro_hb_1250_strip,hold_slack_ns,0.009356
+mataro_hb_1250_strip,hold_slack_ns,0.010565
 mataro_hb_1250_strip,max_delays_ns,0.8
 mataro_hb_1250_strip,period_ns,0.8
-mataro_hb_1250_strip,power_mw,60.4475
+mataro_hb_1250_strip,power_mw,60.4495
 mataro_hb_1250_strip,setup_slack_ns,0.024476
 mataro_hb_1250_strip,synth_cells,26020
 mataro_hb_1250_strip,timed_endpoints,21192
-mataro_hb_1250_strip,wire_length_um,319818
+mataro_hb_1250_strip,wire_length_um,319832
 mataro_hb_strip,bench_copy_bytes_per_cycle,7.98
 mataro_hb_strip,bench_literal_bytes_per_cycle,8
 mataro_hb_strip,bench_mixed_bytes_per_cycle,8

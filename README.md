@@ -7,57 +7,129 @@ fakeram7_2048x39 SRAMs, carries out matches as 16-byte read beats with
 correction and poison in flight, and sends the stream east as 128-bit
 AXI4-Stream. A control slave on AXI4-Lite at half the core clock holds the
 status, error counters, the first-poison offset and error injection. It is one
-flat ASAP7 block at 1.125 GHz, laid out twice: the base, and a revision that
-gives up a north strip to the neighbouring block.
+flat ASAP7 block in two speed grades of the same RTL: 1.125 GHz (Release 1.2)
+and 1.25 GHz (Release 1.3). Each grade is laid out twice: the base, and a
+revision that gives up a north strip to the neighbouring block.
 
-<img src="doc/mataro_hb_layout.png" alt="Routed base layout of Release 1.2, with the metal change" width="300">
+<img src="doc/mataro_hb_layout.png" alt="Routed base layout of Release 1.2 (1.125 GHz grade), with the metal change" width="300">
+
+The picture is the routed base of Release 1.2, the 1.125 GHz grade.
 
 ## Targets and results
 
-Figures come from the release run of Release 1.2: `make signoff` from a
-clean checkout of commit 4e27d3f, built at 8 threads, with both revisions
-SIGNOFF PASS, also with `signoff run --release` (run record Release 1.2).
+Figures come from the release run of Release 1.3: `make signoff` from a
+clean checkout of the release commit, built at 8 threads, with all four
+configurations SIGNOFF PASS, also with `signoff run --release` (run record
+Release 1.3). The 1.125 GHz grade's layouts there are Release 1.2's, rebuilt
+with the checksums of its record. The 1.25 GHz grade's targets are the
+specification's with the clock changed: core clock 1.25 GHz (0.800 ns),
+control clock 625 MHz, the maximum delay 0.800 ns and 2.23 mW for each
+active macro in the IR drop (the grade's limits, `mataro_hb_1250`); every
+other limit, the port budgets included, is the specification's.
 runs/signoff.csv holds the recorded sign-off figures. Timing is with
 extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 10%, so every path that starts or ends at a macro rests on an estimate.
 
-| Target | Limit | Base | Revision | Measured by |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, also `--release` | SIGNOFF PASS, also `--release` | `signoff run` |
-| Setup, core 1.125 GHz, SS | >= 0 | +51.8 ps | +26.3 ps | sign-off slack |
-| Hold, FF (8 ps uncertainty) | >= 0 | +10.6 ps | +10.6 ps | sign-off slack |
-| Setup, scan shift 100 MHz, SS | >= 0 | +5.39 ns | +5.38 ns | sign-off slack |
-| Insertion delay, core / control, SS | <= 350 / 420 ps | 251.0 / 244.3 ps | 255.7 / 250.6 ps | checks/check_clock.py |
-| Skew with SRAM pins, SS | <= 80 ps | 51.2 ps | 48.6 ps | checks/check_clock.py |
-| SRAM clock lead, FF | >= 10 ps (plan: 10 to 20 ps) | 16.7 ps | 17.0 ps | checks/check_clock.py |
-| Clock transition, every pin of the tree, SS | <= 60 ps | 51.1 ps | 50.8 ps | checks/check_clock.py, every corner and mode |
-| Utilization, routed | <= 49.5% / 55% | 48.6% | 54.2% | checks/check_floorplan.py |
-| Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | sign-off goals |
-| Static IR drop per rail | <= 3% | 0.67% | 0.71% | sign-off ir, with each macro at its own Liberty power plus the locked 2.0 mW |
-| SLVT share of cells | <= 35% | 2.3% | 2.7% | checks/check_floorplan.py |
-| DRC markers beyond a stock block | 0 | 0 | 0 | sign-off drc |
-| LVS (traced, no device deck in the kit) | pass | pass | pass | sign-off lvs |
-| Signal layers, power layers | M1-M7, M8-M9 | met | met | sign-off routing |
-| Pins west, east, south; none north | as planned | met, 0 of 397 differ from Release 1.1 | same as base, 0 of 397 differ | checks/compare_pins.py, `[frozen]` |
-| Metal-only change | no cell added, moved, removed or resized | 0, 41 nets routed again | 0, 41 nets routed again | sign-off frozen (base layers) |
-| Timing views at the chip, SS and FF | no negative slack, every port timed | met | met | checks/chip_timing.py |
-| Literal throughput | >= 7.9 B/cycle | 8.00 | 8.00 | bench +test=workload |
-| Copy throughput | >= 7.9 B/cycle | 7.98 | 7.98 | bench +test=workload |
-| Mixed literals and matches | >= 7.9 B/cycle | 8.00 | 8.00 | bench +test=workload |
-| Token latency | <= 7 cycles | 7 (literal 6, near copy 7, copy from SRAM 7) | (same netlist) | bench +test=latency |
-| Coverage, lines / branches | >= 90% | 100% / 98.7% | 100% / 98.7% | sign-off coverage |
-| Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off mutants |
-| Scan chains | 8, full scan | 8 chains of 581 and 582, all shift | same | checks/scan_shift.py |
-| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; Mataro-HB plan, section Size) | 25,892 in the netlist of record, 29,638 placed with 297 spare | 29,838 placed | synthesis, sign-off size, placement |
-| Power, workload (leakage) | estimate | 54.2 mW (1.07 mW) | 54.0 mW (1.07 mW) | sign-off power, macros as for the IR drop |
+| Target | Limit | 1.125 GHz base | 1.125 GHz revision | 1.25 GHz base | 1.25 GHz revision | Measured by |
+|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | `signoff run` |
+| Core clock | 1.125 GHz (0.8889 ns); 1.25 GHz (0.800 ns) for the faster grade | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | the grade's constraints |
+| Setup, core clock, SS | >= 0 (plan: 15 ps margin) | +51.8 ps | +26.3 ps | +24.0 ps | +24.5 ps | sign-off slack |
+| Hold, FF, both modes (8 ps uncertainty) | >= 0 (plan: 10 ps margin) | +10.6 ps | +10.6 ps | +10.5 ps | +10.6 ps | sign-off slack |
+| Setup, scan shift 100 MHz, SS | >= 0 | +5.39 ns | +5.38 ns | +5.51 ns | +5.49 ns | sign-off slack |
+| Insertion delay, core / control, SS | <= 350 / 420 ps | 251.0 / 244.3 ps | 255.7 / 250.6 ps | 252.0 / 244.3 ps | 267.5 / 253.9 ps | checks/check_clock.py |
+| Skew with SRAM pins, SS | <= 80 ps | 51.2 ps | 48.6 ps | 47.5 ps | 58.8 ps | checks/check_clock.py |
+| SRAM clock lead, SS / FF | 1.125 GHz: >= 10 ps at FF; 1.25 GHz: 35 to 39 ps at SS, 10 to 20 ps at FF | 38.8 / 16.7 ps | 38.4 / 17.0 ps | 36.3 / 16.2 ps | 38.0 / 16.5 ps | checks/check_clock.py |
+| Clock transition, every pin of the tree, SS | <= 60 ps | 51.1 ps | 50.8 ps | 53.8 ps | 50.9 ps | checks/check_clock.py, every corner and mode |
+| Utilization, routed | <= 49.5% / 55% | 48.6% | 54.2% | 48.6% | 54.4% | checks/check_floorplan.py |
+| Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | 41,914.8 um2 | 40,953.0 um2 | sign-off goals |
+| Static IR drop per rail | <= 3% | 0.67% | 0.71% | 0.74% | 0.79% | sign-off ir, each macro at its Liberty power plus the locked 2.0 / 2.23 mW |
+| SLVT share of cells | <= 35% | 2.3% | 2.7% | 33.6% | 16.4% | checks/check_floorplan.py |
+| DRC markers beyond a stock block | 0 | 0 | 0 | 0 | 0 | sign-off drc |
+| LVS (traced, no device deck in the kit) | pass | pass | pass | pass | pass | sign-off lvs |
+| Signal layers, power layers | M1-M7, M8-M9 | met | met | met | met | sign-off routing |
+| Pins west, east, south; none north | as planned | 0 of 397 differ from Release 1.1 | 0 of 397 differ | 0 of 397 differ from Release 1.2 | 0 of 397 differ | checks/compare_pins.py, `[frozen]` |
+| Metal-only change | no cell added, moved, removed or resized | 0, 41 nets routed again | 0, 41 nets routed again | none: synthesized from the changed RTL | none | sign-off frozen (base layers) |
+| Timing views at the chip, SS and FF | no negative slack, every port timed | met | met | met | met | checks/chip_timing.py |
+| Timing views against the block | within 1 ps optimistic, 8 ps pessimistic | met | met | **fails at SS and TT** (setup on csr_awaddr up to +15.9 ps) | **fails at SS** (+8.0 ps) | checks/check_liberty.py |
+| Literal throughput | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 (10.0 GB/s) | 8.00 | bench +test=workload |
+| Copy throughput | >= 7.9 B/cycle | 7.98 | 7.98 | 7.98 | 7.98 | bench +test=workload |
+| Mixed literals and matches | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 | 8.00 | bench +test=workload |
+| Token latency | <= 7 cycles | 7 (literal 6, near copy 7, copy from SRAM 7) | (same netlist) | 7 (same RTL) | (same netlist) | bench +test=latency |
+| Coverage, lines / branches | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | sign-off coverage |
+| Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | same | same | same | sign-off mutants |
+| Scan chains | 8, full scan | 8 chains of 581 and 582, all shift | same | same | same | checks/scan_shift.py |
+| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; Mataro-HB plan, section Size) | 26,363 in synthesis, 29,638 placed with 297 spare | 29,838 placed | 26,020 in synthesis, 29,591 placed with 297 spare | 29,917 placed | synthesis, sign-off size, placement |
+| Power, workload (leakage) | estimate | 54.2 mW (1.07 mW) | 54.0 mW (1.07 mW) | 60.4 mW (1.16 mW) | 60.4 mW (1.12 mW) | sign-off power, macros as for the IR drop |
 
-Sign-off counts 26,363 cells in the synthesis of the changed RTL, which
-is now its reference for equivalence; the layouts keep the netlist of
-record. The power and the IR drop rest on a sum: sign-off adds the
-locked 2.0 mW to each macro's own Liberty power, which the typical view
-charges on every clock edge, so the eight macros count 41.7 mW of the
-total. The block is a single level, so flat timing across a hierarchy has
-nothing to judge here.
+The synthesis counts are those of each grade's synthesis of the current RTL,
+sign-off's reference for equivalence; the 1.125 GHz layouts keep the
+netlist of record of Release 1.1's RTL with the metal change, and the 1.25
+GHz layouts the grade's own netlist of record. The power and the IR drop
+rest on a sum: sign-off adds the locked figure (2.0 mW at 1.125 GHz, 2.23 mW
+at 1.25 GHz) to each macro's own Liberty power, which the typical view
+charges on every clock edge. The block is a single level, so flat timing
+across a hierarchy has nothing to judge here.
+
+## Release 1.3
+
+Release 1.3 adds a second speed grade of the same design: the 1.25 GHz grade
+(10 GB/s at 8 bytes a cycle), in both revisions, as the configurations
+`mataro_hb_1250` and `mataro_hb_1250_strip` beside Release 1.2's
+`mataro_hb` and `mataro_hb_strip`. Release 1.2 stays the 1.125 GHz grade,
+unchanged. The figures above are those of the release run (run record
+Release 1.3); the closure is recorded in the run record The 1.25 GHz grade.
+What this release closed:
+
+- Two grades, one RTL. `make GRADE=1250` builds the grade from its own
+  constraints (`constraints/grade_1250`, which set the core period to 800 ps
+  and read the shared functional constraints; the period is one setting,
+  888.9 ps by default), synthesis (`build/grade_1250/synth`), netlist of
+  record (`netlist/mataro_hb_1250.v`), layouts and views
+  (`release/grade_1250`). `make signoff` builds and signs off both grades and
+  compares Release 1.2's rebuilt base-layer and final DEF and GDS with its
+  record (`make check-release-1-2`).
+- Correlation. The flow's final report now times one corner a session and
+  reads the base's hold at FF as +10.6 ps, as sign-off does, where it read
+  +8.2 ps on Release 1.2 (run record Flow against sign-off).
+- Area first. The grade's synthesis is 3,835 um2 (Release 1.2's netlist of
+  record 3,797 um2); at the new period the flow of Release 1.2 met timing
+  but put the revision at 55.02%, over its ceiling. Each setup repair of the
+  grade now swaps Vt first and then mends the failing paths alone: 48.6%
+  and 54.4% routed, with SLVT on 33.6% and 16.4% of cells (2.3% and 2.7% in
+  Release 1.2) and leakage at TT 8% and 4% above Release 1.2.
+- Closure. Every path class closed with the Vt swaps; the SRAM clock lead is
+  kept at its built value, in the grade's band (the revision's SRAM branches
+  trimmed finer), and two last stages pad the input ports' hold, each mode
+  timed alone as sign-off times it. No placement region, sizing or RTL
+  change was needed, so Release 1.2's RTL, bench and netlists are untouched.
+- The band of the floorplan is fixed at its 190 rows, since the grade's
+  netlist would have sized it at 191 and moved the outline and pins.
+- The clock check reads a grade's constraints through the files that they
+  source; it had skipped the 60 ps clock-path limit on the grade as unset.
+- The rule for the next metal change, after Release 1.2's cost the
+  revision 34 ps: a new load on a net with little margin goes through a
+  spare buffer or taps a less critical copy, and `make metal-taps` reports
+  each tapped net's slack at SS before and after (Mataro-HB plan, section
+  Metal changes).
+
+These items stay open or were found:
+
+- The Liberty check fails on three of the grade's six views: the written
+  setup of the AXI4-Lite write-address inputs reads up to 15.9 ps above the
+  block's own (base at SS; base at TT 10.5, revision at SS 8.0 ps), over the
+  8 ps allowed a pessimistic view. The cause lies in the view writer's
+  delay on the extracted wires of that decode and was not found; the check
+  was not changed, so `make signoff` ends with it failing, and the views are
+  pessimistic only (run record Setup of the 1.25 GHz grade's views at the
+  AXI4-Lite inputs). The chip-level timing of the views passes.
+- The grade's base has 33.6% SLVT cells, near the 35% cap; a later change
+  that needs more speed there has little Vt left.
+- The hold round times both modes in one session and picks other
+  reference registers for the port budgets than sign-off. The grade's last
+  two stages cover the input ports; Release 1.2's layouts are not changed
+  and read +10.6 ps.
+- The items that Releases 1.2, 1.1 and 1.0 left open stay open.
 
 ## Release 1.2
 
@@ -251,8 +323,9 @@ It runs the sign-off groups that need only the sources (lock, design, bench,
 coverage, mutants), the reference model's tests, the SECDED decoder test, the
 SRAM model's pin check, synthesis, the flow through global placement for both
 revisions with the floorplan check, the metal change derived on the placed
-base and its equivalence proof against the RTL, and the early sign-off run on
-both placed layouts. It took 8.7 minutes on a clean clone of commit
+base and its equivalence proof against the RTL, the early sign-off run on
+both placed layouts, and the same placement, floorplan check and early
+sign-off for both revisions of the 1.25 GHz grade. It took 8.7 minutes on a clean clone of commit
 a78e375, with a sign-off run beside it, and 7.5 and 9 minutes on two clean
 clones of commit ed82d88.
 
@@ -260,13 +333,17 @@ Other targets:
 
 | Target | What it builds or runs |
 |---|---|
-| `make synth` | synthesis at the mission clock into build/synth |
+| `GRADE=1250` (on any target below) | the 1.25 GHz grade: its constraints, synthesis, netlist of record, layouts in build/grade_1250 and views in release/grade_1250 |
+| `make synth` | synthesis at the grade's clock into build/synth (build/grade_1250/synth) |
 | `make layout` | both revisions to GDS in build/base and build/strip: the base layers from the netlist of record, then the metal change |
 | `make base-layers` | the base layers alone (`base_layers.def`) |
 | `make netlist-of-record` | the synthesized netlist of the checked-out RTL into `netlist/` |
 | `make metal-paths` | the worst setup and hold through every net of the metal change |
+| `make metal-taps` | setup at SS through each net that the metal change taps, on the base layers and after the change |
+| `make path-classes-steps` | setup at SS and hold at FF by path class at placement, after the clock tree and final, with leakage at TT |
+| `make check-release-1-2` | Release 1.2's base-layer and final DEF and GDS rebuilt and compared with its record |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin file in build/handoff |
-| `make signoff` | everything from a clean checkout, both sign-off runs and the own checks |
+| `make signoff` | everything from a clean checkout: both grades, the four sign-off runs, every own check and Release 1.2's checksums |
 | `make check-clock`, `make check-control-paths` | the clock check of both final layouts, the control-path check |
 | `make bench`, `make sim`, `make xprop` | the testbench in Verilator and in the simulator, the four-state run |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |

@@ -408,8 +408,9 @@ signoff:
 	$(MAKE) --no-print-directory xprop || status=1; \
 	exit $$status
 
-# One grade: its own checks, then sign-off of both of its configurations
-signoff-grade: layout
+# One grade: its own checks, then sign-off of both of its configurations. The grade's synthesis is
+# sign-off's reference (files.synth); only the 1.125 GHz grade's metal change needs it otherwise.
+signoff-grade: layout $(SYNTH_NETLIST)
 	@status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \

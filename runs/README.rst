@@ -68,6 +68,8 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `grade_1250`_     base     sign-off            +24.0   0       +10.5    0         0    4,539     187.49 x 223.56
 `grade_1250`_     strip    sign-off, fourth    +28.1   0       +8.6     0         0    4,574     187.49 x 218.43
 `grade_1250`_     strip    sign-off            +24.5   0       +10.6    0         0    4,575     187.49 x 218.43
+`release_1_3`_    base     sign-off, 1.25 GHz  +24.0   0       +10.5    0         0    4,539     187.49 x 223.56
+`release_1_3`_    strip    sign-off, 1.25 GHz  +24.5   0       +10.6    0         0    4,575     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -114,7 +116,9 @@ repair, the third with the swaps ahead of a repair of the failing paths
 alone, the fourth with the revision's SRAM clock branches trimmed finer;
 its sign-off rows are the committed layouts, whose revision also carries the
 input-port hold stages. The record `liberty_setup_1250`_ covers the grade's
-base views. The record `liberty_hold`_
+base views. The `release_1_3`_ rows are the 1.25 GHz grade in the release
+run of Release 1.3, whose 1.125 GHz layouts are Release 1.2's, rebuilt with
+the checksums of its record. The record `liberty_hold`_
 covers the hand-off views of the same layouts, and the record
 `bench_additions`_ the tests added to the bench after Release 1.2, run on
 the `release_1_2`_ layouts.
@@ -143,3 +147,4 @@ the `release_1_2`_ layouts.
 .. _correlation: correlation.rst
 .. _grade_1250: grade_1250.rst
 .. _liberty_setup_1250: liberty_setup_1250.rst
+.. _release_1_3: release_1_3.rst

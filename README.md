@@ -18,9 +18,10 @@ The picture is the routed base of Release 1.2, the 1.125 GHz grade.
 ## Targets and results
 
 Figures come from the release run of Release 1.3: `make signoff` from a
-clean checkout of the release commit, built at 8 threads, with all four
-configurations SIGNOFF PASS, also with `signoff run --release` (run record
-Release 1.3). The 1.125 GHz grade's layouts there are Release 1.2's, rebuilt
+clean checkout of the release commit, built at 8 threads, then `signoff run
+--record` and `--release` of all four configurations on the same build
+(run record Release 1.3, which also gives the two faults that the first
+`make signoff` met: a full disk and the grade's synthesis not built). The 1.125 GHz grade's layouts there are Release 1.2's, rebuilt
 with the checksums of its record. The 1.25 GHz grade's targets are the
 specification's with the clock changed: core clock 1.25 GHz (0.800 ns),
 control clock 625 MHz, the maximum delay 0.800 ns and 2.23 mW for each
@@ -73,13 +74,15 @@ across a hierarchy has nothing to judge here.
 
 ## Release 1.3
 
-Release 1.3 adds a second speed grade of the same design: the 1.25 GHz grade
-(10 GB/s at 8 bytes a cycle), in both revisions, as the configurations
-`mataro_hb_1250` and `mataro_hb_1250_strip` beside Release 1.2's
-`mataro_hb` and `mataro_hb_strip`. Release 1.2 stays the 1.125 GHz grade,
-unchanged. The figures above are those of the release run (run record
-Release 1.3); the closure is recorded in the run record The 1.25 GHz grade.
-What this release closed:
+Release 1.3 is commit 46a1f89 (the release commit 725d605 with the fix
+that its release run called for). It adds a second speed grade of the same
+design: the 1.25 GHz grade (10 GB/s at 8 bytes a cycle), in both revisions,
+as the configurations `mataro_hb_1250` and `mataro_hb_1250_strip` beside
+Release 1.2's `mataro_hb` and `mataro_hb_strip`. Release 1.2 stays the
+1.125 GHz grade, unchanged, and its base-layer and final DEF and GDS rebuild
+from main with the checksums of its record. The figures above are those of
+the release run (run record Release 1.3); the closure is recorded in the
+run record The 1.25 GHz grade. What this release closed:
 
 - Two grades, one RTL. `make GRADE=1250` builds the grade from its own
   constraints (`constraints/grade_1250`, which set the core period to 800 ps

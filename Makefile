@@ -46,7 +46,7 @@ all: layout
 define stage
 	@mkdir -p $(@D)
 	@{ echo "variant $*"; sha256sum $^; } > $@.new
-	@if cmp -s $@.new $@ && [ -f $(@D)/$(1).odb ]; then rm $@.new; touch $@; else \
+	@if cmp -s $@.new $@ && [ -f $(@D)/$(or $(2),$(1)).odb ]; then rm $@.new; touch $@; else \
 	  echo "$(1) $*"; \
 	  LAYOUT_DIR=$(@D) VARIANT=$* NETLIST=$(NETLIST) SDC=$(SDC) $(PNR) flow/$(1).tcl $(@D)/$(1).log \
 	    || { rm -f $@.new; tail -n 30 $(@D)/$(1).log; exit 1; }; \
@@ -130,9 +130,37 @@ $(LAYOUT)/%/9_ports_func_extract.key: $(LAYOUT)/%/9_ports_func.key flow/extract.
 $(LAYOUT)/%/9_ports_shift.key: $(LAYOUT)/%/9_ports_func_extract.key flow/9_ports_shift.tcl $(PORTS_HOLD) \
   $(SHIFT_SDC) constraints/shift.sdc
 	$(call stage,9_ports_shift)
-$(LAYOUT)/%/final.key: $(LAYOUT)/%/9_ports_shift.key
-	cp $(@D)/9_ports_shift.def $(@D)/final.def
-	cp $(@D)/9_ports_shift.v $(@D)/final.v
+$(LAYOUT)/%/9_ports_shift_extract.key: $(LAYOUT)/%/9_ports_shift.key flow/extract.tcl flow/settings.tcl
+	$(call extract,9_ports_shift)
+
+# LEAKAGE RECOVERY
+# On Release 1.3's final layout of the grade (9_ports_shift.def), cells are swapped to the same cell in
+# a slower flavour where every path through them keeps 20 ps of setup at SS, every hold end keeps the
+# hold round's aim at FF in each mode, and the transitions stay under 290 ps at SS (flow/recover.py).
+# The input ports' hold stages then only check, and the final DEF may differ from the stage's input in
+# cell masters alone (checks/def_masters.py).
+RECOVER := flow/recover.py flow/recover.tcl flow/settings.py flow/read_layout.tcl $(FLOW_COMMON) \
+  $(SDC) constraints/func.sdc $(SHIFT_SDC) constraints/shift.sdc
+$(LAYOUT)/%/9_recover.key: $(LAYOUT)/%/9_ports_shift_extract.key $(RECOVER)
+	@{ echo "variant $*"; sha256sum $^; } > $@.new
+	@if cmp -s $@.new $@ && [ -f $(@D)/9_recover.odb ]; then rm $@.new; touch $@; else \
+	  echo "9_recover $*"; \
+	  SDC=$(SDC) VARIANT=$* $(PYTHON) flow/recover.py --layout $(@D) --settings flow/settings.tcl --pnr $(PNR) \
+	    --input 9_ports_shift --output 9_recover > $(@D)/9_recover.log 2>&1 \
+	    || { rm -f $@.new; tail -n 30 $(@D)/9_recover.log; exit 1; }; \
+	  mv $@.new $@; fi
+$(LAYOUT)/%/9_recover_extract.key: $(LAYOUT)/%/9_recover.key flow/extract.tcl flow/settings.tcl
+	$(call extract,9_recover)
+$(LAYOUT)/%/9_ports_check_func.key: $(LAYOUT)/%/9_recover_extract.key flow/9_ports_check_func.tcl $(PORTS_HOLD) \
+  $(SDC) constraints/func.sdc
+	$(call stage,9_ports_check_func,9_recover)
+$(LAYOUT)/%/9_ports_check_shift.key: $(LAYOUT)/%/9_recover_extract.key flow/9_ports_check_shift.tcl $(PORTS_HOLD) \
+  $(SHIFT_SDC) constraints/shift.sdc
+	$(call stage,9_ports_check_shift,9_recover)
+$(LAYOUT)/%/final.key: $(LAYOUT)/%/9_ports_check_func.key $(LAYOUT)/%/9_ports_check_shift.key checks/def_masters.py
+	$(PYTHON) checks/def_masters.py --slower $(@D)/9_ports_shift.def $(@D)/9_recover.def --table $(@D)/9_recover_masters.tsv
+	cp $(@D)/9_recover.def $(@D)/final.def
+	cp $(@D)/9_recover.v $(@D)/final.v
 	@sha256sum $(@D)/final.def $(@D)/final.v > $@
 endif
 
@@ -266,6 +294,18 @@ check-liberty: handoff $(foreach v,$(VARIANTS),$(foreach c,$(HANDOFF_CORNERS),$(
 	    --ports $(HANDOFF)/$$variant/port_timing_$$corner.tsv || status=1; \
 	done; done; exit $$status
 
+# The recovered layouts differ from Release 1.3's in cell masters alone, and the comparison fails on
+# a copy with one cell moved by a site
+check-recovery: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final.key)
+	@for variant in $(VARIANTS); do echo "$$variant"; \
+	  $(PYTHON) checks/def_masters.py --slower $(LAYOUT)/$$variant/9_ports_shift.def $(LAYOUT)/$$variant/final.def \
+	    || exit 1; \
+	  $(PYTHON) tests/faults/moved_cell.py $(LAYOUT)/$$variant/final.def $(LAYOUT)/$$variant/final_moved.def || exit 1; \
+	  if $(PYTHON) checks/def_masters.py --slower $(LAYOUT)/$$variant/9_ports_shift.def $(LAYOUT)/$$variant/final_moved.def \
+	    > $(LAYOUT)/$$variant/final_moved.txt; then echo "FAIL: a moved cell passed the comparison"; exit 1; fi; \
+	  grep -h "moved" $(LAYOUT)/$$variant/final_moved.txt; rm $(LAYOUT)/$$variant/final_moved.def; done
+.PHONY: check-recovery def-masters-test
+
 # The committed views of the release, checked against the built ones by sign-off
 RELEASE_VIEWS := mataro_hb.lef mataro_hb_ss.lib mataro_hb_tt.lib mataro_hb_ff.lib mataro_hb_func.sdc mataro_hb_shift.sdc \
   mataro_hb_chip.sdc mataro_hb_pins.csv
@@ -345,6 +385,24 @@ path-classes-steps: $(foreach v,$(VARIANTS),$(foreach s,$(PATH_STEPS),$(foreach 
 	$(PYTHON) flow/path_table.py --layout $(LAYOUT) --variants $(VARIANTS) --steps $(PATH_STEPS)
 .PHONY: path-classes-steps
 
+# VT CENSUS
+# Every cell with its flavour, leakage and worst setup slack, one corner a session. The 1.25 GHz grade
+# sets Release 1.3's final layout (9_ports_shift) beside the recovered one.
+define vt_census
+$$(LAYOUT)/%/census_$(1)_$(2).tsv: $$(LAYOUT)/%/$(1)_extract.key flow/vt_census.tcl flow/read_layout.tcl flow/settings.tcl $$(SDC) constraints/func.sdc
+	LAYOUT_DIR=$$(@D) CORNER=$(2) DEF=$(1).def SPEF=$(1).spef SDC=$$(SDC) TABLE=$$@.new THREADS=$$(HANDOFF_THREADS) \
+	  $$(PNR) flow/vt_census.tcl $$(@D)/census_$(1)_$(2).log || { tail -n 20 $$(@D)/census_$(1)_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach step,9_ports_shift final,$(foreach corner,slow typical,$(eval $(call vt_census,$(step),$(corner)))))
+CENSUS_STEPS := $(if $(GRADE_PATH),9_ports_shift final,final)
+vt-census: $(foreach v,$(VARIANTS),$(foreach s,$(CENSUS_STEPS),$(foreach c,slow typical,$(LAYOUT)/$(v)/census_$(s)_$(c).tsv)))
+	@for variant in $(VARIANTS); do echo "$$variant"; \
+	  $(PYTHON) flow/vt_census.py $(if $(GRADE_PATH),--compare) \
+	    $(foreach s,$(CENSUS_STEPS),$(LAYOUT)/$$variant/census_$(s)_slow.tsv $(LAYOUT)/$$variant/census_$(s)_typical.tsv) \
+	  || exit 1; done
+.PHONY: vt-census
+
 path-classes: $(foreach v,$(VARIANTS),$(foreach c,slow fast,$(LAYOUT)/$(v)/paths_$(c).tsv))
 	@for variant in $(VARIANTS); do cat $(LAYOUT)/$$variant/paths_slow.tsv; tail -n +2 $(LAYOUT)/$$variant/paths_fast.tsv; done
 .PHONY: path-classes
@@ -419,6 +477,7 @@ signoff-grade: layout $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory check-control-paths || status=1; \
 	$(MAKE) --no-print-directory check-liberty || status=1; \
 	$(MAKE) --no-print-directory check-chip-timing || status=1; \
+	$(if $(GRADE_PATH),$(MAKE) --no-print-directory check-recovery || status=1;) \
 	for config in $(CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	exit $$status
 
@@ -442,6 +501,9 @@ runs/mataro_hb_base_placed.png: $(LAYOUT)/base/5_place.key flow/picture.tcl
 
 
 # UNIT TESTS
+def-masters-test:
+	$(PYTHON) tests/test_def_masters.py
+
 secded-test:
 	$(SIM) secded_tb tests/secded.f 1
 
@@ -456,7 +518,7 @@ ci: ci-function ci-unit ci-layout ci-grade
 ci-function:
 	signoff run signoff/mataro_hb.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
-ci-unit: model-test secded-test sram-model-check
+ci-unit: model-test secded-test sram-model-check def-masters-test
 
 # The placed base layers take the metal change as the routed ones do, and the edited netlist is
 # proved equal to the RTL.

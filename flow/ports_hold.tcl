@@ -64,6 +64,15 @@ set_max_transition $hold_round_max_slew [current_design]
 lassign [input_hold] hold port
 puts [format "port hold: %.1f ps at %s, the worst input at FF in mode %s alone, aim %.1f ps" \
   $hold $port $ports_mode $eco_hold_margin]
+
+# After the leakage recovery the stage only checks: a hold buffer would add a cell to a layout that
+# may differ from its input in cell masters alone, and it would be placed without seeing setup at SS.
+if {[info exists ports_check] && $ports_check} {
+  if {$hold < $eco_hold_margin} {
+    error [format "port hold: %s at %.1f ps in mode %s would be padded after the recovery" $port $hold $ports_mode]
+  }
+  return
+}
 if {$hold < $eco_hold_margin} {
   eco_round $out/${ports_out}_drc.rpt {
     unset_dont_use $::hold_buffers

@@ -14,11 +14,13 @@ foreach lib [concat $libs $macro_lib] {
 # or the one after the clock tree (propagated), both with wires estimated from placement.
 set step [expr {[info exists ::env(STEP)] ? $::env(STEP) : "final"}]
 if {$step eq "final"} {
+  # The parasitics come first, as sign-off reads them, so that the port budgets count from the mean
+  # clock arrival of the extracted layout
   source $flow_dir/read_layout.tcl
   read_layout $out/final.def
+  read_spef $out/final.spef
   set clock_tree_built 1
   read_sdc $::env(SDC)
-  read_spef $out/final.spef
 } else {
   read_db $out/$step.odb
   source $platform_dir/setRC.tcl
@@ -38,6 +40,7 @@ set near_words [get_pins -quiet {u_stage.word_data*/D}]
 set pending_flags [get_cells -quiet {u_stage.pending*}]
 set sequencer_registers [get_cells -quiet {u_copy_seq.*}]
 set control [get_clocks ctl_clk]
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ $clock_gate_pattern" *] -filter "name == ENA"]
 set classes [list \
   worst {} \
   pending_to_sequencer [list -from $pending_flags -to $sequencer_registers] \
@@ -49,6 +52,7 @@ set classes [list \
   output_ports [list -to [all_outputs]] \
   control_clock [list -to $control] \
   core_from_control [list -from $control -to [get_clocks core_clk]] \
+  clock_gate_enable [list -to $gate_enables] \
 ]
 
 set stream [open $::env(DUMP) w]

@@ -19,6 +19,7 @@ CLASS_NAMES = [
     ("output_ports", "output ports"),
     ("control_clock", "control clock"),
     ("core_from_control", "control to core"),
+    ("clock_gate_enable", "into a clock gate's enable"),
 ]
 STEP_NAMES = {"5_place": "placed", "6_cts": "clock tree", "final": "final"}
 

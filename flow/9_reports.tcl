@@ -13,6 +13,10 @@ set clock_tree_built 1
 source $flow_dir/timing_setup.tcl
 source $flow_dir/reports.tcl
 read_spef $out/final.spef
+# The constraints again, so that the port budgets count from the mean clock arrival of the extracted
+# layout, as sign-off's do. Read before the parasitics alone, the recovered base's token inputs read
+# 2.6 ps worse than sign-off.
+read_modes
 
 write_figures $out/final_figures_$corner.txt
 # The electrical limits are the slow corner's, so its session alone reports them.

@@ -462,6 +462,7 @@ signoff:
 	@status=0; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; done; \
 	$(MAKE) --no-print-directory check-release-1-2 || status=1; \
+	$(MAKE) --no-print-directory check-release-1-3 || status=1; \
 	$(MAKE) --no-print-directory sram-model-check || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	exit $$status
@@ -486,7 +487,11 @@ signoff-grade: layout $(SYNTH_NETLIST)
 check-release-1-2:
 	$(MAKE) --no-print-directory GRADE=1125 layout
 	sha256sum -c release/release_1_2.sha256
-.PHONY: signoff signoff-grade check-release-1-2
+# Release 1.3's final DEF of the 1.25 GHz grade, the leakage recovery's input, against its record
+check-release-1-3:
+	$(MAKE) --no-print-directory GRADE=1250 layout
+	sha256sum -c release/release_1_3_input.sha256
+.PHONY: signoff signoff-grade check-release-1-2 check-release-1-3
 
 # PICTURE
 layout-picture: runs/mataro_hb_base_placed.png doc/mataro_hb_layout.png

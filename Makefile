@@ -294,6 +294,13 @@ check-liberty: handoff $(foreach v,$(VARIANTS),$(foreach c,$(HANDOFF_CORNERS),$(
 	    --ports $(HANDOFF)/$$variant/port_timing_$$corner.tsv || status=1; \
 	done; done; exit $$status
 
+# The view writer's excess on an enable mux with a slow side input, reduced to 12 cells. It fails for
+# as long as the writer behaves so (run record Setup of the 1.25 GHz grade's views at the AXI4-Lite
+# inputs), and is not part of make signoff.
+liberty-writer-case:
+	$(PYTHON) tests/cases/liberty_writer/run_case.py
+.PHONY: liberty-writer-case
+
 # The recovered layouts differ from Release 1.3's in cell masters alone, and the comparison fails on
 # a copy with one cell moved by a site
 check-recovery: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final.key)

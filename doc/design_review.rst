@@ -15,8 +15,12 @@ Outline and The revision). Rows F1 to F5 come from the review of Release
 registers in metal alone (section Spare cells, and the Mataro-HB interface,
 section Error injection), and row F6 from the review of the released metal
 change (section Metal changes). Rows G1 to G4 come from the review of the
-plan for the 1.25 GHz grade (section The 1.25 GHz grade). A later change to the architecture is reviewed
-the same way and adds its rows here.
+plan for the 1.25 GHz grade (section The 1.25 GHz grade). Rows 1.3-R1 to
+1.3-R4 come from the review of Release 1.3 (the prefix keeps them apart from
+the first review's R1 to R9), and rows H1 to H4 from the review of the plan
+for its leakage recovery (section The 1.25 GHz grade, Leakage recovery). A
+later change to the architecture is reviewed the same way and adds its rows
+here.
 
 Section names refer to the Mataro-HB plan unless the Mataro-HB interface is
 named.
@@ -595,6 +599,90 @@ named.
        (``release/release_1_2.sha256``); both Release 1.2 configurations
        SIGNOFF PASS in the release run (release record Release 1.3)
 
+   * - 1.3-R1
+     - The release run of Release 1.3 was not whole: ``make signoff`` at
+       725d605 ended with exit status 2 (a full disk in sign-off's fault
+       runs, the grade's synthesis not built, the grade's Liberty check),
+       and after the fix only ``--record`` and ``--release`` were run.
+     - medium
+     - The release is made by one whole ``make signoff`` from a clean
+       checkout of the release commit, with build/ empty and the free disk
+       checked before it, and its exit status recorded as it is.
+     - Release record Release 1.4: the whole run, its exit status and the
+       four verdicts
+   * - 1.3-R2
+     - The grade's Liberty check fails at ``csr_awaddr``: the written setup
+       lies up to 15.86 ps above the block's own, over the 8 ps allowed a
+       pessimistic view.
+     - medium
+     - The cause is looked for on the recovered layout's views, net by net
+       along the path; the 8 ps stays.
+     - ``make GRADE=1250 check-liberty`` on the recovered views, and the
+       cause in the run record Setup of the 1.25 GHz grade's views at the
+       AXI4-Lite inputs
+   * - 1.3-R3
+     - The base holds twice the revision's SLVT on the same netlist: the
+       setup repairs' Vt swaps are never given back, and most of the base's
+       extra leakage came after the clock tree.
+     - medium
+     - A recovery stage swaps cells back to slower flavours under a setup,
+       hold and transition rule (section The 1.25 GHz grade, Leakage
+       recovery).
+     - Run records Where the 1.25 GHz grade's SLVT cells sit and Leakage
+       recovery of the 1.25 GHz grade; the floorplan check's SLVT share:
+       10.5% and 6.6%, from 33.6% and 16.4%
+   * - 1.3-R4
+     - The grade's worst setup paths run from the staging register's
+       ``present`` flags into the enable of ``clockgate$_3``, 20 stages and
+       mostly SLVT; the gate's enable is captured on its own clock, earlier
+       than its flops' by the tree below it.
+     - low
+     - The plan names the class and its figures as what limits a faster
+       grade (section The 1.25 GHz grade); nothing is changed for it.
+     - ``make GRADE=1250 path-classes`` reports the class
+       ``clock_gate_enable`` (+20.7 and +20.8 ps at SS after the recovery)
+   * - H1
+     - A capturing scan flop swapped to RVT needs up to 5 ps more SI hold
+       at FF, which a chain link at the 10.5 ps aim cannot give, and no
+       later stage pads register links.
+     - high
+     - Hold at FF in each mode, timed one mode a session as sign-off times
+       it, is part of the rule for every batch; a register is tried only
+       with 8 ps of room beyond the aim.
+     - Sign-off's hold at FF in both modes: +10.6 ps (base) and +10.5 ps
+       (revision); the stage's list of cells taken back for hold (one
+       inverter per revision, no register)
+   * - H2
+     - Hold buffers come first in the LVT to RVT step and already reach 318
+       ps at SS against the 320 ps limit; an RVT edge is about 1.22 times
+       the LVT's.
+     - high
+     - Every pin of a swapped cell's output nets stays under 290 ps at SS,
+       its own output included, and the load within its capacitance limit.
+     - Sign-off's transition and capacitance checks pass on both grade
+       revisions (worst data transition 288.5 and 279.5 ps); the worst data
+       transition before and after in the run record Leakage recovery of
+       the 1.25 GHz grade
+   * - H3
+     - The input ports' hold stages add cells and time only the fast
+       corner; run after the recovery they would change cells and wires.
+     - high
+     - The ports' hold at the aim is part of the recovery's rule, and the
+       port stages run after it as checks that fail if they would pad.
+     - ``make GRADE=1250 check-recovery``: Release 1.3's final DEF against
+       the released one, cell masters alone changed, and the comparison
+       failing on a copy with one cell moved; the port checks seen to fail
+       on the layout before Release 1.3's port stages
+   * - H4
+     - The diagnosis of the Liberty check looked at exceptions that the
+       constraints do not hold, on views that the recovery would replace.
+     - medium
+     - The diagnosis compares the writer's and the timer's delay and slew
+       net by net on the recovered layout's views.
+     - ``make GRADE=1250 check-liberty`` on the recovered views, and the
+       cause in the run record Setup of the 1.25 GHz grade's views at the
+       AXI4-Lite inputs
+
 The review of Release 1.2 also found that the new paths have one core
 period, not a control period: the busy flag runs from core registers into
 ``ctl_clk`` registers, and the ID from ``csr_araddr``, with its 890 ps input
@@ -664,15 +752,17 @@ clock, whose divider hangs below the delay buffers.
 Listed misses
 -------------
 
-- The Liberty check (``make GRADE=1250 check-liberty``) fails on three views
-  of the 1.25 GHz grade: the written setup of the AXI4-Lite write-address
-  inputs lies up to 15.86 ps (base, SS), 10.45 ps (base, TT) and 8.02 ps
-  (revision, SS) above the block's own, over the 8 ps allowed a pessimistic
-  view. Most of the gap comes with the extracted wires of the write-address
-  decode, where the view writer's delay exceeds the block's timer; the
-  cause inside the writer was not found, and the check was not changed (run
-  record Setup of the 1.25 GHz grade's views at the AXI4-Lite inputs). The
-  chip-level timing of those views passes.
+- The Liberty check (``make GRADE=1250 check-liberty``) fails on two views
+  of the 1.25 GHz grade's recovered base: the written setup of the
+  AXI4-Lite write inputs lies up to 15.45 ps (SS) and 9.93 ps (TT) above
+  the block's own, over the 8 ps allowed a pessimistic view; the revision's
+  views now pass. The cause lies in the view writer: its delay on the A1
+  arc of the control registers' enable muxes follows the edge at the mux's
+  B3 input, the register's slow hold term, where the timer uses A1's own
+  edge (+13.5 ps on one arc). No correct input to the writer removes it,
+  the check was not changed, and ``make liberty-writer-case`` shows it in
+  12 cells (run record Setup of the 1.25 GHz grade's views at the AXI4-Lite
+  inputs). The chip-level timing of those views passes.
 
 - The mutant check (``signoff run --only bench,mutants``, default draw)
   leaves one survivor, mutant 99 on the four-word staging register, which

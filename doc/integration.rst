@@ -19,12 +19,12 @@ Release 1.1's figures, it says so. Both revisions are routed and pass
 sign-off.
 Figures that rest on the macro's typical-only view are estimates.
 
-Speed grades (Release 1.3)
---------------------------
+Speed grades
+------------
 
 The block comes in two speed grades of the same RTL, function and registers:
 1.125 GHz (Release 1.2) and 1.25 GHz (Release 1.3, 10 GB/s at 8 bytes a
-cycle). Both ship in both revisions, with the same outline, macro places and
+cycle, with its leakage recovered in Release 1.4). Both ship in both revisions, with the same outline, macro places and
 pins: every pin file of the 1.25 GHz grade equals Release 1.2's (0 of 397
 pins differ). The grades differ in their cells, placement and routing, so
 each must be timed, placed and powered with its own views:
@@ -39,6 +39,17 @@ Grade       Revision            Views                     GDS, netlist, SPEF
                                                           (``build/grade_1250/
                                                           handoff``)
 ==========  ==================  ========================  =====================
+
+The views in ``release/grade_1250`` are Release 1.4's. Release 1.4 changed
+only cell masters of the 1.25 GHz grade (a slower flavour of the same cell,
+with the same size and pins), so its LEF differs from Release 1.3's only in
+the implant obstructions, and its Liberty views and SDC in the timing and
+in the reference registers of the port budgets. A chip that was timed with
+Release 1.3's views (commit 46a1f89) must take Release 1.4's: the block's
+own setup at SS fell from +24.0 to +20.4 ps (base) and from +24.5 to +20.6
+ps (revision), and every path class now ends between +20 and +29 ps at SS.
+The 1.125 GHz grade's views in ``release/base`` and ``release/strip`` are
+Release 1.2's, unchanged.
 
 Clocks and budgets of the 1.25 GHz grade:
 
@@ -56,20 +67,35 @@ Clocks and budgets of the 1.25 GHz grade:
   chip at 0.800 ns at SS and FF, and passes in both revisions.
 
 Power of the 1.25 GHz grade, from sign-off's power and IR checks on the
-workload run at 0.800 ns (release run of Release 1.3), against Release 1.2:
+workload run at 0.800 ns, and the standard cells' leakage by
+``make vt-census`` (one corner a session, every input state equally likely;
+the SS libraries are at 100 C), against Release 1.2. Release 1.3's figures
+come from its release run and its run record Where the 1.25 GHz grade's
+SLVT cells sit, Release 1.4's from its release run (release record Release
+1.4):
 
-=========================  ===========  ===========  ===========  ===========
-Figure                     1.125 base   1.125 rev.   1.25 base    1.25 rev.
-=========================  ===========  ===========  ===========  ===========
-power, workload, TT        54.2 mW      54.0 mW      60.4 mW      60.4 mW
-of which macros            41.7 mW      41.7 mW      46.2 mW      46.2 mW
-leakage, TT                1.07 mW      1.07 mW      1.16 mW      1.12 mW
-static drop, worst rail    0.67%        0.71%        0.74%        0.79%
-SLVT share of cells        2.3%         2.7%         33.6%        16.4%
-=========================  ===========  ===========  ===========  ===========
+=========================  ===========  ===========  ============  ============  ============  ============
+Figure                     1.125 base   1.125 rev.   1.25 base     1.25 rev.     1.25 base     1.25 rev.
+                           (1.2)        (1.2)        (1.3)         (1.3)         (1.4)         (1.4)
+=========================  ===========  ===========  ============  ============  ============  ============
+power, workload, TT        54.2 mW      54.0 mW      60.4 mW       60.4 mW       59.9 mW       60.2 mW
+leakage of the block, TT   1.07 mW      1.07 mW      1.16 mW       1.12 mW       1.09 mW       1.08 mW
+standard cells, TT         0.039 mW     0.041 mW     0.120 mW      0.081 mW      0.051 mW      0.041 mW
+standard cells, SS 100 C   0.355 mW     0.369 mW     0.846 mW      0.612 mW      0.396 mW      0.339 mW
+eight macros, any corner   1.031 mW     1.031 mW     1.031 mW      1.031 mW      1.031 mW      1.031 mW
+static drop, worst rail    0.67%        0.71%        0.74%         0.79%         0.74%         0.79%
+SLVT share of cells        2.3%         2.7%         33.6%         16.4%         10.5%         6.6%
+=========================  ===========  ===========  ============  ============  ============  ============
 
-The grade's power rises with its clock (the macros are charged 2.23 mW each
-instead of 2.0), and its leakage by the SLVT cells that closed its timing.
+The macros are charged 2.23 mW each at 1.25 GHz instead of 2.0 (46.2 mW of
+the grade's power), and their typical view gives the same 128.9 uW of
+leakage each at every corner, so the block's leakage at SS is an estimate.
+The sign-off power check weighs the cells' state-dependent leakage by the
+workload's activity, and reads the recovered base's cells at 0.054 mW at TT
+where the census, with every state equally likely, reads 0.051 mW. The
+recovered grade leaks less in its standard cells at SS than the 1.125 GHz
+grade's revision, because the 1.125 GHz grade was never recovered: its base
+layers are those that its metal change treats as made.
 Its function, registers, reset behaviour, scan chains (8 of 581 and 582
 flops) and software view (ID 0x4842_0002) are those of Release 1.2.
 

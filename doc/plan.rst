@@ -940,11 +940,81 @@ control to core                    +112.6 / +13.0  +105.7 / +11.1
 - Sizing. None beyond what the failing-path repair chose.
 - RTL. No change was made.
 
-Vt mix and leakage. SLVT is 33.6% of cells in the base and 16.4% in the
-revision, under the 35% cap, against 2.3% and 2.7% in Release 1.2. The
-leakage at TT is 1.151 and 1.112 mW, against 1.070 and 1.072 mW in Release
-1.2 (+8% and +4%), by the same power report of the flow
-(``flow/path_classes.tcl``). Utilization is 48.64% and 54.44% routed.
+Vt mix and leakage in Release 1.3. SLVT was 33.6% of cells in the base and
+16.4% in the revision, under the 35% cap, against 2.3% and 2.7% in Release
+1.2. The leakage at TT was 1.151 and 1.112 mW, against 1.070 and 1.072 mW in
+Release 1.2 (+8% and +4%), by the same power report of the flow
+(``flow/path_classes.tcl``). Utilization is 48.64% and 54.44% routed. The
+setup repairs never gave a swap back, and the base, which took 4,559 swaps
+at global route where the revision's round found nothing to swap, held 7,610
+SLVT cells on paths with 60 ps or more of slack (run record Where the 1.25
+GHz grade's SLVT cells sit). Release 1.4 recovers them.
+
+Leakage recovery (Release 1.4). The last stage of the grade's flow swaps
+cells of the routed and extracted layout to the same cell in a slower
+flavour: SLVT to LVT first, then LVT to RVT (``9_recover``,
+``flow/recover.py``). Its input is Release 1.3's final layout of each
+revision, and the released DEF differs from it in cell masters alone, which
+``checks/def_masters.py`` proves (``make check-recovery``). Masters are
+swapped only where their size, pins and obstructions match, so no wire or
+via changes. Clock-tree cells (buffers, inverters, clock gates, the
+divider and the SRAM branches' mouth buffers) and spare cells keep their
+masters, so insertion, skew, transition and the SRAM clock lead stay as
+built. The rule for a swap:
+
+- every path through the cell keeps 20 ps of setup at SS: the 15 ps margin
+  and 5 ps for the spread between the flow's timer and sign-off and for
+  later metal changes (the stage keeps 20.5 ps, since sign-off read one
+  path 0.1 ps below the flow). A cell on a path already under that is not
+  touched;
+- every hold end at FF keeps the hold round's 10.5 ps aim in each mode,
+  scan links and input ports included, each mode timed alone with the
+  parasitics read before the constraints, as sign-off times it. A register
+  is tried only with 8 ps of hold room beyond the aim, since an RVT scan
+  flop needs up to 5 ps more at FF;
+- every pin of the cell's output nets stays under 290 ps at SS against the
+  320 ps limit, and the load within the cell's capacitance limit, since an
+  RVT edge is about 1.22 times the LVT's and the hold buffers come first.
+
+Cells go in order of the leakage that a swap saves at SS, in batches of 300
+timed together; a cell that breaks the rule goes back one flavour, the worst
+first. The input ports' hold stages then run as checks that fail if they
+would pad, since a hold buffer would add a cell and not see setup at SS.
+
+===========================================  ==============  ==============
+Figure (``make GRADE=1250 vt-census``)       Base            Revision
+===========================================  ==============  ==============
+SLVT share, Release 1.3 to 1.4               33.6% to 10.5%  16.4% to 6.6%
+SLVT cells on paths under 60 ps at SS        2,324 to 3,109  2,282 to 1,979
+SLVT cells on paths with 60 ps or more       7,610 to 12     2,626 to 4
+LVT / RVT logic cells after                  9,892 / 15,160  10,439 / 16,064
+standard-cell leakage, TT                    0.120 to 0.051  0.081 to 0.041
+                                             mW              mW
+standard-cell leakage, SS 100 C              0.846 to 0.396  0.612 to 0.339
+                                             mW              mW
+eight macros, typical view, every corner     1.031 mW        1.031 mW
+===========================================  ==============  ==============
+
+The classes now share one floor. Setup at SS in the flow's timer, parasitics
+read first (``make GRADE=1250 path-classes``), base and revision: pending
+flags into the sequencer +28.8 and +26.4 ps, bank register to ``hb_stage``
++51.0 and +41.1 ps, every other class between +20.6 and +25.7 ps. Sign-off
+reads +20.4 and +20.6 ps at SS and +10.6 and +10.5 ps of hold at FF (run
+record Leakage recovery of the 1.25 GHz grade). A later change on the
+grade therefore finds about 5 ps of setup above the 15 ps margin on every
+class, and SLVT left for speed on all but 10.5% and 6.6% of the cells.
+
+What limits a faster grade. The worst paths of Release 1.3 ran from the
+staging register's ``present`` flags into the enable of ``clockgate$_3``:
+20 stages, all but the flops in SLVT, +24.0 ps at sign-off. A clock gate's
+enable is captured on the gate's own clock pin, which the tree reaches
+about 90 ps before the flops below the gate (153 against 244 ps at SS), and
+the gate's setup is 51 ps, against about 18 ps for a flop. Paths into clock
+gates' enables therefore lose about 120 ps of the period that paths
+between flops keep, and in Release 1.3 they held 397 and 345 SLVT cells
+under 60 ps, more than any other class but the near-buffer select. A faster
+grade would have to move these enables a cycle earlier in the RTL or gate
+the clock lower in the tree; nothing is changed for them here.
 
 Estimates
 ---------

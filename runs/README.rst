@@ -70,6 +70,12 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `grade_1250`_     strip    sign-off            +24.5   0       +10.6    0         0    4,575     187.49 x 218.43
 `release_1_3`_    base     sign-off, 1.25 GHz  +24.0   0       +10.5    0         0    4,539     187.49 x 223.56
 `release_1_3`_    strip    sign-off, 1.25 GHz  +24.5   0       +10.6    0         0    4,575     187.49 x 218.43
+`slvt_1250`_      base     census, 1.3 layout  +23.5   0       +10.6    0         0    4,570     187.49 x 223.56
+`slvt_1250`_      strip    census, 1.3 layout  +23.8   0       +10.6    0         0    4,607     187.49 x 218.43
+`recovery_1250`_  base     recovered, first    +20.1   0       +10.6    0         0    4,570     187.49 x 223.56
+`recovery_1250`_  strip    recovered, first    +19.9   0       +10.6    0         0    4,607     187.49 x 218.43
+`recovery_1250`_  base     sign-off, 1.4       +20.4   0       +10.6    0         0    4,570     187.49 x 223.56
+`recovery_1250`_  strip    sign-off, 1.4       +20.6   0       +10.5    0         0    4,607     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -148,3 +154,5 @@ the `release_1_2`_ layouts.
 .. _grade_1250: grade_1250.rst
 .. _liberty_setup_1250: liberty_setup_1250.rst
 .. _release_1_3: release_1_3.rst
+.. _slvt_1250: slvt_1250.rst
+.. _recovery_1250: leakage_recovery_1250.rst

@@ -8,7 +8,7 @@ correction and poison in flight, and sends the stream east as 128-bit
 AXI4-Stream. A control slave on AXI4-Lite at half the core clock holds the
 status, error counters, the first-poison offset and error injection. It is one
 flat ASAP7 block in two speed grades of the same RTL: 1.125 GHz (Release 1.2)
-and 1.25 GHz (Release 1.3). Each grade is laid out twice: the base, and a
+and 1.25 GHz (Release 1.3, its leakage recovered in Release 1.4). Each grade is laid out twice: the base, and a
 revision that gives up a north strip to the neighbouring block.
 
 <img src="doc/mataro_hb_layout.png" alt="Routed base layout of Release 1.2 (1.125 GHz grade), with the metal change" width="300">
@@ -35,24 +35,27 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 |---|---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | `signoff run` |
 | Core clock | 1.125 GHz (0.8889 ns); 1.25 GHz (0.800 ns) for the faster grade | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | the grade's constraints |
-| Setup, core clock, SS | >= 0 (plan: 15 ps margin) | +51.8 ps | +26.3 ps | +24.0 ps | +24.5 ps | sign-off slack |
-| Hold, FF, both modes (8 ps uncertainty) | >= 0 (plan: 10 ps margin) | +10.6 ps | +10.6 ps | +10.5 ps | +10.6 ps | sign-off slack |
-| Setup, scan shift 100 MHz, SS | >= 0 | +5.39 ns | +5.38 ns | +5.51 ns | +5.49 ns | sign-off slack |
+| Setup, core clock, SS | >= 0 (plan: 15 ps margin; 1.25 GHz recovery: 20 ps) | +51.8 ps | +26.3 ps | +20.4 ps | +20.6 ps | sign-off slack |
+| Hold, FF, both modes (8 ps uncertainty) | >= 0 (plan: 10 ps margin) | +10.6 ps | +10.6 ps | +10.6 ps | +10.5 ps | sign-off slack |
+| Setup, scan shift 100 MHz, SS | >= 0 | +5.39 ns | +5.38 ns | +5.34 ns | +5.34 ns | sign-off slack |
 | Insertion delay, core / control, SS | <= 350 / 420 ps | 251.0 / 244.3 ps | 255.7 / 250.6 ps | 252.0 / 244.3 ps | 267.5 / 253.9 ps | checks/check_clock.py |
 | Skew with SRAM pins, SS | <= 80 ps | 51.2 ps | 48.6 ps | 47.5 ps | 58.8 ps | checks/check_clock.py |
-| SRAM clock lead, SS / FF | 1.125 GHz: >= 10 ps at FF; 1.25 GHz: 35 to 39 ps at SS, 10 to 20 ps at FF | 38.8 / 16.7 ps | 38.4 / 17.0 ps | 36.3 / 16.2 ps | 38.0 / 16.5 ps | checks/check_clock.py |
+| SRAM clock lead, SS / FF | 1.125 GHz: >= 10 ps at FF; 1.25 GHz: 35 to 39 ps at SS, 10 to 20 ps at FF | 38.8 / 16.7 ps | 38.4 / 17.0 ps | 36.2 / 16.1 ps | 37.9 / 16.5 ps | checks/check_clock.py |
 | Clock transition, every pin of the tree, SS | <= 60 ps | 51.1 ps | 50.8 ps | 53.8 ps | 50.9 ps | checks/check_clock.py, every corner and mode |
 | Utilization, routed | <= 49.5% / 55% | 48.6% | 54.2% | 48.6% | 54.4% | checks/check_floorplan.py |
 | Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | 41,914.8 um2 | 40,953.0 um2 | sign-off goals |
 | Static IR drop per rail | <= 3% | 0.67% | 0.71% | 0.74% | 0.79% | sign-off ir, each macro at its Liberty power plus the locked 2.0 / 2.23 mW |
-| SLVT share of cells | <= 35% | 2.3% | 2.7% | 33.6% | 16.4% | checks/check_floorplan.py |
+| SLVT share of cells | <= 35% (1.25 GHz recovery: <= 16.4%) | 2.3% | 2.7% | 10.5% (Release 1.3: 33.6%) | 6.6% (16.4%) | checks/check_floorplan.py |
+| Standard-cell leakage, TT | below Release 1.3 (1.25 GHz) | 0.039 mW | 0.041 mW | 0.051 mW (Release 1.3: 0.120) | 0.041 mW (0.081) | `make vt-census` |
+| Standard-cell leakage, SS 100 C | below Release 1.3 (1.25 GHz) | 0.355 mW | 0.369 mW | 0.396 mW (Release 1.3: 0.846) | 0.339 mW (0.612) | `make vt-census` |
 | DRC markers beyond a stock block | 0 | 0 | 0 | 0 | 0 | sign-off drc |
 | LVS (traced, no device deck in the kit) | pass | pass | pass | pass | pass | sign-off lvs |
 | Signal layers, power layers | M1-M7, M8-M9 | met | met | met | met | sign-off routing |
 | Pins west, east, south; none north | as planned | 0 of 397 differ from Release 1.1 | 0 of 397 differ | 0 of 397 differ from Release 1.2 | 0 of 397 differ | checks/compare_pins.py, `[frozen]` |
 | Metal-only change | no cell added, moved, removed or resized | 0, 41 nets routed again | 0, 41 nets routed again | none: synthesized from the changed RTL | none | sign-off frozen (base layers) |
+| Leakage recovery of the 1.25 GHz grade | against Release 1.3's final DEF, cell masters alone changed, each to a slower flavour | none | none | 15,524 cells swapped, nothing else changed | 13,893 swapped, nothing else changed | checks/def_masters.py (`make GRADE=1250 check-recovery`) |
 | Timing views at the chip, SS and FF | no negative slack, every port timed | met | met | met | met | checks/chip_timing.py |
-| Timing views against the block | within 1 ps optimistic, 8 ps pessimistic | met | met | **fails at SS and TT** (setup on csr_awaddr up to +15.9 ps) | **fails at SS** (+8.0 ps) | checks/check_liberty.py |
+| Timing views against the block | within 1 ps optimistic, 8 ps pessimistic | met | met | **fails at SS and TT** (setup on csr_awaddr up to +15.5 ps; a fault of the view writer) | met (Release 1.3: failed at SS, +8.0 ps) | checks/check_liberty.py |
 | Literal throughput | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 (10.0 GB/s) | 8.00 | bench +test=workload |
 | Copy throughput | >= 7.9 B/cycle | 7.98 | 7.98 | 7.98 | 7.98 | bench +test=workload |
 | Mixed literals and matches | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 | 8.00 | bench +test=workload |
@@ -61,7 +64,7 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 | Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | same | same | same | sign-off mutants |
 | Scan chains | 8, full scan | 8 chains of 581 and 582, all shift | same | same | same | checks/scan_shift.py |
 | Cells | <= 50,000 (planned 25,000, doubled as a ceiling; Mataro-HB plan, section Size) | 26,363 in synthesis, 29,638 placed with 297 spare | 29,838 placed | 26,020 in synthesis, 29,591 placed with 297 spare | 29,917 placed | synthesis, sign-off size, placement |
-| Power, workload (leakage) | estimate | 54.2 mW (1.07 mW) | 54.0 mW (1.07 mW) | 60.4 mW (1.16 mW) | 60.4 mW (1.12 mW) | sign-off power, macros as for the IR drop |
+| Power, workload (leakage) | estimate | 54.2 mW (1.07 mW) | 54.0 mW (1.07 mW) | 59.9 mW (1.09 mW) | 60.2 mW (1.08 mW) | sign-off power, macros as for the IR drop |
 
 The synthesis counts are those of each grade's synthesis of the current RTL,
 sign-off's reference for equivalence; the 1.125 GHz layouts keep the
@@ -71,6 +74,60 @@ rest on a sum: sign-off adds the locked figure (2.0 mW at 1.125 GHz, 2.23 mW
 at 1.25 GHz) to each macro's own Liberty power, which the typical view
 charges on every clock edge. The block is a single level, so flat timing
 across a hierarchy has nothing to judge here.
+
+## Release 1.4
+
+Release 1.4 is commit RELEASE_COMMIT. It recovers the leakage of the
+1.25 GHz grade and changes nothing else: the RTL, bench, netlists of
+record, outline, rows, macros, pins and the 1.125 GHz grade (Release 1.2)
+are those of Release 1.3. The figures above are those of its release run
+(run record Release 1.4). What this release closed:
+
+- Where the SLVT cells sat. In Release 1.3 the base held 9,934 SLVT cells
+  against the revision's 4,908 on the same netlist, 7,610 of them on paths
+  with 60 ps or more of setup at SS: the setup repairs never gave a swap
+  back, and the base's global-route round kept 4,559 swaps where the
+  revision's found nothing to swap (run record Where the 1.25 GHz grade's
+  SLVT cells sit).
+- Leakage recovery. A last stage of the grade's flow (`9_recover`) swaps
+  cells of Release 1.3's routed layout to the same cell in a slower flavour,
+  SLVT to LVT and then LVT to RVT, where every path through them keeps 20
+  ps of setup at SS, every hold end keeps the 10.5 ps aim at FF in each mode
+  timed alone, and transitions stay under 290 ps. Clock-tree and spare
+  cells keep their masters. SLVT falls from 33.6% to 10.5% (base) and from
+  16.4% to 6.6% (revision), and the standard cells' leakage at TT from
+  0.120 to 0.051 mW and from 0.081 to 0.041 mW (at SS 100 C 0.846 to 0.396
+  and 0.612 to 0.339 mW). Setup at SS is +20.4 and +20.6 ps, hold at FF
+  +10.6 and +10.5 ps (run record Leakage recovery of the 1.25 GHz grade).
+- Nothing but masters changed. `make GRADE=1250 check-recovery` compares
+  Release 1.3's final DEF, which main still builds with its record's
+  checksums (`make check-release-1-3`), with the released one: cell masters
+  alone changed, each to a slower flavour; the comparison fails on a copy
+  with one cell moved. The input ports' hold stages run after the
+  recovery as checks and found nothing to pad.
+- The flow's path classes and final report read the extracted parasitics
+  before the constraints, as sign-off does, so the port budgets count
+  from the same mean clock arrival; the final report had read the
+  recovered base's token inputs 2.6 ps worse than sign-off. Paths into
+  clock gates' enables are a class of their own, and the plan names them
+  as what limits a faster grade.
+- The release run is one whole `make signoff` from a clean checkout.
+
+These items stay open or were found:
+
+- The Liberty check still fails on the recovered base's SS and TT views
+  (the setup of the AXI4-Lite write inputs up to 15.5 ps above the
+  block's own, over the 8 ps allowed a pessimistic view); the revision's
+  six views now pass. The cause was found in the view writer: on the
+  control registers' enable muxes its delay for the strobe input follows
+  the slow edge of the mux's hold-term input, where the timer uses the
+  strobe's own edge. No correct input removes it, so the check was not
+  changed and `make signoff` ends with it failing; `make
+  liberty-writer-case` shows it in 12 cells (run record Setup of the 1.25
+  GHz grade's views at the AXI4-Lite inputs). The views are pessimistic
+  only, and the chip-level timing of the views passes.
+- The items that Releases 1.3, 1.2, 1.1 and 1.0 left open stay open, but
+  for the base's SLVT share near the cap, which this release closed.
 
 ## Release 1.3
 

@@ -77,7 +77,7 @@ across a hierarchy has nothing to judge here.
 
 ## Release 1.4
 
-Release 1.4 is commit RELEASE_COMMIT. It recovers the leakage of the
+Release 1.4 is the commit that its release record names. It recovers the leakage of the
 1.25 GHz grade and changes nothing else: the RTL, bench, netlists of
 record, outline, rows, macros, pins and the 1.125 GHz grade (Release 1.2)
 are those of Release 1.3. The figures above are those of its release run

@@ -35,6 +35,14 @@ set db [ord::get_db]
 # The setup rule is 20 ps at SS. On the first recovered layouts sign-off read a path 0.1 ps below the
 # flow's timer, so the stage keeps half a picosecond more.
 set setup_floor 20.5                ;# ps at SS on every path through a swapped cell
+# The chip times the ports from the block's timing view, from the latest clock arrival of the view
+# rather than the block's mean, and with the writer's excess on the AXI4-Lite inputs. On the first
+# release build it read the revision's control inputs 27 ps below the block's own slack (-6.5 ps at
+# csr_awaddr[7]), so paths from and to the budgeted ports keep 50 ps.
+set port_floor 50.0                 ;# ps at SS on every path from or to a budgeted port
+# A port path already under that keeps its slack but for 1 ps, which the tree's loads can move with
+# no swapped cell on the path
+set port_give 1.0
 set hold_floor $eco_hold_margin     ;# ps at FF on every hold end, each mode alone
 set slew_ceiling 290.0              ;# ps at SS on every pin of a swapped cell's output net
 set batch_size [expr {[info exists ::env(BATCH)] ? $::env(BATCH) : 300}]
@@ -250,9 +258,13 @@ proc cell_of {pin} {
 }
 
 # Why a swapped cell breaks a rule, or the empty string
+proc floor_of {name} {
+  expr {[dict exists $::port_cells $name] ? $::port_floor : $::setup_floor}
+}
+
 proc broken_rule {name} {
   set slack [cell_slack $name]
-  if {$slack < $::setup_floor} {
+  if {$slack < [floor_of $name]} {
     return [list setup $slack]
   }
   set slew [output_slew $name]
@@ -329,7 +341,7 @@ proc setup_session {step} {
       set batch {}
       foreach candidate [lrange $candidates $first [expr {$first + $::batch_size - 1}]] {
         lassign $candidate name from to
-        if {[cell_slack $name] < $::setup_floor || [output_slew $name] >= $::slew_ceiling} {
+        if {[cell_slack $name] < [floor_of $name] || [output_slew $name] >= $::slew_ceiling} {
           continue
         }
         lappend batch $candidate
@@ -380,12 +392,13 @@ proc settle {names capacity_before} {
       }
     }
     if {![llength $broken]} {
-      set failing [failing_ends max $::setup_floor]
+      set failing [failing_setup_ends]
       if {![llength $failing]} {
         return
       }
-      lassign [lindex $failing 0] pin slack
-      set culprit [path_culprit max $pin]
+      lassign [lindex $failing 0] pin slack kind
+      set from [expr {$kind eq "_from_ports" ? [list -from $::port_inputs] : {}}]
+      set culprit [path_culprit max $pin $from]
       if {$culprit eq ""} {
         error [format "recover: setup end %s at %.2f ps in mode %s, and no swapped cell on its path" $pin $slack $::mode]
       }
@@ -416,9 +429,9 @@ proc settle {names capacity_before} {
 
 # ENDS
 # The slack of every end under the floor plus 30 ps, for max (setup) or min (hold) paths
-proc slack_ends {delay floor} {
+proc slack_ends {delay floor args} {
   set ends {}
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+  foreach path [find_timing_paths {*}$args -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
                   -slack_max [expr {$floor + 30}]] {
     set pin [get_full_name [$path pin]]
     set slack [expr {[$path slack] * 1e12}]
@@ -430,30 +443,46 @@ proc slack_ends {delay floor} {
 }
 
 # Ends under the floor, or under their slack before the recovery where that was lower, worst first
-proc failing_ends {delay floor} {
+proc failing_ends {delay floor {kind {}} args} {
   set failing {}
-  dict for {pin slack} [slack_ends $delay $floor] {
+  set key [string cat $delay $kind]
+  dict for {pin slack} [slack_ends $delay $floor {*}$args] {
     set limit $floor
-    if {[dict exists $::ends_before $delay $pin] && [dict get $::ends_before $delay $pin] < $limit} {
-      set limit [dict get $::ends_before $delay $pin]
+    set give 0.01
+    if {[dict exists $::ends_before $key $pin] && [dict get $::ends_before $key $pin] < $limit} {
+      set limit [dict get $::ends_before $key $pin]
+      if {$kind ne ""} {
+        set give $::port_give
+      }
     }
-    if {$slack < $limit - 0.01} {
-      lappend failing [list $pin $slack]
+    if {$slack < $limit - $give} {
+      lappend failing [list $pin $slack $kind]
     }
   }
   lsort -real -index 1 $failing
+}
+
+# Setup ends under their floor: every end, and the ends of paths from and to the budgeted ports
+proc failing_setup_ends {} {
+  concat [failing_ends max $::setup_floor] \
+    [failing_ends max $::port_floor _from_ports -from $::port_inputs] \
+    [failing_ends max $::port_floor _to_ports -to $::port_outputs]
 }
 
 # The swapped cell to take back for a failing end: its register, whose setup and hold times belong
 # to its flavour, else the swapped cell that saves least among the path's cells, the loads of its
 # nets, whose pin capacitance sets the drivers' speed, and the registers on the clock nets of its two
 # ends, whose clock pins load the tree.
-proc path_culprit {delay pin} {
+proc path_culprit {delay pin {from {}}} {
   set name [cell_of $pin]
   if {[dict exists $::swaps $name]} {
     return $name
   }
-  set path [lindex [find_timing_paths -path_delay $delay -to [sta::find_pin $pin]] 0]
+  set target [sta::find_pin $pin]
+  if {$target eq "NULL"} {
+    set target [get_ports -quiet [string map {[ \\[ ] \\]} $pin]]
+  }
+  set path [lindex [find_timing_paths {*}$from -path_delay $delay -to $target] 0]
   set points [$path points]
   set suspects {}
   foreach point $points {
@@ -466,7 +495,11 @@ proc path_culprit {delay pin} {
       }
     }
   }
-  foreach register [list [[[lindex $points 0] pin] instance] [instance $name]] {
+  set registers [list [[[lindex $points 0] pin] instance]]
+  if {$name ne ""} {
+    lappend registers [instance $name]
+  }
+  foreach register $registers {
     foreach clock_pin [get_pins -quiet -of_objects $register] {
       if {![sta::is_clock $clock_pin]} {
         continue
@@ -533,8 +566,22 @@ proc apply_swaps {} {
 }
 set register_room 8.0               ;# ps of hold room a register needs beyond the aim before it is tried
 
+# The budgeted ports, and the cells on their paths up to the first register
+set port_inputs [lmap port [all_inputs -no_clocks] {
+  expr {[regexp {^(scan_|rst_n$|ctl_rst_n$)} [get_full_name $port]] ? [continue] : $port}
+}]
+set port_outputs [lmap port [all_outputs] {
+  expr {[string match scan_out* [get_full_name $port]] ? [continue] : $port}
+}]
+set port_cells {}
+foreach inst [concat [get_fanout -from $port_inputs -flat -only_cells] [get_fanin -to $port_outputs -flat -only_cells]] {
+  dict set port_cells [get_full_name $inst] 1
+}
+
 # The ends of the stage's input, before any swap
-set ends_before [dict create max [slack_ends max $setup_floor] min {}]
+set ends_before [dict create max [slack_ends max $setup_floor] \
+  max_from_ports [slack_ends max $port_floor -from $port_inputs] \
+  max_to_ports [slack_ends max $port_floor -to $port_outputs] min {}]
 if {$role eq "hold"} {
   dict set ends_before min [slack_ends min $hold_floor]
 }

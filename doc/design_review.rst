@@ -630,7 +630,7 @@ named.
        recovery).
      - Run records Where the 1.25 GHz grade's SLVT cells sit and Leakage
        recovery of the 1.25 GHz grade; the floorplan check's SLVT share:
-       10.5% and 6.6%, from 33.6% and 16.4%
+       10.6% and 6.6%, from 33.6% and 16.4%
    * - 1.3-R4
      - The grade's worst setup paths run from the staging register's
        ``present`` flags into the enable of ``clockgate$_3``, 20 stages and

@@ -47,7 +47,9 @@ the implant obstructions, and its Liberty views and SDC in the timing and
 in the reference registers of the port budgets. A chip that was timed with
 Release 1.3's views (commit 46a1f89) must take Release 1.4's: the block's
 own setup at SS fell from +24.0 to +20.4 ps (base) and from +24.5 to +20.6
-ps (revision), and every path class now ends between +20 and +29 ps at SS.
+ps (revision). The paths from and to the ports kept 50 ps, or their
+Release 1.3 slack where that was lower, and the chip-level timing of the
+views passes with +3.9 ps at least (the revision's ``out_tready`` at SS).
 The 1.125 GHz grade's views in ``release/base`` and ``release/strip`` are
 Release 1.2's, unchanged.
 
@@ -81,10 +83,10 @@ Figure                     1.125 base   1.125 rev.   1.25 base     1.25 rev.    
 power, workload, TT        54.2 mW      54.0 mW      60.4 mW       60.4 mW       59.9 mW       60.2 mW
 leakage of the block, TT   1.07 mW      1.07 mW      1.16 mW       1.12 mW       1.09 mW       1.08 mW
 standard cells, TT         0.039 mW     0.041 mW     0.120 mW      0.081 mW      0.051 mW      0.041 mW
-standard cells, SS 100 C   0.355 mW     0.369 mW     0.846 mW      0.612 mW      0.396 mW      0.339 mW
+standard cells, SS 100 C   0.355 mW     0.369 mW     0.846 mW      0.612 mW      0.397 mW      0.339 mW
 eight macros, any corner   1.031 mW     1.031 mW     1.031 mW      1.031 mW      1.031 mW      1.031 mW
 static drop, worst rail    0.67%        0.71%        0.74%         0.79%         0.74%         0.79%
-SLVT share of cells        2.3%         2.7%         33.6%         16.4%         10.5%         6.6%
+SLVT share of cells        2.3%         2.7%         33.6%         16.4%         10.6%         6.6%
 =========================  ===========  ===========  ============  ============  ============  ============
 
 The macros are charged 2.23 mW each at 1.25 GHz instead of 2.0 (46.2 mW of

@@ -966,7 +966,12 @@ built. The rule for a swap:
   and 5 ps for the spread between the flow's timer and sign-off and for
   later metal changes (the stage keeps 20.5 ps, since sign-off read one
   path 0.1 ps below the flow). A cell on a path already under that is not
-  touched;
+  touched. Paths from and to the budgeted ports (tokens, ``ctl_phase``, the
+  output stream, AXI4-Lite and ``irq``) keep 50 ps: the chip times them from
+  the timing view, which counts from the latest clock arrival of the block
+  rather than its mean and carries the writer's excess on the AXI4-Lite
+  inputs, and on the first release build it read the revision's control
+  inputs 27 ps below the block's own slack (-6.5 ps);
 - every hold end at FF keeps the hold round's 10.5 ps aim in each mode,
   scan links and input ports included, each mode timed alone with the
   parasitics read before the constraints, as sign-off times it. A register
@@ -984,25 +989,27 @@ would pad, since a hold buffer would add a cell and not see setup at SS.
 ===========================================  ==============  ==============
 Figure (``make GRADE=1250 vt-census``)       Base            Revision
 ===========================================  ==============  ==============
-SLVT share, Release 1.3 to 1.4               33.6% to 10.5%  16.4% to 6.6%
-SLVT cells on paths under 60 ps at SS        2,324 to 3,109  2,282 to 1,979
+SLVT share, Release 1.3 to 1.4               33.6% to 10.6%  16.4% to 6.6%
+SLVT cells on paths under 60 ps at SS        2,324 to 3,115  2,282 to 1,985
 SLVT cells on paths with 60 ps or more       7,610 to 12     2,626 to 4
-LVT / RVT logic cells after                  9,892 / 15,160  10,439 / 16,064
+LVT / RVT logic cells after                  9,901 / 15,145  10,463 / 16,034
 standard-cell leakage, TT                    0.120 to 0.051  0.081 to 0.041
                                              mW              mW
-standard-cell leakage, SS 100 C              0.846 to 0.396  0.612 to 0.339
+standard-cell leakage, SS 100 C              0.846 to 0.397  0.612 to 0.339
                                              mW              mW
 eight macros, typical view, every corner     1.031 mW        1.031 mW
 ===========================================  ==============  ==============
 
-The classes now share one floor. Setup at SS in the flow's timer, parasitics
-read first (``make GRADE=1250 path-classes``), base and revision: pending
-flags into the sequencer +28.8 and +26.4 ps, bank register to ``hb_stage``
-+51.0 and +41.1 ps, every other class between +20.6 and +25.7 ps. Sign-off
+The classes between registers now share one floor. Setup at SS in the
+flow's timer, parasitics read first (``make GRADE=1250 path-classes``), base
+and revision: pending flags into the sequencer +28.6 and +26.4 ps, bank
+register to ``hb_stage`` +51.0 and +41.1 ps, input ports +40.1 and +25.8 ps,
+output ports +51.7 and +49.8 ps, control clock +50.7 and +50.2 ps, every
+other class between +20.5 and +28.0 ps. Sign-off
 reads +20.4 and +20.6 ps at SS and +10.6 and +10.5 ps of hold at FF (run
 record Leakage recovery of the 1.25 GHz grade). A later change on the
-grade therefore finds about 5 ps of setup above the 15 ps margin on every
-class, and SLVT left for speed on all but 10.5% and 6.6% of the cells.
+grade therefore finds about 5 ps of setup above the 15 ps margin on most
+classes, and SLVT left for speed on all but 10.6% and 6.6% of the cells.
 
 What limits a faster grade. The worst paths of Release 1.3 ran from the
 staging register's ``present`` flags into the enable of ``clockgate$_3``:

@@ -35,7 +35,10 @@ and spare cells are never tried. A swap stands only if, after it:
 - every path through the cell keeps 20 ps of setup at SS. The stage uses
   20.5 ps, since on its first run sign-off read one path 0.1 ps below the
   flow's timer (19.9 ps). Every setup end also keeps the floor, which
-  catches a path slowed through the lower pin capacitance of a swapped load;
+  catches a path slowed through the lower pin capacitance of a swapped load.
+  Paths from and to the budgeted ports (all inputs and outputs but the
+  clock, resets and scan ports) keep 50 ps, or their Release 1.3 slack less
+  1 ps where that was lower, for the chip's timing of the views (below);
 - every hold end at FF keeps the hold round's 10.5 ps aim in each mode, or
   its slack before the recovery where that was lower;
 - every pin of the cell's output nets, its own output included, stays under
@@ -60,15 +63,15 @@ What the stage did
 ==============================  ===============  ===============
 Step (``9_recover.log``)        Base             Revision
 ==============================  ===============  ===============
-SLVT to LVT: tried / kept       9,933 / 7,200    4,906 / 3,083
-LVT to RVT: tried / kept        19,290 / 11,038  20,512 / 11,935
-taken back for setup            11,684           10,850
-(of them, at a setup end)       (729)            (447)
+SLVT to LVT: tried / kept       9,927 / 7,192    4,900 / 3,079
+LVT to RVT: tried / kept        19,255 / 11,017  20,481 / 11,909
+taken back for setup            11,664           10,849
+(of them, at a setup end)       (711)            (445)
 taken back for transition       6                4
 taken back for hold             1                1
-cells swapped in the end        15,524           13,893
-registers among them            2,081            2,246
-hold buffers among them         405              535
+cells swapped in the end        15,497           13,867
+registers among them            2,066            2,235
+hold buffers among them         401              537
 ==============================  ===============  ===============
 
 The two hold take-backs were inverters (RVT to LVT) on the output nets of
@@ -81,13 +84,13 @@ The comparison of the DEFs (``make check-recovery``):
 
 .. code-block:: text
 
-   base:     masters changed: 15524 (SLVT to LVT 4794, LVT to RVT 8711, SLVT to RVT 2019)
-   revision: masters changed: 13893 (SLVT to LVT 2246, LVT to RVT 10968, SLVT to RVT 679)
+   base:     masters changed: 15497 (SLVT to LVT 4782, LVT to RVT 8690, SLVT to RVT 2025)
+   revision: masters changed: 13867 (SLVT to LVT 2250, LVT to RVT 10948, SLVT to RVT 669)
    def_masters PASS: no difference besides cell masters changed to another flavour of the same cell
    with one cell moved: components moved: 1 (exit 1)
 
 The input ports' checks found nothing to pad: the worst input at FF reads
-20.4 ps (functional) and 18.4 ps (shift) in the base, 15.5 and 15.3 ps in the
+20.4 ps (functional) and 18.3 ps (shift) in the base, 14.3 and 14.4 ps in the
 revision, against the 10.5 ps aim. Seen to fail: run on the revision's
 extracted base layers before Release 1.3's port stages (``9_eco``), the
 functional check stopped with ``port hold: tok_data[6] at 9.4 ps in mode
@@ -119,6 +122,29 @@ guard: the transition rule read the pins that the net drives and not the
 driving pin. The stage now reads the driving pin too, and keeps 20.5 ps of
 setup in its own timer.
 
+The first release build (run record Release 1.4) then failed the
+chip-level timing of the revision's views at SS: control inputs -6.46 ps at
+``csr_awaddr[7]`` (16 pins) and ``out_tready`` -0.60 ps, against +144 ps
+and more in Release 1.3. The stage had taken every port path down to the
+20.5 ps floor, and the chip check, which counts the port budgets from the
+view's latest clock arrival instead of the block's mean and reads the
+writer's excess on the AXI4-Lite inputs, lies up to 27 ps below the
+block's own slack there. Paths from and to the budgeted ports now keep 50
+ps. The chip check then passes (``make GRADE=1250 check-chip-timing``, worst
+setup at SS in ps):
+
+=============  ============  ============  ============  ============
+Class          Base, 1.3     Base, 1.4     Rev., 1.3     Rev., 1.4
+=============  ============  ============  ============  ============
+tokens in      +43.3         +34.5         +64.7         +37.9
+stream ready   (not kept)    +19.6         (not kept)    +3.9
+control in     +164.4        +28.8         +144.0        +23.3
+=============  ============  ============  ============  ============
+
+The revision's ``out_tready`` path had 26.5 ps in the block in Release 1.3
+and keeps 25.8 ps, so its +3.9 ps at the chip is about what Release 1.3 gave
+there; the record of Release 1.3 kept only the classes above.
+
 Results
 -------
 
@@ -129,12 +155,12 @@ build of this stage):
 =================================  =================  =================
 Figure                             Base               Revision
 =================================  =================  =================
-SLVT share                         33.6% to 10.5%     16.4% to 6.6%
-SLVT / LVT / RVT logic cells       3,121 / 9,892 /    1,983 / 10,439 /
-                                   15,160             16,064
-cell leakage, TT                   0.1199 to 0.0505   0.0806 to 0.0412
+SLVT share                         33.6% to 10.6%     16.4% to 6.6%
+SLVT / LVT / RVT logic cells       3,127 / 9,901 /    1,989 / 10,463 /
+                                   15,145             16,034
+cell leakage, TT                   0.1199 to 0.0506   0.0806 to 0.0413
                                    mW                 mW
-cell leakage, SS 100 C             0.8455 to 0.3959   0.6119 to 0.3385
+cell leakage, SS 100 C             0.8455 to 0.3965   0.6119 to 0.3393
                                    mW                 mW
 macros, typical view               1.0312 mW          1.0312 mW
 setup at SS, sign-off              +24.0 to +20.4 ps  +24.5 to +20.6 ps
@@ -154,22 +180,24 @@ SLVT cells left, by the class of their worst setup path at SS:
 Class                              Base    Revision
 =================================  ======  ========
 SRAM to bank register              24      18
-near-buffer select into hb_stage   761     362
-input ports                        2       3
-clock gate enable                  90      127
-other paths                        2,232   1,469
+near-buffer select into hb_stage   767     362
+input ports                        5       5
+output ports                       4       0
+clock gate enable                  104     130
+other paths                        2,211   1,470
 no path under 60 ps                12      4
 =================================  ======  ========
 
-Nearly all of them (2,634 and 1,861) sit on paths between 20 and 30 ps,
+Nearly all of them (2,634 and 1,864) sit on paths between 20 and 30 ps,
 where a slower flavour would take the path under the floor. The near-buffer
 select class gained SLVT cells by class: cells of paths with more slack
 moved to RVT, which left these paths as the worst through their SLVT cells.
 
-Every path class ends between +20.6 and +28.8 ps at SS in the flow's timer
-(``make GRADE=1250 path-classes``, parasitics read first), against +23.5 to
-+192 ps before; the classes now share one floor, so none of them keeps the
-slack that the control clock and the bank register had.
+In the flow's timer (``make GRADE=1250 path-classes``, parasitics read
+first) every class of paths between registers ends between +20.5 and +28.6
+ps at SS, but for the bank register into ``hb_stage`` (+51.0 and +41.1 ps);
+the input ports end at +40.1 and +25.8 ps, the output ports at +51.7 and
++49.8 ps, and the control clock at +50.7 and +50.2 ps.
 
 Transitions. The flow's timer reads the same worst data pins before and
 after, on cells that the stage did not touch (326.0 ps base, 324.6 ps

@@ -37,7 +37,7 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 | Core clock | 1.125 GHz (0.8889 ns); 1.25 GHz (0.800 ns) for the faster grade | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | the grade's constraints |
 | Setup, core clock, SS | >= 0 (plan: 15 ps margin; 1.25 GHz recovery: 20 ps) | +51.8 ps | +26.3 ps | +20.4 ps | +20.6 ps | sign-off slack |
 | Hold, FF, both modes (8 ps uncertainty) | >= 0 (plan: 10 ps margin) | +10.6 ps | +10.6 ps | +10.6 ps | +10.5 ps | sign-off slack |
-| Setup, scan shift 100 MHz, SS | >= 0 | +5.39 ns | +5.38 ns | +5.34 ns | +5.34 ns | sign-off slack |
+| Setup, scan shift 100 MHz, SS | >= 0 | +5.39 ns | +5.38 ns | +5.37 ns | +5.37 ns | sign-off slack |
 | Insertion delay, core / control, SS | <= 350 / 420 ps | 251.0 / 244.3 ps | 255.7 / 250.6 ps | 252.0 / 244.3 ps | 267.5 / 253.9 ps | checks/check_clock.py |
 | Skew with SRAM pins, SS | <= 80 ps | 51.2 ps | 48.6 ps | 47.5 ps | 58.8 ps | checks/check_clock.py |
 | SRAM clock lead, SS / FF | 1.125 GHz: >= 10 ps at FF; 1.25 GHz: 35 to 39 ps at SS, 10 to 20 ps at FF | 38.8 / 16.7 ps | 38.4 / 17.0 ps | 36.2 / 16.1 ps | 37.9 / 16.5 ps | checks/check_clock.py |
@@ -45,15 +45,15 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 | Utilization, routed | <= 49.5% / 55% | 48.6% | 54.2% | 48.6% | 54.4% | checks/check_floorplan.py |
 | Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | 41,914.8 um2 | 40,953.0 um2 | sign-off goals |
 | Static IR drop per rail | <= 3% | 0.67% | 0.71% | 0.74% | 0.79% | sign-off ir, each macro at its Liberty power plus the locked 2.0 / 2.23 mW |
-| SLVT share of cells | <= 35% (1.25 GHz recovery: <= 16.4%) | 2.3% | 2.7% | 10.5% (Release 1.3: 33.6%) | 6.6% (16.4%) | checks/check_floorplan.py |
+| SLVT share of cells | <= 35% (1.25 GHz recovery: <= 16.4%) | 2.3% | 2.7% | 10.6% (Release 1.3: 33.6%) | 6.6% (16.4%) | checks/check_floorplan.py |
 | Standard-cell leakage, TT | below Release 1.3 (1.25 GHz) | 0.039 mW | 0.041 mW | 0.051 mW (Release 1.3: 0.120) | 0.041 mW (0.081) | `make vt-census` |
-| Standard-cell leakage, SS 100 C | below Release 1.3 (1.25 GHz) | 0.355 mW | 0.369 mW | 0.396 mW (Release 1.3: 0.846) | 0.339 mW (0.612) | `make vt-census` |
+| Standard-cell leakage, SS 100 C | below Release 1.3 (1.25 GHz) | 0.355 mW | 0.369 mW | 0.397 mW (Release 1.3: 0.846) | 0.339 mW (0.612) | `make vt-census` |
 | DRC markers beyond a stock block | 0 | 0 | 0 | 0 | 0 | sign-off drc |
 | LVS (traced, no device deck in the kit) | pass | pass | pass | pass | pass | sign-off lvs |
 | Signal layers, power layers | M1-M7, M8-M9 | met | met | met | met | sign-off routing |
 | Pins west, east, south; none north | as planned | 0 of 397 differ from Release 1.1 | 0 of 397 differ | 0 of 397 differ from Release 1.2 | 0 of 397 differ | checks/compare_pins.py, `[frozen]` |
 | Metal-only change | no cell added, moved, removed or resized | 0, 41 nets routed again | 0, 41 nets routed again | none: synthesized from the changed RTL | none | sign-off frozen (base layers) |
-| Leakage recovery of the 1.25 GHz grade | against Release 1.3's final DEF, cell masters alone changed, each to a slower flavour | none | none | 15,524 cells swapped, nothing else changed | 13,893 swapped, nothing else changed | checks/def_masters.py (`make GRADE=1250 check-recovery`) |
+| Leakage recovery of the 1.25 GHz grade | against Release 1.3's final DEF, cell masters alone changed, each to a slower flavour | none | none | 15,497 cells swapped, nothing else changed | 13,867 swapped, nothing else changed | checks/def_masters.py (`make GRADE=1250 check-recovery`) |
 | Timing views at the chip, SS and FF | no negative slack, every port timed | met | met | met | met | checks/chip_timing.py |
 | Timing views against the block | within 1 ps optimistic, 8 ps pessimistic | met | met | **fails at SS and TT** (setup on csr_awaddr up to +15.5 ps; a fault of the view writer) | met (Release 1.3: failed at SS, +8.0 ps) | checks/check_liberty.py |
 | Literal throughput | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 (10.0 GB/s) | 8.00 | bench +test=workload |
@@ -93,10 +93,12 @@ are those of Release 1.3. The figures above are those of its release run
   cells of Release 1.3's routed layout to the same cell in a slower flavour,
   SLVT to LVT and then LVT to RVT, where every path through them keeps 20
   ps of setup at SS, every hold end keeps the 10.5 ps aim at FF in each mode
-  timed alone, and transitions stay under 290 ps. Clock-tree and spare
-  cells keep their masters. SLVT falls from 33.6% to 10.5% (base) and from
+  timed alone, and transitions stay under 290 ps; paths from and to the
+  budgeted ports keep 50 ps, since the chip's timing of the views reads
+  them up to 27 ps below the block's own. Clock-tree and spare
+  cells keep their masters. SLVT falls from 33.6% to 10.6% (base) and from
   16.4% to 6.6% (revision), and the standard cells' leakage at TT from
-  0.120 to 0.051 mW and from 0.081 to 0.041 mW (at SS 100 C 0.846 to 0.396
+  0.120 to 0.051 mW and from 0.081 to 0.041 mW (at SS 100 C 0.846 to 0.397
   and 0.612 to 0.339 mW). Setup at SS is +20.4 and +20.6 ps, hold at FF
   +10.6 and +10.5 ps (run record Leakage recovery of the 1.25 GHz grade).
 - Nothing but masters changed. `make GRADE=1250 check-recovery` compares

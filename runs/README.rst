@@ -76,6 +76,10 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `recovery_1250`_  strip    recovered, first    +19.9   0       +10.6    0         0    4,607     187.49 x 218.43
 `recovery_1250`_  base     sign-off, 1.4       +20.4   0       +10.6    0         0    4,570     187.49 x 223.56
 `recovery_1250`_  strip    sign-off, 1.4       +20.6   0       +10.5    0         0    4,607     187.49 x 218.43
+`release_1_4`_    base     release, failed     +20.4   0       +10.6    0         0    4,570     187.49 x 223.56
+`release_1_4`_    strip    release, failed     +20.6   0       +10.5    0         0    4,604     187.49 x 218.43
+`release_1_4`_    base     sign-off, 1.25 GHz  +20.4   0       +10.6    0         0    4,570     187.49 x 223.56
+`release_1_4`_    strip    sign-off, 1.25 GHz  +20.6   0       +10.5    0         0    4,604     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -156,3 +160,4 @@ the `release_1_2`_ layouts.
 .. _release_1_3: release_1_3.rst
 .. _slvt_1250: slvt_1250.rst
 .. _recovery_1250: leakage_recovery_1250.rst
+.. _release_1_4: release_1_4.rst

@@ -25,11 +25,11 @@ mataro_hb_1250,core_area_um2,39811.6
 mataro_hb_1250,die_area_um2,41914.8
 mataro_hb_1250,excepted_endpoints,20
 mataro_hb_1250,exceptions,6
-mataro_hb_1250,hold_slack_ns,0.010541
+mataro_hb_1250,hold_slack_ns,0.010553
 mataro_hb_1250,max_delays_ns,0.8
 mataro_hb_1250,period_ns,0.8
-mataro_hb_1250,power_mw,60.3677
-mataro_hb_1250,setup_slack_ns,0.023991
+mataro_hb_1250,power_mw,59.8859
+mataro_hb_1250,setup_slack_ns,0.020412
 mataro_hb_1250,synth_cells,26020
 mataro_hb_1250,timed_endpoints,21192
 mataro_hb_1250,wire_length_um,314230
@@ -42,11 +42,11 @@ mataro_hb_1250_strip,core_area_um2,38871.9
 mataro_hb_1250_strip,die_area_um2,40953
 mataro_hb_1250_strip,excepted_endpoints,20
 mataro_hb_1250_strip,exceptions,6
-mataro_hb_1250_strip,hold_slack_ns,0.010565
+mataro_hb_1250_strip,hold_slack_ns,0.010503
 mataro_hb_1250_strip,max_delays_ns,0.8
 mataro_hb_1250_strip,period_ns,0.8
-mataro_hb_1250_strip,power_mw,60.4495
-mataro_hb_1250_strip,setup_slack_ns,0.024476
+mataro_hb_1250_strip,power_mw,60.1548
+mataro_hb_1250_strip,setup_slack_ns,0.02057
 mataro_hb_1250_strip,synth_cells,26020
 mataro_hb_1250_strip,timed_endpoints,21192
 mataro_hb_1250_strip,wire_length_um,319832

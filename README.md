@@ -17,12 +17,13 @@ The picture is the routed base of Release 1.2, the 1.125 GHz grade.
 
 ## Targets and results
 
-Figures come from the release run of Release 1.3: `make signoff` from a
-clean checkout of the release commit, built at 8 threads, then `signoff run
---record` and `--release` of all four configurations on the same build
-(run record Release 1.3, which also gives the two faults that the first
-`make signoff` met: a full disk and the grade's synthesis not built). The 1.125 GHz grade's layouts there are Release 1.2's, rebuilt
-with the checksums of its record. The 1.25 GHz grade's targets are the
+Figures come from the release run of Release 1.4: one whole `make -j2
+signoff` from a clean checkout of the release commit with an empty build
+folder, at the flow's pinned 8 threads, then `signoff run --record` and
+`--release` of all four configurations on the same build (run record
+Release 1.4, which also gives the first release build, whose chip-level
+timing of the grade's revision failed). The 1.125 GHz grade's layouts
+there are Release 1.2's, rebuilt with the checksums of its record. The 1.25 GHz grade's targets are the
 specification's with the clock changed: core clock 1.25 GHz (0.800 ns),
 control clock 625 MHz, the maximum delay 0.800 ns and 2.23 mW for each
 active macro in the IR drop (the grade's limits, `mataro_hb_1250`); every
@@ -77,7 +78,7 @@ across a hierarchy has nothing to judge here.
 
 ## Release 1.4
 
-Release 1.4 is the commit that its release record names. It recovers the leakage of the
+Release 1.4 is commit 6694661. It recovers the leakage of the
 1.25 GHz grade and changes nothing else: the RTL, bench, netlists of
 record, outline, rows, macros, pins and the 1.125 GHz grade (Release 1.2)
 are those of Release 1.3. The figures above are those of its release run
@@ -113,7 +114,13 @@ are those of Release 1.3. The figures above are those of its release run
   recovered base's token inputs 2.6 ps worse than sign-off. Paths into
   clock gates' enables are a class of their own, and the plan names them
   as what limits a faster grade.
-- The release run is one whole `make signoff` from a clean checkout.
+- The release run is one whole `make -j2 signoff` from a clean checkout of
+  6694661 with an empty build folder: 84 min 52 s, all four configurations
+  SIGNOFF PASS, exit status 2 from the listed Liberty miss alone, then
+  `--record` and `--release` of the four (run record Release 1.4). A first
+  whole run, of 654c3d5, found the revision's chip-level timing failing
+  after the recovery (control inputs -6.46 ps at SS); the recovery now keeps
+  50 ps on the port paths, and the run was made again.
 
 These items stay open or were found:
 

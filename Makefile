@@ -464,12 +464,14 @@ check-chip-timing: checks/chip_timing.py checks/chip_timing.tcl
 
 # SIGN-OFF
 # Builds the layouts of both grades from the sources, then runs every check and fails at the end if
-# any failed. Release 1.2's rebuilt base layers and final layouts are compared with its record.
+# any failed. Release 1.2's rebuilt base layers and final layouts, Release 1.3's layouts that the
+# leakage recovery starts from, and Release 1.4's recovered layouts are compared with their records.
 signoff:
 	@status=0; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; done; \
 	$(MAKE) --no-print-directory check-release-1-2 || status=1; \
 	$(MAKE) --no-print-directory check-release-1-3 || status=1; \
+	$(MAKE) --no-print-directory check-release-1-4 || status=1; \
 	$(MAKE) --no-print-directory sram-model-check || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	exit $$status
@@ -498,7 +500,11 @@ check-release-1-2:
 check-release-1-3:
 	$(MAKE) --no-print-directory GRADE=1250 layout
 	sha256sum -c release/release_1_3_input.sha256
-.PHONY: signoff signoff-grade check-release-1-2 check-release-1-3
+# Release 1.4's final DEF and GDS of the 1.25 GHz grade, the recovered layouts, against its record
+check-release-1-4:
+	$(MAKE) --no-print-directory GRADE=1250 layout
+	sha256sum -c release/release_1_4.sha256
+.PHONY: signoff signoff-grade check-release-1-2 check-release-1-3 check-release-1-4
 
 # PICTURE
 layout-picture: runs/mataro_hb_base_placed.png doc/mataro_hb_layout.png

@@ -48,7 +48,7 @@ netlist-of-record: $(SYNTH_NETLIST)
 	@test -z "$$(git status --porcelain -- $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(SDC))" \
 	  || { echo "netlist-of-record: the RTL or synthesis inputs differ from the commit"; exit 1; }
 	mkdir -p $(dir $(RECORD_NETLIST))
-	{ echo "// Netlist of record: make netlist-of-record$(if $(GRADE_PATH), GRADE=$(GRADE)) (synthesis by tools/synth.tcl with $(SDC)) of the RTL at commit $$(git rev-parse --short HEAD)"; \
+	{ echo "// Netlist of record: make netlist-of-record$(if $(GRADE_PATH), GRADE=$(GRADE))$(if $(filter-out $(NETLIST),$(RECORD_NETLIST)), RECORD_NETLIST=$(RECORD_NETLIST)) (synthesis by tools/synth.tcl with $(SDC)) of the RTL at commit $$(git rev-parse --short HEAD)"; \
 	  sed '1{/^\/\* generated-by: gatesyn /d}' $<; } > $(RECORD_NETLIST)
 
 .PHONY: synth equiv synth-depth netlist-of-record

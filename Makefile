@@ -48,7 +48,7 @@ define stage
 	@{ echo "variant $*"; sha256sum $^; } > $@.new
 	@if cmp -s $@.new $@ && [ -f $(@D)/$(or $(2),$(1)).odb ]; then rm $@.new; touch $@; else \
 	  echo "$(1) $*"; \
-	  LAYOUT_DIR=$(@D) VARIANT=$* NETLIST=$(NETLIST) SDC=$(SDC) $(PNR) flow/$(1).tcl $(@D)/$(1).log \
+	  LAYOUT_DIR=$(@D) VARIANT=$* NETLIST=$(NETLIST) SDC=$(SDC) $(PNR) $(or $(3),flow/$(1).tcl) $(@D)/$(1).log \
 	    || { rm -f $@.new; tail -n 30 $(@D)/$(1).log; exit 1; }; \
 	  mv $@.new $@; fi
 endef
@@ -67,7 +67,7 @@ $(LAYOUT)/%/4_scan.key: $(LAYOUT)/%/3_pdn.key flow/4_scan.tcl
 $(LAYOUT)/%/5_place.key: $(LAYOUT)/%/4_scan.key flow/5_place.tcl flow/spare_cells.tcl flow/scan_stitch.py $(SDC)
 	$(call stage,5_place)
 $(LAYOUT)/strip/5_place.key: $(LAYOUT)/base/5_place.key
-$(LAYOUT)/%/6_cts.key: $(LAYOUT)/%/5_place.key $(TIMING_COMMON) flow/6_cts.tcl flow/scan_stitch.py
+$(LAYOUT)/%/6_cts.key: $(LAYOUT)/%/5_place.key $(TIMING_COMMON) flow/6_cts.tcl flow/cts_scan.tcl flow/scan_stitch.py
 	$(call stage,6_cts)
 $(LAYOUT)/strip/6_cts.key: $(LAYOUT)/base/6_cts.key
 $(LAYOUT)/%/7_groute.key: $(LAYOUT)/%/6_cts.key $(TIMING_COMMON) flow/7_groute.tcl
@@ -113,6 +113,8 @@ $(LAYOUT)/%/10_metal.key: $(LAYOUT)/%/base_layers.def $(LAYOUT)/%/10_equiv.ok $(
 	  || { rm -f $@; echo "10_metal $*: its connections before routing are not the proved ones"; exit 1; }
 	@grep '^metal change' $(@D)/10_metal.log
 
+PORTS_HOLD := flow/ports_hold.tcl flow/eco_round.tcl flow/reports.tcl flow/channel_blockages.tcl tools/pnr_hooks.tcl
+
 # The final layout: the metal change on the base layers where the grade carries one, else the base
 # layers themselves.
 ifeq ($(METAL_CHANGE),1)
@@ -122,7 +124,6 @@ else
 # Without a metal change the last two stages pad the hold of the paths from the input ports, in the
 # functional mode and then in scan shift, each timed alone as sign-off times it (flow/ports_hold.tcl),
 # on the extracted base layers.
-PORTS_HOLD := flow/ports_hold.tcl flow/eco_round.tcl flow/reports.tcl flow/channel_blockages.tcl tools/pnr_hooks.tcl
 $(LAYOUT)/%/9_ports_func.key: $(LAYOUT)/%/base_layers_extract.key flow/9_ports_func.tcl $(PORTS_HOLD) $(SDC) constraints/func.sdc
 	$(call stage,9_ports_func)
 $(LAYOUT)/%/9_ports_func_extract.key: $(LAYOUT)/%/9_ports_func.key flow/extract.tcl flow/settings.tcl
@@ -163,6 +164,67 @@ $(LAYOUT)/%/final.key: $(LAYOUT)/%/9_ports_check_func.key $(LAYOUT)/%/9_ports_ch
 	cp $(@D)/9_recover.v $(@D)/final.v
 	@sha256sum $(@D)/final.def $(@D)/final.v > $@
 endif
+
+# NARROW DERIVATIVE
+# mataro_hb_narrow: the 1.125 GHz block in an outline at most 100 um wide, its banks in two rows of
+# four north and south of the band. It is laid out from a netlist of record of its own, with its own
+# floorplan and clock tree stages; the other stages are the base's. Its final layout is the base
+# layers with the input ports' hold stages of the 1.25 GHz grade, and carries no metal change.
+NARROW := build/narrow
+NARROW_NETLIST := netlist/mataro_hb_narrow.v
+NARROW_SDC := constraints/func.sdc
+$(NARROW)/%: NETLIST = $(NARROW_NETLIST)
+$(NARROW)/%: SDC = $(NARROW_SDC)
+$(NARROW)/1_floorplan.key: build/%/1_floorplan.key: $(NARROW_NETLIST) $(FLOW_COMMON) flow/floorplan.py \
+  flow/1_floorplan_narrow.tcl
+	$(call stage,1_floorplan,,flow/1_floorplan_narrow.tcl)
+$(NARROW)/2_pins.key: build/%/2_pins.key: build/%/1_floorplan.key flow/pins.py flow/2_pins.tcl release/base/mataro_hb_pins.csv
+	$(call stage,2_pins)
+$(NARROW)/5_place.key: build/%/5_place.key: build/%/4_scan.key flow/5_place.tcl flow/spare_cells.tcl flow/scan_stitch.py \
+  $(NARROW_SDC)
+	$(call stage,5_place)
+$(NARROW)/6_cts.key: build/%/6_cts.key: build/%/5_place.key $(TIMING_COMMON) flow/6_cts_narrow.tcl flow/scan_stitch.py \
+  flow/cts_scan.tcl
+	$(call stage,6_cts,,flow/6_cts_narrow.tcl)
+$(NARROW)/9_ports_func.key: build/%/9_ports_func.key: build/%/base_layers_extract.key flow/9_ports_func.tcl $(PORTS_HOLD) \
+  $(NARROW_SDC)
+	$(call stage,9_ports_func)
+$(NARROW)/9_ports_func_extract.key: build/%/9_ports_func_extract.key: build/%/9_ports_func.key flow/extract.tcl \
+  flow/settings.tcl
+	$(call extract,9_ports_func)
+$(NARROW)/9_ports_shift.key: build/%/9_ports_shift.key: build/%/9_ports_func_extract.key flow/9_ports_shift.tcl \
+  $(PORTS_HOLD) constraints/shift.sdc
+	$(call stage,9_ports_shift)
+$(NARROW)/9_ports_shift_extract.key: build/%/9_ports_shift_extract.key: build/%/9_ports_shift.key flow/extract.tcl \
+  flow/settings.tcl
+	$(call extract,9_ports_shift)
+$(NARROW)/final.key: $(NARROW)/9_ports_shift_extract.key
+	cp $(@D)/9_ports_shift.def $(@D)/final.def
+	cp $(@D)/9_ports_shift.v $(@D)/final.v
+	@sha256sum $(@D)/final.def $(@D)/final.v > $@
+
+narrow-floorplan: $(NARROW)/3_pdn.key
+narrow-place: $(NARROW)/5_summary.txt
+narrow-layout: $(NARROW)/final.gds $(NARROW)/final_figures.txt
+narrow-picture: doc/mataro_hb_narrow_layout.png
+.PHONY: narrow-floorplan narrow-place narrow-layout narrow-picture
+
+# The derivative's own checks and its sign-off, on the checks of the base where they apply. Its pins
+# keep the order of Release 1.2's base pin file on every edge.
+NARROW_MAKE := $(MAKE) --no-print-directory GRADE=1125 VARIANTS=narrow TRANSITION_VARIANTS=narrow
+signoff-narrow: narrow-layout $(SYNTH_NETLIST)
+	@status=0; \
+	$(PYTHON) checks/check_floorplan.py --layout $(NARROW) --routed || status=1; \
+	$(PYTHON) checks/compare_pins.py --order-only release/base/mataro_hb_pins.csv $(NARROW)/pins.csv || status=1; \
+	$(NARROW_MAKE) check-clock || status=1; \
+	$(NARROW_MAKE) check-scan || status=1; \
+	$(NARROW_MAKE) check-control-paths || status=1; \
+	$(NARROW_MAKE) check-liberty || status=1; \
+	$(NARROW_MAKE) check-transitions || status=1; \
+	$(NARROW_MAKE) check-chip-timing CHIP_VIEWS=release/narrow CHIP_TIMING=build/chiptiming/narrow || status=1; \
+	signoff run signoff/mataro_hb_narrow.toml || status=1; \
+	exit $$status
+.PHONY: signoff-narrow
 
 # The derivation and the proof again, whatever is up to date, for the planted faults of sign-off
 metal-edits-%:
@@ -410,6 +472,21 @@ vt-census: $(foreach v,$(VARIANTS),$(foreach s,$(CENSUS_STEPS),$(foreach c,slow 
 	  || exit 1; done
 .PHONY: vt-census
 
+# TRANSITIONS
+# The worst data-pin transitions of the final layout at SS in the flow's timer, which reads what
+# sign-off reads on the same layout. Outputs of the kit's SIMPLE cells carry a limit of 4000 ps and
+# the macro inputs none, so sign-off holds neither: the check holds every data pin to 320 ps in the
+# cells' measure (run record Transitions read by the flow and by sign-off).
+$(LAYOUT)/%/slew_pins_slow.tsv: $(LAYOUT)/%/final_extract.key flow/slew_pins.tcl flow/read_layout.tcl flow/settings.tcl
+	LAYOUT_DIR=$(@D) CORNER=slow COUNT=300 SDC=$(SDC) TABLE=$@.new $(PNR) flow/slew_pins.tcl $(@D)/slew_pins_slow.log \
+	  || { tail -n 20 $(@D)/slew_pins_slow.log; exit 1; }
+	mv $@.new $@
+TRANSITION_VARIANTS ?= $(VARIANTS)
+check-transitions: $(foreach v,$(TRANSITION_VARIANTS),$(LAYOUT)/$(v)/slew_pins_slow.tsv) checks/check_transitions.py
+	@status=0; for variant in $(TRANSITION_VARIANTS); do echo "$$variant"; \
+	  $(PYTHON) checks/check_transitions.py $(LAYOUT)/$$variant/slew_pins_slow.tsv || status=1; done; exit $$status
+.PHONY: check-transitions
+
 path-classes: $(foreach v,$(VARIANTS),$(foreach c,slow fast,$(LAYOUT)/$(v)/paths_$(c).tsv))
 	@for variant in $(VARIANTS); do cat $(LAYOUT)/$$variant/paths_slow.tsv; tail -n +2 $(LAYOUT)/$$variant/paths_fast.tsv; done
 .PHONY: path-classes
@@ -469,6 +546,7 @@ check-chip-timing: checks/chip_timing.py checks/chip_timing.tcl
 signoff:
 	@status=0; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; done; \
+	$(MAKE) --no-print-directory signoff-narrow || status=1; \
 	$(MAKE) --no-print-directory check-release-1-2 || status=1; \
 	$(MAKE) --no-print-directory check-release-1-3 || status=1; \
 	$(MAKE) --no-print-directory check-release-1-4 || status=1; \
@@ -508,6 +586,10 @@ check-release-1-4:
 
 # PICTURE
 layout-picture: runs/mataro_hb_base_placed.png doc/mataro_hb_layout.png
+doc/mataro_hb_narrow_layout.png: $(NARROW)/final.key flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(NARROW)/final.def IMAGE=$@ LAYERS="M2 M3 M4 M5 M6 M7" RESOLUTION=0.5 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(NARROW)/final_picture.log 2>&1 \
+	  || { tail -n 20 $(NARROW)/final_picture.log; exit 1; }
 doc/mataro_hb_layout.png: $(LAYOUT)/base/final.key flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT)/base/final.def IMAGE=$@ LAYERS="M2 M3 M4 M5 M6 M7" RESOLUTION=0.5 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT)/base/final_picture.log 2>&1 \
@@ -531,7 +613,7 @@ sram-model-check:
 # CONTINUOUS INTEGRATION
 # The sign-off groups that need only the sources, the unit tests, and the flow
 # through global placement with the metal change, its equivalence proof and early sign-off.
-ci: ci-function ci-unit ci-layout ci-grade
+ci: ci-function ci-unit ci-layout ci-grade ci-narrow
 
 ci-function:
 	signoff run signoff/mataro_hb.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
@@ -557,4 +639,9 @@ ci-grade:
 	signoff run signoff/mataro_hb_1250_strip.toml --early build/grade_1250/strip/5_place.def \
 	  --out build/signoff/ci-early-1250-strip
 
-.PHONY: secded-test sram-model-check ci ci-function ci-unit ci-layout ci-grade
+# The derivative through global placement, with its floorplan check and early sign-off
+ci-narrow: narrow-place
+	$(PYTHON) checks/check_floorplan.py --layout $(NARROW)
+	signoff run signoff/mataro_hb_narrow.toml --early $(NARROW)/5_place.def --out build/signoff/ci-early-narrow
+
+.PHONY: secded-test sram-model-check ci ci-function ci-unit ci-layout ci-grade ci-narrow

@@ -16,7 +16,8 @@ foreach bterm [$block getBTerms] {
 close $stream
 
 exec python3 $flow_dir/pins.py --settings $flow_dir/settings.tcl --floorplan $out/floorplan.json \
-  --ports $out/ports.txt --variant $variant --csv $out/pins.csv --tcl $out/pins.tcl >@ stdout
+  --ports $out/ports.txt --variant $variant --csv $out/pins.csv --tcl $out/pins.tcl \
+  --reference [file join $flow_dir .. release base mataro_hb_pins.csv] >@ stdout
 source $out/pins.tcl
 
 write_db $out/2_pins.odb

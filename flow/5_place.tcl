@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 }
 close $stream
 # The revision keeps the base netlist, so it takes the base's chains and scan-enable tree as they are.
-if {$::env(VARIANT) eq "base"} {
+if {$::env(VARIANT) ne "strip"} {
   exec python3 $flow_dir/scan_stitch.py --settings $flow_dir/settings.tcl --places $out/scan_places.txt \
     --tcl $out/scan_chains.tcl >@ stdout
   source $out/scan_chains.tcl

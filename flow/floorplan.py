@@ -154,12 +154,106 @@ def plan(config, masters, counts):
     }
 
 
+def plan_narrow(config, masters, counts):
+    """Two rows of four banks, the band between them, for a slot at most die_width_limit wide."""
+    row = settings.number(config, "row_height")
+    site = settings.number(config, "site_width")
+    margin = settings.number(config, "core_margin")
+    grid_y = settings.number(config, "macro_grid_y")
+    halo = settings.number(config, "halo_band")
+    offset = settings.number(config, "south_macro_offset")
+    target = settings.number(config, "target_utilization")
+    growth = settings.number(config, "routed_growth")
+    channel = settings.number(config, "channel_width")
+    back_gap = settings.number(config, "macro_back_gap")
+    macro_master = config["macro_master"]
+    macro_width, macro_height, _ = masters[macro_master]
+    scan_map = dict(zip(config["scan_map"].split()[0::2], config["scan_map"].split()[1::2]))
+    north = [int(bank) for bank in config["north_banks"].split()]
+    south = [int(bank) for bank in config["south_banks"].split()]
+
+    plain, scanned, flops = cell_area(masters, counts, scan_map, macro_master)
+    grown = scanned * growth
+
+    # Width from one row of four: two pairs facing their channels, back to back in the middle
+    core_llx = margin
+    edges = []
+    x = core_llx
+    for slot in range(4):
+        edges.append(round(x, 4))
+        x += macro_width
+        if slot == 0 or slot == 2:
+            x = snap_up(x + channel, site, core_llx)
+        elif slot == 1:
+            x = snap_up(x + back_gap, site, core_llx)
+    core_width = snap_up(x - core_llx, site)
+
+    # Band height from the utilization target, as for the base
+    rows = math.ceil(grown / target / core_width / row)
+    for _ in range(5):
+        taps = tap_estimate(config, core_width, rows, masters)
+        rows = round((grown + taps) / target / core_width / row)
+    band_height = rows * row
+    free = core_width * band_height
+
+    core_lly = margin
+    south_y = snap_up(core_lly, grid_y) + offset
+    band_bottom = snap_up(south_y + macro_height + halo, row, core_lly)
+    band_top = band_bottom + band_height
+    north_y = snap_up(band_top + halo, grid_y)
+    core_ury = snap_up(north_y + macro_height, row, core_lly)
+
+    # Pairs face their channel: the west bank of a pair is mirrored about the vertical axis, and the
+    # south row is mirrored about the horizontal axis as well.
+    macros = []
+    for slot, edge in enumerate(edges):
+        west = slot % 2 == 0
+        macros.append({"bank": north[slot], "row": "north", "x": edge, "y": round(north_y, 4),
+                       "orient": "MY" if west else "R0"})
+        macros.append({"bank": south[slot], "row": "south", "x": edge, "y": round(south_y, 4),
+                       "orient": "R180" if west else "MX"})
+    macros.sort(key=lambda macro: macro["bank"])
+    channels = [round(edges[1] - edges[0] - macro_width, 4), round(edges[3] - edges[2] - macro_width, 4)]
+    die = [0.0, 0.0, round(core_llx + core_width + margin, 4), round(core_ury + margin, 4)]
+    return {
+        "cell_area": round(plain, 2),
+        "scan_cell_area": round(scanned, 2),
+        "routed_cell_area": round(grown, 2),
+        "tap_area": round(taps, 2),
+        "flops": flops,
+        "growth": growth,
+        "macro": [macro_width, macro_height],
+        "channels": channels,
+        "band_rows": rows,
+        "sized_rows": rows,
+        "narrow": {
+            "die": die,
+            "core": [round(core_llx, 4), round(core_lly, 4), round(core_llx + core_width, 4), round(core_ury, 4)],
+            "band_bottom": round(band_bottom, 4),
+            "band_top": round(band_top, 4),
+            "north_y": round(north_y, 4),
+            "south_y": round(south_y, 4),
+            "free_area": round(free, 2),
+            "utilization": round((grown + taps) / free, 4),
+            "band_density": round((grown + taps) / free, 4),
+            "placed_density": round((scanned + taps) / free, 4),
+            "die_area": round(die[2] * die[3], 1),
+            "macros": macros,
+        },
+    }
+
+
+OUTLINES = {"base": "base", "strip": "strip_variant", "narrow": "narrow"}
+
+
 def write_tcl(result, variant, path):
-    chosen = result["base" if variant == "base" else "strip_variant"]
+    chosen = result[OUTLINES[variant]]
     with open(path, "w") as stream:
         stream.write(f"set die_area {{{' '.join(str(v) for v in chosen['die'])}}}\n")
         stream.write(f"set core_area {{{' '.join(str(v) for v in chosen['core'])}}}\n")
         stream.write(f"set band_top {chosen['band_top']}\n")
+        if "band_bottom" in chosen:
+            stream.write(f"set band_bottom {chosen['band_bottom']}\n")
         stream.write("set macro_places {\n")
         for macro in chosen["macros"]:
             stream.write(f"  {macro['bank']} {macro['x']} {macro['y']} {macro['orient']}\n")
@@ -170,20 +264,31 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--cells", required=True)
-    parser.add_argument("--variant", choices=["base", "strip"], required=True)
+    parser.add_argument("--variant", choices=["base", "strip", "narrow"], required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
 
     config = settings.load(args.settings)
     masters, counts = read_cells(args.cells)
-    result = plan(config, masters, counts)
+    if args.variant == "narrow":
+        result = plan_narrow(config, masters, counts)
+    else:
+        result = plan(config, masters, counts)
     result["variant"] = args.variant
     with open(args.json, "w") as stream:
         json.dump(result, stream, indent=1)
     write_tcl(result, args.variant, args.tcl)
 
-    chosen = result["base" if args.variant == "base" else "strip_variant"]
+    chosen = result[OUTLINES[args.variant]]
+    if args.variant == "narrow":
+        die = chosen["die"]
+        print(f"outline {die[2]:.3f} x {die[3]:.3f} um ({chosen['die_area']:.0f} um2), band from "
+              f"{chosen['band_bottom']:.2f} to {chosen['band_top']:.2f} um, {result['band_rows']} rows")
+        print(f"cells {result['cell_area']:.0f} um2, scanned {result['scan_cell_area']:.0f}, "
+              f"routed estimate {result['routed_cell_area']:.0f}, taps {result['tap_area']:.0f}; "
+              f"utilization {100 * chosen['utilization']:.1f}% (narrow)")
+        return
     die = chosen["die"]
     print(f"outline {die[2]:.3f} x {die[3]:.3f} um, band {chosen['band_top'] - chosen['core'][1]:.2f} um high, "
           f"strip {result['strip']:.2f} um ({100 * result['strip_share']:.1f}% of the free area)")

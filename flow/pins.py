@@ -89,12 +89,61 @@ def place_south(ports, core, chains, layer, margin):
     return sorted(places.items(), key=lambda item: item[1])
 
 
+def read_order(path):
+    """Edge and order of every pin of a released pin file."""
+    edges = {}
+    with open(path, newline="") as stream:
+        for row in csv.DictReader(stream):
+            edges.setdefault(row["edge"], []).append((int(row["order"]), row["name"], row["layer"]))
+    return {edge: sorted(pins) for edge, pins in edges.items()}
+
+
+def place_narrow(plan, config, reference):
+    """The base's pins in the base's order on each edge, at new positions: west and east within the
+    band, south with clk under the clock column."""
+    outline = plan["narrow"]
+    core = outline["core"]
+    die = outline["die"]
+    margin = settings.number(config, "pin_margin")
+    edges = read_order(reference)
+    if "N" in edges:
+        raise SystemExit("the reference pin file has pins on the north edge")
+    rows = []
+    low = outline["band_bottom"] + margin
+    high = outline["band_top"] - margin
+    for edge, x in (("W", PIN_LENGTH / 2), ("E", die[2] - PIN_LENGTH / 2)):
+        pins = edges[edge]
+        layers = {layer for _, _, layer in pins}
+        if len(layers) != 1:
+            raise SystemExit(f"edge {edge} has pins on several layers: {sorted(layers)}")
+        for (order, name, layer), y in zip(pins, spread(len(pins), low, high, layers.pop())):
+            rows.append((edge, order, name, x, y, layer))
+
+    # clk stands under the middle of the clock column's south channel.
+    pins = edges["S"]
+    layer = pins[0][2]
+    offset, pitch = TRACKS[layer]
+    column = int(config["clock_column"])
+    banks = {macro["bank"]: macro for macro in outline["macros"]}
+    south = [int(bank) for bank in config["south_banks"].split()]
+    west_bank = banks[south[2 * column]]
+    east_bank = banks[south[2 * column + 1]]
+    clock_x = on_track((west_bank["x"] + plan["macro"][0] + east_bank["x"]) / 2, layer)
+    split = [name for _, name, _ in pins].index("clk")
+    west = spread(split, core[0] + margin, clock_x - 4 * pitch, layer)
+    east = spread(len(pins) - split - 1, clock_x + 4 * pitch, core[2] - margin, layer)
+    for (order, name, pin_layer), x in zip(pins, west + [clock_x] + east):
+        rows.append(("S", order, name, x, PIN_LENGTH / 2, pin_layer))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--ports", required=True)
-    parser.add_argument("--variant", choices=["base", "strip"], required=True)
+    parser.add_argument("--variant", choices=["base", "strip", "narrow"], required=True)
+    parser.add_argument("--reference", help="pin file whose order on each edge the narrow outline keeps")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
@@ -110,22 +159,26 @@ def main():
     margin = settings.number(config, "pin_margin")
     chains = int(config["scan_chains"])
 
-    # Positions come from the base outline and the revision's band, so both variants agree.
-    base = plan["base"]
-    core = base["core"]
-    low = core[1] + margin
-    high = plan["strip_variant"]["band_top"] - margin
-    die = plan["base" if args.variant == "base" else "strip_variant"]["die"]
+    if args.variant == "narrow":
+        rows = place_narrow(plan, config, args.reference)
+        low, high = plan["narrow"]["band_bottom"] + margin, plan["narrow"]["band_top"] - margin
+    else:
+        # Positions come from the base outline and the revision's band, so both variants agree.
+        base = plan["base"]
+        core = base["core"]
+        low = core[1] + margin
+        high = plan["strip_variant"]["band_top"] - margin
+        die = plan["base" if args.variant == "base" else "strip_variant"]["die"]
 
-    rows = []
-    west = west_order(ports)
-    for order, (name, y) in enumerate(zip(west, spread(len(west), low, high, side_layer))):
-        rows.append(("W", order, name, PIN_LENGTH / 2, y, side_layer))
-    east = east_order(ports)
-    for order, (name, y) in enumerate(zip(east, spread(len(east), low, high, side_layer))):
-        rows.append(("E", order, name, die[2] - PIN_LENGTH / 2, y, side_layer))
-    for order, (name, x) in enumerate(place_south(ports, core, chains, south_layer, margin)):
-        rows.append(("S", order, name, x, PIN_LENGTH / 2, south_layer))
+        rows = []
+        west = west_order(ports)
+        for order, (name, y) in enumerate(zip(west, spread(len(west), low, high, side_layer))):
+            rows.append(("W", order, name, PIN_LENGTH / 2, y, side_layer))
+        east = east_order(ports)
+        for order, (name, y) in enumerate(zip(east, spread(len(east), low, high, side_layer))):
+            rows.append(("E", order, name, die[2] - PIN_LENGTH / 2, y, side_layer))
+        for order, (name, x) in enumerate(place_south(ports, core, chains, south_layer, margin)):
+            rows.append(("S", order, name, x, PIN_LENGTH / 2, south_layer))
 
     placed = [row[2] for row in rows]
     missing = sorted(set(ports) - set(placed))
@@ -143,6 +196,8 @@ def main():
             size = f"{PIN_LENGTH} 0.024" if edge in "WE" else f"0.024 {PIN_LENGTH}"
             stream.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.4f} {y:.4f}}} "
                          f"-pin_size {{{size}}}\n")
+    west = [row for row in rows if row[0] == "W"]
+    east = [row for row in rows if row[0] == "E"]
     print(f"pins: {len(west)} west, {len(east)} east, "
           f"{sum(1 for row in rows if row[0] == 'S')} south; west and east between y {low:.2f} and {high:.2f} um")
 

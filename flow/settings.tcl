@@ -168,3 +168,28 @@ set layer_map $platform_dir/KLayout/asap7.lyt
 set cell_gds [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
   $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 set mesh_rc {M8 8.4e-3 M9 8.9e-3}   ;# the platform gives the mesh layers no resistance
+
+# NARROW DERIVATIVE
+# mataro_hb_narrow lays the 1.125 GHz block out for a slot at most 100 um wide: the banks stand in two
+# rows of four, north and south of the band, and the band is about as high as the core is wide.
+if {$variant eq "narrow"} {
+  set die_width_limit 100.0
+  set north_banks {0 1 4 5}          ;# west to east
+  set south_banks {2 3 6 7}
+  # The macro is not a whole number of M4 pitches high, so the mirrored south row sits a third of a
+  # pitch past the north row's grid to keep its pins on the tracks.
+  set south_macro_offset 0.032
+  set halo_band 1.08                 ;# from the band's rows to either macro row
+  set band_density_limit {narrow 0.60}
+  set spare_grid {3 7}
+  set clock_column 0                 ;# channel column above the clk pin, west one
+  set trunk_buffer BUFx16f_ASAP7_75t_L
+  # The branches lose about 18 ps of their lead to the flops from placement to the routed layout,
+  # where the lead must keep 10 ps at FF.
+  set macro_clock_lead 55
+  set channel_middle_buffer BUFx16f_ASAP7_75t_L
+  # Repair holds every data pin to 290 ps at SS by the flow's own reading, which sign-off's equals on
+  # the same layout, and leaves 30 ps of the 320 ps limit to the route (run record Transitions as
+  # read by the flow and by sign-off).
+  set data_slew_guard 290
+}

@@ -42,6 +42,11 @@ proc read_modes {} {
       read_sdc -mode shift $::shift_sdc
     }
   }
+  # Outputs of the kit's SIMPLE cells carry a transition limit of 4000 ps and the macro inputs none,
+  # so where the settings give a guard, repair holds every pin to it.
+  if {[info exists ::data_slew_guard]} {
+    set_max_transition $::data_slew_guard [current_design]
+  }
 }
 set func_sdc $::env(SDC)
 # The grade's shift constraints, where the Makefile names them

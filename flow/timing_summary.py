@@ -32,14 +32,15 @@ def main():
     layout = Path(sys.argv[1])
     log = (layout / "5_place.log").read_text()
     plan = json.loads((layout / "floorplan.json").read_text())
-    outline = plan["base" if plan["variant"] == "base" else "strip_variant"]
+    outline = plan[{"base": "base", "strip": "strip_variant", "narrow": "narrow"}[plan["variant"]]]
 
     def last(pattern):
         found = re.findall(pattern, log)
         return found[-1] if found else "n/a"
 
+    band_bottom = outline.get("band_bottom", outline["core"][1])
     print(f"variant {plan['variant']}: die {outline['die'][2]:.2f} x {outline['die'][3]:.2f} um, "
-          f"band {outline['band_top'] - outline['core'][1]:.2f} um, strip {plan['strip']:.2f} um")
+          f"band {outline['band_top'] - band_bottom:.2f} um, strip {plan.get('strip', 0.0):.2f} um")
     setup = last(r"worst slack max (\S+)")
     hold = last(r"worst slack min (\S+)")
     tns = last(r"tns max (\S+)")

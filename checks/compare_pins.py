@@ -293,6 +293,97 @@ def compare(base, strip):
     return faults, len(kept)
 
 
+# ORDER ALONE
+def read_order(path):
+    """Edge, order, layer and position along the edge of every pin of a pin file."""
+    with open(path, newline="") as stream:
+        rows = list(csv.reader(stream))
+    if not rows or rows[0] != COLUMNS:
+        raise Unreadable(f"{path}: header {rows[0] if rows else 'missing'}, {','.join(COLUMNS)} expected")
+    pins = {}
+    for number, row in enumerate(rows[1:], 2):
+        where = f"{path}:{number}"
+        if len(row) != len(COLUMNS) or row[0] not in EDGES or not row[1].isdigit() or not row[2] or not row[5]:
+            raise Unreadable(f"{where}: unparsed row {row}")
+        if row[2] in pins:
+            raise Unreadable(f"{where}: pin {row[2]} appears twice")
+        try:
+            along = float(row[3 + ALONG[row[0]]])
+        except ValueError:
+            raise Unreadable(f"{where}: '{row[3 + ALONG[row[0]]]}' is not a number")
+        pins[row[2]] = {"edge": row[0], "order": int(row[1]), "layer": row[5], "along": along}
+    if not pins:
+        raise Unreadable(f"{path}: no pins")
+    sequences = defaultdict(list)
+    for name, pin in pins.items():
+        sequences[pin["edge"]].append(name)
+    for names in sequences.values():
+        names.sort(key=lambda name: pins[name]["order"])
+    return {"label": str(path), "pins": pins, "sequences": sequences}
+
+
+def compare_order(reference, view):
+    label = view["label"]
+    faults = []
+    for name in sorted(set(reference["pins"]) - set(view["pins"])):
+        faults.append(f"{label}: {name} is missing")
+    for name in sorted(set(view["pins"]) - set(reference["pins"])):
+        faults.append(f"{label}: {name} is an extra pin")
+    compared = sorted(set(reference["pins"]) & set(view["pins"]))
+    for name in compared:
+        old, new = reference["pins"][name], view["pins"][name]
+        if new["edge"] != old["edge"]:
+            faults.append(f"{label}: {name} moved from the {EDGES[old['edge']]} edge to the {EDGES[new['edge']]} edge")
+        if new["layer"] != old["layer"]:
+            faults.append(f"{label}: {name} changed its layer from {old['layer']} to {new['layer']}")
+
+    for edge in EDGES:
+        names = view["sequences"].get(edge, [])
+        pins = view["pins"]
+        if [pins[name]["order"] for name in names] != list(range(len(names))):
+            faults.append(f"{label}: the order numbers of the {EDGES[edge]} edge are not 0 to {len(names) - 1}")
+        # The order numbers alone can hide a swap of positions, so the positions must follow them.
+        for first, second in zip(names, names[1:]):
+            if pins[second]["along"] <= pins[first]["along"]:
+                faults.append(f"{label}: {first} and {second} of the {EDGES[edge]} edge are out of order")
+        before = reference["sequences"].get(edge, [])
+        if names != before:
+            places = [index for index, (old, new) in enumerate(zip(before, names)) if old != new]
+            if len(before) == len(names) and len(places) == 2 \
+                    and names[places[0]] == before[places[1]] and names[places[1]] == before[places[0]]:
+                faults.append(f"{label}: {before[places[0]]} and {before[places[1]]} are swapped on the "
+                              f"{EDGES[edge]} edge")
+            else:
+                position = places[0] if places else min(len(before), len(names))
+                faults.append(f"{label}: the {EDGES[edge]} edge order differs from the reference's at place "
+                              f"{position} ({len(before)} pins in the reference, {len(names)} here)")
+    return faults, len(compared)
+
+
+def order_summary(view):
+    return (f"{view['label']}: {len(view['pins'])} pins: "
+            + ", ".join(f"{EDGES[edge]} {len(view['sequences'].get(edge, []))}" for edge in EDGES))
+
+
+def main_order(pin_files):
+    try:
+        reference, view = (read_order(path) for path in pin_files)
+    except (Unreadable, OSError) as error:
+        print(f"FAIL pin order: can't compare, {error}")
+        return 1
+    print(order_summary(reference))
+    print(order_summary(view))
+    faults, compared = compare_order(reference, view)
+    for fault in faults[:SHOWN]:
+        print(f"FAIL {fault}")
+    if len(faults) > SHOWN:
+        print(f"FAIL and {len(faults) - SHOWN} more")
+    print(f"{compared} pins compared with {reference['label']} for edge, order and layer, "
+          f"{len(faults)} {'difference' if len(faults) == 1 else 'differences'}")
+    print(f"pin order {'FAIL' if faults or compared == 0 else 'PASS'}")
+    return 1 if faults or compared == 0 else 0
+
+
 def summary(view):
     counts = {edge: len(view["sequences"].get(edge, [])) for edge in EDGES}
     width, height = (microns(value, view["units"]) for value in view["size"])
@@ -306,9 +397,16 @@ def main():
                         help=f"hand-off folders of the base and the strip revision, with {PIN_FILE} and {ABSTRACT}")
     parser.add_argument("--pins", nargs=2, metavar=("BASE", "STRIP"), help="pin files, in place of the folders'")
     parser.add_argument("--lef", nargs=2, metavar=("BASE", "STRIP"), help="abstracts, in place of the folders'")
+    parser.add_argument("--order-only", action="store_true",
+                        help="compare the second pin file's edge, order and layer of each pin with the first's, "
+                             "not positions or abstracts")
     args = parser.parse_args()
     if len(args.folders) not in (0, 2):
         parser.error("give two hand-off folders, base first")
+    if args.order_only:
+        if not args.folders and not args.pins:
+            parser.error("give two hand-off folders or --pins, the reference first")
+        return main_order(args.pins or [Path(folder) / PIN_FILE for folder in args.folders])
     if not args.folders and not (args.pins and args.lef):
         parser.error("give two hand-off folders, or --pins and --lef")
     pin_files = args.pins or [Path(folder) / PIN_FILE for folder in args.folders]

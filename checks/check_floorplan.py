@@ -326,8 +326,8 @@ NARROW_SETTINGS = ["die_width_limit", "north_banks", "south_banks", "south_macro
                    "band_density_limit", "clock_column"]
 # After the clock tree the channel rows hold the trunk's bottom and middle buffers and the end and
 # middle buffers of every branch. The mouth buffers and the feed stand in the band.
-NARROW_CHANNEL_BUFFERS = re.compile(r"channel_clock_(trunk_(bottom|middle)|(n0|n1|s0|s1)_(end|middle))")
-NARROW_CHANNEL_BUFFER_COUNT = 10
+NARROW_CHANNEL_BUFFERS = re.compile(r"channel_clock_(trunk_(bottom|middle)|(n0|n1|s0|s1)_(end_west|end_east|middle))")
+NARROW_CHANNEL_BUFFER_COUNT = 14
 
 
 def read_macro_pins(path, master):

@@ -179,18 +179,27 @@ foreach side {n s} side_banks [list $north_banks $south_banks] {
       set middle_row [lindex $rows 3]
       set mouth_y [expr {$band_bottom_dbu + [ord::microns_to_dbu 1.5]}]
     }
-    set end [place_buffer "channel_clock_${channel}_end" $channel_top_buffer $end_row]
     set middle [place_buffer "channel_clock_${channel}_middle" $channel_middle_buffer $middle_row]
     set mouth [place_buffer "channel_clock_${channel}_mouth" $channel_mouth_buffer "" \
       [list [channel_centre $channel] $mouth_y]]
-
-    set pins_net [clock_net "channel_clock_${channel}_pins"]
-    [$end findITerm Y] connect $pins_net
-    [$west findITerm clk] connect $pins_net
-    [$east findITerm clk] connect $pins_net
     set outer_net [clock_net "channel_clock_${channel}_outer"]
     [$middle findITerm Y] connect $outer_net
-    [$end findITerm A] connect $outer_net
+
+    # Each macro clock pin takes 25 fF, so each gets a buffer of its own beside it: one buffer for
+    # both pins left the routed branch 18 ps slower than the flops' tree at FF.
+    foreach part {west east} bank [list $west $east] {
+      set end [place_buffer "channel_clock_${channel}_end_$part" $channel_top_buffer $end_row]
+      set box [$end_row getBBox]
+      set width [[$end getMaster] getWidth]
+      set step [expr {[[$end_row getSite] getWidth] * 4}]
+      $end setPlacementStatus PLACED
+      $end setLocation [expr {$part eq "west" ? [$box xMin] + $step : [$box xMax] - $step - $width}] [$box yMin]
+      $end setPlacementStatus FIRM
+      set pins_net [clock_net "channel_clock_${channel}_${part}_pin"]
+      [$end findITerm Y] connect $pins_net
+      [$bank findITerm clk] connect $pins_net
+      [$end findITerm A] connect $outer_net
+    }
     set inner_net [clock_net "channel_clock_${channel}_inner"]
     [$mouth findITerm Y] connect $inner_net
     [$middle findITerm A] connect $inner_net
@@ -198,7 +207,7 @@ foreach side {n s} side_banks [list $north_banks $south_banks] {
     foreach net [list $outer_net $inner_net] {
       assign_ndr -ndr channel_clock -net [$net getName]
     }
-    lappend branches [list $channel $mouth $end $west $east]
+    lappend branches [list $channel $mouth $west $east]
   }
 }
 
@@ -230,7 +239,7 @@ block_channel_rows
 # Buffers behind the root of the flop tree hold the flops back until the macro pins lead them by
 # about 40 ps, and the mouth buffer of each channel is sized to trim its own branch.
 proc branch_arrival {branch} {
-  lassign $branch channel mouth end west east
+  lassign $branch channel mouth west east
   set late {}
   foreach bank [list $west $east] {
     lappend late [lindex [rise_arrival [get_pins "[$bank getName]/clk"] func_slow] 1]

@@ -184,10 +184,17 @@ if {$variant eq "narrow"} {
   set spare_grid {3 7}
   set clock_column 0                 ;# channel column above the clk pin, west one
   set trunk_buffer BUFx16f_ASAP7_75t_L
-  # The branches lose about 18 ps of their lead to the flops from placement to the routed layout,
-  # where the lead must keep 10 ps at FF.
-  set macro_clock_lead 55
-  set channel_middle_buffer BUFx16f_ASAP7_75t_L
+  # The routed branches trail their placement estimate by about 34 ps and the flops by about 14, at
+  # SS and FF alike, and the lead must keep 10 ps at FF, where it is about a fifth of that at SS.
+  # One delay buffer behind the root is the most that the 350 ps insertion cap leaves room for, so
+  # that buffer is a slower one, and the branch buffers in the channels, which drive the long
+  # channel wires and the 25 fF macro clock pins, are SLVT (run record Clock tree of the narrow
+  # derivative, routed).
+  set macro_clock_lead 70
+  set clock_root_delays 1
+  set clock_delay_buffer BUFx12_ASAP7_75t_L
+  set channel_middle_buffer BUFx16f_ASAP7_75t_SL
+  set channel_top_buffer BUFx16f_ASAP7_75t_SL
   # Repair holds every data pin to 290 ps at SS by the flow's own reading, which sign-off's equals on
   # the same layout, and leaves 30 ps of the 320 ps limit to the route (run record Transitions as
   # read by the flow and by sign-off).

@@ -44,16 +44,23 @@ if {$::env(VARIANT) ne "strip"} {
 }
 
 # Each chain starts from the net of its old first scan input, and ends on the first buffer
-# between its old last flop and the scan-out port.
+# between its old last flop and the scan-out port. The walk back from the port stops at a net with
+# other loads: repair may have hung the scan-out buffer on a functional inverter of the last
+# flop's output, whose input must stay where it is.
 set heads {}
 set tails {}
 foreach chain $scan_chain_list {
   lassign $chain index names
   dict set heads $index [[[$block findInst [lindex $names 0]] findITerm SI] getNet]
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  while {[set driver [driver_of $net]] ne "NULL" && [[$driver getMTerm] getName] ne "QN"} {
+  set pin NULL
+  while {[set driver [driver_of $net]] ne "NULL" && [[$driver getMTerm] getName] ne "QN"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
     set pin [[$driver getInst] findITerm A]
     set net [$pin getNet]
+  }
+  if {$pin eq "NULL"} {
+    error "scan: chain $index has no buffer of its own before scan_out\[$index\]"
   }
   dict set tails $index $pin
 }

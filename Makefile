@@ -206,7 +206,7 @@ $(NARROW)/final.key: $(NARROW)/9_ports_shift_extract.key
 narrow-floorplan: $(NARROW)/3_pdn.key
 narrow-place: $(NARROW)/5_summary.txt
 narrow-layout: $(NARROW)/final.gds $(NARROW)/final_figures.txt
-narrow-picture: doc/mataro_hb_narrow_layout.png
+narrow-picture: doc/mataro_hb_narrow_layout.png runs/mataro_hb_narrow_placed.png
 .PHONY: narrow-floorplan narrow-place narrow-layout narrow-picture
 
 # The derivative's own checks and its sign-off, on the checks of the base where they apply. Its pins
@@ -215,7 +215,7 @@ NARROW_MAKE := $(MAKE) --no-print-directory GRADE=1125 VARIANTS=narrow TRANSITIO
 signoff-narrow: narrow-layout $(SYNTH_NETLIST)
 	@status=0; \
 	$(PYTHON) checks/check_floorplan.py --layout $(NARROW) --routed || status=1; \
-	$(PYTHON) checks/compare_pins.py --order-only release/base/mataro_hb_pins.csv $(NARROW)/pins.csv || status=1; \
+	$(PYTHON) checks/compare_pins.py --order-only --pins release/base/mataro_hb_pins.csv $(NARROW)/pins.csv || status=1; \
 	$(NARROW_MAKE) check-clock || status=1; \
 	$(NARROW_MAKE) check-scan || status=1; \
 	$(NARROW_MAKE) check-control-paths || status=1; \
@@ -565,6 +565,7 @@ signoff-grade: layout $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory check-control-paths || status=1; \
 	$(MAKE) --no-print-directory check-liberty || status=1; \
 	$(MAKE) --no-print-directory check-chip-timing || status=1; \
+	$(MAKE) --no-print-directory check-transitions || status=1; \
 	$(if $(GRADE_PATH),$(MAKE) --no-print-directory check-recovery || status=1;) \
 	for config in $(CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	exit $$status
@@ -590,6 +591,10 @@ doc/mataro_hb_narrow_layout.png: $(NARROW)/final.key flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(NARROW)/final.def IMAGE=$@ LAYERS="M2 M3 M4 M5 M6 M7" RESOLUTION=0.5 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(NARROW)/final_picture.log 2>&1 \
 	  || { tail -n 20 $(NARROW)/final_picture.log; exit 1; }
+runs/mataro_hb_narrow_placed.png: $(NARROW)/5_place.key flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(NARROW)/5_place.def IMAGE=$@ \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(NARROW)/picture.log 2>&1 \
+	  || { tail -n 20 $(NARROW)/picture.log; exit 1; }
 doc/mataro_hb_layout.png: $(LAYOUT)/base/final.key flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT)/base/final.def IMAGE=$@ LAYERS="M2 M3 M4 M5 M6 M7" RESOLUTION=0.5 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT)/base/final_picture.log 2>&1 \

@@ -2,7 +2,8 @@ import argparse
 import sys
 from pathlib import Path
 
-# Macro pins are read in the macro's own measure, 20% to 80% of the swing, the cells' in 10% to 90%.
+# Macro pins (no Liberty limit) are read in the macro's own measure, 20% to 80% of the swing, the
+# cells' and the ports' in 10% to 90%.
 MACRO_MEASURE = 0.75
 
 
@@ -28,13 +29,14 @@ def main():
     over = 0
     for row in rows:
         slew = float(row["pin_slew_ps"])
-        macro = row["limit_ps"] == "none"
+        macro = row["limit_ps"] == "none" and "/" in row["pin"]
         measured = slew / MACRO_MEASURE if macro else slew
         if measured > args.limit:
             over += 1
             note = f" ({slew:.1f} ps in the macro's measure)" if macro else ""
             print(f"FAIL transition {row['pin']} {measured:.1f} ps{note}, driven by {row['driver_cell']}")
-    worst = max(float(row["pin_slew_ps"]) / (MACRO_MEASURE if row["limit_ps"] == "none" else 1) for row in rows)
+    worst = max(float(row["pin_slew_ps"]) / (MACRO_MEASURE if row["limit_ps"] == "none" and "/" in row["pin"] else 1)
+                for row in rows)
     if over:
         sys.exit(f"FAIL transitions: {over} data pins over {args.limit:.0f} ps at the corner of {args.table}")
     print(f"pass transitions: worst data pin {worst:.1f} ps, limit {args.limit:.0f} ps ({len(rows)} worst pins read)")

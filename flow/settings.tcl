@@ -194,6 +194,8 @@ if {$variant eq "narrow"} {
   set clock_root_delays 1
   set clock_delay_buffer BUFx12_ASAP7_75t_L
   set channel_middle_buffer BUFx16f_ASAP7_75t_SL
+  # A BUFx8 mouth left 67 ps at a middle buffer's input once routed, over the 60 ps clock-path limit.
+  set channel_mouth_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   set channel_top_buffer BUFx16f_ASAP7_75t_SL
   # Repair holds every data pin to 290 ps at SS by the flow's own reading, which sign-off's equals on
   # the same layout, and leaves 30 ps of the 320 ps limit to the route (run record Transitions as

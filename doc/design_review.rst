@@ -18,9 +18,11 @@ change (section Metal changes). Rows G1 to G4 come from the review of the
 plan for the 1.25 GHz grade (section The 1.25 GHz grade). Rows 1.3-R1 to
 1.3-R4 come from the review of Release 1.3 (the prefix keeps them apart from
 the first review's R1 to R9), and rows H1 to H4 from the review of the plan
-for its leakage recovery (section The 1.25 GHz grade, Leakage recovery). A
-later change to the architecture is reviewed the same way and adds its rows
-here.
+for its leakage recovery (section The 1.25 GHz grade, Leakage recovery).
+Row 1.4-R1 comes from the review of Release 1.4, and rows J1 to J4 from the
+review of the plan for the narrow derivative of Release 1.5 (section The
+narrow derivative). A later change to the architecture is reviewed the same
+way and adds its rows here.
 
 Section names refer to the Mataro-HB plan unless the Mataro-HB interface is
 named.
@@ -660,9 +662,10 @@ named.
      - Every pin of a swapped cell's output nets stays under 290 ps at SS,
        its own output included, and the load within its capacitance limit.
      - Sign-off's transition and capacitance checks pass on both grade
-       revisions (worst data transition 288.5 and 279.5 ps); the worst data
-       transition before and after in the run record Leakage recovery of
-       the 1.25 GHz grade
+       revisions, but they hold XOR and XNOR outputs to the kit's 4000 ps:
+       two untouched pins read 326.0 and 324.6 ps at SS, over 320 ps (row
+       1.4-R1, listed); the worst data transition before and after in the
+       run record Leakage recovery of the 1.25 GHz grade
    * - H3
      - The input ports' hold stages add cells and time only the fast
        corner; run after the recovery they would change cells and wires.
@@ -682,6 +685,74 @@ named.
      - ``make GRADE=1250 check-liberty`` on the recovered views, and the
        cause in the run record Setup of the 1.25 GHz grade's views at the
        AXI4-Lite inputs
+   * - 1.4-R1
+     - The flow's timer reads two untouched data pins of the 1.25 GHz
+       layouts at 326.0 and 324.6 ps at SS, over the 320 ps limit, where
+       sign-off names 288.5 and 279.5 ps; the recovery's 290 ps guard and
+       every repair stage rest on the flow's reading.
+     - high
+     - The two read the same pins alike (within 0.6 ps where sign-off names
+       a pin): sign-off names the pin nearest its own limit, and the kit
+       limits XOR and XNOR outputs to 4000 ps and macro inputs not at all.
+       The flow's reading holds; the two pins stay over 320 ps on the
+       released 1.25 GHz layouts (listed), and the derivative's repair
+       holds every data pin to 290 ps by the flow's reading. A check of the
+       project's own holds every data pin to 320 ps, macro pins converted
+       from their 20 to 80% measure.
+     - Run record Transitions read by the flow and by sign-off, pin by pin
+       on both 1.25 GHz layouts and on the derivative; ``make
+       check-transitions`` in ``make signoff`` (the derivative passes at
+       291.9 ps; both grades fail at the macro inputs and the 1.25 GHz
+       grade at the two pins, listed)
+   * - J1
+     - The clock port's locked driver gives 60 ps only into about 14 fF,
+       and no cell can stand over a macro, so a trunk from the middle of
+       the south edge across the south row (30 to 40 fF) reads 130 to 150
+       ps at its far end.
+     - high
+     - ``clk`` stands under the west channel column, and the trunk climbs
+       the south channel on three buffers (beside the pin, halfway up, at
+       the mouth), no trunk wire over 84 um.
+     - ``make VARIANTS=narrow check-clock``: the transition at every pin
+       of the tree, trunk included, at every corner and mode, worst 52.2
+       ps at SS; sign-off's electrical check
+   * - J2
+     - A trunk that detours to the band's middle and back puts the north
+       row's clock pins seven buffers from the port and the flops near the
+       350 ps cap.
+     - high
+     - The trunk runs straight up the column, the flop tree's root and the
+       two row feeds stand at the band's middle, where the trunk's mouth
+       reaches them, and the tree is built as if the clock entered there.
+       Every macro pin is still seven buffers from the port, with one delay
+       buffer behind the root for the lead; the trial tree confirmed the
+       insertion before routing.
+     - Trial tree at placement: 314.6 ps at SS with the first branches,
+       324.9 ps with the final ones (budget 290 to 310 ps, exceeded by the
+       delay buffer); routed: insertion 339.9 / 335.4 ps, skew 61.0 ps (run
+       records Floorplan and clock tree of the narrow derivative, and Clock
+       tree of the narrow derivative, routed)
+   * - J3
+     - A mirrored macro on the base's 0.048 um grid has every pin 0.016 um
+       off its M4 track, since 166.6 um is not a whole number of pitches.
+     - high
+     - The south row stands 0.032 um past the grid (y = 2.192 um), and the
+       floorplan check holds every macro pin of both rows to an M4 track.
+     - ``checks/check_floorplan.py``: 736 pins on track, and seen to fail on
+       a south row at y = 2.16 um (368 pins 0.016 um off, sign-off fault
+       ``south_row_on_base_grid``); sign-off's drc
+   * - J4
+     - ``make signoff`` did not compare Release 1.4's final DEF and GDS
+       with their record, and the derivative's work edits flow settings
+       that the recovery reads; the default netlist-of-record step would
+       overwrite Release 1.2's netlist of record.
+     - high
+     - ``release/release_1_4.sha256`` and ``make check-release-1-4`` in
+       ``make signoff``, landed before the derivative's changes; the
+       derivative's netlist of record is ``netlist/mataro_hb_narrow.v``.
+     - ``make check-release-1-4``, seen to fail on a GDS with one byte
+       added; Release 1.2's, the recovery input's and Release 1.4's
+       checksums in the release run (run record Release 1.5)
 
 The review of Release 1.2 also found that the new paths have one core
 period, not a control period: the busy flag runs from core registers into
@@ -763,6 +834,23 @@ Listed misses
   the check was not changed, and ``make liberty-writer-case`` shows it in
   12 cells (run record Setup of the 1.25 GHz grade's views at the AXI4-Lite
   inputs). The chip-level timing of those views passes.
+
+- The same check fails on the narrow derivative's SS and TT views: the
+  written setup of the AXI4-Lite write-address inputs lies up to 15.35 ps
+  (SS, ``csr_awaddr[7]``) and 8.33 ps (TT, ``csr_awaddr[6]``) above the
+  block's own (``make signoff-narrow``). These are the ports of the
+  writer's fault above; the cause was not traced again on this layout. Its
+  FF view passes, and the chip-level timing of its views passes.
+
+- The transition check (``make check-transitions``) fails on the released
+  layouts of both grades. On the 1.25 GHz layouts two XNOR outputs read
+  326.0 ps (base) and 324.6 ps (revision) at SS, over 320 ps, which
+  sign-off does not see, since the kit limits those outputs to 4000 ps.
+  On every released layout a few macro data inputs read up to 300 ps in
+  the macro's own 20 to 80% measure, 322 to 399 ps in the cells' measure,
+  beyond the macro's 227 ps table, where the macro's timing is an estimate.
+  The released layouts are kept as released (run record Transitions read
+  by the flow and by sign-off); the derivative passes.
 
 - The mutant check (``signoff run --only bench,mutants``, default draw)
   leaves one survivor, mutant 99 on the four-word staging register, which

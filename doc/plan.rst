@@ -1023,6 +1023,182 @@ under 60 ps, more than any other class but the near-buffer select. A faster
 grade would have to move these enables a cycle earlier in the RTL or gate
 the clock lower in the tree; nothing is changed for them here.
 
+The narrow derivative
+---------------------
+
+A second die stands its decompression engines side by side, so each
+engine's slot there is at most 100.0 um wide, with the same neighbours on the
+same edges: the entropy decoder west, the DMA channel east, control, clock,
+reset and scan from the south, nothing north. Release 1.5 lays the 1.125 GHz
+block out again for that slot as the configuration ``mataro_hb_narrow``. The
+function, clocks, port budgets and every limit are the specification's
+(``signoff/mataro_hb_narrow.limits.toml``), without the base's die area; the
+configuration holds its own derived outline as its die-area goal. It has no
+north-strip revision.
+
+The derivative is a new layout, not a metal change. It is built from a
+netlist of record of its own (``netlist/mataro_hb_narrow.v``): the 1.125 GHz
+synthesis of Release 1.2's RTL, which sign-off's equivalence check already
+uses for ``mataro_hb``, 26,371 cells with 4,624 registers and 3,819 um2 of
+standard cells, with the spare cells of Release 1.2's rule (297 in 27
+clusters, on a grid of 3 by 7 over the band, which is taller than it is
+wide). ``make narrow-layout`` builds it in ``build/narrow`` with its own
+floorplan and clock-tree stages (``flow/1_floorplan_narrow.tcl``,
+``flow/6_cts_narrow.tcl``) and the base's other stages, and its views go to
+``release/narrow``. Its final layout is the base layers with the input
+ports' hold stages of the 1.25 GHz grade. The released layouts of Releases
+1.2 and 1.4 are built as before and compared with their records.
+
+.. image:: mataro_hb_narrow_layout.png
+   :width: 120
+
+Floorplan. No five macros fit side by side in 100 um (5 x 20.33 um), and a
+macro turned on its side (166.6 um) does not fit at all, so the eight banks
+stand upright in two rows of four, north and south of the band. Each row
+keeps the base's pairs facing a shared channel of 5.05 um, with the pairs
+back to back in the middle. The north row stands as in the base, with
+``rd_out`` at the bottom facing the band and the clock pins at the top. The
+south row is mirrored about the horizontal axis, so its ``rd_out`` pins face
+the band and its clock pins lie 1.9 um above the south edge of the core.
+
+The macro is not a whole number of M4 pitches high (166.6 um against
+0.048 um), so a mirrored macro on the base's 0.048 um grid would put every pin
+a third of a pitch off its track. The south row therefore stands 0.032 um past
+that grid, at y = 2.192 um, and the floorplan check holds every one of the
+736 macro signal pins of both rows to an M4 track.
+
+Bank rows. A read beat takes five consecutive banks and every staging lane
+takes bytes from all five, so the staging lanes stand in the middle of the
+band and the four channel mouths lie at the same distance from them (about
+23 um across and 51 um up or down). The north row holds banks 0, 1, 4 and 5
+and the south row banks 2, 3, 6 and 7, west to east. Every window of five
+consecutive banks then takes two or three banks from each row, so a beat's
+read data comes half from each side of the band, and each column keeps the
+base's west-to-east order (banks 0 to 3 west, 4 to 7 east). The longest wire
+from a bank register to the staging lanes is about 80 um, against 150 to 190
+um in the base.
+
+Outline. The band's height follows from the netlist's routed cell area with
+taps at 49.5%, counted as for the base:
+
+==============================  ============================================
+Quantity                        Value
+==============================  ============================================
+cells of the netlist of record  3,819 um2; 4,156 um2 with scan flops
+routed estimate                 4,156 x 1.115 = 4,634 um2, and 43 um2 of taps
+core width                      4 x 20.33 + 2 x 5.05 + 0.082, snapped to
+                                sites: 91.530 um
+band                            4,677 / 0.495 / 91.53 = 103.2 um, 382 rows
+                                of 0.27 um: 103.14 um (9,440 um2 free)
+core, die                       91.530 x 439.020 um, 95.850 x 443.340 um
+die area                        42,494 um2 (the base's 41,915 um2, and the
+                                second row's halo)
+routed utilization              49.08% (4,633 um2 of cells and taps)
+==============================  ============================================
+
+Pins. Every pin keeps the layer and the order along its edge of Release
+1.2's base pin file, so a neighbour's bus keeps its bit order; the positions
+are new. ``make signoff-narrow`` compares the order on every edge with that
+file (``checks/compare_pins.py --order-only``).
+
+======  =====  ==============================================================
+Edge    Pins   Where
+======  =====  ==============================================================
+west    106    M4, tokens, within the band's height (172.10 to 271.24 um)
+east    163    M4, the output stream, within the band's height
+south   128    M5; ``clk`` at x = 25.02 um under the west channel column,
+               the 68 pins before it in the base's order west of it and the
+               59 after it east
+north   0
+======  =====  ==============================================================
+
+The south pins' wires cross the south row on M5 to M7, about 170 um with no
+site under them. With the locked BUFx2 driver their transitions at SS read
+340 to 370 ps on placement wires, at most 305 ps after global routing and at
+most 241 ps routed, against 320 ps, so they needed no buffers in the channel
+rows.
+
+Clock. The locked driver on ``clk`` gives 60 ps only into about 14 fF, and
+no cell can stand over a macro, so ``clk`` stands under the west channel
+column and a trunk climbs the south channel on three BUFx16f: beside the
+pin, halfway up and at the channel's mouth in the band. No trunk wire is
+longer than 84 um. The mouth drives the root of the flop tree and two feeds,
+all at the middle of the band: each feed drives the mouths of one row's two
+channels, at equal distances, so the north and the south branches arrive
+together. Each channel branch runs from its mouth to a buffer halfway along
+the channel and then to a buffer of its own beside each macro clock pin
+(25 fF each), in the north channels up and in the south channels down. The
+channel buffers are SLVT. Every macro pin is seven buffers from the port.
+
+The flop tree is built as if the clock entered the middle of the band. Built
+from the pin's own place its top levels only carried the clock across the
+south row, and the flops came to 321 to 361 ps at SS. One BUFx12 behind the
+root holds the flops back so that the macro pins lead them. The routed
+branches lose about 20 ps of their lead at SS and keep about a fifth of the
+rest at FF, so the branches lead by 78 ps at placement, with the fastest
+mouths (the aim of 70 ps is not reached from below, since no slower mouth is
+allowed), and at most one delay buffer is allowed, for the insertion cap.
+
+The targets, and the routed layout's figures from the clock check
+(``make VARIANTS=narrow check-clock``):
+
+=====================================  ===========  =========  =========  =========
+Figure                                 Limit        SS         TT         FF
+=====================================  ===========  =========  =========  =========
+core insertion                         350 ps       340.5 ps   259.8 ps   215.1 ps
+control insertion                      420 ps       335.7 ps   255.3 ps   210.0 ps
+skew, SRAM pins included               80 ps        67.8 ps    39.9 ps    24.6 ps
+SRAM clock lead on the flops' mean     10 ps at FF  58.1 ps    31.3 ps    16.1 ps
+transition, every pin of the tree      60 ps        51.9 ps    43.8 ps    43.9 ps
+=====================================  ===========  =========  =========  =========
+
+The plan's budget of 290 to 310 ps of insertion, from the base's 40 ps a
+stage, was exceeded: the trial tree at placement read 314.6 ps with the
+first branches and 324.9 ps with the final ones, and the routed layout
+340.5 ps. The difference is the delay buffer behind the root, which the lead
+at FF needs, and routing, which adds about 14 ps to the flops (run records
+Floorplan and clock tree of the narrow derivative and Clock tree of the
+narrow derivative, routed).
+
+Power grid. The base's grid carries over unchanged: M5 straps north and
+south over both rows and the band at a pitch of 5.4 um, which puts a VDD and
+a VSS strap in both channel columns, M6 straps east and west in the band, M7
+via stacks, an M8 and M9 mesh at a pitch of 10.8 um that carries power alone,
+and the VDD and VSS pins on M9.
+
+Transitions. Repair in the derivative's flow holds every data pin to 290 ps
+at SS in the flow's own timer, whatever limit the pin's Liberty gives (run
+record Transitions read by the flow and by sign-off). The routed layout's
+worst data pin reads 240.7 ps (the first buffer of a south input), and the worst macro input 199.1 ps in the
+macro's own measure (265.5 ps in the cells'), against 320 ps
+(``make VARIANTS=narrow check-transitions``).
+
+Path classes at SS and FF on the routed layout (``make VARIANTS=narrow
+path-classes-steps``), setup / hold in ps:
+
+================================  ===============  ===============
+Class                             Placed           Routed
+================================  ===============  ===============
+worst path                        +70.1 / +1.3     +54.9 / +10.6
+pending flags into the sequencer  +179.9 / +174.8  +180.5 / +148.7
+near-buffer select into hb_stage  +117.0 / +133.0  +71.2 / +119.1
+SRAM to bank register             +81.4 / +195.4   +94.6 / +155.4
+bank register to hb_stage         +229.1 / +15.8   +147.0 / +11.7
+into the SRAM                     +136.6 / +35.3   +133.0 / +11.0
+input ports                       +195.7 / +1.3    +121.4 / +10.7
+output ports                      +175.0 / +44.2   +177.0 / +29.2
+control clock                     +257.0 / +15.3   +220.0 / +13.4
+control to core                   +152.0 / +15.3   +137.4 / +11.0
+into a clock gate's enable        +137.8 / +38.8   +54.9 / +28.4
+================================  ===============  ===============
+
+The placed column has ideal clocks and no hold repair. The routed classes
+are close to the base's in the same flow's timer: the read class (bank
+register to ``hb_stage``) keeps +147.0 ps at SS against +153.2 ps on Release
+1.2's base, and the near-buffer select +71.2 against +64.1 ps. The worst
+paths end at a clock gate's enable, which the tree reaches ahead of the
+flops below the gate (section The 1.25 GHz grade).
+
 Estimates
 ---------
 

@@ -165,7 +165,7 @@ cell leakage, SS 100 C             0.8455 to 0.3965   0.6119 to 0.3393
 macros, typical view               1.0312 mW          1.0312 mW
 setup at SS, sign-off              +24.0 to +20.4 ps  +24.5 to +20.6 ps
 hold at FF, both modes, sign-off   +10.5 to +10.6 ps  +10.6 to +10.5 ps
-worst data transition at SS,       288.5 ps           279.5 ps
+data pin nearest its limit at SS,  288.5 ps           279.5 ps
 sign-off
 =================================  =================  =================
 
@@ -201,10 +201,14 @@ the input ports end at +40.1 and +25.8 ps, the output ports at +51.7 and
 
 Transitions. The flow's timer reads the same worst data pins before and
 after, on cells that the stage did not touch (326.0 ps base, 324.6 ps
-revision, both at SS); sign-off reads 288.5 and 279.5 ps after, within its
-320 ps limit, and passes the transition and capacitance checks. The new
-pins near the 290 ps guard are those of swapped cells that stopped at it
-(``rebuffer2250`` at 288.0 ps in the base).
+revision, both at SS). Sign-off passes the transition and capacitance
+checks and names 288.5 and 279.5 ps after: those are the pins nearest their
+own limits, not the worst transitions. The two pins above are XNOR outputs,
+to which the kit gives a limit of 4000 ps, and sign-off reads them as the
+flow does, so they are over 320 ps and listed (run record Transitions read
+by the flow and by sign-off). The new pins near the 290 ps guard are those
+of swapped cells that stopped at it (``rebuffer2250`` at 288.0 ps in the
+base).
 
 What was not run: the typical corner's timing, which no limit asks for; a
 recovery of the 1.125 GHz grade, whose base layers its metal change treats

@@ -155,9 +155,12 @@ with their records' checksums (1.2: the final layouts; 1.3: the recovery's
 input). The clock tree is untouched: the lead moved by 0.1 ps with the
 swapped flops' clock pins. The power check weighs the state-dependent
 leakage by the workload's activity and reads the recovered cells at 0.054
-and 0.045 mW where the census reads 0.051 and 0.041 mW. The worst data
-transition at SS is 288.5 ps (base) and 279.5 ps (revision) in sign-off,
-under the 320 ps limit and the recovery's 290 ps guard.
+and 0.045 mW where the census reads 0.051 and 0.041 mW. Sign-off's
+transition check passes and names 288.5 ps (base) and 279.5 ps
+(revision), the data pins nearest their own limits. The worst data
+transitions are 326.0 and 324.6 ps at SS on two XNOR outputs that the kit
+limits to 4000 ps, over 320 ps (run record Transitions read by the flow and
+by sign-off, which Release 1.5 added).
 
 Worst paths
 -----------

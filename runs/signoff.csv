@@ -50,6 +50,23 @@ mataro_hb_1250_strip,setup_slack_ns,0.02057
 mataro_hb_1250_strip,synth_cells,26020
 mataro_hb_1250_strip,timed_endpoints,21192
 mataro_hb_1250_strip,wire_length_um,319832
+mataro_hb_narrow,bench_copy_bytes_per_cycle,7.98
+mataro_hb_narrow,bench_literal_bytes_per_cycle,8
+mataro_hb_narrow,bench_mixed_bytes_per_cycle,8
+mataro_hb_narrow,bench_token_latency_cycles,7
+mataro_hb_narrow,cell_area_um2,4593.06
+mataro_hb_narrow,core_area_um2,39862.2
+mataro_hb_narrow,die_area_um2,42494.1
+mataro_hb_narrow,excepted_endpoints,20
+mataro_hb_narrow,exceptions,6
+mataro_hb_narrow,hold_slack_ns,0.010367
+mataro_hb_narrow,max_delays_ns,0.8889
+mataro_hb_narrow,period_ns,0.8889
+mataro_hb_narrow,power_mw,53.9537
+mataro_hb_narrow,setup_slack_ns,0.054941
+mataro_hb_narrow,synth_cells,26363
+mataro_hb_narrow,timed_endpoints,21192
+mataro_hb_narrow,wire_length_um,331211
 mataro_hb_strip,bench_copy_bytes_per_cycle,7.98
 mataro_hb_strip,bench_literal_bytes_per_cycle,8
 mataro_hb_strip,bench_mixed_bytes_per_cycle,8

@@ -163,3 +163,37 @@ name one pin a corner and mode, so its reading of ``_27814_/Y`` and
 ``_27063_/Y`` is inferred from identical inputs and OpenROAD's 326.3 ps, not
 read. The shift mode, the typical corner and the 1.125 GHz grade were not
 listed, and no fix was tried.
+
+The derivative
+--------------
+
+The narrow derivative's repair holds every data pin to 290 ps at SS by the
+flow's reading, whatever the pin's Liberty limit (``data_slew_guard`` in the
+flow's settings). On its final layout, which sign-off read from the same
+DEF, ``flow/slew_compare.py`` sets the two readings side by side:
+
+========================================  ========  ==========  ===========  ==========
+Pin                                       Driver    Flow ps     Sign-off ps  Difference
+========================================  ========  ==========  ===========  ==========
+``input2731/A`` (``ctl_rst_n``)           port      240.7       240.2        +0.5
+``input2730/A``                           port      223.8       not named
+``scan_out[6]``                           BUFx2     221.0       not named
+``_27948_/Y``                             XNOR2x2   214.8       not named
+``g_bank[5]...wd_in[32]``, worst macro    XNOR2x2   199.1 (1)   not named
+========================================  ========  ==========  ===========  ==========
+
+(1) In the macro's own measure; 265.5 ps in the cells'.
+
+Here the worst data pin of the flow is the pin that sign-off names, and the
+two agree within 0.5 ps. Every pin is under 290 ps in the cells' measure,
+the macro pins included, and ``make VARIANTS=narrow check-transitions``
+passes. On the released layouts the same check fails: on both 1.25 GHz
+layouts at the two XNOR outputs and at macro inputs, and on both 1.125 GHz
+layouts at macro inputs alone (up to 330.9 and 397.3 ps in the cells'
+measure). These stay as released and are listed.
+
+Runs: ``make VARIANTS=narrow check-transitions`` and ``python3
+flow/slew_compare.py --flow build/narrow/slew_pins_slow.tsv --signoff
+build/signoff/mataro_hb_narrow --def build/narrow/final.def`` after the
+derivative's sign-off run of commit 8385356's layout; ``check_transitions.py``
+on the tables of ``flow/slew_pins.tcl`` for the four released layouts.

@@ -702,7 +702,7 @@ named.
      - Run record Transitions read by the flow and by sign-off, pin by pin
        on both 1.25 GHz layouts and on the derivative; ``make
        check-transitions`` in ``make signoff`` (the derivative passes at
-       291.9 ps; both grades fail at the macro inputs and the 1.25 GHz
+       265.5 ps; both grades fail at the macro inputs and the 1.25 GHz
        grade at the two pins, listed)
    * - J1
      - The clock port's locked driver gives 60 ps only into about 14 fF,
@@ -714,7 +714,7 @@ named.
        the south channel on three buffers (beside the pin, halfway up, at
        the mouth), no trunk wire over 84 um.
      - ``make VARIANTS=narrow check-clock``: the transition at every pin
-       of the tree, trunk included, at every corner and mode, worst 52.2
+       of the tree, trunk included, at every corner and mode, worst 51.9
        ps at SS; sign-off's electrical check
    * - J2
      - A trunk that detours to the band's middle and back puts the north
@@ -729,9 +729,9 @@ named.
        insertion before routing.
      - Trial tree at placement: 314.6 ps at SS with the first branches,
        324.9 ps with the final ones (budget 290 to 310 ps, exceeded by the
-       delay buffer); routed: insertion 339.9 / 335.4 ps, skew 61.0 ps (run
-       records Floorplan and clock tree of the narrow derivative, and Clock
-       tree of the narrow derivative, routed)
+       delay buffer); routed: insertion 340.5 / 335.7 ps, skew 67.8 ps (run
+       records Floorplan and clock tree of the narrow derivative, at
+       placement, and Clock tree of the narrow derivative, routed)
    * - J3
      - A mirrored macro on the base's 0.048 um grid has every pin 0.016 um
        off its M4 track, since 166.6 um is not a whole number of pitches.

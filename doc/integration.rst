@@ -6,7 +6,8 @@ decompression engines on the offload die. It takes tokens from the entropy
 decoder on its west side, sends the decompressed stream east to the DMA
 channel, and is controlled over AXI4-Lite from the south. It is one flat ASAP7
 block with eight fakeram7_2048x39 macros, and it ships in two revisions with
-the same netlist and the same pins on three edges.
+the same netlist and the same pins on three edges, and as a narrow derivative
+for a slot at most 100 um wide (section The narrow derivative).
 
 What the ports and registers do is specified in the Mataro-HB interface, and
 the floorplan, clock tree and budgets are derived in the Mataro-HB plan. These
@@ -100,6 +101,58 @@ grade's revision, because the 1.125 GHz grade was never recovered: its base
 layers are those that its metal change treats as made.
 Its function, registers, reset behaviour, scan chains (8 of 581 and 582
 flops) and software view (ID 0x4842_0002) are those of Release 1.2.
+
+The narrow derivative
+---------------------
+
+Release 1.5 adds ``mataro_hb_narrow``, the 1.125 GHz block laid out for a
+slot at most 100 um wide, for a die that stands its engines side by side.
+It has the function, registers, software view, reset behaviour, port
+budgets and clocks of the 1.125 GHz grade (Release 1.2's RTL), and the same
+neighbours on the same edges. It has no north-strip revision. It must be
+placed, timed and powered with its own views:
+
+======================  ===================  ==================================
+Derivative              Views                GDS, netlist, SPEF
+======================  ===================  ==================================
+``mataro_hb_narrow``    ``release/narrow``   ``make VARIANTS=narrow handoff``
+                                             (``build/handoff/narrow``)
+======================  ===================  ==================================
+
+What differs for the integrator:
+
+- Outline. The die is 95.850 x 443.340 um (42,494 um2), with its origin at
+  the south-west corner. The banks stand in two rows of four, north and
+  south of a band of standard cells 103.14 um high in the middle; the routes
+  use M1 to M7 over the whole block and the mesh M8 and M9, so the chip
+  routes no signal over it. Routed utilization is 49.08%.
+- Pins. Every pin keeps its edge, layer and order along the edge of the
+  1.125 GHz base (``release/base/mataro_hb_pins.csv``), so the neighbours'
+  buses keep their bit order, but every position is new
+  (``release/narrow/mataro_hb_pins.csv``). West (106, M4) and east (163, M4)
+  pins lie between 172.10 and 271.24 um from the south edge; south pins
+  (128, M5) spread along the south edge, with ``clk`` at x = 25.020 um, the
+  68 pins before it in the base's order west of it and the 59 after it east.
+  No pin is on the north edge.
+- Clock latency. The clock enters under the west channel column and climbs
+  to the band on three buffers, so the insertion is longer than the base's:
+  340.5 ps at SS (base 251.0 ps), 215.1 ps at FF, within the 350 ps cap
+  that the sibling engines and the DMA share. The chip's tree must balance
+  the engines to this latency, which the timing views carry.
+- Timing. The port budgets are the specification's. The chip-level timing
+  of the views (``check-chip-timing``) passes at SS and FF, with +106.7 ps
+  of setup at SS at the worst port (``out_tready``) and +16.6 ps of hold at
+  FF (``out_tdata[43]``). The views' setup on the AXI4-Lite write-address
+  inputs is up to 15.4 ps pessimistic at SS (Mataro-HB design review,
+  section Listed misses).
+- Power. Sign-off reads 53.95 mW on the workload at 1.125 GHz (1.07 mW of
+  leakage at TT), within 1% of the 1.125 GHz base's 54.2 mW, and a static
+  drop of 1.15% (8.06 mV) on the worst rail, against the base's 0.67% and
+  the 3% limit. The macros' share rests on the typical view and the locked
+  2.0 mW each, so these are estimates.
+- Scan. Eight chains of 581 and 582 flops on the same ports, stitched along
+  the derivative's own clock tree, so the flop order within a chain differs
+  from the base's.
 
 Changes in Release 1.2
 ----------------------

@@ -1157,8 +1157,8 @@ stage, was exceeded: the trial tree at placement read 314.6 ps with the
 first branches and 324.9 ps with the final ones, and the routed layout
 340.5 ps. The difference is the delay buffer behind the root, which the lead
 at FF needs, and routing, which adds about 14 ps to the flops (run records
-Floorplan and clock tree of the narrow derivative and Clock tree of the
-narrow derivative, routed).
+Floorplan and clock tree of the narrow derivative, at placement, and Clock
+tree of the narrow derivative, routed).
 
 Power grid. The base's grid carries over unchanged: M5 straps north and
 south over both rows and the band at a pitch of 5.4 um, which puts a VDD and

@@ -80,6 +80,16 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `release_1_4`_    strip    release, failed     +20.6   0       +10.5    0         0    4,604     187.49 x 218.43
 `release_1_4`_    base     sign-off, 1.25 GHz  +20.4   0       +10.6    0         0    4,570     187.49 x 223.56
 `release_1_4`_    strip    sign-off, 1.25 GHz  +20.6   0       +10.5    0         0    4,604     187.49 x 218.43
+`narrow_place`_   narrow   global placement    +70.1   0       +1.3     0.100     --   4,417     95.85 x 443.34
+`narrow_place`_   narrow   clock tree, trial   +29.0   0       +2.4     --        --   4,612     95.85 x 443.34
+`narrow_route`_   narrow   routed, first       +59.4   0       +10.6    0         0    4,620     95.85 x 443.34
+`narrow_route`_   narrow   routed, second      +51.0   0       +10.2    0         0    4,632     95.85 x 443.34
+`narrow_route`_   narrow   routed, third       +45.2   0       +10.6    0         0    4,625     95.85 x 443.34
+`narrow_route`_   narrow   routed, fourth      +53.0   0       +10.6    0         0    4,634     95.85 x 443.34
+`narrow_route`_   narrow   routed, fifth       +75.1   0       +10.4    0         0    4,633     95.85 x 443.34
+`narrow_route`_   narrow   routed, sixth       +49.9   0       +10.5    0         0    4,624     95.85 x 443.34
+`narrow_route`_   narrow   routed, final       +54.9   0       +10.6    0         0    4,633     95.85 x 443.34
+`narrow_route`_   narrow   sign-off            +54.9   0       +10.4    0         0    4,593     95.85 x 443.34
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -131,7 +141,14 @@ run of Release 1.3, whose 1.125 GHz layouts are Release 1.2's, rebuilt with
 the checksums of its record. The record `liberty_hold`_
 covers the hand-off views of the same layouts, and the record
 `bench_additions`_ the tests added to the bench after Release 1.2, run on
-the `release_1_2`_ layouts.
+the `release_1_2`_ layouts. The narrow rows are the derivative
+``mataro_hb_narrow`` of Release 1.5, from its own netlist of record (26,371
+cells): its placement with ideal clocks, the final clock tree at placement,
+the seven routed runs of the record `narrow_route`_ in order, and its
+sign-off run with ``--record``, which the record `narrow_closure`_ gives in
+full. The record `transitions`_ compares the
+flow's transitions with sign-off's on the 1.25 GHz layouts and on the
+derivative.
 
 .. _grid_mesh: grid_mesh.rst
 .. _placement_1: placement_1.rst
@@ -161,3 +178,7 @@ the `release_1_2`_ layouts.
 .. _slvt_1250: slvt_1250.rst
 .. _recovery_1250: leakage_recovery_1250.rst
 .. _release_1_4: release_1_4.rst
+.. _narrow_place: narrow_placement.rst
+.. _narrow_route: narrow_routing.rst
+.. _transitions: transition_reading.rst
+.. _narrow_closure: narrow_closure.rst

@@ -9,7 +9,10 @@ AXI4-Stream. A control slave on AXI4-Lite at half the core clock holds the
 status, error counters, the first-poison offset and error injection. It is one
 flat ASAP7 block in two speed grades of the same RTL: 1.125 GHz (Release 1.2)
 and 1.25 GHz (Release 1.3, its leakage recovered in Release 1.4). Each grade is laid out twice: the base, and a
-revision that gives up a north strip to the neighbouring block.
+revision that gives up a north strip to the neighbouring block. Release 1.5
+adds a narrow derivative of the 1.125 GHz block, `mataro_hb_narrow`, for a
+slot at most 100 um wide: the banks in two rows of four north and south of
+the logic, on a die of 95.85 x 443.34 um.
 
 <img src="doc/mataro_hb_layout.png" alt="Routed base layout of Release 1.2 (1.125 GHz grade), with the metal change" width="300">
 
@@ -32,40 +35,41 @@ runs/signoff.csv holds the recorded sign-off figures. Timing is with
 extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 10%, so every path that starts or ends at a macro rests on an estimate.
 
-| Target | Limit | 1.125 GHz base | 1.125 GHz revision | 1.25 GHz base | 1.25 GHz revision | Measured by |
-|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | `signoff run` |
-| Core clock | 1.125 GHz (0.8889 ns); 1.25 GHz (0.800 ns) for the faster grade | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | the grade's constraints |
-| Setup, core clock, SS | >= 0 (plan: 15 ps margin; 1.25 GHz recovery: 20 ps) | +51.8 ps | +26.3 ps | +20.4 ps | +20.6 ps | sign-off slack |
-| Hold, FF, both modes (8 ps uncertainty) | >= 0 (plan: 10 ps margin) | +10.6 ps | +10.6 ps | +10.6 ps | +10.5 ps | sign-off slack |
-| Setup, scan shift 100 MHz, SS | >= 0 | +5.39 ns | +5.38 ns | +5.37 ns | +5.37 ns | sign-off slack |
-| Insertion delay, core / control, SS | <= 350 / 420 ps | 251.0 / 244.3 ps | 255.7 / 250.6 ps | 252.0 / 244.3 ps | 267.5 / 253.9 ps | checks/check_clock.py |
-| Skew with SRAM pins, SS | <= 80 ps | 51.2 ps | 48.6 ps | 47.5 ps | 58.8 ps | checks/check_clock.py |
-| SRAM clock lead, SS / FF | 1.125 GHz: >= 10 ps at FF; 1.25 GHz: 35 to 39 ps at SS, 10 to 20 ps at FF | 38.8 / 16.7 ps | 38.4 / 17.0 ps | 36.2 / 16.1 ps | 37.9 / 16.5 ps | checks/check_clock.py |
-| Clock transition, every pin of the tree, SS | <= 60 ps | 51.1 ps | 50.8 ps | 53.8 ps | 50.9 ps | checks/check_clock.py, every corner and mode |
-| Utilization, routed | <= 49.5% / 55% | 48.6% | 54.2% | 48.6% | 54.4% | checks/check_floorplan.py |
-| Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | 41,914.8 um2 | 40,953.0 um2 | sign-off goals |
-| Static IR drop per rail | <= 3% | 0.67% | 0.71% | 0.74% | 0.79% | sign-off ir, each macro at its Liberty power plus the locked 2.0 / 2.23 mW |
-| SLVT share of cells | <= 35% (1.25 GHz recovery: <= 16.4%) | 2.3% | 2.7% | 10.6% (Release 1.3: 33.6%) | 6.6% (16.4%) | checks/check_floorplan.py |
-| Standard-cell leakage, TT | below Release 1.3 (1.25 GHz) | 0.039 mW | 0.041 mW | 0.051 mW (Release 1.3: 0.120) | 0.041 mW (0.081) | `make vt-census` |
-| Standard-cell leakage, SS 100 C | below Release 1.3 (1.25 GHz) | 0.355 mW | 0.369 mW | 0.397 mW (Release 1.3: 0.846) | 0.339 mW (0.612) | `make vt-census` |
-| DRC markers beyond a stock block | 0 | 0 | 0 | 0 | 0 | sign-off drc |
-| LVS (traced, no device deck in the kit) | pass | pass | pass | pass | pass | sign-off lvs |
-| Signal layers, power layers | M1-M7, M8-M9 | met | met | met | met | sign-off routing |
-| Pins west, east, south; none north | as planned | 0 of 397 differ from Release 1.1 | 0 of 397 differ | 0 of 397 differ from Release 1.2 | 0 of 397 differ | checks/compare_pins.py, `[frozen]` |
-| Metal-only change | no cell added, moved, removed or resized | 0, 41 nets routed again | 0, 41 nets routed again | none: synthesized from the changed RTL | none | sign-off frozen (base layers) |
-| Leakage recovery of the 1.25 GHz grade | against Release 1.3's final DEF, cell masters alone changed, each to a slower flavour | none | none | 15,497 cells swapped, nothing else changed | 13,867 swapped, nothing else changed | checks/def_masters.py (`make GRADE=1250 check-recovery`) |
-| Timing views at the chip, SS and FF | no negative slack, every port timed | met | met | met | met | checks/chip_timing.py |
-| Timing views against the block | within 1 ps optimistic, 8 ps pessimistic | met | met | **fails at SS and TT** (setup on csr_awaddr up to +15.5 ps; a fault of the view writer) | met (Release 1.3: failed at SS, +8.0 ps) | checks/check_liberty.py |
-| Literal throughput | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 (10.0 GB/s) | 8.00 | bench +test=workload |
-| Copy throughput | >= 7.9 B/cycle | 7.98 | 7.98 | 7.98 | 7.98 | bench +test=workload |
-| Mixed literals and matches | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 | 8.00 | bench +test=workload |
-| Token latency | <= 7 cycles | 7 (literal 6, near copy 7, copy from SRAM 7) | (same netlist) | 7 (same RTL) | (same netlist) | bench +test=latency |
-| Coverage, lines / branches | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | sign-off coverage |
-| Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | same | same | same | sign-off mutants |
-| Scan chains | 8, full scan | 8 chains of 581 and 582, all shift | same | same | same | checks/scan_shift.py |
-| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; Mataro-HB plan, section Size) | 26,363 in synthesis, 29,638 placed with 297 spare | 29,838 placed | 26,020 in synthesis, 29,591 placed with 297 spare | 29,917 placed | synthesis, sign-off size, placement |
-| Power, workload (leakage) | estimate | 54.2 mW (1.07 mW) | 54.0 mW (1.07 mW) | 59.9 mW (1.09 mW) | 60.2 mW (1.08 mW) | sign-off power, macros as for the IR drop |
+| Target | Limit | 1.125 GHz base | 1.125 GHz revision | 1.25 GHz base | 1.25 GHz revision | Narrow (1.125 GHz) | Measured by |
+|---|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS (`--record` run) | `signoff run` |
+| Core clock | 1.125 GHz (0.8889 ns); 1.25 GHz (0.800 ns) for the faster grade | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.125 GHz | the grade's constraints |
+| Setup, core clock, SS | >= 0 (plan: 15 ps margin; 1.25 GHz recovery: 20 ps) | +51.8 ps | +26.3 ps | +20.4 ps | +20.6 ps | +54.9 ps | sign-off slack |
+| Hold, FF, both modes (8 ps uncertainty) | >= 0 (plan: 10 ps margin) | +10.6 ps | +10.6 ps | +10.6 ps | +10.5 ps | +10.4 ps | sign-off slack |
+| Setup, scan shift 100 MHz, SS | >= 0 | +5.39 ns | +5.38 ns | +5.37 ns | +5.37 ns | +5.42 ns | sign-off slack |
+| Insertion delay, core / control, SS | <= 350 / 420 ps | 251.0 / 244.3 ps | 255.7 / 250.6 ps | 252.0 / 244.3 ps | 267.5 / 253.9 ps | 340.5 / 335.7 ps | checks/check_clock.py |
+| Skew with SRAM pins, SS | <= 80 ps | 51.2 ps | 48.6 ps | 47.5 ps | 58.8 ps | 67.8 ps | checks/check_clock.py |
+| SRAM clock lead, SS / FF | 1.125 GHz: >= 10 ps at FF; 1.25 GHz: 35 to 39 ps at SS, 10 to 20 ps at FF | 38.8 / 16.7 ps | 38.4 / 17.0 ps | 36.2 / 16.1 ps | 37.9 / 16.5 ps | 58.1 / 16.1 ps | checks/check_clock.py |
+| Clock transition, every pin of the tree, SS | <= 60 ps | 51.1 ps | 50.8 ps | 53.8 ps | 50.9 ps | 51.9 ps | checks/check_clock.py, every corner and mode |
+| Data-pin transition, SS (in the cells' 10 to 90% measure) | <= 320 ps (the kit gives SIMPLE outputs 4000 ps and macro inputs none) | **330.9 ps** (a macro input) | **397.3 ps** (a macro input) | **384.3 ps** (a macro input; an XNOR output 326.0 ps) | **398.8 ps** (a macro input; an XNOR output 324.6 ps) | 265.5 ps (a macro input) | checks/check_transitions.py (`make check-transitions`) |
+| Utilization, routed | <= 49.5% / 55% | 48.6% | 54.2% | 48.6% | 54.4% | 49.1% | checks/check_floorplan.py |
+| Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | 41,914.8 um2 | 40,953.0 um2 | 42,494.1 um2 (own goal 42,494.2), 95.85 um wide (<= 100) | sign-off goals |
+| Static IR drop per rail | <= 3% | 0.67% | 0.71% | 0.74% | 0.79% | 1.15% | sign-off ir, each macro at its Liberty power plus the locked 2.0 / 2.23 mW |
+| SLVT share of cells | <= 35% (1.25 GHz recovery: <= 16.4%) | 2.3% | 2.7% | 10.6% (Release 1.3: 33.6%) | 6.6% (16.4%) | 2.0% | checks/check_floorplan.py |
+| Standard-cell leakage, TT | below Release 1.3 (1.25 GHz) | 0.039 mW | 0.041 mW | 0.051 mW (Release 1.3: 0.120) | 0.041 mW (0.081) | 0.039 mW | `make vt-census` |
+| Standard-cell leakage, SS 100 C | below Release 1.3 (1.25 GHz) | 0.355 mW | 0.369 mW | 0.397 mW (Release 1.3: 0.846) | 0.339 mW (0.612) | 0.359 mW | `make vt-census` |
+| DRC markers beyond a stock block | 0 | 0 | 0 | 0 | 0 | 0 | sign-off drc |
+| LVS (traced, no device deck in the kit) | pass | pass | pass | pass | pass | pass | sign-off lvs |
+| Signal layers, power layers | M1-M7, M8-M9 | met | met | met | met | met | sign-off routing |
+| Pins west, east, south; none north | as planned | 0 of 397 differ from Release 1.1 | 0 of 397 differ | 0 of 397 differ from Release 1.2 | 0 of 397 differ | base's order on every edge, 0 of 397 differ; positions new | checks/compare_pins.py, `[frozen]` |
+| Metal-only change | no cell added, moved, removed or resized | 0, 41 nets routed again | 0, 41 nets routed again | none: synthesized from the changed RTL | none | none: a new layout of the synthesis of the changed RTL | sign-off frozen (base layers) |
+| Leakage recovery of the 1.25 GHz grade | against Release 1.3's final DEF, cell masters alone changed, each to a slower flavour | none | none | 15,497 cells swapped, nothing else changed | 13,867 swapped, nothing else changed | none | checks/def_masters.py (`make GRADE=1250 check-recovery`) |
+| Timing views at the chip, SS and FF | no negative slack, every port timed | met | met | met | met | met | checks/chip_timing.py |
+| Timing views against the block | within 1 ps optimistic, 8 ps pessimistic | met | met | **fails at SS and TT** (setup on csr_awaddr up to +15.5 ps; a fault of the view writer) | met (Release 1.3: failed at SS, +8.0 ps) | **fails at SS and TT** (csr_awaddr up to +15.4 ps; the same fault of the view writer) | checks/check_liberty.py |
+| Literal throughput | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 (10.0 GB/s) | 8.00 | 8.00 | bench +test=workload |
+| Copy throughput | >= 7.9 B/cycle | 7.98 | 7.98 | 7.98 | 7.98 | 7.98 | bench +test=workload |
+| Mixed literals and matches | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 | 8.00 | 8.00 | bench +test=workload |
+| Token latency | <= 7 cycles | 7 (literal 6, near copy 7, copy from SRAM 7) | (same netlist) | 7 (same RTL) | (same netlist) | 7 (same RTL) | bench +test=latency |
+| Coverage, lines / branches | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | sign-off coverage |
+| Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | same | same | same | same | sign-off mutants |
+| Scan chains | 8, full scan | 8 chains of 581 and 582, all shift | same | same | same | 8 chains of 581 and 582, all shift | checks/scan_shift.py |
+| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; Mataro-HB plan, section Size) | 26,363 in synthesis, 29,638 placed with 297 spare | 29,838 placed | 26,020 in synthesis, 29,591 placed with 297 spare | 29,917 placed | 26,363 in synthesis, 30,237 placed with 297 spare | synthesis, sign-off size, placement |
+| Power, workload (leakage) | estimate | 54.2 mW (1.07 mW) | 54.0 mW (1.07 mW) | 59.9 mW (1.09 mW) | 60.2 mW (1.08 mW) | 54.0 mW (1.07 mW) | sign-off power, macros as for the IR drop |
 
 The synthesis counts are those of each grade's synthesis of the current RTL,
 sign-off's reference for equivalence; the 1.125 GHz layouts keep the
@@ -75,6 +79,63 @@ rest on a sum: sign-off adds the locked figure (2.0 mW at 1.125 GHz, 2.23 mW
 at 1.25 GHz) to each macro's own Liberty power, which the typical view
 charges on every clock edge. The block is a single level, so flat timing
 across a hierarchy has nothing to judge here.
+
+## Release 1.5
+
+Release 1.5 is commit @REL@. It adds the narrow derivative of the
+1.125 GHz block, `mataro_hb_narrow`, and changes no released layout: the
+RTL, the bench, the netlists of record and the layouts and views of
+Releases 1.2 and 1.4 are as they were, and `make signoff` compares
+Release 1.2's files, the recovery's input and Release 1.4's final DEF and
+GDS with their records. The derivative's figures above are those of its
+own sign-off run; the release run is in the run record Release 1.5.
+What this release closed:
+
+- Release 1.4's layouts kept. `make check-release-1-4` compares Release
+  1.4's final DEF and GDS of the 1.25 GHz grade with
+  `release/release_1_4.sha256` in `make signoff`; it landed before any
+  change of this release and was seen to fail on a GDS with one byte
+  added.
+- The derivative. Its own netlist of record (`netlist/mataro_hb_narrow.v`,
+  the 1.125 GHz synthesis of Release 1.2's RTL, 26,371 cells), the eight
+  banks upright in two rows of four, the south row mirrored and 0.032 um
+  past the base's grid so that all 736 macro pins sit on M4 tracks, a band
+  of 382 rows derived at 49.5%, the base's pins in the base's order on every
+  edge with `clk` under the west channel column, a clock trunk up that
+  column's south channel to a root and two row feeds at the band's middle,
+  and the base's power grid (Mataro-HB plan, section The narrow
+  derivative). SIGNOFF PASS; setup +54.9 ps at SS, hold +10.4 ps at FF,
+  insertion 340.5 ps, skew 67.8 ps, SRAM lead 16.1 ps at FF, 2.0% SLVT,
+  routed utilization 49.1%, static drop 1.15%. Views in `release/narrow`
+  (run records Floorplan and clock tree of the narrow derivative, at
+  placement, and Clock tree of the narrow derivative, routed).
+- Transitions read by the flow and by sign-off. The flow's reading holds:
+  on the same layout the two agree within 0.6 ps, and sign-off names the
+  pin nearest its own limit, not the worst transition. The derivative's
+  repair holds every data pin to 290 ps by the flow's reading, and a
+  transition check of the project's own holds every data pin to 320 ps
+  (run record Transitions read by the flow and by sign-off).
+- The scan restitch along the clock tree no longer walks through a
+  functional inverter between the last flop and the scan-out port, which
+  had changed the derivative's function at one register bit before
+  equivalence found it.
+
+These items stay open or were found:
+
+- The transition check fails on every released layout: macro data inputs
+  up to 330.9 to 398.8 ps in the cells' measure, and on the 1.25 GHz
+  layouts two XNOR outputs at 326.0 and 324.6 ps, which sign-off passes
+  because the kit limits them to 4000 ps. The released layouts stay as
+  released (Mataro-HB design review, section Listed misses).
+- The Liberty check fails on the derivative's SS and TT views, at the
+  AXI4-Lite write-address inputs where the 1.25 GHz base fails (up to
+  15.4 ps over the block, the view writer's fault); the chip-level timing
+  of the views passes.
+- The derivative's clock keeps 9.5 ps to the insertion cap and 12.2 ps to
+  the skew limit at SS. The router lays the channels' clock wires at the
+  default width despite their rule of double width, and no setting for
+  that was tried.
+- The items that Releases 1.4 and earlier left open stay open.
 
 ## Release 1.4
 
@@ -393,8 +454,9 @@ coverage, mutants), the reference model's tests, the SECDED decoder test, the
 SRAM model's pin check, synthesis, the flow through global placement for both
 revisions with the floorplan check, the metal change derived on the placed
 base and its equivalence proof against the RTL, the early sign-off run on
-both placed layouts, and the same placement, floorplan check and early
-sign-off for both revisions of the 1.25 GHz grade. It took 8.7 minutes on a clean clone of commit
+both placed layouts, the same placement, floorplan check and early
+sign-off for both revisions of the 1.25 GHz grade, and for the narrow
+derivative. It took 8.7 minutes on a clean clone of commit
 a78e375, with a sign-off run beside it, and 7.5 and 9 minutes on two clean
 clones of commit ed82d88.
 
@@ -410,9 +472,11 @@ Other targets:
 | `make metal-paths` | the worst setup and hold through every net of the metal change |
 | `make metal-taps` | setup at SS through each net that the metal change taps, on the base layers and after the change |
 | `make path-classes-steps` | setup at SS and hold at FF by path class at placement, after the clock tree and final, with leakage at TT |
-| `make check-release-1-2` | Release 1.2's base-layer and final DEF and GDS rebuilt and compared with its record |
+| `make check-release-1-2`, `make check-release-1-3`, `make check-release-1-4` | Release 1.2's base-layer and final DEF and GDS, Release 1.3's final DEF of the 1.25 GHz grade (the recovery's input) and Release 1.4's final DEF and GDS, rebuilt and compared with their records |
+| `make narrow-layout`, `make signoff-narrow` | the narrow derivative to GDS in build/narrow from `netlist/mataro_hb_narrow.v`, and its own checks and sign-off run; `VARIANTS=narrow` on `handoff`, `release-views`, `check-clock` and the other per-variant targets |
+| `make check-transitions` | the worst data-pin transitions of each final layout at SS against 320 ps |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin file in build/handoff |
-| `make signoff` | everything from a clean checkout: both grades, the four sign-off runs, every own check and Release 1.2's checksums |
+| `make signoff` | everything from a clean checkout: both grades, the narrow derivative, the five sign-off runs, every own check and the released files' checksums |
 | `make check-clock`, `make check-control-paths` | the clock check of both final layouts, the control-path check |
 | `make bench`, `make sim`, `make xprop` | the testbench in Verilator and in the simulator, the four-state run |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |

@@ -82,7 +82,8 @@ across a hierarchy has nothing to judge here.
 
 ## Release 1.5
 
-Release 1.5 is commit @REL@. It adds the narrow derivative of the
+Release 1.5 is the commit that its run record Release 1.5 names. It adds
+the narrow derivative of the
 1.125 GHz block, `mataro_hb_narrow`, and changes no released layout: the
 RTL, the bench, the netlists of record and the layouts and views of
 Releases 1.2 and 1.4 are as they were, and `make signoff` compares

@@ -90,6 +90,7 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `narrow_route`_   narrow   routed, sixth       +49.9   0       +10.5    0         0    4,624     95.85 x 443.34
 `narrow_route`_   narrow   routed, final       +54.9   0       +10.6    0         0    4,633     95.85 x 443.34
 `narrow_route`_   narrow   sign-off            +54.9   0       +10.4    0         0    4,593     95.85 x 443.34
+`release_1_5`_    narrow   sign-off, release   +54.9   0       +10.4    0         0    4,593     95.85 x 443.34
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -146,7 +147,7 @@ the `release_1_2`_ layouts. The narrow rows are the derivative
 cells): its placement with ideal clocks, the final clock tree at placement,
 the seven routed runs of the record `narrow_route`_ in order, and its
 sign-off run with ``--record``, which the record `narrow_closure`_ gives in
-full. The record `transitions`_ compares the
+full, and the `release_1_5`_ row its release run. The record `transitions`_ compares the
 flow's transitions with sign-off's on the 1.25 GHz layouts and on the
 derivative.
 
@@ -182,3 +183,4 @@ derivative.
 .. _narrow_route: narrow_routing.rst
 .. _transitions: transition_reading.rst
 .. _narrow_closure: narrow_closure.rst
+.. _release_1_5: release_1_5.rst

@@ -20,13 +20,15 @@ The picture is the routed base of Release 1.2, the 1.125 GHz grade.
 
 ## Targets and results
 
-Figures come from the release run of Release 1.4: one whole `make -j2
+Figures come from the release run of Release 1.5: one whole `make -j2
 signoff` from a clean checkout of the release commit with an empty build
 folder, at the flow's pinned 8 threads, then `signoff run --record` and
-`--release` of all four configurations on the same build (run record
-Release 1.4, which also gives the first release build, whose chip-level
-timing of the grade's revision failed). The 1.125 GHz grade's layouts
-there are Release 1.2's, rebuilt with the checksums of its record. The 1.25 GHz grade's targets are the
+`--release` of all five configurations on the same build (run record
+Release 1.5). The 1.125 GHz grade's layouts there are Release 1.2's and the
+1.25 GHz grade's Release 1.4's, rebuilt with the checksums of their records,
+and the derivative's equal the build that its figures came from. The
+derivative's targets are the specification's, with its own derived outline
+as its die-area goal and a die at most 100 um wide. The 1.25 GHz grade's targets are the
 specification's with the clock changed: core clock 1.25 GHz (0.800 ns),
 control clock 625 MHz, the maximum delay 0.800 ns and 2.23 mW for each
 active macro in the IR drop (the grade's limits, `mataro_hb_1250`); every
@@ -37,7 +39,7 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 
 | Target | Limit | 1.125 GHz base | 1.125 GHz revision | 1.25 GHz base | 1.25 GHz revision | Narrow (1.125 GHz) | Measured by |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS (`--record` run) | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | `signoff run` |
 | Core clock | 1.125 GHz (0.8889 ns); 1.25 GHz (0.800 ns) for the faster grade | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.125 GHz | the grade's constraints |
 | Setup, core clock, SS | >= 0 (plan: 15 ps margin; 1.25 GHz recovery: 20 ps) | +51.8 ps | +26.3 ps | +20.4 ps | +20.6 ps | +54.9 ps | sign-off slack |
 | Hold, FF, both modes (8 ps uncertainty) | >= 0 (plan: 10 ps margin) | +10.6 ps | +10.6 ps | +10.6 ps | +10.5 ps | +10.4 ps | sign-off slack |
@@ -82,14 +84,14 @@ across a hierarchy has nothing to judge here.
 
 ## Release 1.5
 
-Release 1.5 is the commit that its run record Release 1.5 names. It adds
-the narrow derivative of the
+Release 1.5 is commit bc351d8. It adds the narrow derivative of the
 1.125 GHz block, `mataro_hb_narrow`, and changes no released layout: the
 RTL, the bench, the netlists of record and the layouts and views of
 Releases 1.2 and 1.4 are as they were, and `make signoff` compares
 Release 1.2's files, the recovery's input and Release 1.4's final DEF and
-GDS with their records. The derivative's figures above are those of its
-own sign-off run; the release run is in the run record Release 1.5.
+GDS with their records. The figures above are those of its release run
+(run record Release 1.5): 113 min 18 s, the five configurations SIGNOFF
+PASS, also with `--release`, exit status 2 from the listed misses alone.
 What this release closed:
 
 - Release 1.4's layouts kept. `make check-release-1-4` compares Release

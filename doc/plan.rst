@@ -1039,10 +1039,11 @@ north-strip revision.
 The derivative is a new layout, not a metal change. It is built from a
 netlist of record of its own (``netlist/mataro_hb_narrow.v``): the 1.125 GHz
 synthesis of Release 1.2's RTL, which sign-off's equivalence check already
-uses for ``mataro_hb``, 26,371 cells with 4,624 registers and 3,819 um2 of
-standard cells, with the spare cells of Release 1.2's rule (297 in 27
-clusters, on a grid of 3 by 7 over the band, which is taller than it is
-wide). ``make narrow-layout`` builds it in ``build/narrow`` with its own
+uses for ``mataro_hb``, 26,371 cells with 4,624 registers (30,649.8 um2
+with the macros in synthesis's Liberty areas, 3,819 um2 of standard cells by
+the LEF sizes that the floorplan counts), with the spare cells of Release
+1.2's rule (297 cells, 33.5 um2, in 27 clusters, on a grid of 3 by 7 over the
+band, which is taller than it is wide). ``make narrow-layout`` builds it in ``build/narrow`` with its own
 floorplan and clock-tree stages (``flow/1_floorplan_narrow.tcl``,
 ``flow/6_cts_narrow.tcl``) and the base's other stages, and its views go to
 ``release/narrow``. Its final layout is the base layers with the input

@@ -12,6 +12,7 @@ module hb_evt_xfer (
 
   logic       both_reset;
   logic       core_running;   // previous edge was outside the core reset
+  logic       core_was_running; // the edge before it was outside the core reset
   logic [3:0] event_new;
   logic [3:0] event_waiting;  // came while its ack was high
   logic [3:0] event_taken;
@@ -20,17 +21,20 @@ module hb_evt_xfer (
   assign both_reset = ~core_rst_n & ~ctl_rst_n;
 
   // EVENT INPUT
-  // A pulse made before the core reset is taken at the reset's first edge.
-  // Later pulses are ignored until the pipeline has left the reset.
+  // A pulse made before the core reset is taken at the reset's first edge. The POISON pulse comes
+  // one edge after the beat that raised it has landed, from a register outside the core reset, so
+  // it is also taken at the reset's second edge. Later pulses are ignored until the pipeline has
+  // left the reset.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       core_running <= 1'b0;
     end else begin
       core_running <= 1'b1;
     end
+    core_was_running <= core_running;
   end
 
-  assign event_new = event_pulse & {4{core_running}};
+  assign event_new = event_pulse & {{3{core_running}}, core_running | core_was_running};
 
   // FOUR-PHASE HANDSHAKE
   // Only both resets together clear a pending event. An ack that arrives

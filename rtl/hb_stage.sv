@@ -643,14 +643,12 @@ module hb_stage (
     end
   end
 
+  // The event and its offset are outside the core reset: lanes that landed at the edge before the
+  // reset's first one still make their event at that first edge, and the event transfer takes it at
+  // the reset's second edge. The reset clears the lanes, so the event falls at the edge after.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      poison_event <= 1'b0;
-      poison_offset <= '0;
-    end else begin
-      poison_event <= (landed_poison != '0);
-      poison_offset <= {line[pick], lane};
-    end
+    poison_event <= (landed_poison != '0);
+    poison_offset <= {line[pick], lane};
   end
 
 endmodule

@@ -8,9 +8,8 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_max_transition -clock_path 60 [get_clocks scan_clk]
 
 # MODE
-# Scan shift: scan_en holds every clock gate open, so every register,
-# including those of the control clock, is clocked by scan_clk
-set_case_analysis 1 [get_ports scan_en]
+# Every register, those of the control clock included, is clocked by scan_clk. scan_en is left free
+# here, so that its tree is timed into every scan flop and clock gate. Functional mode holds it low.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]

@@ -2,18 +2,17 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 
 # SPEED GRADES
-# The design is built in two speed grades from the same RTL: 1125 (1.125 GHz, Release 1.2, the
-# default) and 1250 (1.25 GHz). They share nothing built from the RTL: each has its own constraints,
-# synthesis, netlist of record, layouts and hand-off views, and only the 1.125 GHz grade carries the
-# metal change, since the other is synthesized from the changed RTL.
+# The design is built in two speed grades from the same RTL: 1125 (1.125 GHz, the default) and 1250
+# (1.25 GHz). They share nothing built from the RTL: each has its own constraints, synthesis, netlist
+# of record, layouts and hand-off views. Only the 1.25 GHz grade's layouts take the leakage recovery.
 GRADE ?= 1125
 GRADES := 1125 1250
 ifeq ($(GRADE),1125)
 GRADE_PATH :=
-METAL_CHANGE := 1
+RECOVERY := 0
 else ifeq ($(GRADE),1250)
 GRADE_PATH := /grade_1250
-METAL_CHANGE := 0
+RECOVERY := 1
 else
 $(error GRADE must be one of $(GRADES))
 endif
@@ -82,48 +81,14 @@ $(LAYOUT)/%/9_eco.key: $(LAYOUT)/%/9_hold_extract.key flow/9_eco.tcl flow/eco_ro
 	$(call stage,9_eco)
 $(LAYOUT)/%/base_layers.def $(LAYOUT)/%/base_layers.v: $(LAYOUT)/%/9_eco.key ;
 
-# METAL CHANGE
-# The base layers above stay as they are. The change to the function is made in metal alone: the
-# edits are derived from each layout's own netlist, applied by the layout tool, proved equal to the RTL
-# before any routing, and routed. GOLDEN is the synthesized netlist of the RTL now checked out.
-GOLDEN ?= $(SYNTH_NETLIST)
-METAL_SOURCES := flow/metal_edits.py flow/netlist_model.py flow/settings.tcl flow/settings.py
-%/10_edits.tcl: %/base_layers.v %/base_layers.def $(GOLDEN) $(METAL_SOURCES)
-	$(PYTHON) flow/metal_edits.py --settings flow/settings.tcl --netlist $*/base_layers.v --def $*/base_layers.def \
-	  --golden $(GOLDEN) --tcl $@.new --table $*/10_edits.tsv > $*/10_edits.log 2>&1 \
-	  || { tail -n 20 $*/10_edits.log; exit 1; }
-	@cat $*/10_edits.log
-	mv $@.new $@
-%/10_edit.v: %/10_edits.tcl flow/10_edit.tcl flow/metal_apply.tcl flow/read_layout.tcl
-	LAYOUT_DIR=$* $(PNR) flow/10_edit.tcl $*/10_edit.log || { tail -n 20 $*/10_edit.log; exit 1; }
-	@grep '^metal change' $*/10_edit.log
-# The edited netlist is proved equal to the RTL before it is routed.
-%/10_equiv.ok: %/10_edit.v $(SYNTH_NETLIST)
-	rm -f $@
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$< EQUIV_DIR=$*/equiv > $*/10_equiv.log 2>&1 \
-	  || { tail -n 5 $*/10_equiv.log; exit 1; }
-	@tail -n 1 $*/10_equiv.log
-	touch $@
-# The route starts from the base-layer DEF, the frozen start. It applies the proved edit list
-# again, and stops unless the connections before routing are the proved ones.
-$(LAYOUT)/%/10_metal.key: $(LAYOUT)/%/base_layers.def $(LAYOUT)/%/10_equiv.ok $(LAYOUT)/%/10_edits.tcl $(LAYOUT)/%/10_edit.v \
-  flow/10_metal.tcl flow/metal_apply.tcl $(TIMING_COMMON)
-	$(call stage,10_metal)
-	@cmp -s $(@D)/10_edit.conn $(@D)/10_metal_edit.conn \
-	  || { rm -f $@; echo "10_metal $*: its connections before routing are not the proved ones"; exit 1; }
-	@grep '^metal change' $(@D)/10_metal.log
-
 PORTS_HOLD := flow/ports_hold.tcl flow/eco_round.tcl flow/reports.tcl flow/channel_blockages.tcl tools/pnr_hooks.tcl
 
-# The final layout: the metal change on the base layers where the grade carries one, else the base
-# layers themselves.
-ifeq ($(METAL_CHANGE),1)
-$(LAYOUT)/%/final.key: $(LAYOUT)/%/10_metal.key
-	@sha256sum $(@D)/final.def $(@D)/final.v > $@
-else
-# Without a metal change the last two stages pad the hold of the paths from the input ports, in the
-# functional mode and then in scan shift, each timed alone as sign-off times it (flow/ports_hold.tcl),
-# on the extracted base layers.
+# INPUT PORTS' HOLD
+# The last two stages pad the hold of the paths from the input ports, in the functional mode and then
+# in scan shift, each timed alone as sign-off times it (flow/ports_hold.tcl), on the extracted base
+# layers.
+$(LAYOUT)/%/base_layers_extract.key: $(LAYOUT)/%/9_eco.key flow/extract.tcl flow/settings.tcl
+	$(call extract,base_layers)
 $(LAYOUT)/%/9_ports_func.key: $(LAYOUT)/%/base_layers_extract.key flow/9_ports_func.tcl $(PORTS_HOLD) $(SDC) constraints/func.sdc
 	$(call stage,9_ports_func)
 $(LAYOUT)/%/9_ports_func_extract.key: $(LAYOUT)/%/9_ports_func.key flow/extract.tcl flow/settings.tcl
@@ -134,8 +99,14 @@ $(LAYOUT)/%/9_ports_shift.key: $(LAYOUT)/%/9_ports_func_extract.key flow/9_ports
 $(LAYOUT)/%/9_ports_shift_extract.key: $(LAYOUT)/%/9_ports_shift.key flow/extract.tcl flow/settings.tcl
 	$(call extract,9_ports_shift)
 
+ifeq ($(RECOVERY),0)
+$(LAYOUT)/%/final.key: $(LAYOUT)/%/9_ports_shift_extract.key
+	cp $(@D)/9_ports_shift.def $(@D)/final.def
+	cp $(@D)/9_ports_shift.v $(@D)/final.v
+	@sha256sum $(@D)/final.def $(@D)/final.v > $@
+else
 # LEAKAGE RECOVERY
-# On Release 1.3's final layout of the grade (9_ports_shift.def), cells are swapped to the same cell in
+# On the layout of the input ports' hold stages (9_ports_shift.def), cells are swapped to the same cell in
 # a slower flavour where every path through them keeps 20 ps of setup at SS, every hold end keeps the
 # hold round's aim at FF in each mode, and the transitions stay under 290 ps at SS (flow/recover.py).
 # The input ports' hold stages then only check, and the final DEF may differ from the stage's input in
@@ -169,7 +140,7 @@ endif
 # mataro_hb_narrow: the 1.125 GHz block in an outline at most 100 um wide, its banks in two rows of
 # four north and south of the band. It is laid out from a netlist of record of its own, with its own
 # floorplan and clock tree stages; the other stages are the base's. Its final layout is the base
-# layers with the input ports' hold stages of the 1.25 GHz grade, and carries no metal change.
+# layers with the input ports' hold stages.
 NARROW := build/narrow
 NARROW_NETLIST := netlist/mataro_hb_narrow.v
 NARROW_SDC := constraints/func.sdc
@@ -226,16 +197,6 @@ signoff-narrow: narrow-layout $(SYNTH_NETLIST)
 	exit $$status
 .PHONY: signoff-narrow
 
-# The derivation and the proof again, whatever is up to date, for the planted faults of sign-off
-metal-edits-%:
-	$(PYTHON) flow/metal_edits.py --settings flow/settings.tcl --netlist $(LAYOUT)/$*/base_layers.v \
-	  --def $(LAYOUT)/$*/base_layers.def --golden $(GOLDEN) --tcl $(LAYOUT)/$*/10_edits_again.tcl \
-	  --table $(LAYOUT)/$*/10_edits_again.tsv
-metal-proof-%:
-	LAYOUT_DIR=$(LAYOUT)/$* $(PNR) flow/10_edit.tcl $(LAYOUT)/$*/10_edit.log \
-	  || { tail -n 20 $(LAYOUT)/$*/10_edit.log; exit 1; }
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT)/$*/10_edit.v EQUIV_DIR=$(LAYOUT)/$*/equiv_again
-
 # EXTRACTION
 # Each routed database is extracted from its DEF in OpenROAD, with the platform's rules and cut
 # resistances, as sign-off extracts. The router's own extraction read hold at the macro inputs up
@@ -268,16 +229,11 @@ $(LAYOUT)/%/final_figures.txt: $(LAYOUT)/%/final_figures_slow.txt $(LAYOUT)/%/fi
 	mv $@.new $@
 	@cat $@
 
-# The GDS is streamed from the final DEF with the platform's layer map, cells kept as instances. The
-# base layers' own GDS is kept for the record of what the metal change started from.
+# The GDS is streamed from the final DEF with the platform's layer map, cells kept as instances.
 $(LAYOUT)/%/final.gds: $(LAYOUT)/%/final.key flow/gds_merge.py
 	$(PYTHON) flow/gds_merge.py --settings flow/settings.tcl --def $(@D)/final.def --top mataro_hb --out $(@D)/final.new.gds \
 	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 	mv $(@D)/final.new.gds $@
-$(LAYOUT)/%/base_layers.gds: $(LAYOUT)/%/9_eco.key flow/gds_merge.py
-	$(PYTHON) flow/gds_merge.py --settings flow/settings.tcl --def $(@D)/base_layers.def --top mataro_hb \
-	  --out $(@D)/base_layers.new.gds > $(@D)/base_layers_gds.log 2>&1 || { tail -n 20 $(@D)/base_layers_gds.log; exit 1; }
-	mv $(@D)/base_layers.new.gds $@
 $(LAYOUT)/%/5_summary.txt: $(LAYOUT)/%/5_place.key flow/timing_summary.py
 	$(PYTHON) flow/timing_summary.py $(@D) > $@
 	@cat $@
@@ -293,10 +249,8 @@ place-%: $(LAYOUT)/%/5_summary.txt ;
 cts: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/6_cts.key)
 route: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/7_route.key)
 finish: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/8_finish.key)
-# The base layers' own GDS is kept where a metal change follows them.
-BASE_LAYERS_GDS := $(if $(filter 1,$(METAL_CHANGE)),base_layers.gds)
-layout: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final.gds $(addprefix $(LAYOUT)/$(v)/,$(BASE_LAYERS_GDS)) $(LAYOUT)/$(v)/final_figures.txt)
-layout-%: $(LAYOUT)/%/final.gds $(addprefix $(LAYOUT)/%/,$(BASE_LAYERS_GDS)) $(LAYOUT)/%/final_figures.txt ;
+layout: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/final.gds $(LAYOUT)/$(v)/final_figures.txt)
+layout-%: $(LAYOUT)/%/final.gds $(LAYOUT)/%/final_figures.txt ;
 base-layers: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/9_eco.key)
 .PHONY: base-layers
 
@@ -405,38 +359,6 @@ $$(LAYOUT)/%/paths_$(1).tsv: $$(LAYOUT)/%/final_extract.key flow/path_classes.tc
 endef
 $(foreach corner,slow fast,$(eval $(call path_classes,$(corner))))
 
-# Worst setup and hold through each net of the metal change, one corner a session
-define metal_paths
-$$(LAYOUT)/%/metal_paths_$(1).tsv: $$(LAYOUT)/%/final_extract.key flow/metal_paths.tcl
-	LAYOUT_DIR=$$(@D) CORNER=$(1) SDC=$$(SDC) DUMP=$$@.new $$(PNR) flow/metal_paths.tcl $$(@D)/metal_paths_$(1).log \
-	  || { tail -n 20 $$(@D)/metal_paths_$(1).log; exit 1; }
-	mv $$@.new $$@
-endef
-$(foreach corner,slow fast,$(eval $(call metal_paths,$(corner))))
-
-# Setup at SS through each net of the base layers that the metal change taps (gives a new load),
-# before the change and after it
-$(LAYOUT)/%/base_layers_extract.key: $(LAYOUT)/%/9_eco.key flow/extract.tcl flow/settings.tcl
-	$(call extract,base_layers)
-$(LAYOUT)/%/metal_taps_before.tsv: $(LAYOUT)/%/base_layers_extract.key $(LAYOUT)/%/10_edits.tcl flow/metal_paths.tcl
-	LAYOUT_DIR=$(@D) STEP=base_layers TAPS=1 CORNER=slow SDC=$(SDC) DUMP=$@.new $(PNR) flow/metal_paths.tcl \
-	  $(@D)/metal_taps_before.log || { tail -n 20 $(@D)/metal_taps_before.log; exit 1; }
-	mv $@.new $@
-$(LAYOUT)/%/metal_taps_after.tsv: $(LAYOUT)/%/final_extract.key $(LAYOUT)/%/10_edits.tcl flow/metal_paths.tcl
-	LAYOUT_DIR=$(@D) STEP=final TAPS=1 CORNER=slow SDC=$(SDC) DUMP=$@.new $(PNR) flow/metal_paths.tcl \
-	  $(@D)/metal_taps_after.log || { tail -n 20 $(@D)/metal_taps_after.log; exit 1; }
-	mv $@.new $@
-metal-taps: $(foreach v,$(VARIANTS),$(LAYOUT)/$(v)/metal_taps_before.tsv $(LAYOUT)/$(v)/metal_taps_after.tsv)
-	@for variant in $(VARIANTS); do echo "$$variant"; \
-	  $(PYTHON) flow/metal_taps.py $(LAYOUT)/$$variant/metal_taps_before.tsv $(LAYOUT)/$$variant/metal_taps_after.tsv \
-	  || exit 1; done
-.PHONY: metal-taps
-
-metal-paths: $(foreach v,$(VARIANTS),$(foreach c,slow fast,$(LAYOUT)/$(v)/metal_paths_$(c).tsv))
-	@for variant in $(VARIANTS); do echo "$$variant"; cat $(LAYOUT)/$$variant/metal_paths_slow.tsv; \
-	  tail -n +2 $(LAYOUT)/$$variant/metal_paths_fast.tsv; done
-.PHONY: metal-paths
-
 # The same classes at global placement (ideal clocks) and after the clock tree, from the placement's
 # wires, so that a step's effect on each class is read before routing
 define step_path_classes
@@ -540,22 +462,18 @@ check-chip-timing: checks/chip_timing.py checks/chip_timing.tcl
 .PHONY: check-chip-timing
 
 # SIGN-OFF
-# Builds the layouts of both grades from the sources, then runs every check and fails at the end if
-# any failed. Release 1.2's rebuilt base layers and final layouts, Release 1.3's layouts that the
-# leakage recovery starts from, and Release 1.4's recovered layouts are compared with their records.
+# Builds the layouts of both grades and of the derivative from the sources, then runs every check and
+# fails at the end if any failed.
 signoff:
 	@status=0; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; done; \
 	$(MAKE) --no-print-directory signoff-narrow || status=1; \
-	$(MAKE) --no-print-directory check-release-1-2 || status=1; \
-	$(MAKE) --no-print-directory check-release-1-3 || status=1; \
-	$(MAKE) --no-print-directory check-release-1-4 || status=1; \
 	$(MAKE) --no-print-directory sram-model-check || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	exit $$status
 
 # One grade: its own checks, then sign-off of both of its configurations. The grade's synthesis is
-# sign-off's reference (files.synth); only the 1.125 GHz grade's metal change needs it otherwise.
+# sign-off's reference (files.synth).
 signoff-grade: layout $(SYNTH_NETLIST)
 	@status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
@@ -570,20 +488,7 @@ signoff-grade: layout $(SYNTH_NETLIST)
 	for config in $(CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	exit $$status
 
-# Release 1.2 is the 1.125 GHz grade as it was released: its base-layer and final DEF and GDS rebuild
-# with the checksums of its record.
-check-release-1-2:
-	$(MAKE) --no-print-directory GRADE=1125 layout
-	sha256sum -c release/release_1_2.sha256
-# Release 1.3's final DEF of the 1.25 GHz grade, the leakage recovery's input, against its record
-check-release-1-3:
-	$(MAKE) --no-print-directory GRADE=1250 layout
-	sha256sum -c release/release_1_3_input.sha256
-# Release 1.4's final DEF and GDS of the 1.25 GHz grade, the recovered layouts, against its record
-check-release-1-4:
-	$(MAKE) --no-print-directory GRADE=1250 layout
-	sha256sum -c release/release_1_4.sha256
-.PHONY: signoff signoff-grade check-release-1-2 check-release-1-3 check-release-1-4
+.PHONY: signoff signoff-grade
 
 # PICTURE
 layout-picture: runs/mataro_hb_base_placed.png doc/mataro_hb_layout.png
@@ -616,8 +521,8 @@ sram-model-check:
 	$(PYTHON) checks/check_sram_model.py
 
 # CONTINUOUS INTEGRATION
-# The sign-off groups that need only the sources, the unit tests, and the flow
-# through global placement with the metal change, its equivalence proof and early sign-off.
+# The sign-off groups that need only the sources, the unit tests, and the flow through global
+# placement with the equivalence proof of its netlist and early sign-off.
 ci: ci-function ci-unit ci-layout ci-grade ci-narrow
 
 ci-function:
@@ -625,14 +530,11 @@ ci-function:
 
 ci-unit: model-test secded-test sram-model-check def-masters-test
 
-# The placed base layers take the metal change as the routed ones do, and the edited netlist is
-# proved equal to the RTL.
-CI_METAL := build/ci/placed
+# The placed base netlist, scan chains and spare cells included, is proved equal to the RTL.
 ci-layout: check-floorplan
-	mkdir -p $(CI_METAL)
-	cp $(LAYOUT)/base/5_place.def $(CI_METAL)/base_layers.def
-	cp $(LAYOUT)/base/5_place.v $(CI_METAL)/base_layers.v
-	$(MAKE) --no-print-directory $(CI_METAL)/10_equiv.ok
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT)/base/5_place.v EQUIV_DIR=build/ci/equiv \
+	  > build/ci_equiv.log 2>&1 || { tail -n 5 build/ci_equiv.log; exit 1; }
+	@tail -n 1 build/ci_equiv.log
 	signoff run signoff/mataro_hb.toml --early $(LAYOUT)/base/5_place.def --out build/signoff/ci-early-base
 	signoff run signoff/mataro_hb_strip.toml --early $(LAYOUT)/strip/5_place.def --out build/signoff/ci-early-strip
 

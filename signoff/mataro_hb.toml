@@ -6,11 +6,6 @@ synth = "build/synth/mataro_hb.v"
 def = "build/base/final.def"
 gds = "build/base/final.gds"
 
-[frozen]
-start = "build/base/base_layers.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "the change to the function is made in metal and vias alone, on the base layers with spare cells"
-
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]
@@ -118,17 +113,3 @@ build = "python3 tests/faults/raise_view_arc.py build/handoff/base/mataro_hb_ss.
 command = "python3 checks/check_liberty.py --liberty build/handoff/base/mataro_hb_ss.lib --ports build/handoff/base/port_timing_ss.tsv"
 says = "FAIL hold"
 needs = ["build/handoff/base/mataro_hb_ss.lib", "build/handoff/base/port_timing_ss.tsv"]
-
-[[fault]]
-name = "arm_read_left_out"
-patch = "tests/faults/arm_read_left_out.patch"
-command = "make metal-edits-base"
-says = "still differ after the edits"
-needs = ["build/base/base_layers.v", "build/base/base_layers.def", "build/synth/mataro_hb.v"]
-
-[[fault]]
-name = "metal_edit_tied_high"
-build = "python3 tests/faults/tie_metal_edit_high.py build/base/10_edits.tcl"
-command = "make metal-proof-base"
-says = "Verdict: NOT-EQUIVALENT"
-needs = ["build/base/10_edits.tcl", "build/base/base_layers.def", "build/synth/mataro_hb.v"]

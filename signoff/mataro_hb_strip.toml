@@ -7,14 +7,13 @@ synth = "build/synth/mataro_hb.v"
 def = "build/strip/final.def"
 gds = "build/strip/final.gds"
 
-# One frozen table holds one start. The revision's own base layers are that start, since the change
-# to the function must leave them as they are. That the revision keeps the base's netlist is shown
-# by equiv against the same synthesized netlist as the base, and that it keeps every west, east and
-# south pin by checks/compare_pins.py (make check-pins).
+# The revision keeps the base netlist and every pin. That it keeps every west, east and south pin
+# of the base, and every pin of Release 1.2's pin files, is shown by checks/compare_pins.py
+# (make check-pins).
 [frozen]
-start = "build/strip/base_layers.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "the change to the function is made in metal and vias alone, on the revision's base layers with spare cells"
+start = "build/base/final.def"
+keep = ["ports", "logic", "pins", "pin_order"]
+reason = "the revision keeps the base netlist and every pin of the west, east and south edges; only placement and routing are redone"
 
 # The revision's own target, its outline of 187.488 x 218.430 um (runs/outline.rst)
 [[goal]]

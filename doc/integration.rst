@@ -279,7 +279,9 @@ enable flop starts at an unknown value and follows ``ctl_phase`` after the
 first core edge that samples ``ctl_phase`` low. ``ctl_phase`` must therefore
 toggle whenever the control side is reset or used. If it stays high,
 ``ctl_clk`` still runs at half the core rate, but its phase is then no longer
-the one the host expects.
+the one the host expects. ``ctl_phase`` may stay low for any number of cycles
+while no AXI4-Lite transfer and no reset is under way. Core events then wait
+pending, and reach STATUS and ``irq`` once ``ctl_clk`` runs again.
 
 The clock caps match those of the sibling engines and the DMA on the shared
 trunk, and they hold in both revisions at every corner. The project's clock
@@ -327,9 +329,9 @@ Reset          Minimum length       Clears
 
 ``clk`` must run and ``ctl_phase`` must toggle while a reset is low. At
 power-up, assert both together for at least 8 core cycles and release them
-in any order. Only both resets together drop a status event that the
-control side has not yet taken, so a reset of one side never loses a
-poisoned stream. While a side is in reset its ports take no transfer:
+in any order. Only both resets active at the same time after their
+synchronizers drop a status event that the control side has not yet taken,
+so a reset of one side never loses a poisoned stream. While a side is in reset its ports take no transfer:
 ``tok_ready`` stays low, and so do the AXI4-Lite ready signals. What each
 reset alone does to the stream and the registers is given in the Mataro-HB
 interface, section Resets.

@@ -71,7 +71,10 @@ high at edge ``n``, and the control clock did not rise at edge ``n``, then
 562.5 MHz. The host's AXI4-Lite clock must rise on the same core edges: that is,
 on the edge after the one that samples ``ctl_phase`` high, exactly as the block
 does. Where the controller moves that phase, by holding ``ctl_phase`` low or
-high for an extra cycle, ``ctl_clk`` follows by the same rule.
+high for an extra cycle, ``ctl_clk`` follows by the same rule. ``ctl_phase``
+may stay low for any number of cycles while no AXI4-Lite transfer and no reset
+is under way. Core events then wait pending, and reach STATUS and ``irq`` once
+``ctl_clk`` runs again.
 
 ::
 
@@ -119,8 +122,9 @@ A core reset alone (``rst_n``):
   within 3 cycles of the assertion at the pin and stays low until a new token
   is taken. A beat that was offered and not taken is withdrawn.
 - holds ``tok_ready`` low from the first cycle of the synchronized reset until
-  one cycle after it ends. The first token after the reset starts a new stream
-  at offset 0.
+  one cycle after it ends, so that the first token can be taken at edge 3,
+  counting as edge 0 the first edge of ``clk`` at which ``rst_n`` is high. The
+  first token after the reset starts a new stream at offset 0.
 - does not change the control registers, ``irq`` or a first-poison event that
   is on its way to them.
 - leaves the SRAM contents in place. They are never read before they are
@@ -139,8 +143,9 @@ A control reset alone (``ctl_rst_n``):
   ``irq`` stays low at least until edge 3, since IRQ_ENABLE is then clear.
 - leaves the stream, the core pipeline and the error counters running.
 - does not lose a status event from the core: an event that the control side
-  had not taken before the reset is taken after it. An event taken in the last
-  control cycle before the reset may be taken a second time after it.
+  had not taken before the reset is taken after it. An event taken at edge 1
+  is taken again after the reset. One taken at edge 0 or earlier is cleared
+  with STATUS.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -186,8 +191,9 @@ match distance above the stream offset   ``length`` bytes are appended, all
 at the match's first byte                poisoned
 =======================================  ======================================
 
-Each case raises the PROTO event (see Registers). ``last`` acts as usual in
-every case.
+Each case raises the PROTO event (see Registers). A token that meets any of
+these cases raises one PROTO event and counts once in PROTO_COUNT. ``last``
+acts as usual in every case.
 
 Output stream
 -------------
@@ -243,9 +249,10 @@ match, distance up to ``NEAR_BYTES``           7
 match, longer distance (read from SRAM)        7
 =============================================  =======
 
-Every token lands in the staging register four edges after it is taken, and
-its first beat is loaded one edge later when it fills its word to the end, or
-two edges later otherwise. Match beats start only on every other edge (the
+A token taken with nothing in flight lands in the staging register four
+edges after it is taken, and its first beat is loaded one edge later when it
+fills its word to the end or holds the stream's last byte, or two edges later
+otherwise. Match beats start only on every other edge (the
 read slots), counted from the end of the core reset, so a match token may
 wait one edge for its slot.
 
@@ -314,13 +321,18 @@ The core keeps one event of each kind pending until the control side has
 taken it. Further events of a kind that is already pending are merged with it,
 and a merged POISON event keeps the earlier offset. The pending events are
 cleared only when the control side takes them, or when both resets are active
-at the same time; a core reset alone keeps them.
+at the same time after their synchronizers; a core reset alone keeps them. An
+event sets its STATUS bit, and ``irq`` where enabled, by the fourth control
+edge after the output register is loaded with a beat that holds a byte it
+concerns. For a PROTO event of a token without bytes, count from the stream's
+next beat.
 
 Error injection
 ~~~~~~~~~~~~~~~
 
-Writing INJ_CTRL with ARM set arms one injection. The next word written to
-bank INJ_CTRL.BANK after the core has taken the arm is stored with INJ_DATA
+Writing INJ_CTRL with ARM set arms one injection on the BANK that INJ_CTRL
+holds after that write. The next word written to that bank after the core has
+taken the arm is stored with INJ_DATA
 XORed into its data bits and INJ_CHECK XORed into its check bits, after
 encoding and after any poison marking. A core reset cancels the injection,
 and an arm taken during a core reset is dropped. The core's registers leave
@@ -333,8 +345,8 @@ the arm until the edge at which the SRAM stores the injected word. While it
 is busy, ARM (INJ_CTRL[8] and STATUS[8]) reads 1, and writes to INJ_CTRL,
 INJ_DATA and INJ_CHECK are ignored, with an OKAY response. A control edge
 that takes a read or a write acts on the value that busy had before that
-edge. So the injected word carries exactly the bank and masks written before
-the arm, and a write issued after ARM has been read as 0 always takes
+edge. So the injected word carries exactly the bank that the arming write
+leaves in INJ_CTRL and the masks written before the arm, and a write issued after ARM has been read as 0 always takes
 effect.
 
 The SRAMs read at read slots and write at write slots. Counting as edge 0 the
@@ -352,7 +364,8 @@ read slot                edge ``L+1``
 write slot               edge ``L+2``
 =======================  ================================
 
-For example, a literal token taken at edge ``T`` lands at edge ``T+4``. If
+For example, a literal token taken at edge ``T`` with nothing in flight
+lands at edge ``T+4``. If
 it completes the 16-byte word that holds the injected word, and no earlier
 word of that group waits, the load is at edge ``T+5`` and busy falls at edge
 ``T+6`` or ``T+7``.
@@ -426,8 +439,9 @@ an event and a core reset in the same cycle        the event is kept and taken
 an arm taken at edge 1 after a core reset, the     dropped, since the core's
 last edge before the core's registers leave it     registers leave the reset
                                                    at edge 2
-an arm taken while a write to the chosen bank is   that write or the next one
-under way                                          is hit; the order is free
+an arm taken while a word for the chosen bank is   that word or the next one
+complete in the staging register or waits in its   is hit; the order is free
+bank write register
 a write to INJ_CTRL, INJ_DATA or INJ_CHECK taken   ignored, with an OKAY
 while the injection is busy                        response; an ARM bit in it
                                                    arms nothing

@@ -334,7 +334,7 @@ The models fix these rules of the pipeline:
   (``tok_ready`` falls for one cycle). The two-stream run shows no such wait.
 - The latency bounds are 6 edges for a literal and 7 for a match. A literal
   lands at edge 4 and is loaded into the output register at edge 5 when it
-  fills its word to the end, or at edge 6. A match that waits for its read
+  fills its word to the end or holds the stream's last byte, or at edge 6. A match that waits for its read
   slot and ends inside its word is loaded at edge 7, from the near buffer or
   from SRAM, so no stage can be added on either path.
 

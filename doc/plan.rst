@@ -250,8 +250,8 @@ contention. The edges at which the output register is loaded are:
      - 7
 
 The start offset matters only through the word. A first beat that fills its
-word to the end is sent one edge after it lands, and any other two edges
-after. Matches from SRAM and the near buffer use the whole bound, so no other
+word to the end or holds the stream's last byte is sent one edge after it
+lands, and any other two edges after. Matches from SRAM and the near buffer use the whole bound, so no other
 stage can be added on their path. The latency run (``+test=latency``)
 measures a worst latency of 7 cycles: 6 for a literal, 7 for a near copy and
 7 for a copy from SRAM (Sign-off runs on the mixed-traffic netlist).
@@ -471,7 +471,7 @@ each reset alone does are given in the Mataro-HB interface, section Resets.
 Pending status events live in core-clock flops that only the control side's
 acknowledgement, or both resets together, clear. So an event survives a
 control reset or a core reset alone, and only both resets active at the same
-time drop it.
+time after their synchronizers drop it.
 
 Modes and scan
 --------------

@@ -3632,6 +3632,117 @@ module mataro_hb_tb;
     check_status(what);
   endtask
 
+  localparam int LANDING_TAG = 41;
+  string landing_status = "";  // STATUS[3:0] after each poisoned beat against a core reset, in order
+  int landing_slot_wait[2] = '{-1, -1};  // read slot wait of the match from SRAM, by slot parity
+
+  // A poisoned beat lands in the staging register four edges after its take,
+  // or five for a match that waits for its read slot, and the core's registers
+  // see a core reset two edges after the pin is first sampled low. The wait of
+  // a match from SRAM is measured first on a clean match at the same slot
+  // parity, from the edge that loads its first beat. The parity is counted
+  // from the first edge that sampled rst_n high.
+  task automatic poison_landing_against_reset(input bit from_sram, input int parity, input int after);
+    logic [31:0] status_value;
+    logic [31:0] low_value;
+    logic [31:0] high_value;
+    logic [103:0] token;
+    longint poison_offset;
+    longint take_edge;
+    longint landing_edge;
+    longint request_edge;
+    int slot_wait;
+    int latency;
+    int load_delay;
+    bit [3:0] due;
+    bit irq_due;
+    string kind;
+    string what;
+    new_stream();
+    wait_idle();
+    clear_status(4'hF);
+    slot_wait = 0;
+
+    // history and slot wait
+    if (!from_sram) begin
+      // A poisoned one-token stream first latches FP_OFFSET at 0, to make a lost event show there as well
+      send(literal_token(random64(), 9, 1'b1));
+      send_literal_bytes(40);
+      token = literal_token(random64(), 9, 1'b0);
+      due = EV_POISON | EV_PROTO;
+    end else begin
+      send_literal_bytes(16);
+      send(literal_token(random64(), 9, 1'b0));
+      send_literal_bytes(NEAR + 24);
+      wait_idle();
+      load_delay = int'(q_offset % 16) + 8 >= 16 ? 1 : 2;
+      at_parity(edge_parity(core_high_edge + parity));
+      clear_tag(LANDING_TAG);
+      send(match_token(8, int'(q_offset) - 32, 1'b0), 0, LANDING_TAG);
+      wait_idle();
+      check_parity(LANDING_TAG, edge_parity(core_high_edge + parity), "slot wait probe");
+      latency = int'(tag_first_load[LANDING_TAG] - tag_first_edge[LANDING_TAG]);
+      slot_wait = latency - LANDING_EDGES - load_delay;
+      if (slot_wait < 0 || slot_wait > 1) begin
+        fail($sformatf("slot wait probe: 8-byte match from SRAM with latency %0d", latency));
+        slot_wait = 0;
+      end
+      landing_slot_wait[parity] = slot_wait;
+      send_literal_bytes(8);
+      token = match_token(8, int'(q_offset) - 16, 1'b0);
+      due = EV_POISON | EV_UNCORR;
+    end
+    wait_idle();
+    csr_write(ADDR_IRQ_ENABLE, 32'h1);
+    clear_status(4'hF);
+
+    // take, landing and reset
+    poison_offset = q_offset;
+    at_parity(edge_parity(core_high_edge + parity));
+    take_edge = cycle + 1;
+    landing_edge = take_edge + LANDING_EDGES + slot_wait;
+    request_edge = landing_edge + after - 2;
+    if (from_sram)
+      kind = "match from SRAM";
+    else
+      kind = "literal";
+    what = $sformatf("poisoned %s at offset %0d taken at edge %0d, landing at %0d, core registers reset at %0d",
+                     kind, poison_offset, take_edge, landing_edge, landing_edge + after);
+    clear_tag(LANDING_TAG);
+    send(token, 0, LANDING_TAG);
+    core_reset_at(request_edge, 4);
+    wait_resets_done();
+    if (tag_tokens[LANDING_TAG] != 1 || tag_first_edge[LANDING_TAG] != take_edge)
+      fail($sformatf("%s: token taken at edge %0d instead", what, tag_first_edge[LANDING_TAG]));
+    if (core_low_edge != request_edge)
+      fail($sformatf("%s: rst_n first sampled low at edge %0d, not %0d", what, core_low_edge, request_edge));
+    tick(40);
+
+    // outcome at the control side
+    csr_read(ADDR_STATUS, status_value);
+    csr_read(ADDR_FP_LO, low_value);
+    csr_read(ADDR_FP_HI, high_value);
+    host_sync();
+    host_sync();
+    landing_status = {landing_status, $sformatf("%h", status_value[3:0])};
+
+    // A reset at the landing edge itself keeps the beat out of the staging register and leaves the token's events free
+    if (after == 0 && (status_value[3:0] & ~due) != 4'h0)
+      fail($sformatf("%s: STATUS[3:0] %b, only bits of %b may be set", what, status_value[3:0], due));
+    if (after > 0 && status_value[3:0] !== due)
+      fail($sformatf("%s: STATUS[3:0] %b, expected %b", what, status_value[3:0], due));
+    if ((after > 0 || status_value[0]) && {high_value, low_value} !== 64'(poison_offset))
+      fail($sformatf("%s: FP_OFFSET %0d, expected %0d", what, {high_value, low_value}, poison_offset));
+    irq_due = after > 0 ? 1'b1 : status_value[0];
+    if (s_irq !== irq_due)
+      fail($sformatf("%s: irq %0d with STATUS[3:0] %b and IRQ_ENABLE 0001, expected %0d", what, s_irq,
+                     status_value[3:0], irq_due));
+
+    sb.status = status_value[3:0];
+    sb.fp_valid = status_value[0] && {high_value, low_value} === 64'(poison_offset);
+    sb.fp_offset = poison_offset;
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit aborted;
@@ -3755,6 +3866,18 @@ module mataro_hb_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset < 12; offset++)
         arm_against_reset(kind, offset);
+
+    // a poisoned beat against a core reset at its landing edge and the two after
+    for (int source = 0; source < 2; source++)
+      for (int parity = 0; parity < 2; parity++)
+        for (int after = 0; after < 3; after++)
+          poison_landing_against_reset(source == 1, parity, after);
+    $display("check poisoned beat against a core reset: STATUS after resets at landing edges 0 to 2, %s: %s",
+             "literal then match, parity 0 then 1", landing_status);
+    $display("check poisoned beat against a core reset: the match from SRAM waits %0d and %0d edges at %s",
+             landing_slot_wait[0], landing_slot_wait[1], "slot parities 0 and 1");
+    csr_write(ADDR_IRQ_ENABLE, 32'h0);
+    clear_status(4'hF);
 
     // an arm at each control edge around the end of a core reset, on both phases
     for (int at = -4; at <= 4; at++)

@@ -99,6 +99,41 @@ foreach net [lsort -unique $released] {
   }
 }
 
+# SCAN BRANCHES
+# A scan input far from a driver that also feeds logic hangs the chain's wire on a functional path,
+# which repair does not take off again. Such an input gets a buffer of its own beside the driver.
+set branch_master [$db findMaster $scan_branch_buffer]
+set scan_branches 0
+foreach chain $scan_chain_list {
+  lassign $chain index names
+  foreach name $names {
+    set flop [$block findInst $name]
+    set input [$flop findITerm SI]
+    set net [$input getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] <= 2} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$flop getLocation] flop_x flop_y
+    set length [ord::dbu_to_microns [expr {abs($driver_x - $flop_x) + abs($driver_y - $flop_y)}]]
+    if {$length <= $scan_branch_length} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $branch_master "scan_branch_buf_$scan_branches"]
+    set branch_net [odb::dbNet_create $block "scan_branch_$scan_branches"]
+    $input disconnect
+    $input connect $branch_net
+    [$buffer findITerm Y] connect $branch_net
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    incr scan_branches
+  }
+}
+global_connect
+puts "scan: $scan_branches scan inputs over $scan_branch_length um from a driver with logic loads buffered"
+
 # REPAIR
 repair_design
 repair_setup $setup_margin

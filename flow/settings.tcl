@@ -68,6 +68,8 @@ set clock_gate_pattern ICG*
 set clock_gate_test_pin SE
 set scan_en_buffer BUFx4_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_branch_buffer BUFx2_ASAP7_75t_L
+set scan_branch_length 20          ;# um from a driver that also feeds logic, beyond which a scan input gets a buffer
 set scan_inverter INVx2_ASAP7_75t_L
 
 # PLACEMENT

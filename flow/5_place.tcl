@@ -9,6 +9,17 @@ foreach lib $slow_libs {
 }
 read_liberty $macro_lib
 read_sdc $::env(SDC)
+
+# CLOCK GATES' LEAD
+# Once the tree is built each clock gate is clocked ahead of the flops that it gates by the subtree
+# under it, about 100 ps at SS on the 1.25 GHz grade, and its enable paths lose that time. Placement
+# times ideal clocks, so the gates' clock pins are given that lead here.
+proc lead_clock_gates {} {
+  if {$::clock_gate_lead > 0} {
+    set_clock_latency -$::clock_gate_lead [get_pins -of_objects [get_cells clockgate*] -filter "name == CLK"]
+  }
+}
+lead_clock_gates
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -135,6 +146,7 @@ global_connect
 
 # The constraints cut the scan paths only where a path exists, so they are read again on the chains.
 read_sdc $::env(SDC)
+lead_clock_gates
 
 # PORT BUFFERS
 # Every port that switches meets a buffer first, so its load and drive are the buffer's.

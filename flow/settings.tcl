@@ -141,6 +141,10 @@ if {$grade == 1250 && $variant eq "strip"} {
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_root_delays 6             ;# most buffers behind the root, to hold the flops back for the macros
 
+# PLACEMENT
+# The 1.25 GHz grade's clock-gate enables meet the tree's lead only if placement sees it (flow/5_place.tcl)
+set clock_gate_lead [expr {$grade == 1250 ? 100 : 0}]
+
 # REPAIR
 set setup_margin 15
 # The 1.25 GHz grade buys speed first with threshold voltage, which costs no area: each setup repair

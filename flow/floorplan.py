@@ -193,6 +193,9 @@ def plan_narrow(config, masters, counts):
     for _ in range(5):
         taps = tap_estimate(config, core_width, rows, masters)
         rows = round((grown + taps) / target / core_width / row)
+    sized_rows = rows
+    if config.get("band_rows"):
+        rows = int(config["band_rows"])
     band_height = rows * row
     free = core_width * band_height
 
@@ -225,7 +228,7 @@ def plan_narrow(config, masters, counts):
         "macro": [macro_width, macro_height],
         "channels": channels,
         "band_rows": rows,
-        "sized_rows": rows,
+        "sized_rows": sized_rows,
         "narrow": {
             "die": die,
             "core": [round(core_llx, 4), round(core_lly, 4), round(core_llx + core_width, 4), round(core_ury, 4)],

@@ -180,6 +180,7 @@ set mesh_rc {M8 8.4e-3 M9 8.9e-3}   ;# the platform gives the mesh layers no res
 # rows of four, north and south of the band, and the band is about as high as the core is wide.
 if {$variant eq "narrow"} {
   set die_width_limit 100.0
+  set band_rows 382                  ;# the outline of Release 1.5, fixed once released
   set north_banks {0 1 4 5}          ;# west to east
   set south_banks {2 3 6 7}
   # The macro is not a whole number of M4 pitches high, so the mirrored south row sits a third of a

@@ -128,14 +128,15 @@ set macro_clock_window 6            ;# accepted error on that lead, ps
 # Release 1.2, puts it at 36 ps once routed. The revision's flop tree is faster, its strongest mouth
 # buffers left one channel 5 ps late, and the routed lead came to 33 ps, so the revision's branches
 # are trimmed finer: within 3 ps of the aim (which adds a second delay buffer behind the root), with
-# mouth buffers in finer steps, and at an aim of 41 ps, since the routed wires take about 4 ps off it
-# (run record The 1.25 GHz grade).
+# mouth buffers in finer steps, and with a slower middle buffer in each channel, so that the weakest
+# mouth does not bound the trim from below (run records The 1.25 GHz grade and Layouts of Release 1.6).
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
 if {$grade == 1250 && $variant eq "strip"} {
   # BUFx4f, weaker still, left the lower wire of channel 0 at 64 ps at SS, over the 60 ps clock-path limit.
   set channel_mouth_buffers {BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
     BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-  set macro_clock_lead 41
+  set channel_middle_buffer BUFx8_ASAP7_75t_L
+  set macro_clock_lead 39
   set macro_clock_window 3
 }
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
@@ -154,6 +155,7 @@ set hold_margin 2
 # Hold aim of the repair round on the extracted layout, at the fast corner alone. Sign-off must
 # keep 10 ps, and the round's own route moved a macro input by 0.2 ps once extracted.
 set eco_hold_margin 10.5
+set port_view_margin 35             ;# ps beyond its budget that a port path keeps on the routed layout
 set hold_round_max_slew 145         ;# ps at the fast corner, for the slow corner's 320
 
 # ROUTING

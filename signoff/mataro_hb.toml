@@ -107,9 +107,11 @@ command = "python3 checks/check_floorplan.py --layout build/base --routed"
 says = "FAIL utilization routed"
 needs = ["build/base/final.def"]
 
+# On the TT view, since the SS view fails the check's setup on its own (a listed miss). The raise of
+# 10 ps goes past the 8 ps allowed a pessimistic view.
 [[fault]]
 name = "control_hold_arc_raised"
-build = "python3 tests/faults/raise_view_arc.py build/handoff/base/mataro_hb_ss.lib 'csr_awaddr[3]' 2.5"
-command = "python3 checks/check_liberty.py --liberty build/handoff/base/mataro_hb_ss.lib --ports build/handoff/base/port_timing_ss.tsv"
+build = "python3 tests/faults/raise_view_arc.py build/handoff/base/mataro_hb_tt.lib 'csr_awaddr[3]' 10"
+command = "python3 checks/check_liberty.py --liberty build/handoff/base/mataro_hb_tt.lib --ports build/handoff/base/port_timing_tt.tsv"
 says = "FAIL hold"
-needs = ["build/handoff/base/mataro_hb_ss.lib", "build/handoff/base/port_timing_ss.tsv"]
+needs = ["build/handoff/base/mataro_hb_tt.lib", "build/handoff/base/port_timing_tt.tsv"]

@@ -186,10 +186,16 @@ named.
      - high
      - The event stays pending in core-clock flops that only the control
        side's acknowledgement, or both resets together, clear (section
-       Resets).
+       Resets). The staging register's POISON event and its offset are
+       outside the core reset, and the event transfer takes POISON at the
+       core reset's first and second edges, so a beat that lands at the edge
+       before the reset's first one still raises its event.
      - ``+test=resets`` (a POISON event against each reset alone and both,
-       at 16 offsets, and a control reset held while POISON and PROTO events
-       are raised)
+       at 16 offsets, a control reset held while POISON and PROTO events
+       are raised, and a poisoned literal and a poisoned match from SRAM
+       against a core reset whose registers see it at the landing edge, one
+       edge after and two edges after, on both read slot parities, with
+       STATUS, FP_OFFSET and ``irq`` checked)
    * - C1
      - 8-byte literal tokens alternate with 8-byte matches at distance 1000,
        from word offset 0, with ``out_tready`` high. Each literal follows a
@@ -823,34 +829,35 @@ clock, whose divider hangs below the delay buffers.
 Listed misses
 -------------
 
-- The Liberty check (``make GRADE=1250 check-liberty``) fails on two views
-  of the 1.25 GHz grade's recovered base: the written setup of the
-  AXI4-Lite write inputs lies up to 15.45 ps (SS) and 9.93 ps (TT) above
-  the block's own, over the 8 ps allowed a pessimistic view; the revision's
-  views now pass. The cause lies in the view writer: its delay on the A1
-  arc of the control registers' enable muxes follows the edge at the mux's
-  B3 input, the register's slow hold term, where the timer uses A1's own
-  edge (+13.5 ps on one arc). No correct input to the writer removes it,
-  the check was not changed, and ``make liberty-writer-case`` shows it in
-  12 cells (run record Setup of the 1.25 GHz grade's views at the AXI4-Lite
-  inputs). The chip-level timing of those views passes.
+- The Liberty check (``make check-liberty``) fails on the SS view of the
+  1.125 GHz base: the written setup of the AXI4-Lite write-address inputs
+  lies up to 10.22 ps above the block's own (``csr_awaddr[6]``), over the 8
+  ps allowed a pessimistic view. The cause lies in the view writer: its
+  delay on the A1 arc of the control registers' enable muxes follows the
+  edge at the mux's B3 input, the register's slow hold term, where the timer
+  uses A1's own edge (+13.5 ps on one arc of the 1.25 GHz base of Release
+  1.4). No correct input to the writer removes it, the check was not
+  changed, and ``make liberty-writer-case`` shows it in 12 cells (run record
+  Setup of the 1.25 GHz grade's views at the AXI4-Lite inputs). The other 14
+  views pass, the 1.25 GHz base's and the derivative's among them, and the
+  chip-level timing of every view passes. Sign-off's planted fault of a
+  raised hold arc on that base (``control_hold_arc_raised``) is planted in
+  its TT view, since the SS view fails on its own.
 
-- The same check fails on the narrow derivative's SS and TT views: the
-  written setup of the AXI4-Lite write-address inputs lies up to 15.35 ps
-  (SS, ``csr_awaddr[7]``) and 8.33 ps (TT, ``csr_awaddr[6]``) above the
-  block's own (``make signoff-narrow``). These are the ports of the
-  writer's fault above; the cause was not traced again on this layout. Its
-  FF view passes, and the chip-level timing of its views passes.
+- The transition check (``make check-transitions``) fails on the four
+  layouts of the two grades: a few macro data inputs read 356.8 ps (1.125
+  GHz base), 380.5 ps (its revision), 385.3 ps (1.25 GHz base) and 423.7 ps
+  (its revision) in the cells' measure, beyond the macro's 227 ps table,
+  where the macro's timing is an estimate, and on the 1.25 GHz revision
+  three XOR and XNOR outputs read 323.6 to 346.5 ps, which sign-off does not
+  see, since the kit limits those outputs to 4000 ps (run record
+  Transitions read by the flow and by sign-off). The derivative's guard,
+  which holds every data pin to 290 ps by the flow's reading and passes the
+  check (248.7 ps), was not applied to the grades in Release 1.6.
 
-- The transition check (``make check-transitions``) fails on the released
-  layouts of both grades. On the 1.25 GHz layouts two XNOR outputs read
-  326.0 ps (base) and 324.6 ps (revision) at SS, over 320 ps, which
-  sign-off does not see, since the kit limits those outputs to 4000 ps.
-  On every released layout a few macro data inputs read up to 300 ps in
-  the macro's own 20 to 80% measure, 322 to 399 ps in the cells' measure,
-  beyond the macro's 227 ps table, where the macro's timing is an estimate.
-  The released layouts are kept as released (run record Transitions read
-  by the flow and by sign-off); the derivative passes.
+- The derivative's clock keeps 6.1 ps to the 350 ps insertion cap (343.9
+  ps) and 4.9 ps to the 80 ps skew limit (75.1 ps) at SS, the skew being
+  mostly the SRAM lead of 60.2 ps that its hold at FF needs.
 
 - The mutant check (``signoff run --only bench,mutants``, default draw)
   leaves one survivor, mutant 99 on the four-word staging register, which

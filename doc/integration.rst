@@ -12,22 +12,21 @@ for a slot at most 100 um wide (section The narrow derivative).
 What the ports and registers do is specified in the Mataro-HB interface, and
 the floorplan, clock tree and budgets are derived in the Mataro-HB plan. These
 notes give what the chip needs to place, clock, reset, time, test and power
-the block. The figures below are measured on the final layouts of both
-revisions of Release 1.2, which carry the mixed-traffic netlist of record
-(25,892 cells at synthesis) with 297 spare cells and the metal change, and
+the block. The figures below are measured on the final layouts of Release
+1.6, laid out from the netlists of record of the current RTL (25,736 cells
+at synthesis at 1.125 GHz, 25,375 at 1.25 GHz) with 297 spare cells, and
 each names the run record in ``runs/`` that gives it; where a section gives
-Release 1.1's figures, it says so. Both revisions are routed and pass
-sign-off.
+an earlier release's figures, it says so. Every configuration is routed and
+passes sign-off.
 Figures that rest on the macro's typical-only view are estimates.
 
 Speed grades
 ------------
 
 The block comes in two speed grades of the same RTL, function and registers:
-1.125 GHz (Release 1.2) and 1.25 GHz (Release 1.3, 10 GB/s at 8 bytes a
-cycle, with its leakage recovered in Release 1.4). Both ship in both revisions, with the same outline, macro places and
-pins: every pin file of the 1.25 GHz grade equals Release 1.2's (0 of 397
-pins differ). The grades differ in their cells, placement and routing, so
+1.125 GHz and 1.25 GHz (10 GB/s at 8 bytes a cycle). Both ship in both
+revisions, with the same outline, macro places and pins: every pin file of
+the 1.25 GHz grade equals the 1.125 GHz grade's (0 of 397 pins differ). The grades differ in their cells, placement and routing, so
 each must be timed, placed and powered with its own views:
 
 ==========  ==================  ========================  =====================
@@ -41,18 +40,12 @@ Grade       Revision            Views                     GDS, netlist, SPEF
                                                           handoff``)
 ==========  ==================  ========================  =====================
 
-The views in ``release/grade_1250`` are Release 1.4's. Release 1.4 changed
-only cell masters of the 1.25 GHz grade (a slower flavour of the same cell,
-with the same size and pins), so its LEF differs from Release 1.3's only in
-the implant obstructions, and its Liberty views and SDC in the timing and
-in the reference registers of the port budgets. A chip that was timed with
-Release 1.3's views (commit 46a1f89) must take Release 1.4's: the block's
-own setup at SS fell from +24.0 to +20.4 ps (base) and from +24.5 to +20.6
-ps (revision). The paths from and to the ports kept 50 ps, or their
-Release 1.3 slack where that was lower, and the chip-level timing of the
-views passes with +3.9 ps at least (the revision's ``out_tready`` at SS).
-The 1.125 GHz grade's views in ``release/base`` and ``release/strip`` are
-Release 1.2's, unchanged.
+Every view in ``release/`` is Release 1.6's (section Changes in Release
+1.6). The 1.25 GHz grade's layouts take the leakage recovery of Release 1.4
+as their last stage: cells are swapped to a slower flavour of the same cell
+where every path keeps 20 ps of setup at SS and the paths from and to the
+ports keep 50 ps. The chip-level timing of every configuration's views
+passes (section Timing views).
 
 Clocks and budgets of the 1.25 GHz grade:
 
@@ -69,46 +62,39 @@ Clocks and budgets of the 1.25 GHz grade:
   MHz. ``make GRADE=1250 check-chip-timing`` times the grade's views in a
   chip at 0.800 ns at SS and FF, and passes in both revisions.
 
-Power of the 1.25 GHz grade, from sign-off's power and IR checks on the
-workload run at 0.800 ns, and the standard cells' leakage by
-``make vt-census`` (one corner a session, every input state equally likely;
-the SS libraries are at 100 C), against Release 1.2. Release 1.3's figures
-come from its release run and its run record Where the 1.25 GHz grade's
-SLVT cells sit, Release 1.4's from its release run (release record Release
-1.4):
+Power of both grades, from sign-off's power and IR checks on the workload
+run at each grade's period, and the standard cells' leakage by ``make
+vt-census`` (one corner a session, every input state equally likely; the SS
+libraries are at 100 C), from the release run of Release 1.6:
 
-=========================  ===========  ===========  ============  ============  ============  ============
-Figure                     1.125 base   1.125 rev.   1.25 base     1.25 rev.     1.25 base     1.25 rev.
-                           (1.2)        (1.2)        (1.3)         (1.3)         (1.4)         (1.4)
-=========================  ===========  ===========  ============  ============  ============  ============
-power, workload, TT        54.2 mW      54.0 mW      60.4 mW       60.4 mW       59.9 mW       60.2 mW
-leakage of the block, TT   1.07 mW      1.07 mW      1.16 mW       1.12 mW       1.09 mW       1.08 mW
-standard cells, TT         0.039 mW     0.041 mW     0.120 mW      0.081 mW      0.051 mW      0.041 mW
-standard cells, SS 100 C   0.355 mW     0.369 mW     0.846 mW      0.612 mW      0.397 mW      0.339 mW
-eight macros, any corner   1.031 mW     1.031 mW     1.031 mW      1.031 mW      1.031 mW      1.031 mW
-static drop, worst rail    0.67%        0.71%        0.74%         0.79%         0.74%         0.79%
-SLVT share of cells        2.3%         2.7%         33.6%         16.4%         10.6%         6.6%
-=========================  ===========  ===========  ============  ============  ============  ============
+=========================  ============  ============  ============  ============
+Figure                     1.125 base    1.125 rev.    1.25 base     1.25 rev.
+=========================  ============  ============  ============  ============
+power, workload, TT        54.3 mW       54.1 mW       59.9 mW       60.0 mW
+leakage of the block, TT   1.07 mW       1.07 mW       1.06 mW       1.06 mW
+standard cells, TT         0.039 mW      0.040 mW      0.027 mW      0.027 mW
+standard cells, SS 100 C   0.355 mW      0.362 mW      0.246 mW      0.248 mW
+eight macros, any corner   1.031 mW      1.031 mW      1.031 mW      1.031 mW
+static drop, worst rail    0.67%         0.71%         0.74%         0.79%
+SLVT share of cells        2.4%          3.2%          2.4%          2.5%
+=========================  ============  ============  ============  ============
 
 The macros are charged 2.23 mW each at 1.25 GHz instead of 2.0 (46.2 mW of
 the grade's power), and their typical view gives the same 128.9 uW of
 leakage each at every corner, so the block's leakage at SS is an estimate.
 The sign-off power check weighs the cells' state-dependent leakage by the
-workload's activity, and reads the recovered base's cells at 0.054 mW at TT
-where the census, with every state equally likely, reads 0.051 mW. The
-recovered grade leaks less in its standard cells at SS than the 1.125 GHz
-grade's revision, because the 1.125 GHz grade was never recovered: its base
-layers are those that its metal change treats as made.
-Its function, registers, reset behaviour, scan chains (8 of 581 and 582
-flops) and software view (ID 0x4842_0002) are those of Release 1.2.
+workload's activity, where the census takes every state as equally likely.
+The 1.25 GHz grade's function, registers, reset behaviour, scan chains (8 of
+581 and 582 flops) and software view (ID 0x4842_0002) are the 1.125 GHz
+grade's.
 
 The narrow derivative
 ---------------------
 
-Release 1.5 adds ``mataro_hb_narrow``, the 1.125 GHz block laid out for a
+``mataro_hb_narrow`` is the 1.125 GHz block laid out for a
 slot at most 100 um wide, for a die that stands its engines side by side.
 It has the function, registers, software view, reset behaviour, port
-budgets and clocks of the 1.125 GHz grade (Release 1.2's RTL), and the same
+budgets and clocks of the 1.125 GHz grade, and the same
 neighbours on the same edges. It has no north-strip revision. It must be
 placed, timed and powered with its own views:
 
@@ -125,7 +111,7 @@ What differs for the integrator:
   the south-west corner. The banks stand in two rows of four, north and
   south of a band of standard cells 103.14 um high in the middle; the routes
   use M1 to M7 over the whole block and the mesh M8 and M9, so the chip
-  routes no signal over it. Routed utilization is 49.08%.
+  routes no signal over it. Routed utilization is 48.56%.
 - Pins. Every pin keeps its edge, layer and order along the edge of the
   1.125 GHz base (``release/base/mataro_hb_pins.csv``), so the neighbours'
   buses keep their bit order, but every position is new
@@ -136,23 +122,45 @@ What differs for the integrator:
   No pin is on the north edge.
 - Clock latency. The clock enters under the west channel column and climbs
   to the band on three buffers, so the insertion is longer than the base's:
-  340.5 ps at SS (base 251.0 ps), 215.1 ps at FF, within the 350 ps cap
+  343.9 ps at SS (base 248.3 ps), 218.4 ps at FF, within the 350 ps cap
   that the sibling engines and the DMA share. The chip's tree must balance
   the engines to this latency, which the timing views carry.
 - Timing. The port budgets are the specification's. The chip-level timing
-  of the views (``check-chip-timing``) passes at SS and FF, with +106.7 ps
-  of setup at SS at the worst port (``out_tready``) and +16.6 ps of hold at
-  FF (``out_tdata[43]``). The views' setup on the AXI4-Lite write-address
-  inputs is up to 15.4 ps pessimistic at SS (Mataro-HB design review,
-  section Listed misses).
-- Power. Sign-off reads 53.95 mW on the workload at 1.125 GHz (1.07 mW of
-  leakage at TT), within 1% of the 1.125 GHz base's 54.2 mW, and a static
-  drop of 1.15% (8.06 mV) on the worst rail, against the base's 0.67% and
-  the 3% limit. The macros' share rests on the typical view and the locked
+  of the views (``check-chip-timing``) passes at SS and FF, with +80.7 ps
+  of setup at SS at the worst port (``out_tready``) and +11.2 ps of hold at
+  FF (the stream outputs). Its six views pass the Liberty check.
+- Power. Sign-off reads 54.3 mW on the workload at 1.125 GHz, against
+  the 1.125 GHz base's 54.3 mW, and a static drop of 1.14% on the
+  worst rail, against the base's 0.67% and the 3% limit. The macros' share rests on the typical view and the locked
   2.0 mW each, so these are estimates.
 - Scan. Eight chains of 581 and 582 flops on the same ports, stitched along
   the derivative's own clock tree, so the flop order within a chain differs
   from the base's.
+
+Changes in Release 1.6
+----------------------
+
+Release 1.6 mends two faults and lays every configuration out again, both
+grades in both revisions and the narrow derivative, from netlists of record
+of the changed RTL. The outlines, rows, macro places and every pin are those
+of Release 1.5 (0 of 397 pins differ in each pin file), so the chip's
+floorplan and pin planning do not change. What the chip and its software
+will see:
+
+- A poisoned beat that lands in the staging register one edge before a core
+  reset reaches the core's registers now raises its POISON event, with its
+  offset, as the Mataro-HB interface requires (section Resets). Before, such
+  a beat left STATUS.PROTO or STATUS.UNCORR set without STATUS.POISON. ID
+  still reads 0x4842_0002.
+- ``scan_en`` is timed in scan shift, into every scan flop and clock gate
+  (section Scan). Before, the shift constraints held it by case analysis, so
+  it was timed in neither mode. The released shift SDC changes with it.
+- Every view is new: LEF blockages, Liberty views, SDC, the SPEF and the
+  netlist, since every layout changed. The scan chains keep their ports and
+  lengths but not their flop order (section Scan), so pattern generation
+  must take the new netlists.
+- No layout carries a metal change any more. The layouts of Releases 1.2 to
+  1.5 and their views stay at commit bc351d8.
 
 Changes in Release 1.2
 ----------------------
@@ -180,8 +188,7 @@ software will see:
   among them, and five of the eight chains now invert (section Scan).
   Pattern generation must take the new netlist.
 
-The views in ``release/base`` and ``release/strip`` are those of Release
-1.2, the 1.125 GHz grade. Release 1.1's stay at commit 70cc7d5.
+Release 1.1's views stay at commit 70cc7d5.
 
 Outline and placement
 ---------------------
@@ -191,8 +198,8 @@ Both revisions are rectangles with their origin at the south-west corner.
 ================  =====================  ==========  ====================
 Revision          Die                    Die area    Utilization, routed
 ================  =====================  ==========  ====================
-base              187.488 x 223.560 um   41,914.8    48.6%
-strip             187.488 x 218.430 um   40,953.0    54.2%
+base              187.488 x 223.560 um   41,914.8    48.3%
+strip             187.488 x 218.430 um   40,953.0    53.8%
 ================  =====================  ==========  ====================
 
 The die areas are in um2. The base outline is derived in the run record
@@ -293,22 +300,23 @@ less the SRAM pins' mean, in the same dumps.
 ==========================  ======  ========  ========  ========  ========  ========  ========
 Figure (ps)                 Limit   Base SS   Base TT   Base FF   Rev. SS   Rev. TT   Rev. FF
 ==========================  ======  ========  ========  ========  ========  ========  ========
-``core_clk`` insertion      350     251.0     184.1     147.5     255.7     186.4     148.1
-``ctl_clk`` insertion       420     244.3     176.9     140.7     250.6     184.0     147.5
-``core_clk`` skew           80      51.2      35.0      25.9      48.6      33.1      24.4
-``ctl_clk`` skew            80      3.1       3.4       4.1       4.8       5.5       6.5
-SRAM clock lead                     38.8      24.5      16.7      38.4      24.8      17.0
-clock transition, worst     60      51.1      43.1      40.2      50.8      36.1      31.4
+``core_clk`` insertion      350     248.3     182.0     146.2     243.7     178.4     143.6
+``ctl_clk`` insertion       420     242.4     176.9     140.9     237.1     173.8     139.2
+``core_clk`` skew           80      47.8      31.9      23.6      52.1      33.5      24.5
+``ctl_clk`` skew            80      2.4       2.1       2.5       5.7       4.9       5.4
+SRAM clock lead                     36.9      23.5      16.2      33.9      20.2      12.7
+clock transition, worst     60      53.2      44.9      41.8      57.9      50.7      48.2
 ==========================  ======  ========  ========  ========  ========  ========  ========
 
-The figures are from the release run (Release 1.2). ``scan_clk`` in shift
+The figures are from the release run of Release 1.6, for the 1.125 GHz
+grade (``make check-clock``). ``scan_clk`` in shift
 mode has the arrivals and transitions of ``core_clk``. The block clocks its
 SRAMs ahead of its flops, which gives that time to the read path. The SRAM
 branches still carry more wire than the flop tree, so the lead shrinks at the
 fast corner. The transition is the worst at any pin of the clock network,
 against the constraints' ``set_max_transition -clock_path``. The sign-off
-run, which leaves the macro pins out, gives a latency of 224.5 ps (base) and
-229.3 ps (revision) and a skew at the registers of 10.1 ps and 13.4 ps at
+run, which leaves the macro pins out, gives a latency of 222.0 ps (base) and
+215.6 ps (revision) and a skew at the registers of 11.9 ps and 19.4 ps at
 the slow corner.
 
 Resets
@@ -467,9 +475,9 @@ these rules:
   at the slow corner with the functional constraints and the extracted
   parasitics, that every path from a ``csr_`` input ends at a register on
   ``ctl_clk`` and every path to a ``csr_`` output or ``irq`` starts at one.
-  ``csr_bresp`` and ``csr_rresp`` are tied low and have no path. It passed
-  on the layouts of Release 1.2 (65 inputs, 42 outputs, 0 failures in each
-  revision); its tables are in the run record Release 1.1.
+  ``csr_bresp`` and ``csr_rresp`` are tied low and have no path. It passes
+  on every layout of Release 1.6 (65 inputs, 42 outputs, 0 failures in each);
+  its tables are in the run record Release 1.1.
 - ``tok_*``, ``ctl_phase`` and ``out_*`` are single-cycle paths on ``clk``
   and need no exception.
 - The macro has only a typical timing view, derated by 10% at the slow and
@@ -486,7 +494,12 @@ written hold on the ``csr_`` inputs reads above the block's own, by up to
 layouts of Release 1.2 (run record Release 1.2; the cause is in Hold of the
 timing views at the AXI4-Lite inputs). Those arcs may
 read up to 10 ps high. It costs the chip hold margin on those inputs and
-hides no miss. All six views pass.
+hides no miss. On the layouts of Release 1.6, 14 of the 15 views pass. The
+1.125 GHz base's SS view fails: its setup on the AXI4-Lite write-address
+inputs reads up to 10.2 ps above the block's own (``csr_awaddr[6]``), over
+the 8 ps allowed, by the view writer's fault on those enable muxes
+(Mataro-HB design review, section Listed misses). That view is pessimistic
+there, never optimistic, and the chip-level timing of it passes.
 
 ``make check-chip-timing`` times the released views of each revision at the
 chip level, at SS and FF, one corner a session. The block is a black box
@@ -498,23 +511,28 @@ from the view's latest insertion delay through ``clk``, and
 slack, on a port that has an arc but no timed path, and on a port whose class
 needs an arc that the view lacks. The resets have a setup arc only, and
 ``scan_in`` and ``scan_en`` have none, because the views are functional and
-those paths are cut or held there. Worst slacks on the final views of
-Release 1.2, in ps (run record Release 1.2; the method is in Chip-level
-timing of the released views):
+those paths are cut or held there. Worst slacks on the final views of the
+1.125 GHz grade, Release 1.6, in ps (``make check-chip-timing``; the method
+is in the run record Chip-level timing of the released views):
 
 ====================  ================  ================  ================  ================
 Ports                 Base SS           Base FF           Rev. SS           Rev. FF
                       setup / hold      setup / hold      setup / hold      setup / hold
 ====================  ================  ================  ================  ================
-tokens in             +148.4 / +87.7    +292.0 / +38.7    +138.9 / +83.3    +287.9 / +39.0
-``tok_ready``         +114.3 / +65.7    +276.1 / +33.0    +200.0 / +66.2    +307.4 / +30.1
-stream out            +248.8 / +62.8    +333.1 / +26.7    +259.1 / +56.7    +337.7 / +25.5
-``out_tready``        +109.1 / +89.0    +245.7 / +42.2    +114.6 / +100.8   +249.7 / +45.6
-AXI4-Lite in          +227.1 / +87.7    +522.0 / +42.6    +223.5 / +96.5    +522.7 / +41.2
-AXI4-Lite out, irq    +392.5 / +58.1    +601.7 / +21.5    +476.0 / +60.0    +641.9 / +25.7
-resets                +669.8            +762.0            +668.0            +763.7
-``scan_out``          +162.6 / +62.9    +302.0 / +25.7    +142.0 / +67.6    +285.6 / +30.7
+tokens in             +164.3 / +83.7    +299.6 / +39.6    +170.0 / +92.9    +306.1 / +43.1
+``tok_ready``         +130.8 / +81.7    +286.6 / +38.6    +157.3 / +77.2    +298.2 / +35.6
+stream out            +250.8 / +62.9    +332.7 / +28.5    +264.3 / +48.0    +341.0 / +20.4
+``out_tready``        +117.1 / +105.8   +250.7 / +46.9    +122.0 / +100.3   +254.5 / +46.2
+AXI4-Lite in          +240.8 / +87.4    +521.0 / +39.3    +217.0 / +97.6    +512.2 / +43.2
+AXI4-Lite out, irq    +456.9 / +57.5    +632.0 / +23.3    +429.5 / +59.2    +617.9 / +24.9
+resets                +675.9            +766.6            +663.2            +760.2
+``scan_out``          +255.9 / +71.6    +353.9 / +35.2    +242.3 / +69.5    +351.8 / +32.9
 ====================  ================  ================  ================  ================
+
+The 1.25 GHz grade's views read at least +18.9 ps of setup at SS (the base's
+``out_tready``; the revision's AXI4-Lite inputs +26.6 ps) and +24.6 ps of
+hold at FF, and the derivative's +80.7 ps and +11.2 ps (``out_tready`` and
+the stream outputs).
 
 The AXI4-Lite rows are timed on their two-cycle paths.
 
@@ -527,7 +545,7 @@ Scan
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_en`` high shifts them, at up to 100 MHz on ``clk``. In
 shift the control clock gate is held open, so every flop sees ``clk``. The
-4,624 flops and 27 spare scan flops make eight chains of 581 and 582, which
+4,625 flops and 27 spare scan flops make eight chains of 581 and 582, which
 is 5.82 us a load at 100 MHz.
 
 Each chain is stitched along the clock tree after the tree is built, so
@@ -539,10 +557,10 @@ take it from the netlist it is given.
 The scan flops have only an inverted output, so a chain inverts the data
 once for every flop and inverter on it. The scan shift simulation
 (``make check-scan``) traces each chain in the final netlist and shifts a
-pattern through it. In both revisions of Release 1.2 chains 0 to 2 (582
-flops) have an even number of inversions, so their ``scan_out`` carries
-``scan_in`` true, and chains 3 to 7 (581 flops) an odd number, so theirs
-carries it inverted; in Release 1.1 all eight were true. The tester must
+pattern through it. In every configuration of Release 1.6 chains 0 to 3
+(582 flops) have an even number of inversions, so their ``scan_out`` carries
+``scan_in`` true, and chains 4 to 7 (581 flops) an odd number, so theirs
+carries it inverted. The tester must
 take the polarity from the netlist it is given, since a later layout can
 add or remove inverters on a chain.
 
@@ -551,9 +569,11 @@ For at-speed capture, ``scan_en`` is low and ``clk`` runs at 1.125 GHz.
 on ``ctl_clk``, which never rises on two consecutive core edges. Patterns
 must launch off capture. Launched off the last shift edge with the divider's
 enable register loaded with 1, ``ctl_clk`` would rise on two consecutive core
-edges, and that case is not covered. ``scan_en`` is timed only in shift, so it
-must settle at least one shift period (10 ns) before the first capture edge
-and stay low until after the last. In functional mode ``scan_en`` must be
+edges, and that case is not covered. ``scan_en`` is timed only in shift, on
+the shift budgets (4.0 ns of the 10 ns period, hold from 0), into every scan
+flop and every clock gate's test enable. So it must settle at least one shift
+period (10 ns) before the first capture edge and stay low until after the
+last. In functional mode ``scan_en`` must be
 held low, and ``scan_out`` has no defined value.
 
 Interrupt
@@ -583,14 +603,14 @@ drop down to the M9 pins must fit in what is left of its budget.
 =======================  ================  ================
 Figure                   Base              Revision
 =======================  ================  ================
-power, workload, TT      54.2 mW           54.0 mW
-of which macros          41.7 mW           41.7 mW
+power, workload, TT      54.3 mW           54.1 mW
 leakage, TT              1.07 mW           1.07 mW
-static drop, VDD         0.67% (4.66 mV)   0.63% (4.38 mV)
+static drop, VDD         0.67% (4.66 mV)   0.56% (3.90 mV)
 static drop, VSS         0.58% (4.09 mV)   0.71% (4.97 mV)
 =======================  ================  ================
 
-The figures are from the release run (Release 1.2). The power
+The figures are from the release run of Release 1.6, for the 1.125 GHz
+grade. The power
 and the drop rest on a sum: sign-off adds the locked 2.0 mW to each macro's
 own Liberty power, and the macro's typical view charges its clock energy on
 every edge whether or not the macro is enabled. Both figures are therefore
@@ -609,8 +629,8 @@ same limits and clock caps. Every west, east and south pin keeps its
 position, layer and order, so a neighbour on those edges sees no change. The
 revision's die is 5.13 um lower, its macro row sits 4.944 um further south,
 and its band is 46.17 um high instead of 51.30 um, so its cells are denser
-(54.2% against 48.6%). Placement, the clock tree and routing are redone, so
-the insertion delay is about 5 ps longer and the skew about 3 ps narrower
-at the slow corner (section Clocks). The layout, and so every timing view and
+(53.8% against 48.3%). Placement, the clock tree and routing are redone, so
+the insertion delay is about 5 ps shorter and the skew about 4 ps wider at
+the slow corner (section Clocks). The layout, and so every timing view and
 the SPEF, differs, so each revision must be timed with its own views from
 its own ``release/`` folder.

@@ -479,16 +479,21 @@ Modes and scan
 There are two modes. ``func`` covers mission mode and at-speed capture, with
 ``scan_en`` held low by case analysis and the scan paths cut by a commented
 exception. ``shift`` is scan shift at 100 MHz on ``scan_clk``, with every port
-timed at 4.0 ns.
+timed at 4.0 ns. ``scan_en`` is left free there, so that the scan-enable tree
+is timed into every scan flop's SE pin and every clock gate's test enable at
+both corners, beside the shift paths and the functional paths at the shift
+period.
 
-The design has full scan in eight chains of 578 flops. The synthesized
-netlist has 4,624 flops, 1,728 of them holding the near buffer's 192 bytes of
-9 bits with poison. The flops are swapped for SDFH after the floorplan and
+The design has full scan in eight chains of 581 and 582 flops. The
+synthesized netlist has 4,625 flops, 1,728 of them holding the near buffer's
+192 bytes of 9 bits with poison, and the spare cells add 27 scan flops. The flops are swapped for SDFH after the floorplan and
 stitched by location after the first global placement. After the clock tree
 each chain is stitched again, in the order of a walk of the tree, so that
 neighbours share a leaf buffer where they can and need no hold delay (Hold
 buffers on the scan shift paths). A chain keeps its flops and ports, and the
-revision takes the base's order. Clock gates take ``scan_en`` on their test enable, so in shift
+revision takes the base's order. A scan input more than 20 um from a driver
+that also feeds logic then gets a buffer of its own beside the driver, so
+that the chain's wire does not load a functional path. Clock gates take ``scan_en`` on their test enable, so in shift
 every register sees ``clk``. No chain ends on a synchronizer's first stage.
 In capture the divider still passes at most every other core pulse, because
 its enable can open the gate only after a closed cycle, even when scan has
@@ -828,8 +833,12 @@ grade's) cannot grow the outline either.
 Metal changes
 -------------
 
-A change in metal alone joins spare cells to nets of the base layers. Release
-1.2's change cost the revision 34 ps of setup at SS (+60.4 to +26.3 ps): one
+No layout carries a metal change now: every configuration is laid out from a
+netlist of record of the current RTL. The scripts of Release 1.2's change
+(``flow/metal_edits.py``, ``flow/10_edit.tcl``, ``flow/10_metal.tcl``,
+``make metal-taps``) stay in the tree and run at commit bc351d8, whose build
+still makes that change. A change in metal alone joins spare cells to nets
+of the base layers. Release 1.2's change cost the revision 34 ps of setup at SS (+60.4 to +26.3 ps): one
 of its spare OAI22 cells took its input from ``u_stage.pending[3]``'s QN,
 which starts the revision's worst path, and the extra load slowed it
 (``make metal-taps``: +76.4 to +25.9 ps through that net). The rule for the
@@ -844,7 +853,7 @@ next change:
   edits give a new load, on the extracted base layers and on the final
   layout, and fails a net that ends under the 15 ps margin.
 
-Release 1.2's layouts are not changed; its tapped nets read:
+Release 1.2's tapped nets read:
 
 ======================  ===================  ===================
 Net, Release 1.2        Base, before/after   Revision, before/after
@@ -1023,6 +1032,17 @@ under 60 ps, more than any other class but the near-buffer select. A faster
 grade would have to move these enables a cycle earlier in the RTL or gate
 the clock lower in the tree; nothing is changed for them here.
 
+Since Release 1.6 the grade's placement sees that lead: it gives the clock
+gates' clock pins a latency of -100 ps while it times ideal clocks
+(``clock_gate_lead``), so the gates' enable cones are placed as the paths
+that they become once the tree is built. Without it the revision reached
+global route at -14.0 ps on these ends, and with it at +3.1 ps (run record
+Layouts of Release 1.6). Every layout's ECO stage also holds the paths
+from and to the budgeted ports to 35 ps beyond their budgets
+(``port_view_margin``), since the chip times them from the view's latest
+clock arrival rather than the mean; this is the recovery's 50 ps less the
+15 ps margin.
+
 The narrow derivative
 ---------------------
 
@@ -1038,17 +1058,19 @@ north-strip revision.
 
 The derivative is a new layout, not a metal change. It is built from a
 netlist of record of its own (``netlist/mataro_hb_narrow.v``): the 1.125 GHz
-synthesis of Release 1.2's RTL, which sign-off's equivalence check already
-uses for ``mataro_hb``, 26,371 cells with 4,624 registers (30,649.8 um2
-with the macros in synthesis's Liberty areas, 3,819 um2 of standard cells by
-the LEF sizes that the floorplan counts), with the spare cells of Release
+synthesis of the current RTL, the same netlist as ``mataro_hb``'s, 25,736
+cells with 4,625 registers (30,586.7 um2 with the macros in synthesis's
+Liberty areas, 3,756 um2 of standard cells by the LEF sizes that the
+floorplan counts), with the spare cells of Release
 1.2's rule (297 cells, 33.5 um2, in 27 clusters, on a grid of 3 by 7 over the
 band, which is taller than it is wide). ``make narrow-layout`` builds it in ``build/narrow`` with its own
 floorplan and clock-tree stages (``flow/1_floorplan_narrow.tcl``,
 ``flow/6_cts_narrow.tcl``) and the base's other stages, and its views go to
 ``release/narrow``. Its final layout is the base layers with the input
-ports' hold stages of the 1.25 GHz grade. The released layouts of Releases
-1.2 and 1.4 are built as before and compared with their records.
+ports' hold stages, as for every configuration. Its outline is fixed at the
+382 rows of Release 1.5 in the settings, so the later netlist of record,
+which alone would size the band at 377 rows, keeps the derivative's die and
+pins.
 
 .. image:: mataro_hb_narrow_layout.png
    :width: 120
@@ -1079,13 +1101,15 @@ base's west-to-east order (banks 0 to 3 west, 4 to 7 east). The longest wire
 from a bank register to the staging lanes is about 80 um, against 150 to 190
 um in the base.
 
-Outline. The band's height follows from the netlist's routed cell area with
-taps at 49.5%, counted as for the base:
+Outline. The band's height followed from the routed cell area of Release
+1.5's netlist of record with taps at 49.5%, counted as for the base, and the
+settings now fix it at that height:
 
 ==============================  ============================================
 Quantity                        Value
 ==============================  ============================================
-cells of the netlist of record  3,819 um2; 4,156 um2 with scan flops
+cells of the netlist of record  3,819 um2 (Release 1.5); 4,156 um2 with
+                                scan flops
 routed estimate                 4,156 x 1.115 = 4,634 um2, and 43 um2 of taps
 core width                      4 x 20.33 + 2 x 5.05 + 0.082, snapped to
                                 sites: 91.530 um
@@ -1094,7 +1118,8 @@ band                            4,677 / 0.495 / 91.53 = 103.2 um, 382 rows
 core, die                       91.530 x 439.020 um, 95.850 x 443.340 um
 die area                        42,494 um2 (the base's 41,915 um2, and the
                                 second row's halo)
-routed utilization              49.08% (4,633 um2 of cells and taps)
+routed utilization              49.08% in Release 1.5 (4,633 um2 of cells
+                                and taps)
 ==============================  ============================================
 
 Pins. Every pin keeps the layer and the order along its edge of Release

@@ -91,6 +91,14 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `narrow_route`_   narrow   routed, final       +54.9   0       +10.6    0         0    4,633     95.85 x 443.34
 `narrow_route`_   narrow   sign-off            +54.9   0       +10.4    0         0    4,593     95.85 x 443.34
 `release_1_5`_    narrow   sign-off, release   +54.9   0       +10.4    0         0    4,593     95.85 x 443.34
+`relayout_1_6`_   strip    global route        -31.4           +2.6               --
+`relayout_1_6`_   strip    global route        -14.0                              --
+`relayout_1_6`_   strip    global route        +3.1                               --
+`relayout_1_6`_   base     routed, final       +49.1   0       +10.6    0         0    4,534     187.49 x 223.56
+`relayout_1_6`_   strip    routed, final       +36.4   0       +10.6    0         0    4,547     187.49 x 218.43
+`relayout_1_6`_   base     routed, 1.25 GHz    +20.5   0       +10.5    0         0    4,527     187.49 x 223.56
+`relayout_1_6`_   strip    routed, 1.25 GHz    +20.5   0       +10.5    0         0    4,536     187.49 x 218.43
+`relayout_1_6`_   narrow   routed, final       +58.4   0       +10.6    0         0    4,584     95.85 x 443.34
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -150,6 +158,12 @@ sign-off run with ``--record``, which the record `narrow_closure`_ gives in
 full, and the `release_1_5`_ row its release run. The record `transitions`_ compares the
 flow's transitions with sign-off's on the 1.25 GHz layouts and on the
 derivative.
+The `relayout_1_6`_ rows are the layouts of Release 1.6, from netlists of
+record of its changed RTL (25,736 cells at 1.125 GHz, 25,375 at 1.25 GHz).
+The three global-route rows are the 1.25 GHz revision with the flow of
+Release 1.5, with its scan inputs buffered, and with the clock gates' lead
+at placement; the routed rows are the five final layouts in the flow's own
+final report, one corner a session.
 
 .. _grid_mesh: grid_mesh.rst
 .. _placement_1: placement_1.rst
@@ -184,3 +198,4 @@ derivative.
 .. _transitions: transition_reading.rst
 .. _narrow_closure: narrow_closure.rst
 .. _release_1_5: release_1_5.rst
+.. _relayout_1_6: relayout_1_6.rst

@@ -7,30 +7,28 @@ fakeram7_2048x39 SRAMs, carries out matches as 16-byte read beats with
 correction and poison in flight, and sends the stream east as 128-bit
 AXI4-Stream. A control slave on AXI4-Lite at half the core clock holds the
 status, error counters, the first-poison offset and error injection. It is one
-flat ASAP7 block in two speed grades of the same RTL: 1.125 GHz (Release 1.2)
-and 1.25 GHz (Release 1.3, its leakage recovered in Release 1.4). Each grade is laid out twice: the base, and a
-revision that gives up a north strip to the neighbouring block. Release 1.5
-adds a narrow derivative of the 1.125 GHz block, `mataro_hb_narrow`, for a
-slot at most 100 um wide: the banks in two rows of four north and south of
-the logic, on a die of 95.85 x 443.34 um.
+flat ASAP7 block in two speed grades of the same RTL: 1.125 GHz and 1.25 GHz
+(10 GB/s at 8 bytes a cycle). Each grade is laid out twice: the base, and a
+revision that gives up a north strip to the neighbouring block. A narrow
+derivative of the 1.125 GHz block, `mataro_hb_narrow`, fits a slot at most
+100 um wide: the banks in two rows of four north and south of the logic, on a
+die of 95.85 x 443.34 um. Release 1.6 lays all five out again from the
+current RTL.
 
-<img src="doc/mataro_hb_layout.png" alt="Routed base layout of Release 1.2 (1.125 GHz grade), with the metal change" width="300">
+<img src="doc/mataro_hb_layout.png" alt="Routed base layout of Release 1.6 (1.125 GHz grade)" width="300">
 
-The picture is the routed base of Release 1.2, the 1.125 GHz grade.
+The picture is the routed base of Release 1.6, the 1.125 GHz grade.
 
 ## Targets and results
 
-Figures come from the release run of Release 1.5: one whole `make -j2
-signoff` from a clean checkout of the release commit with an empty build
-folder, at the flow's pinned 8 threads, then `signoff run --record` and
-`--release` of all five configurations on the same build (run record
-Release 1.5). The 1.125 GHz grade's layouts there are Release 1.2's and the
-1.25 GHz grade's Release 1.4's, rebuilt with the checksums of their records,
-and the derivative's equal the build that its figures came from. The
-derivative's targets are the specification's, with its own derived outline
-as its die-area goal and a die at most 100 um wide. The 1.25 GHz grade's targets are the
-specification's with the clock changed: core clock 1.25 GHz (0.800 ns),
-control clock 625 MHz, the maximum delay 0.800 ns and 2.23 mW for each
+Figures come from the release run of Release 1.6: the whole sign-off from a
+clean checkout of the release commit with an empty build folder, at the
+flow's pinned 8 threads, with `signoff run --release` of all five
+configurations on the same build (run record Release 1.6). The derivative's
+targets are the specification's, with its own derived outline as its
+die-area goal and a die at most 100 um wide. The 1.25 GHz grade's targets
+are the specification's with the clock changed: core clock 1.25 GHz (0.800
+ns), control clock 625 MHz, the maximum delay 0.800 ns and 2.23 mW for each
 active macro in the IR drop (the grade's limits, `mataro_hb_1250`); every
 other limit, the port budgets included, is the specification's.
 runs/signoff.csv holds the recorded sign-off figures. Timing is with
@@ -41,46 +39,113 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 |---|---|---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | `signoff run` |
 | Core clock | 1.125 GHz (0.8889 ns); 1.25 GHz (0.800 ns) for the faster grade | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.125 GHz | the grade's constraints |
-| Setup, core clock, SS | >= 0 (plan: 15 ps margin; 1.25 GHz recovery: 20 ps) | +51.8 ps | +26.3 ps | +20.4 ps | +20.6 ps | +54.9 ps | sign-off slack |
-| Hold, FF, both modes (8 ps uncertainty) | >= 0 (plan: 10 ps margin) | +10.6 ps | +10.6 ps | +10.6 ps | +10.5 ps | +10.4 ps | sign-off slack |
-| Setup, scan shift 100 MHz, SS | >= 0 | +5.39 ns | +5.38 ns | +5.37 ns | +5.37 ns | +5.42 ns | sign-off slack |
-| Insertion delay, core / control, SS | <= 350 / 420 ps | 251.0 / 244.3 ps | 255.7 / 250.6 ps | 252.0 / 244.3 ps | 267.5 / 253.9 ps | 340.5 / 335.7 ps | checks/check_clock.py |
-| Skew with SRAM pins, SS | <= 80 ps | 51.2 ps | 48.6 ps | 47.5 ps | 58.8 ps | 67.8 ps | checks/check_clock.py |
-| SRAM clock lead, SS / FF | 1.125 GHz: >= 10 ps at FF; 1.25 GHz: 35 to 39 ps at SS, 10 to 20 ps at FF | 38.8 / 16.7 ps | 38.4 / 17.0 ps | 36.2 / 16.1 ps | 37.9 / 16.5 ps | 58.1 / 16.1 ps | checks/check_clock.py |
-| Clock transition, every pin of the tree, SS | <= 60 ps | 51.1 ps | 50.8 ps | 53.8 ps | 50.9 ps | 51.9 ps | checks/check_clock.py, every corner and mode |
-| Data-pin transition, SS (in the cells' 10 to 90% measure) | <= 320 ps (the kit gives SIMPLE outputs 4000 ps and macro inputs none) | **330.9 ps** (a macro input) | **397.3 ps** (a macro input) | **384.3 ps** (a macro input; an XNOR output 326.0 ps) | **398.8 ps** (a macro input; an XNOR output 324.6 ps) | 265.5 ps (a macro input) | checks/check_transitions.py (`make check-transitions`) |
-| Utilization, routed | <= 49.5% / 55% | 48.6% | 54.2% | 48.6% | 54.4% | 49.1% | checks/check_floorplan.py |
+| Setup, core clock, SS | >= 0 (plan: 15 ps margin; 1.25 GHz recovery: 20 ps) | +53.6 ps | +42.0 ps | +20.4 ps | +20.4 ps | +61.8 ps | sign-off slack |
+| Hold, FF, both modes (8 ps uncertainty) | >= 0 (plan: 10 ps margin) | +10.6 ps | +10.6 ps | +10.5 ps | +10.5 ps | +10.6 ps | sign-off slack |
+| Setup, scan shift 100 MHz, SS, `scan_en` timed | >= 0 | +5.40 ns | +5.38 ns | +5.37 ns | +5.36 ns | +5.40 ns | sign-off slack |
+| Insertion delay, core / control, SS | <= 350 / 420 ps | 248.3 / 242.4 ps | 243.7 / 237.1 ps | 252.2 / 246.7 ps | 265.8 / 255.9 ps | 343.9 / 335.3 ps | checks/check_clock.py |
+| Skew with SRAM pins, SS | <= 80 ps | 47.8 ps | 52.1 ps | 50.5 ps | 49.1 ps | 75.1 ps | checks/check_clock.py |
+| SRAM clock lead, SS / FF | 1.125 GHz: >= 10 ps at FF; 1.25 GHz: 35 to 39 ps at SS, 10 to 20 ps at FF | 36.9 / 16.2 ps | 33.9 / 12.7 ps | 39.0 / 17.4 ps | 36.1 / 16.6 ps | 60.2 / 18.6 ps | checks/check_clock.py |
+| Clock transition, every pin of the tree, SS | <= 60 ps | 53.2 ps | 57.9 ps | 51.2 ps | 53.6 ps | 58.5 ps | checks/check_clock.py, every corner and mode |
+| Data-pin transition, SS (in the cells' 10 to 90% measure) | <= 320 ps (the kit gives SIMPLE outputs 4000 ps and macro inputs none) | **356.8 ps** (a macro input) | **380.5 ps** (a macro input) | **385.3 ps** (a macro input) | **423.7 ps** (a macro input; an XNOR output 346.5 ps) | 248.7 ps | checks/check_transitions.py (`make check-transitions`) |
+| Utilization, routed | <= 49.5% / 55% | 48.3% | 53.8% | 48.2% | 53.6% | 48.6% | checks/check_floorplan.py |
 | Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | 41,914.8 um2 | 40,953.0 um2 | 42,494.1 um2 (own goal 42,494.2), 95.85 um wide (<= 100) | sign-off goals |
-| Static IR drop per rail | <= 3% | 0.67% | 0.71% | 0.74% | 0.79% | 1.15% | sign-off ir, each macro at its Liberty power plus the locked 2.0 / 2.23 mW |
-| SLVT share of cells | <= 35% (1.25 GHz recovery: <= 16.4%) | 2.3% | 2.7% | 10.6% (Release 1.3: 33.6%) | 6.6% (16.4%) | 2.0% | checks/check_floorplan.py |
-| Standard-cell leakage, TT | below Release 1.3 (1.25 GHz) | 0.039 mW | 0.041 mW | 0.051 mW (Release 1.3: 0.120) | 0.041 mW (0.081) | 0.039 mW | `make vt-census` |
-| Standard-cell leakage, SS 100 C | below Release 1.3 (1.25 GHz) | 0.355 mW | 0.369 mW | 0.397 mW (Release 1.3: 0.846) | 0.339 mW (0.612) | 0.359 mW | `make vt-census` |
+| Static IR drop per rail | <= 3% | 0.67% | 0.71% | 0.74% | 0.79% | 1.14% | sign-off ir, each macro at its Liberty power plus the locked 2.0 / 2.23 mW |
+| SLVT share of cells | <= 35% (1.25 GHz recovery: <= 16.4%) | 2.4% | 3.2% | 2.4% | 2.5% | 2.3% | checks/check_floorplan.py |
+| Standard-cell leakage, TT | below Release 1.3 (1.25 GHz: 0.120 / 0.081 mW) | 0.039 mW | 0.040 mW | 0.027 mW | 0.027 mW | 0.038 mW | `make vt-census` |
+| Standard-cell leakage, SS 100 C | below Release 1.3 (1.25 GHz: 0.846 / 0.612 mW) | 0.355 mW | 0.362 mW | 0.246 mW | 0.248 mW | 0.353 mW | `make vt-census` |
 | DRC markers beyond a stock block | 0 | 0 | 0 | 0 | 0 | 0 | sign-off drc |
 | LVS (traced, no device deck in the kit) | pass | pass | pass | pass | pass | pass | sign-off lvs |
 | Signal layers, power layers | M1-M7, M8-M9 | met | met | met | met | met | sign-off routing |
-| Pins west, east, south; none north | as planned | 0 of 397 differ from Release 1.1 | 0 of 397 differ | 0 of 397 differ from Release 1.2 | 0 of 397 differ | base's order on every edge, 0 of 397 differ; positions new | checks/compare_pins.py, `[frozen]` |
-| Metal-only change | no cell added, moved, removed or resized | 0, 41 nets routed again | 0, 41 nets routed again | none: synthesized from the changed RTL | none | none: a new layout of the synthesis of the changed RTL | sign-off frozen (base layers) |
-| Leakage recovery of the 1.25 GHz grade | against Release 1.3's final DEF, cell masters alone changed, each to a slower flavour | none | none | 15,497 cells swapped, nothing else changed | 13,867 swapped, nothing else changed | none | checks/def_masters.py (`make GRADE=1250 check-recovery`) |
+| Pins west, east, south; none north | as planned | 0 of 397 differ from Release 1.5 | 0 of 397 differ | 0 of 397 differ | 0 of 397 differ | base's order on every edge; 0 of 397 differ from Release 1.5 | checks/compare_pins.py, `[frozen]` |
+| Metal-only change | none in this release | none: a new layout of the synthesis of the current RTL | none | none | none | none | the netlist of record |
+| Leakage recovery of the 1.25 GHz grade | against the layout before it, cell masters alone changed, each to a slower flavour | none | none | 14,715 cells swapped, nothing else changed | 14,670 swapped, nothing else changed | none | checks/def_masters.py (`make GRADE=1250 check-recovery`) |
 | Timing views at the chip, SS and FF | no negative slack, every port timed | met | met | met | met | met | checks/chip_timing.py |
-| Timing views against the block | within 1 ps optimistic, 8 ps pessimistic | met | met | **fails at SS and TT** (setup on csr_awaddr up to +15.5 ps; a fault of the view writer) | met (Release 1.3: failed at SS, +8.0 ps) | **fails at SS and TT** (csr_awaddr up to +15.4 ps; the same fault of the view writer) | checks/check_liberty.py |
+| Timing views against the block | within 1 ps optimistic, 8 ps pessimistic | **fails at SS** (setup on csr_awaddr up to +10.2 ps; a fault of the view writer) | met | met | met | met | checks/check_liberty.py |
 | Literal throughput | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 (10.0 GB/s) | 8.00 | 8.00 | bench +test=workload |
 | Copy throughput | >= 7.9 B/cycle | 7.98 | 7.98 | 7.98 | 7.98 | 7.98 | bench +test=workload |
 | Mixed literals and matches | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 | 8.00 | 8.00 | bench +test=workload |
 | Token latency | <= 7 cycles | 7 (literal 6, near copy 7, copy from SRAM 7) | (same netlist) | 7 (same RTL) | (same netlist) | 7 (same RTL) | bench +test=latency |
-| Coverage, lines / branches | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | sign-off coverage |
+| Coverage, lines / branches | >= 90% | 100% / 100% | same | same | same | same | sign-off coverage |
 | Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | same | same | same | same | sign-off mutants |
-| Scan chains | 8, full scan | 8 chains of 581 and 582, all shift | same | same | same | 8 chains of 581 and 582, all shift | checks/scan_shift.py |
-| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; Mataro-HB plan, section Size) | 26,363 in synthesis, 29,638 placed with 297 spare | 29,838 placed | 26,020 in synthesis, 29,591 placed with 297 spare | 29,917 placed | 26,363 in synthesis, 30,237 placed with 297 spare | synthesis, sign-off size, placement |
-| Power, workload (leakage) | estimate | 54.2 mW (1.07 mW) | 54.0 mW (1.07 mW) | 59.9 mW (1.09 mW) | 60.2 mW (1.08 mW) | 54.0 mW (1.07 mW) | sign-off power, macros as for the IR drop |
+| Scan chains | 8, full scan | 8 chains of 581 and 582, all shift | same | same | same | same | checks/scan_shift.py |
+| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; Mataro-HB plan, section Size) | 25,728 in synthesis, 29,403 placed with 297 spare | 29,772 placed | 25,367 in synthesis, 29,043 placed with 297 spare | 29,380 placed | 25,728 in synthesis, 29,759 placed with 297 spare | synthesis, sign-off size, placement |
+| Power, workload (leakage) | estimate | 54.3 mW (1.07 mW) | 54.1 mW (1.07 mW) | 59.9 mW (1.06 mW) | 60.0 mW (1.06 mW) | 54.3 mW (1.07 mW) | sign-off power, macros as for the IR drop |
 
-The synthesis counts are those of each grade's synthesis of the current RTL,
-sign-off's reference for equivalence; the 1.125 GHz layouts keep the
-netlist of record of Release 1.1's RTL with the metal change, and the 1.25
-GHz layouts the grade's own netlist of record. The power and the IR drop
-rest on a sum: sign-off adds the locked figure (2.0 mW at 1.125 GHz, 2.23 mW
-at 1.25 GHz) to each macro's own Liberty power, which the typical view
-charges on every clock edge. The block is a single level, so flat timing
-across a hierarchy has nothing to judge here.
+The synthesis counts are sign-off's count of each grade's synthesis of the
+current RTL, its reference for equivalence, without the eight macros that
+the synthesis report counts; every layout is built from the
+grade's netlist of record of that RTL. The power and the IR drop rest on a
+sum: sign-off adds the locked figure (2.0 mW at 1.125 GHz, 2.23 mW at 1.25
+GHz) to each macro's own Liberty power, which the typical view charges on
+every clock edge. The block is a single level, so flat timing across a
+hierarchy has nothing to judge here.
+
+## Release 1.6
+
+Release 1.6 is the commit that its run record Release 1.6 names. It mends
+two faults and lays every configuration out again from netlists of record
+of the changed RTL: the 1.125 GHz grade and the 1.25 GHz grade in both
+revisions, and the narrow derivative. Outlines, rows, macro places and every
+pin are those of Release 1.5. The figures above are those of its release
+run (run record Release 1.6), and the layouts' closure is in the run record
+Layouts of Release 1.6. What this release closed:
+
+- POISON against a core reset. A poisoned beat that lands in the staging
+  register at the edge before a core reset reaches the core's registers now
+  raises its POISON event, with its offset and `irq` (Mataro-HB interface,
+  sections Resets and First-poison offset). The staging register's poison
+  event and offset are outside the core reset, and the event transfer takes
+  the POISON pulse at the reset's first and second edges. PROTO, CORR and
+  UNCORR come from one register before the transfer and were already kept.
+  The bench's `resets` run now sets a poisoned literal and a poisoned match
+  from SRAM against a core reset at the landing edge, one edge after and
+  two edges after, on both read-slot parities, and checks STATUS,
+  FP_OFFSET and `irq`; on the RTL before the mend it failed (STATUS 0010
+  where 0011 was due). Design review row S3 names the test.
+- `scan_en` timed. The shift constraints no longer hold `scan_en` by case
+  analysis, so sign-off's shift mode times the scan-enable tree into every
+  scan flop and clock-gate test enable at SS and FF, and the layout's hold
+  rounds see it; the functional mode still holds it low (Mataro-HB
+  integration notes, section Scan).
+- New layouts, no metal change. The netlists of record are the synthesis of
+  the changed RTL (25,736 cells at 1.125 GHz, 25,375 at 1.25 GHz). The
+  1.125 GHz grade is laid out again from its own, so it carries no metal
+  change; the derivative keeps Release 1.5's outline (its band fixed at 382
+  rows). The metal change's scripts (`flow/metal_edits.py`,
+  `flow/metal_apply.tcl`, `flow/metal_paths.tcl`, `flow/metal_taps.py`,
+  `flow/10_edit.tcl`, `flow/10_metal.tcl`) and the checksums of Releases
+  1.2, 1.3 and 1.4 (`release/*.sha256`) stay in the tree, outside the build
+  and CI; their make targets (`metal-taps`, `metal-paths`,
+  `check-release-1-2` to `check-release-1-4`) and sign-off's metal faults
+  run at commit bc351d8, the release commit of Release 1.5.
+- Three changes of the flow that the new layouts needed. A scan input over
+  20 um from a driver that also feeds logic gets a buffer of its own (the
+  1.25 GHz revision had stopped at global route, -31.4 ps). The 1.25 GHz
+  grade's placement gives the clock gates' clock pins their 100 ps lead
+  after the tree (that revision then reached global route at +3.1 ps). The
+  ECO stage repairs the paths from and to the budgeted ports until they keep
+  35 ps beyond their budgets, which the chip's reading of the views takes
+  (the 1.25 GHz base's views had failed at the chip by 0.84 ps). The 1.25
+  GHz revision's SRAM branches take a slower middle buffer and an aim of 39
+  ps, so that the lead stays in the grade's band.
+
+These items stay open or were found:
+
+- The Liberty check fails on the 1.125 GHz base's SS view: the written setup
+  of the AXI4-Lite write-address inputs lies up to 10.2 ps above the block's
+  own (`csr_awaddr[6]`), over the 8 ps allowed a pessimistic view, the view
+  writer's fault found on the 1.25 GHz base in Release 1.3. The other 14
+  views pass, and the chip-level timing of every view passes. Sign-off's
+  planted fault of a raised view arc on that base moves to its TT view.
+- The transition check fails on the four layouts of the two grades (macro
+  data inputs 356.8 to 423.7 ps in the cells' measure, and on the 1.25 GHz
+  revision three XOR and XNOR outputs up to 346.5 ps, which sign-off passes
+  since the kit limits them to 4000 ps). The derivative's guard of 290 ps,
+  which passes it, was not applied to them in this release.
+- The derivative's clock keeps 6.1 ps to the insertion cap and 4.9 ps to the
+  skew limit at SS (Release 1.5: 9.5 and 12.2 ps).
+- The items that Releases 1.5 and earlier left open stay open, but for the
+  Liberty views of the 1.25 GHz base and of the derivative, which now pass.
 
 ## Release 1.5
 
@@ -455,8 +520,8 @@ The test command, which CI runs on every landing:
 It runs the sign-off groups that need only the sources (lock, design, bench,
 coverage, mutants), the reference model's tests, the SECDED decoder test, the
 SRAM model's pin check, synthesis, the flow through global placement for both
-revisions with the floorplan check, the metal change derived on the placed
-base and its equivalence proof against the RTL, the early sign-off run on
+revisions with the floorplan check, the equivalence proof of the placed base
+netlist against the RTL, the early sign-off run on
 both placed layouts, the same placement, floorplan check and early
 sign-off for both revisions of the 1.25 GHz grade, and for the narrow
 derivative. It took 8.7 minutes on a clean clone of commit
@@ -469,17 +534,14 @@ Other targets:
 |---|---|
 | `GRADE=1250` (on any target below) | the 1.25 GHz grade: its constraints, synthesis, netlist of record, layouts in build/grade_1250 and views in release/grade_1250 |
 | `make synth` | synthesis at the grade's clock into build/synth (build/grade_1250/synth) |
-| `make layout` | both revisions to GDS in build/base and build/strip: the base layers from the netlist of record, then the metal change |
+| `make layout` | both revisions to GDS in build/base and build/strip: the base layers from the netlist of record, then the input ports' hold stages (and on the 1.25 GHz grade the leakage recovery) |
 | `make base-layers` | the base layers alone (`base_layers.def`) |
 | `make netlist-of-record` | the synthesized netlist of the checked-out RTL into `netlist/` |
-| `make metal-paths` | the worst setup and hold through every net of the metal change |
-| `make metal-taps` | setup at SS through each net that the metal change taps, on the base layers and after the change |
 | `make path-classes-steps` | setup at SS and hold at FF by path class at placement, after the clock tree and final, with leakage at TT |
-| `make check-release-1-2`, `make check-release-1-3`, `make check-release-1-4` | Release 1.2's base-layer and final DEF and GDS, Release 1.3's final DEF of the 1.25 GHz grade (the recovery's input) and Release 1.4's final DEF and GDS, rebuilt and compared with their records |
 | `make narrow-layout`, `make signoff-narrow` | the narrow derivative to GDS in build/narrow from `netlist/mataro_hb_narrow.v`, and its own checks and sign-off run; `VARIANTS=narrow` on `handoff`, `release-views`, `check-clock` and the other per-variant targets |
 | `make check-transitions` | the worst data-pin transitions of each final layout at SS against 320 ps |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin file in build/handoff |
-| `make signoff` | everything from a clean checkout: both grades, the narrow derivative, the five sign-off runs, every own check and the released files' checksums |
+| `make signoff` | everything from a clean checkout: both grades, the narrow derivative, the five sign-off runs and every own check |
 | `make check-clock`, `make check-control-paths` | the clock check of both final layouts, the control-path check |
 | `make bench`, `make sim`, `make xprop` | the testbench in Verilator and in the simulator, the four-state run |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |

@@ -99,6 +99,11 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `relayout_1_6`_   base     routed, 1.25 GHz    +20.5   0       +10.5    0         0    4,527     187.49 x 223.56
 `relayout_1_6`_   strip    routed, 1.25 GHz    +20.5   0       +10.5    0         0    4,536     187.49 x 218.43
 `relayout_1_6`_   narrow   routed, final       +58.4   0       +10.6    0         0    4,584     95.85 x 443.34
+`release_1_6`_    base     sign-off, release   +53.6   0       +10.6    0         0    4,502     187.49 x 223.56
+`release_1_6`_    strip    sign-off, release   +42.0   0       +10.6    0         0    4,519     187.49 x 218.43
+`release_1_6`_    base     release, 1.25 GHz   +20.4   0       +10.5    0         0    4,495     187.49 x 223.56
+`release_1_6`_    strip    release, 1.25 GHz   +20.4   0       +10.5    0         0    4,507     187.49 x 218.43
+`release_1_6`_    narrow   sign-off, release   +61.8   0       +10.6    0         0    4,544     95.85 x 443.34
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -163,7 +168,9 @@ record of its changed RTL (25,736 cells at 1.125 GHz, 25,375 at 1.25 GHz).
 The three global-route rows are the 1.25 GHz revision with the flow of
 Release 1.5, with its scan inputs buffered, and with the clock gates' lead
 at placement; the routed rows are the five final layouts in the flow's own
-final report, one corner a session.
+final report, one corner a session. The `release_1_6`_ rows are the same
+layouts in the release run's ``--release`` sign-off, whose area counts
+cells without taps.
 
 .. _grid_mesh: grid_mesh.rst
 .. _placement_1: placement_1.rst
@@ -199,3 +206,4 @@ final report, one corner a session.
 .. _narrow_closure: narrow_closure.rst
 .. _release_1_5: release_1_5.rst
 .. _relayout_1_6: relayout_1_6.rst
+.. _release_1_6: release_1_6.rst

@@ -21,10 +21,10 @@ The picture is the routed base of Release 1.6, the 1.125 GHz grade.
 
 ## Targets and results
 
-Figures come from the release run of Release 1.6: the whole sign-off from a
-clean checkout of the release commit with an empty build folder, at the
-flow's pinned 8 threads, with `signoff run --release` of all five
-configurations on the same build (run record Release 1.6). The derivative's
+Figures come from the release run of Release 1.6: the layouts, every own
+check of `make signoff` and `signoff run --release` of all five
+configurations, from a clean checkout of the release commit with an empty
+build folder, at the flow's pinned 8 threads (run record Release 1.6). The derivative's
 targets are the specification's, with its own derived outline as its
 die-area goal and a die at most 100 um wide. The 1.25 GHz grade's targets
 are the specification's with the clock changed: core clock 1.25 GHz (0.800
@@ -37,7 +37,7 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 
 | Target | Limit | 1.125 GHz base | 1.125 GHz revision | 1.25 GHz base | 1.25 GHz revision | Narrow (1.125 GHz) | Measured by |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | PASS, also `--release` | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | PASS with `--release` | PASS with `--release` | PASS with `--release` | PASS with `--release` | PASS with `--release` | `signoff run` |
 | Core clock | 1.125 GHz (0.8889 ns); 1.25 GHz (0.800 ns) for the faster grade | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.125 GHz | the grade's constraints |
 | Setup, core clock, SS | >= 0 (plan: 15 ps margin; 1.25 GHz recovery: 20 ps) | +53.6 ps | +42.0 ps | +20.4 ps | +20.4 ps | +61.8 ps | sign-off slack |
 | Hold, FF, both modes (8 ps uncertainty) | >= 0 (plan: 10 ps margin) | +10.6 ps | +10.6 ps | +10.5 ps | +10.5 ps | +10.6 ps | sign-off slack |
@@ -82,8 +82,8 @@ hierarchy has nothing to judge here.
 
 ## Release 1.6
 
-Release 1.6 is the commit that its run record Release 1.6 names. It mends
-two faults and lays every configuration out again from netlists of record
+Release 1.6 is commit 18e05d2; the two commits after it change CI's script
+alone (run record Release 1.6). It mends two faults and lays every configuration out again from netlists of record
 of the changed RTL: the 1.125 GHz grade and the 1.25 GHz grade in both
 revisions, and the narrow derivative. Outlines, rows, macro places and every
 pin are those of Release 1.5. The figures above are those of its release
@@ -524,9 +524,11 @@ revisions with the floorplan check, the equivalence proof of the placed base
 netlist against the RTL, the early sign-off run on
 both placed layouts, the same placement, floorplan check and early
 sign-off for both revisions of the 1.25 GHz grade, and for the narrow
-derivative. It took 8.7 minutes on a clean clone of commit
-a78e375, with a sign-off run beside it, and 7.5 and 9 minutes on two clean
-clones of commit ed82d88.
+derivative. It took 23 minutes on a clean clone of commit 6e03ac3 with an
+empty environment and an empty HOME, at a lower priority beside two sign-off
+runs (run record Release 1.6). Where `python3` lacks pytest, CI installs the
+distribution's `python3-pytest` with apt (as root), or else pytest with pip;
+`FLOW_HOME` defaults to `/opt/orfs/flow`.
 
 Other targets:
 

@@ -526,7 +526,8 @@ both placed layouts, the same placement, floorplan check and early
 sign-off for both revisions of the 1.25 GHz grade, and for the narrow
 derivative. It took 23 minutes on a clean clone of commit 6e03ac3 with an
 empty environment and an empty HOME, at a lower priority beside two sign-off
-runs (run record Release 1.6). Where `python3` lacks pytest, CI installs the
+runs (run record Release 1.6), and 13.5 minutes alone on a clean clone of
+commit 15305c2. Where `python3` lacks pytest, CI installs the
 distribution's `python3-pytest` with apt (as root), or else pytest with pip;
 `FLOW_HOME` defaults to `/opt/orfs/flow`.
 

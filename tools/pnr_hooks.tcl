@@ -24,6 +24,13 @@ proc hold_repair_options {} {
   return {-hold_missed_only}
 }
 
+# Design repair aims each input of a block at 0.6 of its Liberty limit (RSZ-9972, RSZ-9973). Given
+# the macro guard of 217.5 ps itself, it buffered 141 nets of the 1.125 GHz base for 4 pins over the
+# guard, so the guarded view of the macro carries the guard divided by 0.6.
+proc block_input_limit {guard} {
+  return [expr {$guard / 0.6}]
+}
+
 # Setup repair by threshold-voltage swaps alone, which cost no area
 proc vt_swap_options {} {
   return {-sequence vt_swap}

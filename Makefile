@@ -75,7 +75,9 @@ $(LAYOUT)/%/7_route.key: $(LAYOUT)/%/7_groute.key flow/7_route.tcl
 	$(call stage,7_route)
 $(LAYOUT)/%/8_finish.key: $(LAYOUT)/%/7_route.key flow/8_finish.tcl
 	$(call stage,8_finish)
-$(LAYOUT)/%/9_hold.key: $(LAYOUT)/%/8_extract.key flow/9_hold.tcl flow/eco_round.tcl
+$(LAYOUT)/%/9_guard.key: $(LAYOUT)/%/8_extract.key flow/9_guard.tcl flow/eco_round.tcl
+	$(call stage,9_guard)
+$(LAYOUT)/%/9_hold.key: $(LAYOUT)/%/9_guard_extract.key flow/9_hold.tcl flow/eco_round.tcl
 	$(call stage,9_hold)
 $(LAYOUT)/%/9_eco.key: $(LAYOUT)/%/9_hold_extract.key flow/9_eco.tcl flow/eco_round.tcl
 	$(call stage,9_eco)
@@ -211,6 +213,8 @@ define extract
 endef
 $(LAYOUT)/%/8_extract.key: $(LAYOUT)/%/8_finish.key flow/extract.tcl flow/settings.tcl
 	$(call extract,8_finish)
+$(LAYOUT)/%/9_guard_extract.key: $(LAYOUT)/%/9_guard.key flow/extract.tcl flow/settings.tcl
+	$(call extract,9_guard)
 $(LAYOUT)/%/9_hold_extract.key: $(LAYOUT)/%/9_hold.key flow/extract.tcl flow/settings.tcl
 	$(call extract,9_hold)
 $(LAYOUT)/%/final_extract.key: $(LAYOUT)/%/final.key flow/extract.tcl flow/settings.tcl

@@ -5,6 +5,7 @@ set_thread_count $threads
 
 set layout_in $out/9_hold.odb
 set clock_tree_built 1
+set extracted_wires 1
 source $flow_dir/timing_setup.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/channel_blockages.tcl
@@ -20,12 +21,14 @@ set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set limits [regexp -all -line {VIOLATED} $electrical]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit violations on the extracted layout" $setup $hold $limits]
+set macro_inputs [llength [macro_inputs_over_guard]]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit violations and %d macro inputs over the guard\
+  on the extracted layout" $setup $hold $limits $macro_inputs]
 
 # REPAIR ROUND
-# Hold was repaired at the fast corner alone. Both corners are loaded here for setup and the
-# electrical limits, which that round did not see.
-if {$setup < 0 || $limits > 0} {
+# Hold was repaired at the fast corner alone. Both corners are loaded here for setup, the
+# electrical limits and the guards, which that round did not see.
+if {$setup < 0 || $limits > 0 || $macro_inputs > 0} {
   eco_round $out/9_eco_drc.rpt {
     repair_design
     repair_setup 0

@@ -8,14 +8,14 @@ set_thread_count $threads
 # read the shift-mode port paths 0.4 ps better than sign-off, and the divided clock takes the slow
 # corner's latency up to its clock gate.
 set timing_corners {fast}
-set layout_in $out/8_finish.odb
+set layout_in $out/9_guard.odb
 set clock_tree_built 1
 source $flow_dir/timing_setup.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/channel_blockages.tcl
 source $flow_dir/eco_round.tcl
 source [file join $flow_dir .. tools pnr_hooks.tcl]
-read_spef $out/8_finish.spef
+read_spef $out/9_guard.spef
 set block [ord::get_db_block]
 
 # HOLD ROUND

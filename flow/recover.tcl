@@ -44,7 +44,7 @@ set port_floor 50.0                 ;# ps at SS on every path from or to a budge
 # no swapped cell on the path
 set port_give 1.0
 set hold_floor $eco_hold_margin     ;# ps at FF on every hold end, each mode alone
-set slew_ceiling 290.0              ;# ps at SS on every pin of a swapped cell's output net
+set slew_ceiling $data_slew_guard   ;# ps at SS on every pin of a swapped cell's output net, cells' measure
 set batch_size [expr {[info exists ::env(BATCH)] ? $::env(BATCH) : 300}]
 
 # SWAP LISTS
@@ -225,6 +225,10 @@ proc output_slew {name} {
     }
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set slew [ps [get_property $load slew_max]]
+      # A macro input is read in the macro's own measure, so it is scaled to the cells' measure
+      if {[get_property [get_cells -of_objects $load] ref_name] eq $::macro_master} {
+        set slew [expr {$slew / $::macro_measure}]
+      }
       if {$slew > $worst && $slew < 1e9} {
         set worst $slew
       }

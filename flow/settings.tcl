@@ -157,6 +157,17 @@ set hold_margin 2
 set eco_hold_margin 10.5
 set port_view_margin 35             ;# ps beyond its budget that a port path keeps on the routed layout
 set hold_round_max_slew 145         ;# ps at the fast corner, for the slow corner's 320
+# Repair on extracted wires holds every data pin to 290 ps at SS by the flow's own reading, which
+# sign-off's equals on the same layout, and leaves 30 ps of the 320 ps limit to the route and
+# extraction. The kit gives the SIMPLE cells' outputs 4000 ps and the macro inputs no limit, so
+# neither would be held without it. A macro input is read in the macro's own measure, 20% to 80% of
+# the swing, where the cells measure 10% to 90%, so its guard is scaled by 0.75 (run record
+# Transitions read by the flow and by sign-off, section Guard for a repair stage).
+set data_slew_guard 290
+set macro_measure 0.75
+set macro_slew_guard [expr {$data_slew_guard * $macro_measure}]
+set macro_guarded_pins {we_in ce_in addr_in wd_in}   ;# the macro's data inputs; clk is a clock path
+set data_slew_guard_early 0         ;# 1: data pins guarded from the clock tree on
 
 # ROUTING
 set route_adjustment 0.10
@@ -206,8 +217,5 @@ if {$variant eq "narrow"} {
   # A BUFx8 mouth left 67 ps at a middle buffer's input once routed, over the 60 ps clock-path limit.
   set channel_mouth_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   set channel_top_buffer BUFx16f_ASAP7_75t_SL
-  # Repair holds every data pin to 290 ps at SS by the flow's own reading, which sign-off's equals on
-  # the same layout, and leaves 30 ps of the 320 ps limit to the route (run record Transitions as
-  # read by the flow and by sign-off).
-  set data_slew_guard 290
+  set data_slew_guard_early 1
 }

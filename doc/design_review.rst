@@ -668,10 +668,12 @@ named.
      - Every pin of a swapped cell's output nets stays under 290 ps at SS,
        its own output included, and the load within its capacitance limit.
      - Sign-off's transition and capacitance checks pass on both grade
-       revisions, but they hold XOR and XNOR outputs to the kit's 4000 ps:
-       two untouched pins read 326.0 and 324.6 ps at SS, over 320 ps (row
-       1.4-R1, listed); the worst data transition before and after in the
-       run record Leakage recovery of the 1.25 GHz grade
+       revisions, but they hold XOR and XNOR outputs to the kit's 4000 ps
+       only; ``make GRADE=1250 check-transitions`` holds every data pin to
+       320 ps and passes on both (289.3 and 290.0 ps, run record Data-pin
+       guard on the extracted layouts); the worst data transition before
+       and after the recovery in the run record Leakage recovery of the
+       1.25 GHz grade
    * - H3
      - The input ports' hold stages add cells and time only the fast
        corner; run after the recovery they would change cells and wires.
@@ -700,16 +702,16 @@ named.
      - The two read the same pins alike (within 0.6 ps where sign-off names
        a pin): sign-off names the pin nearest its own limit, and the kit
        limits XOR and XNOR outputs to 4000 ps and macro inputs not at all.
-       The flow's reading holds; the two pins stay over 320 ps on the
-       released 1.25 GHz layouts (listed), and the derivative's repair
-       holds every data pin to 290 ps by the flow's reading. A check of the
+       The flow's reading holds. A guard stage on every extracted layout
+       holds every data pin to 290 ps by the flow's reading, and each macro
+       data input to 217.5 ps in the macro's own measure. A check of the
        project's own holds every data pin to 320 ps, macro pins converted
        from their 20 to 80% measure.
      - Run record Transitions read by the flow and by sign-off, pin by pin
        on both 1.25 GHz layouts and on the derivative; ``make
-       check-transitions`` in ``make signoff`` (the derivative passes at
-       265.5 ps; both grades fail at the macro inputs and the 1.25 GHz
-       grade at the two pins, listed)
+       check-transitions`` in ``make signoff``, which passes on all five
+       layouts, worst 287.2 to 290.0 ps on the grades and 248.7 ps on the
+       derivative (run record Data-pin guard on the extracted layouts)
    * - J1
      - The clock port's locked driver gives 60 ps only into about 14 fF,
        and no cell can stand over a macro, so a trunk from the middle of
@@ -843,17 +845,6 @@ Listed misses
   chip-level timing of every view passes. Sign-off's planted fault of a
   raised hold arc on that base (``control_hold_arc_raised``) is planted in
   its TT view, since the SS view fails on its own.
-
-- The transition check (``make check-transitions``) fails on the four
-  layouts of the two grades: a few macro data inputs read 356.8 ps (1.125
-  GHz base), 380.5 ps (its revision), 385.3 ps (1.25 GHz base) and 423.7 ps
-  (its revision) in the cells' measure, beyond the macro's 227 ps table,
-  where the macro's timing is an estimate, and on the 1.25 GHz revision
-  three XOR and XNOR outputs read 323.6 to 346.5 ps, which sign-off does not
-  see, since the kit limits those outputs to 4000 ps (run record
-  Transitions read by the flow and by sign-off). The derivative's guard,
-  which holds every data pin to 290 ps by the flow's reading and passes the
-  check (248.7 ps), was not applied to the grades in Release 1.6.
 
 - The derivative's clock keeps 6.1 ps to the 350 ps insertion cap (343.9
   ps) and 4.9 ps to the 80 ps skew limit (75.1 ps) at SS, the skew being

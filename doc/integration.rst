@@ -13,10 +13,11 @@ What the ports and registers do is specified in the Mataro-HB interface, and
 the floorplan, clock tree and budgets are derived in the Mataro-HB plan. These
 notes give what the chip needs to place, clock, reset, time, test and power
 the block. The figures below are measured on the final layouts of Release
-1.6, laid out from the netlists of record of the current RTL (25,736 cells
-at synthesis at 1.125 GHz, 25,375 at 1.25 GHz) with 297 spare cells, and
-each names the run record in ``runs/`` that gives it; where a section gives
-an earlier release's figures, it says so. Every configuration is routed and
+1.7 (the derivative's on Release 1.6's, which it keeps), laid out from the
+netlists of record of the current RTL (25,736 cells at synthesis at 1.125
+GHz, 25,375 at 1.25 GHz) with 297 spare cells, and each names the run
+record in ``runs/`` that gives it; where a section gives an earlier
+release's figures, it says so. Every configuration is routed and
 passes sign-off.
 Figures that rest on the macro's typical-only view are estimates.
 
@@ -40,8 +41,9 @@ Grade       Revision            Views                     GDS, netlist, SPEF
                                                           handoff``)
 ==========  ==================  ========================  =====================
 
-Every view in ``release/`` is Release 1.6's (section Changes in Release
-1.6). The 1.25 GHz grade's layouts take the leakage recovery of Release 1.4
+The views of the two grades in ``release/`` are Release 1.7's, and the
+derivative's are Release 1.6's (sections Changes in Release 1.7 and Changes
+in Release 1.6). The 1.25 GHz grade's layouts take the leakage recovery of Release 1.4
 as their last stage: cells are swapped to a slower flavour of the same cell
 where every path keeps 20 ps of setup at SS and the paths from and to the
 ports keep 50 ps. The chip-level timing of every configuration's views
@@ -65,7 +67,8 @@ Clocks and budgets of the 1.25 GHz grade:
 Power of both grades, from sign-off's power and IR checks on the workload
 run at each grade's period, and the standard cells' leakage by ``make
 vt-census`` (one corner a session, every input state equally likely; the SS
-libraries are at 100 C), from the release run of Release 1.6:
+libraries are at 100 C), from the sign-off record and the own checks of
+Release 1.7:
 
 =========================  ============  ============  ============  ============
 Figure                     1.125 base    1.125 rev.    1.25 base     1.25 rev.
@@ -73,10 +76,10 @@ Figure                     1.125 base    1.125 rev.    1.25 base     1.25 rev.
 power, workload, TT        54.3 mW       54.1 mW       59.9 mW       60.0 mW
 leakage of the block, TT   1.07 mW       1.07 mW       1.06 mW       1.06 mW
 standard cells, TT         0.039 mW      0.040 mW      0.027 mW      0.027 mW
-standard cells, SS 100 C   0.355 mW      0.362 mW      0.246 mW      0.248 mW
+standard cells, SS 100 C   0.355 mW      0.363 mW      0.246 mW      0.249 mW
 eight macros, any corner   1.031 mW      1.031 mW      1.031 mW      1.031 mW
 static drop, worst rail    0.67%         0.71%         0.74%         0.79%
-SLVT share of cells        2.4%          3.2%          2.4%          2.5%
+SLVT share of cells        2.4%          3.3%          2.4%          2.5%
 =========================  ============  ============  ============  ============
 
 The macros are charged 2.23 mW each at 1.25 GHz instead of 2.0 (46.2 mW of
@@ -136,6 +139,23 @@ What differs for the integrator:
 - Scan. Eight chains of 581 and 582 flops on the same ports, stitched along
   the derivative's own clock tree, so the flop order within a chain differs
   from the base's.
+
+Changes in Release 1.7
+----------------------
+
+Release 1.7 lays the four layouts of the two grades out again with a guard
+on data-pin transitions, and changes nothing else: the RTL, the netlists of
+record, the outlines, rows, macro places and every pin are those of Release
+1.6, and the narrow derivative is Release 1.6's. A stage of the flow now
+holds every data pin to 290 ps at SS and each SRAM data input to 217.5 ps in
+the SRAM's own measure on the extracted layout, which put 5 to 22 buffers in
+front of the SRAM inputs of each layout (Mataro-HB run record Data-pin guard
+on the extracted layouts). What the chip will see:
+
+- Every view of the two grades is new: LEF blockages, Liberty views, SDC,
+  the SPEF and the netlist. The chip-level timing of the new views gives the
+  same worst slacks as Release 1.6's (section Timing views).
+- The scan chains keep their ports, lengths and flop order.
 
 Changes in Release 1.6
 ----------------------
@@ -308,8 +328,8 @@ SRAM clock lead                     36.9      23.5      16.2      33.9      20.2
 clock transition, worst     60      53.2      44.9      41.8      57.9      50.7      48.2
 ==========================  ======  ========  ========  ========  ========  ========  ========
 
-The figures are from the release run of Release 1.6, for the 1.125 GHz
-grade (``make check-clock``). ``scan_clk`` in shift
+The figures are from the own checks of Release 1.7, for the 1.125 GHz
+grade (``make check-clock``), and equal Release 1.6's. ``scan_clk`` in shift
 mode has the arrivals and transitions of ``core_clk``. The block clocks its
 SRAMs ahead of its flops, which gives that time to the read path. The SRAM
 branches still carry more wire than the flop tree, so the lead shrinks at the
@@ -476,7 +496,7 @@ these rules:
   parasitics, that every path from a ``csr_`` input ends at a register on
   ``ctl_clk`` and every path to a ``csr_`` output or ``irq`` starts at one.
   ``csr_bresp`` and ``csr_rresp`` are tied low and have no path. It passes
-  on every layout of Release 1.6 (65 inputs, 42 outputs, 0 failures in each);
+  on every layout of Release 1.7 (65 inputs, 42 outputs, 0 failures in each);
   its tables are in the run record Release 1.1.
 - ``tok_*``, ``ctl_phase`` and ``out_*`` are single-cycle paths on ``clk``
   and need no exception.
@@ -494,7 +514,7 @@ written hold on the ``csr_`` inputs reads above the block's own, by up to
 layouts of Release 1.2 (run record Release 1.2; the cause is in Hold of the
 timing views at the AXI4-Lite inputs). Those arcs may
 read up to 10 ps high. It costs the chip hold margin on those inputs and
-hides no miss. On the layouts of Release 1.6, 14 of the 15 views pass. The
+hides no miss. On the layouts of Release 1.7, 14 of the 15 views pass. The
 1.125 GHz base's SS view fails: its setup on the AXI4-Lite write-address
 inputs reads up to 10.2 ps above the block's own (``csr_awaddr[6]``), over
 the 8 ps allowed, by the view writer's fault on those enable muxes
@@ -512,7 +532,8 @@ slack, on a port that has an arc but no timed path, and on a port whose class
 needs an arc that the view lacks. The resets have a setup arc only, and
 ``scan_in`` and ``scan_en`` have none, because the views are functional and
 those paths are cut or held there. Worst slacks on the final views of the
-1.125 GHz grade, Release 1.6, in ps (``make check-chip-timing``; the method
+1.125 GHz grade, Release 1.7, equal to Release 1.6's, in ps (``make
+check-chip-timing``; the method
 is in the run record Chip-level timing of the released views):
 
 ====================  ================  ================  ================  ================
@@ -557,7 +578,7 @@ take it from the netlist it is given.
 The scan flops have only an inverted output, so a chain inverts the data
 once for every flop and inverter on it. The scan shift simulation
 (``make check-scan``) traces each chain in the final netlist and shifts a
-pattern through it. In every configuration of Release 1.6 chains 0 to 3
+pattern through it. In every configuration of Release 1.7 chains 0 to 3
 (582 flops) have an even number of inversions, so their ``scan_out`` carries
 ``scan_in`` true, and chains 4 to 7 (581 flops) an odd number, so theirs
 carries it inverted. The tester must
@@ -609,8 +630,8 @@ static drop, VDD         0.67% (4.66 mV)   0.56% (3.90 mV)
 static drop, VSS         0.58% (4.09 mV)   0.71% (4.97 mV)
 =======================  ================  ================
 
-The figures are from the release run of Release 1.6, for the 1.125 GHz
-grade. The power
+The figures are from the sign-off record of Release 1.7, for the 1.125 GHz
+grade, and equal Release 1.6's. The power
 and the drop rest on a sum: sign-off adds the locked 2.0 mW to each macro's
 own Liberty power, and the macro's typical view charges its clock energy on
 every edge whether or not the macro is enabled. Both figures are therefore

@@ -722,6 +722,18 @@ The macro inputs are not critical. With the early macro clock, the macro's
 50 ps setup and the 71 ps clock-to-Q of an SS LVT flop, the address path has
 889 - 40 - 50 - 27 - 71 = 701 ps for its logic and wire.
 
+Their edges need care, though. The kit gives the SIMPLE cells' outputs a
+transition limit of 4000 ps and the macro's inputs none, and the write data
+and addresses reach the macros over up to 230 um of wire from the band
+(run record Transitions read by the flow and by sign-off). So once the
+routed layout is extracted, a guard stage ahead of the hold round
+holds every data pin to 290 ps at SS and each macro data input to 217.5 ps
+in the macro's own 20 to 80% measure (290 ps in the cells'), which leaves
+30 ps of the 320 ps limit to the route and extraction that follow. The
+guard waits for extracted wires, because the repair on estimated wires
+buffered far more nets than the routed layout needs (run record Data-pin
+guard on the extracted layouts).
+
 Power grid
 ----------
 
@@ -987,8 +999,9 @@ built. The rule for a swap:
   is tried only with 8 ps of hold room beyond the aim, since an RVT scan
   flop needs up to 5 ps more at FF;
 - every pin of the cell's output nets stays under 290 ps at SS against the
-  320 ps limit, and the load within the cell's capacitance limit, since an
-  RVT edge is about 1.22 times the LVT's and the hold buffers come first.
+  320 ps limit, a macro input in the cells' measure, and the load within
+  the cell's capacitance limit, since an RVT edge is about 1.22 times the
+  LVT's and the hold buffers come first.
 
 Cells go in order of the leakage that a swap saves at SS, in batches of 300
 timed together; a cell that breaks the rule goes back one flavour, the worst
@@ -1193,8 +1206,9 @@ via stacks, an M8 and M9 mesh at a pitch of 10.8 um that carries power alone,
 and the VDD and VSS pins on M9.
 
 Transitions. Repair in the derivative's flow holds every data pin to 290 ps
-at SS in the flow's own timer, whatever limit the pin's Liberty gives (run
-record Transitions read by the flow and by sign-off). The routed layout's
+at SS in the flow's own timer from the clock tree on, whatever limit the
+pin's Liberty gives, and its guard stage holds the macro data inputs as the
+grades' does (run record Transitions read by the flow and by sign-off). The routed layout's
 worst data pin reads 240.7 ps (the first buffer of a south input), and the worst macro input 199.1 ps in the
 macro's own measure (265.5 ps in the cells'), against 320 ps
 (``make VARIANTS=narrow check-transitions``).

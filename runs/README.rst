@@ -104,6 +104,10 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `release_1_6`_    base     release, 1.25 GHz   +20.4   0       +10.5    0         0    4,495     187.49 x 223.56
 `release_1_6`_    strip    release, 1.25 GHz   +20.4   0       +10.5    0         0    4,507     187.49 x 218.43
 `release_1_6`_    narrow   sign-off, release   +61.8   0       +10.6    0         0    4,544     95.85 x 443.34
+`data_guard`_     base     routed, final       +49.1   0       +10.6    0         0    4,534     187.49 x 223.56
+`data_guard`_     strip    routed, final       +36.4   0       +10.6    0         0    4,549     187.49 x 218.43
+`data_guard`_     base     routed, 1.25 GHz    +20.5   0       +10.5    0         0    4,528     187.49 x 223.56
+`data_guard`_     strip    routed, 1.25 GHz    +20.5   0       +10.5    0         0    4,539     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -171,6 +175,9 @@ at placement; the routed rows are the five final layouts in the flow's own
 final report, one corner a session. The `release_1_6`_ rows are the same
 layouts in the release run's ``--release`` sign-off, whose area counts
 cells without taps.
+The `data_guard`_ rows are the four grade layouts of Release 1.7, with the
+guard stage on the extracted layout, in the flow's own final report; the
+derivative's layout is unchanged.
 
 .. _grid_mesh: grid_mesh.rst
 .. _placement_1: placement_1.rst
@@ -207,3 +214,4 @@ cells without taps.
 .. _release_1_5: release_1_5.rst
 .. _relayout_1_6: relayout_1_6.rst
 .. _release_1_6: release_1_6.rst
+.. _data_guard: data_guard.rst

@@ -12,19 +12,19 @@ flat ASAP7 block in two speed grades of the same RTL: 1.125 GHz and 1.25 GHz
 revision that gives up a north strip to the neighbouring block. A narrow
 derivative of the 1.125 GHz block, `mataro_hb_narrow`, fits a slot at most
 100 um wide: the banks in two rows of four north and south of the logic, on a
-die of 95.85 x 443.34 um. Release 1.6 lays all five out again from the
-current RTL.
+die of 95.85 x 443.34 um. Release 1.7 lays the four layouts of the two
+grades out again with a guard on their data-pin transitions.
 
 <img src="doc/mataro_hb_layout.png" alt="Routed base layout of Release 1.6 (1.125 GHz grade)" width="300">
 
-The picture is the routed base of Release 1.6, the 1.125 GHz grade.
+The picture is the routed base of Release 1.7, the 1.125 GHz grade.
 
 ## Targets and results
 
-Figures come from the release run of Release 1.6: the layouts, every own
+Figures come from the release run of Release 1.7: the layouts, every own
 check of `make signoff` and `signoff run --release` of all five
 configurations, from a clean checkout of the release commit with an empty
-build folder, at the flow's pinned 8 threads (run record Release 1.6). The derivative's
+build folder, at the flow's pinned 8 threads (run record Release 1.7). The derivative's
 targets are the specification's, with its own derived outline as its
 die-area goal and a die at most 100 um wide. The 1.25 GHz grade's targets
 are the specification's with the clock changed: core clock 1.25 GHz (0.800
@@ -43,22 +43,22 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 | Hold, FF, both modes (8 ps uncertainty) | >= 0 (plan: 10 ps margin) | +10.6 ps | +10.6 ps | +10.5 ps | +10.5 ps | +10.6 ps | sign-off slack |
 | Setup, scan shift 100 MHz, SS, `scan_en` timed | >= 0 | +5.40 ns | +5.38 ns | +5.37 ns | +5.36 ns | +5.40 ns | sign-off slack |
 | Insertion delay, core / control, SS | <= 350 / 420 ps | 248.3 / 242.4 ps | 243.7 / 237.1 ps | 252.2 / 246.7 ps | 265.8 / 255.9 ps | 343.9 / 335.3 ps | checks/check_clock.py |
-| Skew with SRAM pins, SS | <= 80 ps | 47.8 ps | 52.1 ps | 50.5 ps | 49.1 ps | 75.1 ps | checks/check_clock.py |
+| Skew with SRAM pins, SS | <= 80 ps | 47.8 ps | 52.1 ps | 50.5 ps | 49.0 ps | 75.1 ps | checks/check_clock.py |
 | SRAM clock lead, SS / FF | 1.125 GHz: >= 10 ps at FF; 1.25 GHz: 35 to 39 ps at SS, 10 to 20 ps at FF | 36.9 / 16.2 ps | 33.9 / 12.7 ps | 39.0 / 17.4 ps | 36.1 / 16.6 ps | 60.2 / 18.6 ps | checks/check_clock.py |
 | Clock transition, every pin of the tree, SS | <= 60 ps | 53.2 ps | 57.9 ps | 51.2 ps | 53.6 ps | 58.5 ps | checks/check_clock.py, every corner and mode |
-| Data-pin transition, SS (in the cells' 10 to 90% measure) | <= 320 ps (the kit gives SIMPLE outputs 4000 ps and macro inputs none) | **356.8 ps** (a macro input) | **380.5 ps** (a macro input) | **385.3 ps** (a macro input) | **423.7 ps** (a macro input; an XNOR output 346.5 ps) | 248.7 ps | checks/check_transitions.py (`make check-transitions`) |
-| Utilization, routed | <= 49.5% / 55% | 48.3% | 53.8% | 48.2% | 53.6% | 48.6% | checks/check_floorplan.py |
+| Data-pin transition, SS (in the cells' 10 to 90% measure) | <= 320 ps (the kit gives SIMPLE outputs 4000 ps and macro inputs none) | 287.2 ps (a macro input) | 288.0 ps (a macro input) | 289.3 ps (a macro input) | 290.0 ps (a macro input) | 248.7 ps (a macro input) | checks/check_transitions.py (`make check-transitions`) |
+| Utilization, routed | <= 49.5% / 55% | 48.3% | 53.8% | 48.2% | 53.7% | 48.6% | checks/check_floorplan.py |
 | Die area (locked outline; revision's own goal) | <= 41,914.9 / 40,953.1 um2 | 41,914.8 um2 | 40,953.0 um2 | 41,914.8 um2 | 40,953.0 um2 | 42,494.1 um2 (own goal 42,494.2), 95.85 um wide (<= 100) | sign-off goals |
 | Static IR drop per rail | <= 3% | 0.67% | 0.71% | 0.74% | 0.79% | 1.14% | sign-off ir, each macro at its Liberty power plus the locked 2.0 / 2.23 mW |
-| SLVT share of cells | <= 35% (1.25 GHz recovery: <= 16.4%) | 2.4% | 3.2% | 2.4% | 2.5% | 2.3% | checks/check_floorplan.py |
+| SLVT share of cells | <= 35% (1.25 GHz recovery: <= 16.4%) | 2.4% | 3.3% | 2.4% | 2.5% | 2.3% | checks/check_floorplan.py |
 | Standard-cell leakage, TT | below Release 1.3 (1.25 GHz: 0.120 / 0.081 mW) | 0.039 mW | 0.040 mW | 0.027 mW | 0.027 mW | 0.038 mW | `make vt-census` |
-| Standard-cell leakage, SS 100 C | below Release 1.3 (1.25 GHz: 0.846 / 0.612 mW) | 0.355 mW | 0.362 mW | 0.246 mW | 0.248 mW | 0.353 mW | `make vt-census` |
+| Standard-cell leakage, SS 100 C | below Release 1.3 (1.25 GHz: 0.846 / 0.612 mW) | 0.355 mW | 0.363 mW | 0.246 mW | 0.249 mW | 0.353 mW | `make vt-census` |
 | DRC markers beyond a stock block | 0 | 0 | 0 | 0 | 0 | 0 | sign-off drc |
 | LVS (traced, no device deck in the kit) | pass | pass | pass | pass | pass | pass | sign-off lvs |
 | Signal layers, power layers | M1-M7, M8-M9 | met | met | met | met | met | sign-off routing |
 | Pins west, east, south; none north | as planned | 0 of 397 differ from Release 1.5 | 0 of 397 differ | 0 of 397 differ | 0 of 397 differ | base's order on every edge; 0 of 397 differ from Release 1.5 | checks/compare_pins.py, `[frozen]` |
 | Metal-only change | none in this release | none: a new layout of the synthesis of the current RTL | none | none | none | none | the netlist of record |
-| Leakage recovery of the 1.25 GHz grade | against the layout before it, cell masters alone changed, each to a slower flavour | none | none | 14,715 cells swapped, nothing else changed | 14,670 swapped, nothing else changed | none | checks/def_masters.py (`make GRADE=1250 check-recovery`) |
+| Leakage recovery of the 1.25 GHz grade | against the layout before it, cell masters alone changed, each to a slower flavour | none | none | 14,686 cells swapped, nothing else changed | 14,622 swapped, nothing else changed | none | checks/def_masters.py (`make GRADE=1250 check-recovery`) |
 | Timing views at the chip, SS and FF | no negative slack, every port timed | met | met | met | met | met | checks/chip_timing.py |
 | Timing views against the block | within 1 ps optimistic, 8 ps pessimistic | **fails at SS** (setup on csr_awaddr up to +10.2 ps; a fault of the view writer) | met | met | met | met | checks/check_liberty.py |
 | Literal throughput | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 (10.0 GB/s) | 8.00 | 8.00 | bench +test=workload |
@@ -68,7 +68,7 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 | Coverage, lines / branches | >= 90% | 100% / 100% | same | same | same | same | sign-off coverage |
 | Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | same | same | same | same | sign-off mutants |
 | Scan chains | 8, full scan | 8 chains of 581 and 582, all shift | same | same | same | same | checks/scan_shift.py |
-| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; Mataro-HB plan, section Size) | 25,728 in synthesis, 29,403 placed with 297 spare | 29,772 placed | 25,367 in synthesis, 29,043 placed with 297 spare | 29,380 placed | 25,728 in synthesis, 29,759 placed with 297 spare | synthesis, sign-off size, placement |
+| Cells | <= 50,000 (planned 25,000, doubled as a ceiling; Mataro-HB plan, section Size) | 25,728 in synthesis, 29,408 placed with 297 spare | 29,781 placed | 25,367 in synthesis, 29,050 placed with 297 spare | 29,402 placed | 25,728 in synthesis, 29,759 placed with 297 spare | synthesis, sign-off size, placement |
 | Power, workload (leakage) | estimate | 54.3 mW (1.07 mW) | 54.1 mW (1.07 mW) | 59.9 mW (1.06 mW) | 60.0 mW (1.06 mW) | 54.3 mW (1.07 mW) | sign-off power, macros as for the IR drop |
 
 The synthesis counts are sign-off's count of each grade's synthesis of the
@@ -80,14 +80,47 @@ GHz) to each macro's own Liberty power, which the typical view charges on
 every clock edge. The block is a single level, so flat timing across a
 hierarchy has nothing to judge here.
 
+## Release 1.7
+
+Release 1.7 lays the four layouts of the two grades out again with a guard
+on their data-pin transitions, so that the project's transition check
+passes on every layout. The RTL, the netlists of record, outlines, rows,
+macros and pins are those of Release 1.6, and the derivative's final DEF is
+Release 1.6's byte for byte. The figures above are those of its release run
+(run record Release 1.7). What this release closed:
+
+- Data-pin transitions. A guard stage on the extracted routed layout, ahead
+  of the hold round, holds every data pin to 290 ps at SS by the flow's
+  reading and each macro data input to 217.5 ps in the macro's own 20 to
+  80% measure. The ECO stage keeps both guards, and the leakage recovery
+  reads a macro input in the cells' measure. The stage put 5, 8, 7 and 22
+  buffers on the four grade layouts. `make check-transitions` passes on all
+  five layouts, worst 287.2 to 290.0 ps on the grades and 248.7 ps on the
+  derivative against 320 ps, where it failed on the four grade layouts of
+  Release 1.6 at 356.8 to 423.7 ps (run record Data-pin guard on the
+  extracted layouts).
+
+These items stay open:
+
+- The Liberty check fails on the 1.125 GHz base's SS view: the written
+  setup of `csr_awaddr[6]` lies 10.22 ps above the block's own, over the 8
+  ps allowed a pessimistic view, the view writer's fault (Mataro-HB design
+  review, section Listed misses). The other 14 views pass, and the
+  chip-level timing of every view passes. `make signoff` exits non-zero on
+  this miss alone.
+- The derivative's clock keeps 6.1 ps to the insertion cap and 4.9 ps to the
+  skew limit at SS, as in Release 1.6.
+- The items that Releases 1.6 and earlier left open stay open, but for the
+  transition check, which now passes.
+
 ## Release 1.6
 
 Release 1.6 is commit 18e05d2; the two commits after it change CI's script
 alone (run record Release 1.6). It mends two faults and lays every configuration out again from netlists of record
 of the changed RTL: the 1.125 GHz grade and the 1.25 GHz grade in both
 revisions, and the narrow derivative. Outlines, rows, macro places and every
-pin are those of Release 1.5. The figures above are those of its release
-run (run record Release 1.6), and the layouts' closure is in the run record
+pin are those of Release 1.5. Its figures are those of its release run
+(run record Release 1.6), and the layouts' closure is in the run record
 Layouts of Release 1.6. What this release closed:
 
 - POISON against a core reset. A poisoned beat that lands in the staging

@@ -108,6 +108,10 @@ Run               Variant  Stage reached       WNS ps  TNS ps  Hold ps  Overflow
 `data_guard`_     strip    routed, final       +36.4   0       +10.6    0         0    4,549     187.49 x 218.43
 `data_guard`_     base     routed, 1.25 GHz    +20.5   0       +10.5    0         0    4,528     187.49 x 223.56
 `data_guard`_     strip    routed, 1.25 GHz    +20.5   0       +10.5    0         0    4,539     187.49 x 218.43
+`release_1_7`_    base     sign-off, release   +53.6   0       +10.6    0         0    4,503     187.49 x 223.56
+`release_1_7`_    strip    sign-off, release   +42.0   0       +10.6    0         0    4,520     187.49 x 218.43
+`release_1_7`_    base     release, 1.25 GHz   +20.4   0       +10.5    0         0    4,496     187.49 x 223.56
+`release_1_7`_    strip    release, 1.25 GHz   +20.4   0       +10.5    0         0    4,511     187.49 x 218.43
 ================  =======  ==================  ======  ======  =======  ========  ===  ========  ===============
 
 The runs down to `hold_scan`_ take the synthesis of the RTL with the
@@ -177,7 +181,9 @@ layouts in the release run's ``--release`` sign-off, whose area counts
 cells without taps.
 The `data_guard`_ rows are the four grade layouts of Release 1.7, with the
 guard stage on the extracted layout, in the flow's own final report; the
-derivative's layout is unchanged.
+derivative's layout is unchanged. The `release_1_7`_ rows are the same
+layouts in the release run's ``--release`` sign-off, whose area counts cells
+without taps.
 
 .. _grid_mesh: grid_mesh.rst
 .. _placement_1: placement_1.rst
@@ -215,3 +221,4 @@ derivative's layout is unchanged.
 .. _relayout_1_6: relayout_1_6.rst
 .. _release_1_6: release_1_6.rst
 .. _data_guard: data_guard.rst
+.. _release_1_7: release_1_7.rst

@@ -82,9 +82,9 @@ hierarchy has nothing to judge here.
 
 ## Release 1.7
 
-Release 1.7 lays the four layouts of the two grades out again with a guard
-on their data-pin transitions, so that the project's transition check
-passes on every layout. The RTL, the netlists of record, outlines, rows,
+Release 1.7 is commit f0de638. It lays the four layouts of the two grades
+out again with a guard on their data-pin transitions, so that the project's
+transition check passes on every layout. The RTL, the netlists of record, outlines, rows,
 macros and pins are those of Release 1.6, and the derivative's final DEF is
 Release 1.6's byte for byte. The figures above are those of its release run
 (run record Release 1.7). What this release closed:
@@ -557,10 +557,9 @@ revisions with the floorplan check, the equivalence proof of the placed base
 netlist against the RTL, the early sign-off run on
 both placed layouts, the same placement, floorplan check and early
 sign-off for both revisions of the 1.25 GHz grade, and for the narrow
-derivative. It took 23 minutes on a clean clone of commit 6e03ac3 with an
-empty environment and an empty HOME, at a lower priority beside two sign-off
-runs (run record Release 1.6), and 13.5 minutes alone on a clean clone of
-commit 15305c2. Where `python3` lacks pytest, CI installs the
+derivative. It took 13.6 minutes on a clean clone of commit f0de638 with an
+empty environment and an empty HOME, at a lower priority beside the release
+run's `make -j2 signoff` (run record Release 1.7). Where `python3` lacks pytest, CI installs the
 distribution's `python3-pytest` with apt (as root), or else pytest with pip;
 `FLOW_HOME` defaults to `/opt/orfs/flow`.
 

@@ -627,7 +627,9 @@ named.
        along the path; the 8 ps stays.
      - ``make GRADE=1250 check-liberty`` on the recovered views, and the
        cause in the run record Setup of the 1.25 GHz grade's views at the
-       AXI4-Lite inputs
+       AXI4-Lite inputs; three attempts to mend it on the 1.125 GHz base in
+       the run record Setup of the 1.125 GHz base's SS view at the AXI4-Lite
+       inputs
    * - 1.3-R3
      - The base holds twice the revision's SLVT on the same netlist: the
        setup repairs' Vt swaps are never given back, and most of the base's
@@ -842,8 +844,12 @@ Listed misses
   changed, and ``make liberty-writer-case`` shows it in 12 cells (run record
   Setup of the 1.25 GHz grade's views at the AXI4-Lite inputs). The other 14
   views pass, the 1.25 GHz base's and the derivative's among them, and the
-  chip-level timing of every view passes. Sign-off's planted fault of a
-  raised hold arc on that base (``control_hold_arc_raised``) is planted in
+  chip-level timing of every view passes. The miss stands in the open-item
+  list under ``check-liberty``, and ``make signoff`` fails on it, so the
+  design is not signed off. Three attempts to mend it failed, OpenROAD's own
+  writer as a stand-in among them (run record Setup of the 1.125 GHz base's
+  SS view at the AXI4-Lite inputs). Sign-off's planted fault of a raised
+  hold arc on that base (``control_hold_arc_raised``) is planted in
   its TT view, since the SS view fails on its own.
 
 - The derivative's clock keeps 6.1 ps to the 350 ps insertion cap (343.9

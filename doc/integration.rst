@@ -17,8 +17,9 @@ the block. The figures below are measured on the final layouts of Release
 netlists of record of the current RTL (25,736 cells at synthesis at 1.125
 GHz, 25,375 at 1.25 GHz) with 297 spare cells, and each names the run
 record in ``runs/`` that gives it; where a section gives an earlier
-release's figures, it says so. Every configuration is routed and
-passes sign-off.
+release's figures, it says so. Every configuration is routed, and the
+sign-off command passes on each, but the design is not signed off (README,
+Targets and results).
 Figures that rest on the macro's typical-only view are estimates.
 
 Speed grades
@@ -478,8 +479,8 @@ these rules:
   chip's own drivers, of the clock and of every input, are not counted twice.
   The arcs run from the ``clk`` pin and include the block's own insertion.
 - The delay arcs (clock to output) are written without derates, because the
-  chip applies its own. The setup and hold arcs carry the block's 5% derates
-  as signed off. The chip must not turn derates off on the block's arcs,
+  chip applies its own. The setup and hold arcs carry the block's 5% derates,
+  as sign-off times them. The chip must not turn derates off on the block's arcs,
   since the delay arcs would then be optimistic by the chip's derate.
 - ``csr_*`` and ``irq`` are launched and captured on ``ctl_clk`` but their
   arcs are given against ``clk``, since Liberty has no way to tie an arc to

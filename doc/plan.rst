@@ -15,9 +15,8 @@ ceiling (section Size).
 What is seen at the ports and registers is specified in the Mataro-HB
 interface. This note gives how the block is built and derives its sizes,
 margins and budgets from the kit's figures and from the synthesis of record.
-Both revisions are now routed and pass sign-off, so the figures that rest on
-layout are the measured ones, each with the run record in ``runs/`` that
-gives it. Figures that rest on the macro's typical-only timing view remain
+Both revisions are now routed, so the figures that rest on layout are the
+measured ones, each with the run record in ``runs/`` that gives it. Figures that rest on the macro's typical-only timing view remain
 estimates.
 
 Data flow

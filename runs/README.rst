@@ -183,7 +183,8 @@ The `data_guard`_ rows are the four grade layouts of Release 1.7, with the
 guard stage on the extracted layout, in the flow's own final report; the
 derivative's layout is unchanged. The `release_1_7`_ rows are the same
 layouts in the release run's ``--release`` sign-off, whose area counts cells
-without taps.
+without taps. The record `liberty_base_ss`_ covers the Liberty check's miss
+on the 1.125 GHz base's SS view of Release 1.7 and the attempts to mend it.
 
 .. _grid_mesh: grid_mesh.rst
 .. _placement_1: placement_1.rst
@@ -222,3 +223,4 @@ without taps.
 .. _release_1_6: release_1_6.rst
 .. _data_guard: data_guard.rst
 .. _release_1_7: release_1_7.rst
+.. _liberty_base_ss: liberty_base_ss.rst

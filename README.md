@@ -15,7 +15,15 @@ derivative of the 1.125 GHz block, `mataro_hb_narrow`, fits a slot at most
 die of 95.85 x 443.34 um. Release 1.7 lays the four layouts of the two
 grades out again with a guard on their data-pin transitions.
 
-<img src="doc/mataro_hb_layout.png" alt="Routed base layout of Release 1.6 (1.125 GHz grade)" width="300">
+The design is not signed off. `make signoff` fails on one of the project's
+own checks: the Liberty check finds the 1.125 GHz base's SS timing view 10.22
+ps pessimistic on the setup of `csr_awaddr[6]`, where 8 ps is allowed. The
+cause lies in the view writer (Mataro-HB design review, section Listed
+misses), and the miss stands in the open-item list, tb/pending, under
+`check-liberty`. Every other own check passes, and the sign-off command
+gives SIGNOFF PASS on all five configurations.
+
+<img src="doc/mataro_hb_layout.png" alt="Routed base layout of Release 1.7 (1.125 GHz grade)" width="300">
 
 The picture is the routed base of Release 1.7, the 1.125 GHz grade.
 
@@ -37,14 +45,15 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 
 | Target | Limit | 1.125 GHz base | 1.125 GHz revision | 1.25 GHz base | 1.25 GHz revision | Narrow (1.125 GHz) | Measured by |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS with `--release` | PASS with `--release` | PASS with `--release` | PASS with `--release` | PASS with `--release` | `signoff run` |
+| Signed off: SIGNOFF PASS and every own check | `make signoff` exits 0 | **not signed off**: the Liberty check fails on this layout's SS view | **not signed off** (`make signoff` fails on the 1.125 GHz base's view) | **not signed off** (as for the 1.125 GHz revision) | **not signed off** (as for the 1.125 GHz revision) | **not signed off** (as for the 1.125 GHz revision) | `make signoff` |
+| Sign-off command's verdict | SIGNOFF PASS | PASS with `--release` | PASS with `--release` | PASS with `--release` | PASS with `--release` | PASS with `--release` | `signoff run` |
 | Core clock | 1.125 GHz (0.8889 ns); 1.25 GHz (0.800 ns) for the faster grade | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.125 GHz | the grade's constraints |
 | Setup, core clock, SS | >= 0 (plan: 15 ps margin; 1.25 GHz recovery: 20 ps) | +53.6 ps | +42.0 ps | +20.4 ps | +20.4 ps | +61.8 ps | sign-off slack |
 | Hold, FF, both modes (8 ps uncertainty) | >= 0 (plan: 10 ps margin) | +10.6 ps | +10.6 ps | +10.5 ps | +10.5 ps | +10.6 ps | sign-off slack |
 | Setup, scan shift 100 MHz, SS, `scan_en` timed | >= 0 | +5.40 ns | +5.38 ns | +5.37 ns | +5.36 ns | +5.40 ns | sign-off slack |
 | Insertion delay, core / control, SS | <= 350 / 420 ps | 248.3 / 242.4 ps | 243.7 / 237.1 ps | 252.2 / 246.7 ps | 265.8 / 255.9 ps | 343.9 / 335.3 ps | checks/check_clock.py |
 | Skew with SRAM pins, SS | <= 80 ps | 47.8 ps | 52.1 ps | 50.5 ps | 49.0 ps | 75.1 ps | checks/check_clock.py |
-| SRAM clock lead, SS / FF | 1.125 GHz: >= 10 ps at FF; 1.25 GHz: 35 to 39 ps at SS, 10 to 20 ps at FF | 36.9 / 16.2 ps | 33.9 / 12.7 ps | 39.0 / 17.4 ps | 36.1 / 16.6 ps | 60.2 / 18.6 ps | checks/check_clock.py |
+| SRAM clock lead, SS / FF | 1.125 GHz: >= 10 ps at FF; 1.25 GHz: 35 to 39 ps at SS, 10 to 20 ps at FF | 36.9 / 16.2 ps | 33.9 / 12.7 ps | 39.0 / 17.4 ps | 35.9 / 16.5 ps | 60.2 / 18.6 ps | checks/check_clock.py |
 | Clock transition, every pin of the tree, SS | <= 60 ps | 53.2 ps | 57.9 ps | 51.2 ps | 53.6 ps | 58.5 ps | checks/check_clock.py, every corner and mode |
 | Data-pin transition, SS (in the cells' 10 to 90% measure) | <= 320 ps (the kit gives SIMPLE outputs 4000 ps and macro inputs none) | 287.2 ps (a macro input) | 288.0 ps (a macro input) | 289.3 ps (a macro input) | 290.0 ps (a macro input) | 248.7 ps (a macro input) | checks/check_transitions.py (`make check-transitions`) |
 | Utilization, routed | <= 49.5% / 55% | 48.3% | 53.8% | 48.2% | 53.7% | 48.6% | checks/check_floorplan.py |
@@ -60,7 +69,7 @@ extracted parasitics, 5% OCV and the SRAM's typical-only view derated by
 | Metal-only change | none in this release | none: a new layout of the synthesis of the current RTL | none | none | none | none | the netlist of record |
 | Leakage recovery of the 1.25 GHz grade | against the layout before it, cell masters alone changed, each to a slower flavour | none | none | 14,686 cells swapped, nothing else changed | 14,622 swapped, nothing else changed | none | checks/def_masters.py (`make GRADE=1250 check-recovery`) |
 | Timing views at the chip, SS and FF | no negative slack, every port timed | met | met | met | met | met | checks/chip_timing.py |
-| Timing views against the block | within 1 ps optimistic, 8 ps pessimistic | **fails at SS** (setup on csr_awaddr up to +10.2 ps; a fault of the view writer) | met | met | met | met | checks/check_liberty.py |
+| Timing views against the block | within 1 ps optimistic, 8 ps pessimistic | **fails at SS** (setup on csr_awaddr up to +10.2 ps; a fault of the view writer; open in tb/pending) | met | met | met | met | checks/check_liberty.py |
 | Literal throughput | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 (10.0 GB/s) | 8.00 | 8.00 | bench +test=workload |
 | Copy throughput | >= 7.9 B/cycle | 7.98 | 7.98 | 7.98 | 7.98 | 7.98 | bench +test=workload |
 | Mixed literals and matches | >= 7.9 B/cycle | 8.00 | 8.00 | 8.00 | 8.00 | 8.00 | bench +test=workload |
@@ -102,12 +111,9 @@ Release 1.6's byte for byte. The figures above are those of its release run
 
 These items stay open:
 
-- The Liberty check fails on the 1.125 GHz base's SS view: the written
-  setup of `csr_awaddr[6]` lies 10.22 ps above the block's own, over the 8
-  ps allowed a pessimistic view, the view writer's fault (Mataro-HB design
-  review, section Listed misses). The other 14 views pass, and the
-  chip-level timing of every view passes. `make signoff` exits non-zero on
-  this miss alone.
+- The Liberty check of the 1.125 GHz base's SS view, so the design is not
+  signed off (first section above). The other 14 views pass, and the
+  chip-level timing of every view passes.
 - The derivative's clock keeps 6.1 ps to the insertion cap and 4.9 ps to the
   skew limit at SS, as in Release 1.6.
 - The items that Releases 1.6 and earlier left open stay open, but for the

@@ -108,3 +108,26 @@ What was not run
   sign-off's metal faults, which run at commit bc351d8.
 - ``make vt-census`` in the release build; the leakage in the README comes
   from the development build of the same layouts.
+
+Run with the miss in the open-item list
+---------------------------------------
+
+Commit 647f2d6 adds the Liberty check's miss to tb/pending under
+``check-liberty``, a key of the project's own, which the sign-off command
+does not judge. Its run repeated steps 1 to 3 on a clean clone with an empty
+build folder:
+
+1. ``make -j2 signoff``: 69 min 30 s, with short sessions of the stand-in
+   writer beside it (run record Setup of the 1.125 GHz base's SS view at
+   the AXI4-Lite inputs). Exit status 2, from the same line alone::
+
+      FAIL setup: 340 edges, view from -0.01 ps (tok_data[21] fall) to +10.22 ps (csr_awaddr[6] rise) against the block (derated)
+
+   The ten final DEF and GDS checksums equal those above, the transition
+   check reads the same five figures, the SRAM lead of the 1.25 GHz
+   revision is 35.9 ps at SS and 16.5 ps at FF, and the tree stayed clean.
+2. ``signoff run --release`` of the five configurations as in step 2: 29 to
+   31 min for the first three at ``-j 4``, 20.5 min for the other two at
+   ``-j 6``. All five give SIGNOFF PASS with the row in the list, with the
+   same setup and hold slack as above.
+3. ``signoff lock``: LOCK PASS.

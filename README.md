@@ -32,7 +32,9 @@ The picture is the routed base of Release 1.7, the 1.125 GHz grade.
 Figures come from the release run of Release 1.7: the layouts, every own
 check of `make signoff` and `signoff run --release` of all five
 configurations, from a clean checkout of the release commit with an empty
-build folder, at the flow's pinned 8 threads (run record Release 1.7). The derivative's
+build folder, at the flow's pinned 8 threads (run record Release 1.7). A
+second such run, of commit 647f2d6 with the miss in the open-item list, gave
+the same layouts, figures and verdicts (the same record). The derivative's
 targets are the specification's, with its own derived outline as its
 die-area goal and a die at most 100 um wide. The 1.25 GHz grade's targets
 are the specification's with the clock changed: core clock 1.25 GHz (0.800
@@ -563,9 +565,8 @@ revisions with the floorplan check, the equivalence proof of the placed base
 netlist against the RTL, the early sign-off run on
 both placed layouts, the same placement, floorplan check and early
 sign-off for both revisions of the 1.25 GHz grade, and for the narrow
-derivative. It took 13.6 minutes on a clean clone of commit f0de638 with an
-empty environment and an empty HOME, at a lower priority beside the release
-run's `make -j2 signoff` (run record Release 1.7). Where `python3` lacks pytest, CI installs the
+derivative. It took 11.7 minutes alone on a clean clone of commit e49ce6f
+with an empty environment and an empty HOME. Where `python3` lacks pytest, CI installs the
 distribution's `python3-pytest` with apt (as root), or else pytest with pip;
 `FLOW_HOME` defaults to `/opt/orfs/flow`.
 
